@@ -1,0 +1,459 @@
+=========
+Garda-REN
+=========
+
+Garda-REN is the register rename and stack-tracking unit of one core of an x86 server processor that carries
+up to 128 cores. Each cycle it takes one decoded group of up to six micro-ops, replaces their architectural
+register names by physical tags, and hands the renamed group to the schedulers. Integer and vector registers
+have separate physical register files, each with its own map table, as in the Godson-2/Nehalem microarchitecture
+comparison, section on register renaming. The unit also runs the stack engine, eliminates register moves, keeps
+map snapshots for branch recovery, and reclaims the tags of squashed micro-ops.
+
+The block is one flat level, ``garda_ren``, on ASAP7. It runs at 0.85 GHz (1.176 ns) on ``core_clk`` and holds
+about 50,000 cells and 16 SRAM macros. At one group per cycle it renames 5.1 billion micro-ops per second, less
+one slot for each injected sync micro-op. The ports and everything observable at them are specified in
+``interface.rst``.
+
+The number of physical registers per file, ``NUM_PREGS``, sets the size of most of the block. It is 320 and may
+be set from 256 to 384. Tags are ``TAG_W`` bits wide, 9 bits from 257 registers up and 8 bits at 256. All figures
+below are for 320.
+
+Architectural state
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 12
+
+   * - state
+     - organization
+     - bits
+   * - speculative maps
+     - integer and vector, 32 entries of 9 bits each, in flops
+     - 576
+   * - committed maps
+     - the same again, written at retire, the base for an exception
+     - 576
+   * - free lists
+     - one bit per tag, 320 per file
+     - 640
+   * - lane ready tags
+     - six per file, tag and valid bit
+     - 120
+   * - shared-tag tables
+     - 8 entries per file of valid bit, tag and 10-bit reference count
+     - 320
+   * - stack delta
+     - signed, bytes of RSP change not yet applied
+     - 10
+   * - pending reclaim
+     - one bit per history entry
+     - 128
+   * - snapshots
+     - 64 of 640 bits, ten ``fakeregfile_64x64``
+     - 40,960
+   * - history
+     - 128 groups of six 64-bit records, six ``fakeregfile_128x64``
+     - 49,152
+
+Integer entry 4 is RSP. At reset map entry *i* of each file holds tag *i*, every other tag is free, the delta is
+zero and both rings are empty.
+
+The pipeline adds the input queue (18 micro-ops of 84 bits, 1,512 bits), the S1 register and the output and
+skid registers (2 x 674 bits). With the ring pointers and the register port this comes to about 6,400 flops, an
+estimate that the first synthesis replaces.
+
+A snapshot holds both speculative maps as they stood before its group, 2 x 288 = 576 bits. It is written as one
+word in each of the ten macros at the snapshot's number. Macros 0 to 4 hold the integer map and 5 to 9 the
+vector map. A map is taken as one vector with entry *e* at bit ``TAG_W`` x *e* and cut into five 63-bit pieces,
+one for each word, so with 9-bit tags a word holds exactly seven entries (7, 7, 7, 7 and 4). Unused bits are
+zero, and bit 63 holds even parity over bits 0 to 62, so 586 of the 640 bits carry information.
+
+A history record describes one output slot, and each slot has its own macro, addressed by the group's history
+index. S2 writes all six records of each group in full, including those of empty slots (destination valid
+clear, both deltas equal to the delta after the group). The fields are packed from bit 0 in the order below,
+shown for 9-bit tags. With 8-bit tags the fields above the new tag move down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60
+
+   * - bits
+     - field
+   * - 0
+     - destination valid
+   * - 1
+     - destination file (0 integer, 1 vector)
+   * - 6:2
+     - destination index
+   * - 15:7
+     - new tag
+   * - 24:16
+     - old tag
+   * - 25
+     - eliminated move
+   * - 26
+     - sync micro-op
+   * - 36:27
+     - delta before the slot
+   * - 46:37
+     - delta after the slot
+   * - 62:47
+     - zero
+   * - 63
+     - even parity over bits 0 to 62
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - stage
+     - register
+     - work
+   * - S0 accept
+     - input queue, 18 micro-ops
+     - the north link writes a group while the queue will hold at most 11 micro-ops at the start of the next
+       cycle
+   * - S1 align
+     - aligned group
+     - takes up to six slots in program order, inserts syncs, folds the delta, decides which moves are
+       eliminated, assigns allocation lanes, compares each source and destination with the earlier destinations
+       of the group, and decodes each destination to a one-hot entry select
+   * - S2 rename
+     - maps, free lists, output register and skid
+     - reads all sources and old destinations, takes new tags, writes the maps, the history and the snapshot,
+       and drives the renamed group down the strip to the output register
+
+A group accepted in cycle *n* is aligned in cycle *n* + 1, renamed in *n* + 2 and shown on the south pins in
+*n* + 3. Three cycles is the latency through an empty queue with ``ren_ready`` high.
+
+The queue threshold follows from two conditions. A group refused at 12 or more micro-ops still leaves six for the
+next window after S1 has taken six, so the window never runs dry while groups are offered and each sync costs
+exactly one slot. A group accepted at 11 or fewer has at most 5 + *x* micro-ops ahead of it once the current window
+has taken 6 - *x* (*x* syncs), so its last micro-op is at most 11 + *x* places from the head. It leaves S1 within
+the next three windows (18 slots), and reaches the south pins within five cycles, as long as the current window and
+the next three together need at most seven syncs. Eight syncs in four windows arise only from pushes alternating
+with explicit RSP reads (two syncs per window), and such a stream can take six cycles. The queue holds at most 17
+micro-ops.
+
+Two loops must close in one cycle, and they are the critical paths of the block.
+
+* The map loop runs from the map flops through the 32:1 read multiplexer, the in-group bypass and the
+  eliminated-move select to the write priority multiplexer of each entry. Every entry fans out to 24 read ports
+  across the strip.
+* The delta loop runs from the delta and the queue head through the window select, the prefix sum of offsets and
+  the sync decisions back to the delta, the head pointer and the queue count. The window select is taken off the
+  loop by preparing the next window for each possible consumed count and choosing one at the end of the cycle.
+
+Everything else is cut by a register.
+
+The output stage holds an output register and a skid register. ``ren_ready`` from the pin only chooses which of
+the two the output register loads next, and its registered copy stalls S2. The link therefore keeps full rate
+and order although S2 sees ``ren_ready`` one cycle late.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``ren_align``
+     - input queue, window of six slots, sync insertion
+   * - ``ren_stack``
+     - delta, prefix sums, the overflow band, displacement folding
+   * - ``ren_depend``
+     - in-group bypass selects for sources and old destinations
+   * - ``ren_map`` (x2)
+     - speculative and committed map of one file, 24 read ports, six write ports, restore, readback port
+   * - ``ren_freelist`` (x2)
+     - free bit vector, six lanes with a ready tag each, six releases a cycle
+   * - ``ren_elim`` (x2)
+     - shared-tag table, reference counts, release comparison
+   * - ``ren_ckpt``
+     - snapshot ring and the ten 64x64 macros
+   * - ``ren_history``
+     - history ring, the six 128x64 macros, pending-reclaim bits, the reclaim walk
+   * - ``ren_recover``
+     - redirect sequence, settlement of the cut group
+   * - ``ren_retire``
+     - retire link, committed map update, release arbitration
+   * - ``ren_out``
+     - output register and skid
+   * - ``ren_cfg``
+     - register port, modes, error counters, crossings to ``core_clk``
+   * - ``garda_ren``
+     - top level
+
+The macros sit behind ``ren_sram_64x64`` and ``ren_sram_128x64``, the clock gates behind ``ren_clock_gate``, the
+reset synchronizers behind ``ren_reset_sync`` and the data synchronizers behind ``ren_sync_bit``. The kit's
+Verilog models of the two macros have the wrong ports, so the project keeps its own in ``models/``, written from
+the LEF pins.
+
+Stack engine
+============
+
+Each micro-op carries a signed offset of at most 8 bytes either way (push, pop, call and return) and a flag that
+its memory operand is RSP-relative. The aligner sums the offsets of the window in slot order. A stack-relative
+operand gets the delta in force before its slot added to its displacement, so address generation needs no
+updated RSP. Larger adjustments (``ret imm16``, ``enter``, ``leave``) and any micro-op that reads RSP as data
+while changing it (``push rsp``) come as explicit RSP accesses with no offset.
+
+A sync micro-op (RSP = RSP + delta) brings RSP up to date and clears the delta. It goes before an explicit RSP
+access whenever the delta there is not zero, and at the head of a window when the delta is so near either end of
+its 10-bit range that six offsets could overflow it. Six offsets of 8 bytes move the delta by 48 at most, so
+a window may start anywhere in [-464, +463] within the range [-512, +511]. While the stack engine is off, a
+sync also goes at the head of each window whose delta is not zero. Offsets are still summed then, because the
+south link carries no offset, and a redirect that restores an old delta is corrected at the next window. Each
+sync takes exactly one output slot and an integer tag, and the micro-ops it displaces move to the next group.
+
+Allocation and release
+======================
+
+Each file's free list is split into six lanes. A lane holds one prefetched ready tag and the free bits of its
+share of the tags. The *k*-th destination of a group in a file takes the *k*-th ready lane, counted round-robin
+from a start that rotates with each group. A lane that hands out its tag finds the next free bit in its share in the
+same cycle. S1 counts each file's destinations and assigns the lanes, so S2 only selects. A group waits in S1
+only when fewer lanes are ready than it has destinations in a file.
+
+Six release ports per file serve retire and recovery. The release tags of a cycle come from one source, chosen
+in this order: a retire record, the settlement of a cut group, then the walk. ``ret_ready`` is low while a
+recovery or walk runs, and a retire record accepted before it fell is released first. A single walk lasts at
+most 128 cycles and retire never waits on renaming, so the two cannot wait on each other.
+
+Move elimination
+================
+
+A register move whose destination and source are in the same file can be eliminated while the file's mode bit is
+set. The eliminated move takes its source's tag as its new tag and adds one reference to that tag in the file's
+shared-tag table. Several eliminated moves of one source share one entry.
+
+S1 decides which moves are eliminated. It eliminates only if the table's free entries, less those the group in
+S2 is taking, cover all eliminable moves in the window at one entry each. The decision therefore does not wait
+for S2's map read, and a move that is not eliminated has its lane assigned in S1 like any other destination.
+When the table has no room the move is renamed normally and nothing waits.
+
+The six release tags of a cycle are compared with each other and with the table. When *k* releases of one tag
+meet *c* extra references, min(*k*, *c*) references are removed, and the tag is freed once if *k* is greater
+than *c*. A tag can have at most one reference for each committed map entry and each destination in flight,
+32 + 128 x 6 = 800, so a 10-bit count cannot overflow and S2 has no elimination to undo.
+
+Checkpoints and recovery
+========================
+
+A group that holds a branch takes the next snapshot in the ring of 64 and reports its number on the south link.
+A retire record frees the oldest snapshot when its group held one. A group with a branch waits when all 64 are
+taken, and any group waits when all 128 history entries are taken or the next one is still marked for reclaim.
+
+A redirect names a group, a slot and, for a mispredict, the snapshot. The map is rebuilt from a base plus the
+kept slots of the cut group, which are read from that group's history records. The base is the snapshot for a
+mispredict, whose branch slot is kept, and the committed map for an exception, whose faulting slot is not. The
+delta comes from the record of the cut slot. The history tail moves to the group after the cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - redirect at the pins, ``rdr_group`` and ``rdr_snap`` presented straight to the macro read addresses,
+       output register and skid emptied and ``dec_ready`` forced high at the end of the cycle, redirect
+       registered at the east edge
+   * - 1
+     - queue, S1 and S2 cleared, map loaded from the base and the kept slots, delta set, squashed records of
+       the cut group rewritten, newer entries marked for reclaim
+   * - 2
+     - first new group aligned with the restored delta, the cut group's tags released, first walk read
+   * - 3
+     - first new group renamed, first walked entry released
+   * - 4
+     - first new group on the south pins
+
+The test whether the redirect names a group in flight is made twice. In cycle 0 it runs from the pins and
+decides whether the output register, the skid and ``dec_ready`` are acted on, so that they stay plain register
+outputs. In cycle 1 it runs from the east-edge register for everything else. Both judge the groups in flight at
+the start of cycle 0, so they always agree. A redirect that names no group in flight is counted and has no other
+effect.
+
+The cut group is settled during the recovery. Its squashed slots release their new tags, and their records are
+rewritten in cycle 1 through the idle write port with the destination valid bit cleared and bit 63 set to the new
+word's parity (``wmask_in`` bits 0 and 63), so no later walk can release them again. For an exception the kept
+slots also commit. This writes the committed map and releases their old tags. Each newer history entry gets its
+pending-reclaim bit set.
+
+The walk starts at the group after the cut in cycle 2 and visits one marked entry a cycle, up to the farthest tail
+that any redirect left. It releases the new tags of the valid destinations of each marked entry and clears its bit.
+Renaming waits whenever the tail would reach a marked entry. A second redirect during a walk, in any cycle
+including cycle 1 of a recovery, only moves the start and extends the marks, because entries already walked are no
+longer marked. When a second redirect in cycle 1 names the group being settled, its history read would meet the
+rewrite at one address and return the old word. The rewrite then waits one cycle and the settled slots' valid bits
+are masked in the read data, so their tags are not released twice.
+
+The block therefore does not read and write one macro address in one cycle on data that it uses. S2 writes at the
+history and snapshot tails, which no redirect or walk reads, and the walk runs ahead of the tail. Reads whose data
+is discarded, those of an ignored redirect and the snapshot read of an exception, may meet an S2 write.
+
+An exception redirect must come at least one cycle after the retire link accepted the group before the cut, so
+the committed map is current when it is read. Nested redirects can keep a walk, and with it ``ret_ready`` low,
+beyond 128 cycles. The history ring and the reorder buffer still bound it.
+
+Clocks, resets, modes and test
+==============================
+
+``core_clk`` runs at 0.85 GHz and ``cfg_clk`` at 100 MHz, and the two are asynchronous. Only the register port
+and its crossings run on ``cfg_clk``. The mode bits cross to ``core_clk`` through one two-flop synchronizer per
+bit. A register-port request for core-side state crosses by a level handshake with two-flop synchronizers each
+way, and is served into an answer register that has no core-side reset and changes only when a new request is
+served.
+
+Each reset port enters its own synchronizer of two ``DFFASRHQNx1_ASAP7_75t_R`` flops, which assert at once and
+release on the clock. All other registers are plain flops with a synchronous reset or none. Synthesis maps
+these to ``DFFHQNx1`` and the flow replaces them by the scan flop ``SDFHx1``, which has no reset pin. Each valid
+or ready output passes an AND gate with its domain's synchronized reset, so it falls as soon as the reset pin
+falls.
+
+The sign-off modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clocks run at 100 MHz with ``scan_en``
+high. There are eight scan chains. Chains 0 to 6 hold the ``core_clk`` registers, about 900 flops each by the
+estimate above, and chain 7 holds the ``cfg_clk`` registers. The reset synchronizers stay out of the chains, and no
+chain ends on the first stage of a data synchronizer. ``scan_out`` is tied low in the RTL and connected by the
+flow's scan stitching.
+
+Register groups with a shared enable are clocked through ``ICGx1_ASAP7_75t_R`` behind ``ren_clock_gate``, with
+the test enable on ``scan_en``. These are the committed maps, the stage registers (queue entries, S1 register,
+output and skid registers), the macro read and data registers and the register-port registers.
+
+Floorplan
+=========
+
+The block is a north-south strip of about 4:1, with the decoder to the north and the schedulers to the south.
+Each link enters at the edge that faces its neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 10 12 16
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - mean pitch
+   * - north
+     - ``dec_``
+     - 512
+     - M5, M7
+     - 0.152 um
+   * - south
+     - ``ren_``
+     - 676
+     - M5, M7
+     - 0.115 um
+   * - east
+     - ``ret_``, ``rdr_``
+     - 178
+     - M6
+     - 1.75 um
+   * - west
+     - ``cfg_``, ``scan_``, clocks and resets
+     - 96
+     - M6
+     - 3.25 um
+
+The north edge carries 6 x 85 slot bits and the handshake. The south edge carries 6 x 110 slot bits (three
+source tags, new and old tag, destination, displacement, payload and flags) and 16 group bits, which include
+the handshake. The east edge carries 10 + 6 x 25 retire bits and 18 redirect bits. The west edge carries the
+75 register-port bits, 17 scan bits and the two clocks and two resets.
+
+The south edge is the tightest. With a pin on every fourth track of each layer (0.192 um on M5, 0.256 um on M7)
+the 78 um edge holds 406 + 304 = 710 pins, and the 676 pins need a width of at least 74 um. The M5 straps take
+some of these tracks, so the estimated outline leaves little margin on this edge.
+
+The 16 macros stand in two columns flush with the west and east core edges. Each column is 8.36 um wide and
+holds five 64x64 macros (28.0 um high) and three 128x64 macros (33.6 um high), 240.8 um in all. The integer
+snapshot bits (checkpoint macros 0 to 4) and history slots 0 to 2 are in the west column, the vector snapshot
+bits (5 to 9) and history slots 3 to 5 in the east. All macro pins are on the LEF's left edge, so the west
+column is mirrored to face the core. Between the columns 61 um remain for the maps, free lists and recovery
+logic. The queue, S1 and the stack engine sit at the north end and the output register and skid at the south
+end.
+
+::
+
+                      north: dec_ (M5, M7)
+         +--------------------------------------------+
+         |  S0 queue, S1 align, stack engine          |
+         | ckpt 0 | integer map              | ckpt 5 |
+         | ckpt 1 | vector map               | ckpt 6 |
+    west | ckpt 2 | committed maps           | ckpt 7 | east
+    cfg_ | ckpt 3 | recovery                 | ckpt 8 | ret_
+   scan_ | ckpt 4 |                          | ckpt 9 | rdr_
+  clocks | hist 0 | free lists               | hist 3 | (M6)
+  resets | hist 1 | shared-tag tables        | hist 4 |
+    (M6) | hist 2 | retire, release          | hist 5 |
+         |  output register and skid                  |
+         +--------------------------------------------+
+                      south: ren_ (M5, M7)
+
+The macros block M1 to M4 only, so the output bus runs south over them on M5 to M7. Signals route on M2 to M7.
+The power grid has M1 rails, M5 and M6 straps with a macro grid on M5 that reaches the macros' M4 supply pins,
+and M8 and M9 straps, with the block's supply pins on M9. The grid is sized for static IR drop of at most 2.5%
+per rail with the macros taking 10 x 1.0 + 6 x 1.4 = 18.4 mW.
+
+``core_clk`` enters at the middle of the west edge and feeds a trunk along the strip, from which the register
+tree branches. The 32 clock pins of the macros (``rclk`` and ``wclk`` of each) are hung on the register tree
+after it is built. Their latency can then be set against the registers they exchange data with, because the
+macros need 50 ps of hold at every corner.
+
+Budgets
+=======
+
+At the slow corner (SS, 0.63 V, 100 C) the period of 1,176 ps loses 35 ps of uncertainty and about 155 ps to
+an RVT scan flop (``SDFHx1``), roughly 115 ps of clock-to-output at a working load and 40 ps of setup. The
+remaining 986 ps carry a 5% derate, which leaves about 940 ps of logic and wire per cycle. The macros have a
+typical-corner model only, with 218 ps of clock-to-output and 50 ps of setup and hold. The clock-to-output is
+derated by 10% to 240 ps, and the figures that rest on it are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - path
+     - time
+     - derivation (ps)
+   * - register to register
+     - 940 ps
+     - (1,176 - 35 - 155) / 1.05
+   * - macro read to register (estimate)
+     - 820 ps
+     - (1,176 - 35 - 240 - 40) / 1.05
+   * - register to macro write pins (estimate)
+     - 930 ps
+     - (1,176 - 35 - 115 - 50) / 1.05
+   * - ``dec_`` pin or ``ren_ready`` to the first register
+     - 671 ps
+     - 1,176 - 470 - 35
+   * - register to a ``ren_`` pin
+     - 671 ps
+     - 1,176 - 470 - 35
+   * - ``ret_`` or ``rdr_`` pin to the first register, register to ``ret_ready``
+     - 551 ps
+     - 1,176 - 590 - 35
+   * - ``rdr_group``, ``rdr_snap`` to the macro read address pins
+     - 501 ps
+     - 551 - 50
+   * - ``cfg_`` pin to register and register to pin
+     - 5,465 ps
+     - 10,000 - 4,500 - 35
+
+Hold is closed with 8 ps of uncertainty at the fast corner, and at the macro pins with their 50 ps at every
+corner.
+
+The area is set by the first cell count. About 50,000 cells are estimated at 7,400 um2 (0.15 um2 a cell on
+average, flops included). The macros take 10 x 8.36 x 28.0 + 6 x 8.36 x 33.6 = 4,026 um2. At 47% utilization,
+counting cells and macros over the core, the core is (7,400 + 4,026) / 0.47 = 24,300 um2, or 78 by 312 um at
+4:1. The utilization is set low for the wire-bound map tables. This outline is an estimate that the first
+synthesis replaces, and the measured cell area and the outline taken from it are recorded in ``runs/``.
