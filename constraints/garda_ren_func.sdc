@@ -1,0 +1,98 @@
+set_units -time ps -capacitance fF
+
+# clocks
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Functional operation holds scan_en low, so its own fanout to every scan flop and clock gate is not timed here.
+# The checks at the scan inputs stay, so the shift paths still get hold repair in the flow.
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register files have a typical view only, so their delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Port delays count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set cfg_arrival [at_mean_arrival cfg_clk]
+
+# north link
+set north_inputs [get_ports -filter "direction == input" dec_*]
+set_input_delay {*}$core_arrival -max 470 $north_inputs
+set_input_delay {*}$core_arrival -min 0 $north_inputs
+set_output_delay {*}$core_arrival -max 470 [get_ports dec_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports dec_ready]
+
+# south link
+set south_outputs [get_ports -filter "direction == output" ren_*]
+set_input_delay {*}$core_arrival -max 470 [get_ports ren_ready]
+set_input_delay {*}$core_arrival -min 0 [get_ports ren_ready]
+set_output_delay {*}$core_arrival -max 470 $south_outputs
+set_output_delay {*}$core_arrival -min 0 $south_outputs
+
+# retire and redirect
+set east_inputs [get_ports -filter "direction == input" {ret_* rdr_*}]
+set_input_delay {*}$core_arrival -max 590 $east_inputs
+set_input_delay {*}$core_arrival -min 0 $east_inputs
+set_output_delay {*}$core_arrival -max 590 [get_ports ret_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports ret_ready]
+
+# register port
+set register_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set register_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$cfg_arrival -max 4500 $register_inputs
+set_input_delay {*}$cfg_arrival -min 0 $register_inputs
+set_output_delay {*}$cfg_arrival -max 4500 $register_outputs
+set_output_delay {*}$cfg_arrival -min 0 $register_outputs
+
+# scan, chains 0 to 6 on core_clk and chain 7 on cfg_clk
+set chain_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 470 $chain_inputs
+set_input_delay {*}$core_arrival -min 0 $chain_inputs
+set_output_delay {*}$core_arrival -max 470 $chain_outputs
+set_output_delay {*}$core_arrival -min 0 $chain_outputs
+set_input_delay {*}$cfg_arrival -max 470 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_arrival -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_arrival -max 470 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[7]}]
+
+# crossings between core_clk and cfg_clk
+# Each core_clk to cfg_clk path ends in a two-flop synchronizer or in a flop that takes the held answer data after
+# one, so 1176 ps, a functional core_clk period, bounds its delay.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# The clocks are asynchronous, so a hold check between their edges has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Each cfg_clk to core_clk path ends in a two-flop synchronizer or starts at request fields held behind one, so
+# 1176 ps, a functional core_clk period, bounds its delay.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check between their edges has no meaning.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# resets
+# core_rst_n is asynchronous and drives only the clear and set pins of its synchronizer, so 1176 ps, a
+# functional core_clk period, bounds it.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+# The synchronizer releases core_rst_n on core_clk, so the pin needs no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+# cfg_rst_n is asynchronous and drives only the clear and set pins of its synchronizer, so one cfg_clk period
+# bounds it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# The synchronizer releases cfg_rst_n on cfg_clk, so the pin needs no hold check.
+set_false_path -hold -from [get_ports cfg_rst_n]

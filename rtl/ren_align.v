@@ -1,0 +1,495 @@
+module ren_align (
+    input  wire          clock,
+    input  wire          reset_n,
+    input  wire          scan_en,
+
+    input  wire          dec_valid,
+    output wire          dec_ready,
+    input  wire [5:0]    dec_uop_valid,
+    input  wire [17:0]   dec_src_valid,
+    input  wire [17:0]   dec_src_file,
+    input  wire [89:0]   dec_src_index,
+    input  wire [5:0]    dec_dst_valid,
+    input  wire [5:0]    dec_dst_file,
+    input  wire [29:0]   dec_dst_index,
+    input  wire [5:0]    dec_move,
+    input  wire [5:0]    dec_branch,
+    input  wire [29:0]   dec_stack_offset,
+    input  wire [5:0]    dec_stack_base,
+    input  wire [143:0]  dec_disp,
+    input  wire [143:0]  dec_payload,
+
+    input  wire          mode_elim_int,
+    input  wire          mode_elim_vec,
+    input  wire          redirect_take,
+    input  wire          recover_flush,
+
+    output wire [29:0]   window_offset,
+    output wire [5:0]    window_explicit,
+    input  wire [5:0]    sync,
+    input  wire [47:0]   prefix,
+    input  wire [9:0]    delta,
+    output wire          load,
+    output reg  [6:0]    consume,
+    output reg           trailing_sync,
+
+    input  wire          group_advance,
+    output reg           group_valid,
+    output reg  [5:0]    group_slot_valid,
+    output reg  [5:0]    group_sync,
+    output reg  [17:0]   group_src_valid,
+    output reg  [17:0]   group_src_file,
+    output reg  [89:0]   group_src_index,
+    output reg  [5:0]    group_dst_valid,
+    output reg  [5:0]    group_dst_file,
+    output reg  [29:0]   group_dst_index,
+    output reg  [5:0]    group_candidate,
+    output reg  [5:0]    group_branch,
+    output reg  [29:0]   group_offset,
+    output reg  [47:0]   group_prefix,
+    output reg  [5:0]    group_stack_base,
+    output reg  [143:0]  group_disp,
+    output reg  [143:0]  group_payload,
+    output reg  [9:0]    group_delta,
+    output reg           group_has_branch
+);
+
+    localparam SRC_VALID  = 0;
+    localparam SRC_FILE   = 3;
+    localparam SRC_INDEX  = 6;
+    localparam DST_VALID  = 21;
+    localparam DST_FILE   = 22;
+    localparam DST_INDEX  = 23;
+    localparam MOVE       = 28;
+    localparam BRANCH     = 29;
+    localparam OFFSET     = 30;
+    localparam STACK_BASE = 35;
+    localparam DISP       = 36;
+    localparam PAYLOAD    = 60;
+    localparam EXPLICIT   = 84;
+    localparam ENTRY_W    = 85;
+
+    reg                  ready_flop;
+    reg  [1:0]           head_row;
+    reg  [2:0]           head_col;
+    reg  [1:0]           tail_row;
+    reg  [2:0]           tail_col;
+    reg  [4:0]           count;
+    reg  [35:0]          window_control;
+    wire [5:0]           window_src_valid_first;
+
+    reg  [6*ENTRY_W-1:0] incoming;
+    reg  [35:0]          incoming_control;
+    wire [2:0]           accept_count;
+    wire                 accept;
+
+    reg  [6*ENTRY_W-1:0] bank_in;
+    reg  [17:0]          write_enable;
+    wire [18*ENTRY_W-1:0] queue;
+
+    reg  [6*ENTRY_W-1:0] window;
+    wire [17:0]          window_src_valid;
+    wire [17:0]          window_src_file;
+    wire [89:0]          window_src_index;
+    wire [5:0]           window_dst_valid;
+    wire [5:0]           window_dst_file;
+    wire [29:0]          window_dst_index;
+    wire [5:0]           window_move;
+    wire [5:0]           window_branch;
+    wire [5:0]           window_stack_base;
+    wire [143:0]         window_disp;
+    wire [143:0]         window_payload;
+    reg  [35:0]          far_control;
+    reg  [71:0]          extended_control;
+    reg  [35:0]          control_next;
+    reg  [4:0]           count_effective;
+    reg  [2:0]           window_count;
+    reg  [5:0]           window_valid;
+
+    reg  [23:0]          position;
+    reg  [5:0]           uop_emit;
+    reg  [5:0]           sync_emit;
+    reg  [6:0]           consume_raw;
+    reg  [4:0]           count_next;
+    reg                  ready_next;
+    reg  [2:0]           head_col_next;
+    reg  [1:0]           head_row_next;
+
+    wire [5:0]           candidate;
+
+    reg  [5:0]           slot_valid_next;
+    reg  [5:0]           sync_next;
+    reg  [17:0]          src_valid_next;
+    reg  [17:0]          src_file_next;
+    reg  [89:0]          src_index_next;
+    reg  [5:0]           dst_valid_next;
+    reg  [5:0]           dst_file_next;
+    reg  [29:0]          dst_index_next;
+    reg  [5:0]           candidate_next;
+    reg  [5:0]           branch_next;
+    reg  [29:0]          offset_next;
+    reg  [47:0]          prefix_next;
+    reg  [5:0]           stack_base_next;
+    reg  [143:0]         disp_next;
+    reg  [143:0]         payload_next;
+    wire                 group_clock;
+
+    // north link
+    assign dec_ready = ready_flop & reset_n;
+    assign accept = dec_valid & dec_ready;
+    assign accept_count = accept ? {2'b00, dec_uop_valid[0]} + {2'b00, dec_uop_valid[1]} + {2'b00, dec_uop_valid[2]}
+                                 + {2'b00, dec_uop_valid[3]} + {2'b00, dec_uop_valid[4]} + {2'b00, dec_uop_valid[5]}
+                                 : 3'd0;
+
+    always @(*) begin : north
+        integer i;
+
+        for (i = 0; i < 6; i = i + 1) begin
+            incoming[i*ENTRY_W+SRC_VALID +: 3] = dec_src_valid[i*3 +: 3];
+            incoming[i*ENTRY_W+SRC_FILE +: 3] = dec_src_file[i*3 +: 3];
+            incoming[i*ENTRY_W+SRC_INDEX +: 15] = dec_src_index[i*15 +: 15];
+            incoming[i*ENTRY_W+DST_VALID] = dec_dst_valid[i];
+            incoming[i*ENTRY_W+DST_FILE] = dec_dst_file[i];
+            incoming[i*ENTRY_W+DST_INDEX +: 5] = dec_dst_index[i*5 +: 5];
+            incoming[i*ENTRY_W+MOVE] = dec_move[i];
+            incoming[i*ENTRY_W+BRANCH] = dec_branch[i];
+            incoming[i*ENTRY_W+OFFSET +: 5] = dec_stack_offset[i*5 +: 5];
+            incoming[i*ENTRY_W+STACK_BASE] = dec_stack_base[i];
+            incoming[i*ENTRY_W+DISP +: 24] = dec_disp[i*24 +: 24];
+            incoming[i*ENTRY_W+PAYLOAD +: 24] = dec_payload[i*24 +: 24];
+            incoming[i*ENTRY_W+EXPLICIT] = (dec_src_valid[i*3] & ~dec_src_file[i*3] & (dec_src_index[i*15 +: 5] == 5'd4) & ~dec_stack_base[i])
+                                         | (dec_src_valid[i*3+1] & ~dec_src_file[i*3+1] & (dec_src_index[i*15+5 +: 5] == 5'd4))
+                                         | (dec_src_valid[i*3+2] & ~dec_src_file[i*3+2] & (dec_src_index[i*15+10 +: 5] == 5'd4))
+                                         | (dec_dst_valid[i] & ~dec_dst_file[i] & (dec_dst_index[i*5 +: 5] == 5'd4));
+            incoming_control[i*6 +: 5] = dec_stack_offset[i*5 +: 5];
+            incoming_control[i*6+5] = incoming[i*ENTRY_W+EXPLICIT];
+        end
+    end
+
+    // queue write, one bank per column so each bank takes one slot
+    always @(*) begin : queue_write
+        reg  [2:0] slot;
+        reg  [1:0] row;
+        integer    b;
+        integer    r;
+
+        for (b = 0; b < 6; b = b + 1) begin
+            slot = (b[2:0] >= tail_col) ? b[2:0] - tail_col : b[2:0] + 3'd6 - tail_col;
+            if (b[2:0] < tail_col) begin
+                row = (tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1;
+            end else begin
+                row = tail_row;
+            end
+            bank_in[b*ENTRY_W +: ENTRY_W] = incoming[slot*ENTRY_W +: ENTRY_W];
+            for (r = 0; r < 3; r = r + 1) begin
+                write_enable[r*6+b] = (slot < accept_count) & (row == r[1:0]);
+            end
+        end
+    end
+
+    genvar e;
+    generate
+        for (e = 0; e < 18; e = e + 1) begin : entry
+            reg  [ENTRY_W-1:0] value;
+            wire               entry_clock;
+
+            ren_clock_gate gate (
+                .clock       (clock),
+                .enable      (write_enable[e]),
+                .scan_en     (scan_en),
+                .gated_clock (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                value <= bank_in[(e%6)*ENTRY_W +: ENTRY_W];
+            end
+
+            assign queue[e*ENTRY_W +: ENTRY_W] = value;
+        end
+    endgenerate
+
+    // window read from the head
+    always @(*) begin : window_read
+        reg  [6*ENTRY_W-1:0] bank_out;
+        reg  [35:0]          bank_far;
+        reg  [1:0]           row;
+        reg  [1:0]           far_row;
+        reg  [2:0]           bank;
+        reg  [3:0]           column;
+        integer              b;
+        integer              j;
+
+        for (b = 0; b < 6; b = b + 1) begin
+            if (b[2:0] < head_col) begin
+                row = (head_row == 2'd2) ? 2'd0 : head_row + 2'd1;
+            end else begin
+                row = head_row;
+            end
+            far_row = (row == 2'd2) ? 2'd0 : row + 2'd1;
+            bank_out[b*ENTRY_W +: ENTRY_W] = queue[(row*6+b)*ENTRY_W +: ENTRY_W];
+            bank_far[b*6 +: 5] = queue[(far_row*6+b)*ENTRY_W+OFFSET +: 5];
+            bank_far[b*6+5] = queue[(far_row*6+b)*ENTRY_W+EXPLICIT];
+        end
+        for (j = 0; j < 6; j = j + 1) begin
+            column = {1'b0, head_col} + j[3:0];
+            bank = (column >= 4'd6) ? column[2:0] - 3'd6 : column[2:0];
+            window[j*ENTRY_W +: ENTRY_W] = bank_out[bank*ENTRY_W +: ENTRY_W];
+            far_control[j*6 +: 6] = bank_far[bank*6 +: 6];
+        end
+
+        count_effective = recover_flush ? 5'd0 : count;
+        window_count = (count_effective > 5'd6) ? 3'd6 : count_effective[2:0];
+        for (j = 0; j < 6; j = j + 1) begin
+            window_valid[j] = j[2:0] < window_count;
+        end
+    end
+
+    // window fields
+    genvar w;
+    generate
+        for (w = 0; w < 6; w = w + 1) begin : field
+            assign window_offset[w*5 +: 5] = window_control[w*6 +: 5];
+            assign window_explicit[w] = window_control[w*6+5];
+            assign window_src_valid[w*3 +: 3] = window[w*ENTRY_W+SRC_VALID +: 3];
+            assign window_src_valid_first[w] = window[w*ENTRY_W+SRC_VALID];
+            assign window_src_file[w*3 +: 3] = window[w*ENTRY_W+SRC_FILE +: 3];
+            assign window_src_index[w*15 +: 15] = window[w*ENTRY_W+SRC_INDEX +: 15];
+            assign window_dst_valid[w] = window[w*ENTRY_W+DST_VALID];
+            assign window_dst_file[w] = window[w*ENTRY_W+DST_FILE];
+            assign window_dst_index[w*5 +: 5] = window[w*ENTRY_W+DST_INDEX +: 5];
+            assign window_move[w] = window[w*ENTRY_W+MOVE];
+            assign window_branch[w] = window[w*ENTRY_W+BRANCH];
+            assign window_stack_base[w] = window[w*ENTRY_W+STACK_BASE];
+            assign window_disp[w*24 +: 24] = window[w*ENTRY_W+DISP +: 24];
+            assign window_payload[w*24 +: 24] = window[w*ENTRY_W+PAYLOAD +: 24];
+        end
+    endgenerate
+
+    // output positions and the consumed count
+    always @(*) begin : positions
+        reg  [3:0] syncs;
+        integer    j;
+
+        syncs = 4'd0;
+        for (j = 0; j < 6; j = j + 1) begin
+            syncs = syncs + {3'b000, sync[j]};
+            position[j*4 +: 4] = {1'b0, j[2:0]} + syncs;
+            uop_emit[j] = window_valid[j] & (position[j*4 +: 4] <= 4'd5);
+            sync_emit[j] = window_valid[j] & sync[j] & (position[j*4 +: 4] <= 4'd6);
+        end
+        trailing_sync = |(sync_emit & ~uop_emit);
+
+        consume_raw[0] = ~uop_emit[0];
+        for (j = 1; j < 6; j = j + 1) begin
+            consume_raw[j] = uop_emit[j-1] & ~uop_emit[j];
+        end
+        consume_raw[6] = uop_emit[5];
+        consume = load ? consume_raw : 7'b0000001;
+    end
+
+    assign load = ~recover_flush & (window_count != 3'd0) & (~group_valid | group_advance);
+
+    // window control for every consumed count, chosen at the end of the cycle
+    always @(*) begin : control
+        reg  [4:0] source;
+        reg  [4:0] incoming_slot;
+        integer    m;
+        integer    j;
+        integer    c;
+
+        for (m = 0; m < 12; m = m + 1) begin
+            source = m[4:0];
+            incoming_slot = source - count_effective;
+            if (source < count_effective) begin
+                extended_control[m*6 +: 6] = (m < 6) ? window_control[(m%6)*6 +: 6] : far_control[(m%6)*6 +: 6];
+            end else if (incoming_slot < 5'd6) begin
+                extended_control[m*6 +: 6] = incoming_control[incoming_slot[2:0]*6 +: 6];
+            end else begin
+                extended_control[m*6 +: 6] = 6'd0;
+            end
+        end
+
+        for (j = 0; j < 6; j = j + 1) begin
+            control_next[j*6 +: 6] = 6'd0;
+            for (c = 0; c < 7; c = c + 1) begin
+                control_next[j*6 +: 6] = control_next[j*6 +: 6] | ({6{consume[c]}} & extended_control[(j+c)*6 +: 6]);
+            end
+        end
+    end
+
+    // next count, ready and head for every consumed count, chosen at the end of the cycle
+    always @(*) begin : pointer_candidates
+        reg  [4:0] filled;
+        reg  [4:0] left;
+        reg  [3:0] column;
+        integer    c;
+
+        filled = count_effective + {2'b00, accept_count};
+        count_next = 5'd0;
+        ready_next = 1'b0;
+        head_col_next = 3'd0;
+        head_row_next = 2'd0;
+        for (c = 0; c < 7; c = c + 1) begin
+            left = filled - c[4:0];
+            column = {1'b0, head_col} + c[3:0];
+            count_next = count_next | ({5{consume[c]}} & left);
+            ready_next = ready_next | (consume[c] & (left <= 5'd11));
+            if (column >= 4'd6) begin
+                head_col_next = head_col_next | ({3{consume[c]}} & (column[2:0] - 3'd6));
+                head_row_next = head_row_next | ({2{consume[c]}} & ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1));
+            end else begin
+                head_col_next = head_col_next | ({3{consume[c]}} & column[2:0]);
+                head_row_next = head_row_next | ({2{consume[c]}} & head_row);
+            end
+        end
+    end
+
+    // queue pointers
+    always @(posedge clock) begin : pointers
+        reg  [3:0] column;
+
+        if (!reset_n) begin
+            head_row <= 2'd0;
+            head_col <= 3'd0;
+            tail_row <= 2'd0;
+            tail_col <= 3'd0;
+            count <= 5'd0;
+            ready_flop <= 1'b0;
+            window_control <= 36'd0;
+        end else begin
+            count <= count_next;
+            ready_flop <= redirect_take | ready_next;
+            window_control <= control_next;
+
+            column = {1'b0, tail_col} + {1'b0, accept_count};
+            if (column >= 4'd6) begin
+                tail_col <= column[2:0] - 3'd6;
+                tail_row <= (tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1;
+            end else begin
+                tail_col <= column[2:0];
+            end
+
+            if (recover_flush) begin
+                head_col <= tail_col;
+                head_row <= tail_row;
+            end else begin
+                head_col <= head_col_next;
+                head_row <= head_row_next;
+            end
+        end
+    end
+
+    // a move may be eliminated unless its source comes from another move of the group
+    generate
+        for (w = 0; w < 6; w = w + 1) begin : eliminate
+            wire [5:0] hit;
+            wire [5:0] writer;
+            genvar     m;
+
+            for (m = 0; m < 6; m = m + 1) begin : compare
+                if (m < w) begin : earlier
+                    assign hit[m] = window_dst_valid[m] & (window_dst_file[m] == window_src_file[w*3])
+                                  & (window_dst_index[m*5 +: 5] == window_src_index[(w*3)*5 +: 5]);
+                end else begin : later
+                    assign hit[m] = 1'b0;
+                end
+                assign writer[m] = hit[m] & ~(|(hit >> (m + 1)));
+            end
+
+            assign candidate[w] = window_valid[w] & window_move[w] & window_dst_valid[w] & window_src_valid[w*3]
+                                & (window_src_file[w*3] == window_dst_file[w])
+                                & (window_dst_file[w] ? mode_elim_vec : mode_elim_int)
+                                & ~(|(writer & window_move & window_dst_valid & window_src_valid_first));
+        end
+    endgenerate
+
+    // output slots: each micro-op moves up by the syncs before it
+    always @(*) begin : align
+        reg        as_uop;
+        reg        as_sync;
+        integer    i;
+        integer    j;
+
+        slot_valid_next = 6'd0;
+        sync_next = 6'd0;
+        src_valid_next = 18'd0;
+        src_file_next = 18'd0;
+        src_index_next = 90'd0;
+        dst_valid_next = 6'd0;
+        dst_file_next = 6'd0;
+        dst_index_next = 30'd0;
+        candidate_next = 6'd0;
+        branch_next = 6'd0;
+        offset_next = 30'd0;
+        prefix_next = 48'd0;
+        stack_base_next = 6'd0;
+        disp_next = 144'd0;
+        payload_next = 144'd0;
+
+        for (i = 0; i < 6; i = i + 1) begin
+            for (j = 0; j < 6; j = j + 1) begin
+                as_uop = uop_emit[j] & (position[j*4 +: 4] == i[3:0]);
+                as_sync = sync_emit[j] & (position[j*4 +: 4] == i[3:0] + 4'd1);
+
+                slot_valid_next[i] = slot_valid_next[i] | as_uop | as_sync;
+                sync_next[i] = sync_next[i] | as_sync;
+                src_valid_next[i*3 +: 3] = src_valid_next[i*3 +: 3] | ({3{as_uop}} & window_src_valid[j*3 +: 3]) | {2'b00, as_sync};
+                src_file_next[i*3 +: 3] = src_file_next[i*3 +: 3] | ({3{as_uop}} & window_src_file[j*3 +: 3]);
+                src_index_next[i*15 +: 15] = src_index_next[i*15 +: 15] | ({15{as_uop}} & window_src_index[j*15 +: 15])
+                                           | ({15{as_sync}} & 15'd4);
+                dst_valid_next[i] = dst_valid_next[i] | (as_uop & window_dst_valid[j]) | as_sync;
+                dst_file_next[i] = dst_file_next[i] | (as_uop & window_dst_file[j]);
+                dst_index_next[i*5 +: 5] = dst_index_next[i*5 +: 5] | ({5{as_uop}} & window_dst_index[j*5 +: 5])
+                                         | ({5{as_sync}} & 5'd4);
+                candidate_next[i] = candidate_next[i] | (as_uop & candidate[j]);
+                branch_next[i] = branch_next[i] | (as_uop & window_branch[j]);
+                offset_next[i*5 +: 5] = offset_next[i*5 +: 5] | ({5{as_uop}} & window_offset[j*5 +: 5]);
+                prefix_next[i*8 +: 8] = prefix_next[i*8 +: 8] | ({8{as_uop | as_sync}} & prefix[j*8 +: 8]);
+                stack_base_next[i] = stack_base_next[i] | (as_uop & window_stack_base[j]);
+                disp_next[i*24 +: 24] = disp_next[i*24 +: 24] | ({24{as_uop}} & window_disp[j*24 +: 24]);
+                payload_next[i*24 +: 24] = payload_next[i*24 +: 24] | ({24{as_uop}} & window_payload[j*24 +: 24]);
+            end
+        end
+    end
+
+    // S1 register
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            group_valid <= 1'b0;
+        end else if (recover_flush) begin
+            group_valid <= 1'b0;
+        end else if (load) begin
+            group_valid <= 1'b1;
+        end else if (group_advance) begin
+            group_valid <= 1'b0;
+        end
+    end
+
+    ren_clock_gate group_gate (
+        .clock       (clock),
+        .enable      (load),
+        .scan_en     (scan_en),
+        .gated_clock (group_clock)
+    );
+
+    always @(posedge group_clock) begin
+        group_slot_valid <= slot_valid_next;
+        group_sync <= sync_next;
+        group_src_valid <= src_valid_next;
+        group_src_file <= src_file_next;
+        group_src_index <= src_index_next;
+        group_dst_valid <= dst_valid_next;
+        group_dst_file <= dst_file_next;
+        group_dst_index <= dst_index_next;
+        group_candidate <= candidate_next;
+        group_branch <= branch_next;
+        group_offset <= offset_next;
+        group_prefix <= prefix_next;
+        group_stack_base <= stack_base_next;
+        group_disp <= disp_next;
+        group_payload <= payload_next;
+        group_delta <= delta;
+        group_has_branch <= |(uop_emit & window_branch);
+    end
+
+endmodule

@@ -1,0 +1,137 @@
+module ren_depend #(
+    parameter NUM_PREGS = 320,
+    parameter TAG_W     = $clog2(NUM_PREGS)
+) (
+    input  wire [5:0]            slot_valid,
+    input  wire [17:0]           src_file,
+    input  wire [89:0]           src_index,
+    input  wire [5:0]            dst_valid,
+    input  wire [5:0]            dst_file,
+    input  wire [29:0]           dst_index,
+    input  wire [5:0]            candidate,
+    input  wire [3:0]            room_int,
+    input  wire [3:0]            room_vec,
+    output wire [5:0]            elim,
+
+    output wire [119:0]          read_index,
+    input  wire [24*TAG_W-1:0]   int_read_tag,
+    input  wire [24*TAG_W-1:0]   vec_read_tag,
+    input  wire [6*TAG_W-1:0]    int_ready_tag,
+    input  wire [6*TAG_W-1:0]    vec_ready_tag,
+
+    output wire [18*TAG_W-1:0]   src_tag,
+    output wire [6*TAG_W-1:0]    old_tag,
+    output wire [6*TAG_W-1:0]    new_tag,
+    output wire [2:0]            lanes_int,
+    output wire [2:0]            lanes_vec
+);
+
+    // read p = 4*i + r of slot i, sources 0 to 2 and old destination 3
+    // an invalid read takes whatever tag it finds because nothing uses it
+    wire [23:0]          read_file;
+    wire [143:0]         writer;
+    wire [23:0]          writer_any;
+    wire [5:0]           lane_taker;
+    wire [6*TAG_W-1:0]   lane_tag;
+    wire [24*TAG_W-1:0]  base_tag;
+    wire [24*TAG_W-1:0]  final_tag;
+
+    function [2:0] count;
+        input [5:0] bits;
+        begin
+            count = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]}
+                  + {2'b00, bits[3]} + {2'b00, bits[4]} + {2'b00, bits[5]};
+        end
+    endfunction
+
+    function [TAG_W-1:0] pick;
+        input [5:0]         select;
+        input [6*TAG_W-1:0] tags;
+        begin
+            pick = ({TAG_W{select[0]}} & tags[0*TAG_W +: TAG_W]) | ({TAG_W{select[1]}} & tags[1*TAG_W +: TAG_W])
+                 | ({TAG_W{select[2]}} & tags[2*TAG_W +: TAG_W]) | ({TAG_W{select[3]}} & tags[3*TAG_W +: TAG_W])
+                 | ({TAG_W{select[4]}} & tags[4*TAG_W +: TAG_W]) | ({TAG_W{select[5]}} & tags[5*TAG_W +: TAG_W]);
+        end
+    endfunction
+
+    assign lane_taker = slot_valid & dst_valid & ~elim;
+
+    // each eliminated move takes one free table entry, shared tags are not known yet
+    assign lanes_int = count(lane_taker & ~dst_file);
+    assign lanes_vec = count(lane_taker & dst_file);
+
+    genvar i;
+    genvar r;
+    genvar m;
+
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : slot
+            localparam [5:0] BELOW = (6'd1 << i) - 6'd1;
+
+            wire [2:0]       rank;
+            wire [5:0]       same_file;
+
+            assign same_file = dst_file[i] ? dst_file : ~dst_file;
+            assign elim[i] = candidate[i] & ({1'b0, count(candidate & BELOW & same_file)} < (dst_file[i] ? room_vec : room_int));
+
+            // k-th destination of a file takes the k-th ready tag
+            assign rank = count(lane_taker & BELOW & same_file);
+            assign lane_tag[i*TAG_W +: TAG_W] = dst_file[i] ? vec_ready_tag[rank*TAG_W +: TAG_W]
+                                                            : int_ready_tag[rank*TAG_W +: TAG_W];
+
+            for (r = 0; r < 4; r = r + 1) begin : read
+                localparam P = i * 4 + r;
+
+                wire [5:0]       hit;
+                wire [TAG_W-1:0] mapped;
+
+                if (r < 3) begin : source
+                    assign read_file[P] = src_file[i*3+r];
+                    assign read_index[P*5 +: 5] = src_index[(i*3+r)*5 +: 5];
+                end else begin : destination
+                    assign read_file[P] = dst_file[i];
+                    assign read_index[P*5 +: 5] = dst_index[i*5 +: 5];
+                end
+
+                // nearest earlier slot writing the same register
+                for (m = 0; m < 6; m = m + 1) begin : compare
+                    if (m < i) begin : earlier
+                        assign hit[m] = slot_valid[m] & dst_valid[m] & (dst_file[m] == read_file[P])
+                                      & (dst_index[m*5 +: 5] == read_index[P*5 +: 5]);
+                    end else begin : later
+                        assign hit[m] = 1'b0;
+                    end
+                end
+
+                for (m = 0; m < 6; m = m + 1) begin : nearest
+                    assign writer[P*6+m] = hit[m] & ~(|(hit >> (m + 1)));
+                end
+
+                assign writer_any[P] = |hit;
+                assign mapped = read_file[P] ? vec_read_tag[P*TAG_W +: TAG_W] : int_read_tag[P*TAG_W +: TAG_W];
+                assign base_tag[P*TAG_W +: TAG_W] = writer_any[P] ? pick(writer[P*6 +: 6], lane_tag) : mapped;
+            end
+        end
+
+        // an eliminated writer passes on its source 0, which never comes from another eliminated move
+        for (i = 0; i < 6; i = i + 1) begin : resolve
+            wire [6*TAG_W-1:0] source_base;
+
+            for (m = 0; m < 6; m = m + 1) begin : source
+                assign source_base[m*TAG_W +: TAG_W] = base_tag[(m*4)*TAG_W +: TAG_W];
+            end
+
+            for (r = 0; r < 4; r = r + 1) begin : read
+                localparam P = i * 4 + r;
+
+                assign final_tag[P*TAG_W +: TAG_W] = (|(writer[P*6 +: 6] & elim)) ? pick(writer[P*6 +: 6], source_base)
+                                                                                   : base_tag[P*TAG_W +: TAG_W];
+            end
+
+            assign src_tag[(i*3)*TAG_W +: 3*TAG_W] = final_tag[(i*4)*TAG_W +: 3*TAG_W];
+            assign old_tag[i*TAG_W +: TAG_W] = final_tag[(i*4+3)*TAG_W +: TAG_W];
+            assign new_tag[i*TAG_W +: TAG_W] = elim[i] ? base_tag[(i*4)*TAG_W +: TAG_W] : lane_tag[i*TAG_W +: TAG_W];
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,237 @@
+module ren_history #(
+    parameter NUM_PREGS = 320,
+    parameter TAG_W     = $clog2(NUM_PREGS)
+) (
+    input  wire                  clock,
+    input  wire                  reset_n,
+    input  wire                  parity_inject,
+
+    output reg  [6:0]            history_tail,
+    output reg  [6:0]            history_head,
+    output reg  [7:0]            history_count,
+    output wire [6:0]            flight_head,
+    output wire [7:0]            flight_count,
+    output wire                  history_can_alloc,
+
+    input  wire                  history_write,
+    input  wire [5:0]            history_dst_valid,
+    input  wire [5:0]            history_dst_file,
+    input  wire [29:0]           history_dst_index,
+    input  wire [6*TAG_W-1:0]    history_new_tag,
+    input  wire [6*TAG_W-1:0]    history_old_tag,
+    input  wire [5:0]            history_elim,
+    input  wire [5:0]            history_sync,
+    input  wire [59:0]           history_delta_before,
+    input  wire [59:0]           history_delta_after,
+
+    input  wire                  history_retire,
+
+    input  wire                  rdr_valid,
+    input  wire [6:0]            rdr_group,
+
+    input  wire                  cut_valid,
+    input  wire                  cut_exception,
+    input  wire [6:0]            cut_group,
+    input  wire [5:0]            cut_clear_mask,
+
+    output wire [5:0]            read_dst_valid,
+    output wire [5:0]            read_dst_file,
+    output wire [29:0]           read_dst_index,
+    output wire [6*TAG_W-1:0]    read_new_tag,
+    output wire [6*TAG_W-1:0]    read_old_tag,
+    output wire [59:0]           read_delta_before,
+    output wire [59:0]           read_delta_after,
+    output wire [5:0]            read_parity_error,
+
+    output reg                   walk_valid,
+    output wire                  reclaim_next,
+    output wire                  reclaim_busy
+);
+
+    localparam NEW_LSB    = 7;
+    localparam OLD_LSB    = NEW_LSB + TAG_W;
+    localparam ELIM_BIT   = OLD_LSB + TAG_W;
+    localparam SYNC_BIT   = ELIM_BIT + 1;
+    localparam BEFORE_LSB = SYNC_BIT + 1;
+    localparam AFTER_LSB  = BEFORE_LSB + 10;
+    localparam RECORD_W   = AFTER_LSB + 10;
+
+    reg  [127:0] reclaim;
+    reg  [6:0]   walk_pointer;
+    reg          rewrite_pending;
+    reg  [6:0]   rewrite_pending_group;
+    reg  [5:0]   rewrite_pending_mask;
+
+    // lowest set bit, as a tree
+    function [6:0] first_set;
+        input [127:0] bits;
+        reg   [63:0]  any1;
+        reg   [63:0]  index1;
+        reg   [31:0]  any2;
+        reg   [63:0]  index2;
+        reg   [15:0]  any3;
+        reg   [47:0]  index3;
+        reg   [7:0]   any4;
+        reg   [31:0]  index4;
+        reg   [3:0]   any5;
+        reg   [19:0]  index5;
+        reg   [11:0]  index6;
+        integer b;
+        begin
+            for (b = 0; b < 64; b = b + 1) begin
+                any1[b] = bits[2*b] | bits[2*b+1];
+                index1[b] = ~bits[2*b];
+            end
+            for (b = 0; b < 32; b = b + 1) begin
+                any2[b] = any1[2*b] | any1[2*b+1];
+                index2[2*b +: 2] = any1[2*b] ? {1'b0, index1[2*b]} : {1'b1, index1[2*b+1]};
+            end
+            for (b = 0; b < 16; b = b + 1) begin
+                any3[b] = any2[2*b] | any2[2*b+1];
+                index3[3*b +: 3] = any2[2*b] ? {1'b0, index2[4*b +: 2]} : {1'b1, index2[4*b+2 +: 2]};
+            end
+            for (b = 0; b < 8; b = b + 1) begin
+                any4[b] = any3[2*b] | any3[2*b+1];
+                index4[4*b +: 4] = any3[2*b] ? {1'b0, index3[6*b +: 3]} : {1'b1, index3[6*b+3 +: 3]};
+            end
+            for (b = 0; b < 4; b = b + 1) begin
+                any5[b] = any4[2*b] | any4[2*b+1];
+                index5[5*b +: 5] = any4[2*b] ? {1'b0, index4[8*b +: 4]} : {1'b1, index4[8*b+4 +: 4]};
+            end
+            for (b = 0; b < 2; b = b + 1) begin
+                index6[6*b +: 6] = any5[2*b] ? {1'b0, index5[10*b +: 5]} : {1'b1, index5[10*b+5 +: 5]};
+            end
+            first_set = (any5[0] | any5[1]) ? {1'b0, index6[5:0]} : {1'b1, index6[11:6]};
+        end
+    endfunction
+
+    assign history_can_alloc = ~history_count[7] & ~reclaim[history_tail];
+
+    // ring pointers
+    // flight_head and flight_count describe the ring after this cycle's retire and cut but without its rename,
+    // for the redirect check at the pins
+    wire [6:0] head_next = history_head + {6'd0, history_retire};
+
+    assign flight_head = (cut_valid && cut_exception) ? cut_group + 7'd1 : head_next;
+    assign flight_count = (cut_valid && cut_exception) ? 8'd0
+                        : cut_valid ? {1'b0, cut_group - history_head} + 8'd1 - {7'd0, history_retire}
+                        : history_count - {7'd0, history_retire};
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            history_head <= 7'd0;
+            history_tail <= 7'd0;
+            history_count <= 8'd0;
+        end else begin
+            history_head <= flight_head;
+            history_tail <= cut_valid ? cut_group + 7'd1 : history_tail + {6'd0, history_write};
+            history_count <= flight_count + {7'd0, history_write};
+        end
+    end
+
+    // reclaim walk
+    wire [6:0]   mark_start = cut_group + 7'd1;
+    wire [127:0] from_start = {128{1'b1}} << mark_start;
+    wire [127:0] before_tail = ~({128{1'b1}} << history_tail);
+    wire [127:0] mark_range = (mark_start > history_tail) ? (from_start | before_tail) : (from_start & before_tail);
+
+    wire [127:0] ahead = reclaim & ({128{1'b1}} << walk_pointer);
+    wire [6:0]   walk_address = first_set((ahead != 128'd0) ? ahead : reclaim);
+    wire         walk_read = reset_n & reclaim_busy & ~rdr_valid & ~cut_valid;
+    wire [127:0] walk_clear = {127'd0, walk_read} << walk_address;
+    wire [127:0] reclaim_update = (reclaim & ~walk_clear) | (cut_valid ? mark_range : 128'd0);
+
+    assign reclaim_busy = reclaim != 128'd0;
+    assign reclaim_next = reclaim_update != 128'd0;
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            reclaim <= 128'd0;
+            walk_valid <= 1'b0;
+        end else begin
+            reclaim <= reclaim_update;
+            walk_valid <= walk_read;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (cut_valid) begin
+            walk_pointer <= mark_start;
+        end else if (walk_read) begin
+            walk_pointer <= walk_address + 7'd1;
+        end
+    end
+
+    // cut group rewrite
+    // a redirect that reads the cut group in the cycle of its rewrite would get the old word, so the rewrite
+    // waits a cycle and the valid bits of that read are masked. renaming is stalled or empty while a rewrite is
+    // due, so the rewrite owns the write port then and only the write enable depends on the pins
+    wire       rewrite_want = cut_valid | rewrite_pending;
+    wire [6:0] rewrite_group = cut_valid ? cut_group : rewrite_pending_group;
+    wire [5:0] rewrite_mask = (cut_valid ? cut_clear_mask : 6'd0) | (rewrite_pending ? rewrite_pending_mask : 6'd0);
+    wire       rewrite_blocked = rdr_valid & (rdr_group == rewrite_group);
+    wire       rewrite = rewrite_want & ~rewrite_blocked;
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            rewrite_pending <= 1'b0;
+        end else begin
+            rewrite_pending <= rewrite_want & rewrite_blocked;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (rewrite_want) begin
+            rewrite_pending_group <= rewrite_group;
+            rewrite_pending_mask <= rewrite_mask;
+        end
+    end
+
+    // read port shared by redirect and walk
+    wire       read_enable = rdr_valid | walk_read;
+    wire [6:0] read_address = rdr_valid ? rdr_group : walk_address;
+    wire [6:0] write_address = rewrite_want ? rewrite_group : history_tail;
+
+    // history macros, one per slot
+    genvar i;
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : slot
+            wire [RECORD_W-1:0] record = {
+                history_delta_after[10*i +: 10],
+                history_delta_before[10*i +: 10],
+                history_sync[i],
+                history_elim[i],
+                history_old_tag[TAG_W*i +: TAG_W],
+                history_new_tag[TAG_W*i +: TAG_W],
+                history_dst_index[5*i +: 5],
+                history_dst_file[i],
+                history_dst_valid[i]
+            };
+            wire [62:0] record_bits = {{(63 - RECORD_W){1'b0}}, record};
+            wire [63:0] read_word;
+            wire [63:0] cleared_word = {^read_word[62:1] ^ parity_inject, read_word[62:1], 1'b0};
+            wire        write_enable = rewrite_want ? (rewrite & rewrite_mask[i] & read_word[0]) : history_write;
+
+            ren_sram_128x64 memory (
+                .clock         (clock),
+                .read_enable   (read_enable),
+                .read_address  (read_address),
+                .read_data     (read_word),
+                .write_enable  (write_enable),
+                .write_address (write_address),
+                .write_data    (rewrite_want ? cleared_word : {^record_bits ^ parity_inject, record_bits}),
+                .write_mask    (rewrite_want ? {1'b1, 62'd0, 1'b1} : {64{1'b1}})
+            );
+
+            assign read_dst_valid[i] = read_word[0] & ~(rewrite_pending & rewrite_pending_mask[i]);
+            assign read_dst_file[i] = read_word[1];
+            assign read_dst_index[5*i +: 5] = read_word[6:2];
+            assign read_new_tag[TAG_W*i +: TAG_W] = read_word[NEW_LSB +: TAG_W];
+            assign read_old_tag[TAG_W*i +: TAG_W] = read_word[OLD_LSB +: TAG_W];
+            assign read_delta_before[10*i +: 10] = read_word[BEFORE_LSB +: 10];
+            assign read_delta_after[10*i +: 10] = read_word[AFTER_LSB +: 10];
+            assign read_parity_error[i] = ^read_word;
+        end
+    endgenerate
+
+endmodule

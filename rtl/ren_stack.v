@@ -1,0 +1,187 @@
+module ren_stack (
+    input  wire          clock,
+    input  wire          reset_n,
+    input  wire          mode_stack_en,
+
+    input  wire [29:0]   window_offset,
+    input  wire [5:0]    window_explicit,
+    output wire [5:0]    sync,
+    output wire [47:0]   prefix,
+    output wire [9:0]    delta,
+
+    input  wire          advance,
+    input  wire [6:0]    consume,
+    input  wire          trailing_sync,
+
+    input  wire          restore_valid,
+    input  wire [9:0]    restore_delta,
+
+    input  wire [9:0]    group_delta,
+    input  wire [5:0]    slot_valid,
+    input  wire [5:0]    slot_sync,
+    input  wire [29:0]   slot_offset,
+    input  wire [47:0]   slot_prefix,
+    input  wire [5:0]    slot_stack_base,
+    input  wire [143:0]  slot_disp,
+    output wire [59:0]   slot_delta_before,
+    output wire [59:0]   slot_delta_after,
+    output wire [143:0]  slot_folded_disp
+);
+
+    reg  [9:0]  delta_value;
+    wire        head_sync;
+    wire [59:0] offset;
+    wire [5:0]  mid_sync;
+    wire [69:0] running;
+    wire [69:0] selected;
+    wire [9:0]  delta_next;
+    wire [59:0] carried;
+
+    // carry-save step: three addends to a sum and a carry word
+    function [19:0] compress;
+        input [9:0] a;
+        input [9:0] b;
+        input [9:0] c;
+        begin
+            compress[9:0] = a ^ b ^ c;
+            compress[19:10] = {(a[8:0] & b[8:0]) | (a[8:0] & c[8:0]) | (b[8:0] & c[8:0]), 1'b0};
+        end
+    endfunction
+
+    // a + b == 0 tested without a carry chain, since each bit's carry in must then be a | b of the bit below
+    function is_zero;
+        input [9:0] a;
+        input [9:0] b;
+        begin
+            is_zero = ((a ^ b) == {a[8:0] | b[8:0], 1'b0});
+        end
+    endfunction
+
+    assign delta = delta_value;
+
+    // head sync outside [-464, +463], or with the engine off and a delta left
+    assign head_sync = (~delta_value[9] & (delta_value[8:0] > 9'd463)) | (delta_value[9] & (delta_value[8:0] < 9'd48))
+                     | (~mode_stack_en & (delta_value != 10'd0));
+
+    genvar j;
+    genvar k;
+
+    generate
+        for (j = 0; j < 6; j = j + 1) begin : extend
+            assign offset[j*10 +: 10] = {{5{window_offset[j*5+4]}}, window_offset[j*5 +: 5]};
+        end
+    endgenerate
+
+    // window prefix sums, off the loop
+    assign prefix[7:0] = 8'd0;
+    assign prefix[15:8] = offset[7:0];
+    assign prefix[23:16] = offset[7:0] + offset[17:10];
+    assign prefix[31:24] = offset[7:0] + offset[17:10] + offset[27:20];
+    assign prefix[39:32] = offset[7:0] + offset[17:10] + offset[27:20] + offset[37:30];
+    assign prefix[47:40] = offset[7:0] + offset[17:10] + offset[27:20] + offset[37:30] + offset[47:40];
+
+    // delta at each micro-op, summed from the last explicit access or from the window head
+    generate
+        for (j = 0; j < 7; j = j + 1) begin : segment
+            localparam [5:0] BELOW = (j == 6) ? 6'b111111 : (6'd1 << j) - 6'd1;
+
+            wire [5:0]  restart;
+            wire [5:0]  counted;
+            wire        restarted;
+            wire [59:0] term;
+            wire [9:0]  base;
+            wire [19:0] level_one_low;
+            wire [19:0] level_one_high;
+            wire [19:0] level_two;
+            wire [19:0] level_three;
+            wire [19:0] level_four;
+
+            for (k = 0; k < 6; k = k + 1) begin : addend
+                assign restart[k] = window_explicit[k] & BELOW[k] & ~(|((window_explicit & BELOW) >> (k + 1)));
+                assign counted[k] = BELOW[k] & ~(|(restart >> (k + 1)));
+                assign term[k*10 +: 10] = {10{counted[k]}} & offset[k*10 +: 10];
+            end
+
+            assign restarted = |restart;
+            assign base = (restarted | head_sync) ? 10'd0 : delta_value;
+
+            // seven addends reduced to two
+            assign level_one_low = compress(term[9:0], term[19:10], term[29:20]);
+            assign level_one_high = compress(term[39:30], term[49:40], term[59:50]);
+            assign level_two = compress(level_one_low[9:0], level_one_low[19:10], level_one_high[9:0]);
+            assign level_three = compress(level_two[9:0], level_two[19:10], level_one_high[19:10]);
+            assign level_four = compress(level_three[9:0], level_three[19:10], base);
+
+            if (j < 6) begin : zero_test
+                assign mid_sync[j] = ~is_zero(level_four[9:0], level_four[19:10]);
+            end
+
+            assign running[j*10 +: 10] = level_four[9:0] + level_four[19:10];
+            assign selected[j*10 +: 10] = {10{consume[j]}} & running[j*10 +: 10];
+        end
+    endgenerate
+
+    assign sync = {window_explicit[5:1] & mid_sync[5:1], head_sync | (window_explicit[0] & mid_sync[0])};
+
+    // delta after the group
+    assign delta_next = trailing_sync ? 10'd0
+                      : selected[9:0] | selected[19:10] | selected[29:20] | selected[39:30]
+                      | selected[49:40] | selected[59:50] | selected[69:60];
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            delta_value <= 10'd0;
+        end else if (restore_valid) begin
+            delta_value <= restore_delta;
+        end else if (advance) begin
+            delta_value <= delta_next;
+        end
+    end
+
+    // S2 slot deltas, restarted after each sync
+    generate
+        for (j = 0; j < 6; j = j + 1) begin : slot
+            localparam [5:0] BELOW = (6'd1 << j) - 6'd1;
+
+            wire [5:0]  last_sync;
+            wire [7:0]  sync_prefix;
+            wire [9:0]  base;
+            wire [9:0]  in_force;
+            wire [9:0]  after;
+            wire [10:0] low_sum;
+            wire [13:0] high;
+
+            for (k = 0; k < 6; k = k + 1) begin : earlier_sync
+                assign last_sync[k] = slot_sync[k] & BELOW[k] & ~(|((slot_sync & BELOW) >> (k + 1)));
+            end
+
+            assign sync_prefix = ({8{last_sync[0]}} & slot_prefix[7:0]) | ({8{last_sync[1]}} & slot_prefix[15:8])
+                               | ({8{last_sync[2]}} & slot_prefix[23:16]) | ({8{last_sync[3]}} & slot_prefix[31:24])
+                               | ({8{last_sync[4]}} & slot_prefix[39:32]);
+            assign base = (|last_sync) ? 10'd0 - {{2{sync_prefix[7]}}, sync_prefix} : group_delta;
+            assign in_force = base + {{2{slot_prefix[j*8+7]}}, slot_prefix[j*8 +: 8]};
+            assign after = slot_sync[j] ? 10'd0 : in_force + {{5{slot_offset[j*5+4]}}, slot_offset[j*5 +: 5]};
+
+            // invalid slots carry the delta after the group
+            if (j == 0) begin : first
+                assign carried[9:0] = after;
+            end else begin : later
+                assign carried[j*10 +: 10] = slot_valid[j] ? after : carried[(j-1)*10 +: 10];
+            end
+
+            assign slot_delta_before[j*10 +: 10] = slot_valid[j] ? in_force : carried[j*10 +: 10];
+            assign slot_delta_after[j*10 +: 10] = carried[j*10 +: 10];
+
+            // fold the delta into a stack-relative displacement; the upper bits only step by one
+            assign low_sum = {1'b0, slot_disp[j*24 +: 10]} + {1'b0, in_force};
+            assign high = slot_disp[j*24+10 +: 14];
+            assign slot_folded_disp[j*24 +: 24] = slot_sync[j] ? {{14{in_force[9]}}, in_force}
+                                                : ~slot_stack_base[j] ? slot_disp[j*24 +: 24]
+                                                : {(low_sum[10] == in_force[9]) ? high
+                                                   : low_sum[10] ? high + 14'd1
+                                                   : high - 14'd1,
+                                                   low_sum[9:0]};
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,69 @@
+include = "signoff/garda_ren.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/garda_ren/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/garda_ren/base/6_final.odb"
+gds = "build/flow/results/asap7/garda_ren/base/6_final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/garda_ren_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/garda_ren_scan_shift.sdc"]
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters only its own two-flop synchronizer, which clears at once and releases on its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg.control*"]
+reason = "each CTRL bit crosses to core_clk through its own two-flop synchronizer, and the core takes the modes at a group boundary, so bits that arrive a cycle apart are harmless"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg.request$*"]
+reason = "request level of the four-phase register-port handshake, cfg_clk to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg.answer$*"]
+reason = "answer level of the register-port handshake, core_clk to cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg.request_write*", "cfg.request_address*"]
+reason = "the request fields are written when a request starts and held until it is answered, and the core serves them only after the synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg.answer_data*"]
+reason = "the answer data is written before the answer level rises and held until the next request, and the cfg_clk side captures it only after the synchronized answer level rises"
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps plain flops for scan flops after the floorplan and stitches the chains after global placement, and scan_out is tied low in the RTL"
+
+# register files
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
