@@ -274,7 +274,7 @@ module garda_ren #(
         .group_has_branch   (group_has_branch)
     );
 
-    // stack engine: delta loop in S1, slot deltas and folded displacements in S2
+    // stack engine, the delta loop in S1 and the slot deltas and folded displacements in S2
     ren_stack stack (
         .clock             (core_clk),
         .reset_n           (core_reset_n),
@@ -388,7 +388,8 @@ module garda_ren #(
     ) int_elim (
         .clock         (core_clk),
         .reset_n       (core_reset_n),
-        .add_valid     ({6{group_advance}} & group_elim & ~group_dst_file),
+        .add_request   (group_elim & ~group_dst_file),
+        .add_enable    (group_advance),
         .add_tag       (new_tag),
         .release_valid (release_valid & ~release_file),
         .release_tag   (release_tag),
@@ -402,7 +403,8 @@ module garda_ren #(
     ) vec_elim (
         .clock         (core_clk),
         .reset_n       (core_reset_n),
-        .add_valid     ({6{group_advance}} & group_elim & group_dst_file),
+        .add_request   (group_elim & group_dst_file),
+        .add_enable    (group_advance),
         .add_tag       (new_tag),
         .release_valid (release_valid & release_file),
         .release_tag   (release_tag),
@@ -411,7 +413,7 @@ module garda_ren #(
         .room          (vec_elim_room)
     );
 
-    // S2 tags: map read or an earlier slot's new tag, eliminated moves take source 0
+    // S2 tags from the map read or an earlier slot's new tag, eliminated moves take source 0
     ren_depend #(
         .NUM_PREGS (NUM_PREGS)
     ) depend (

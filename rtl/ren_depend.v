@@ -33,14 +33,29 @@ module ren_depend #(
     wire [23:0]          writer_any;
     wire [5:0]           lane_taker;
     wire [6*TAG_W-1:0]   lane_tag;
+    wire [17:0]          lane_rank;
     wire [24*TAG_W-1:0]  base_tag;
     wire [24*TAG_W-1:0]  final_tag;
+    wire [2:0]           destinations_int;
+    wire [2:0]           destinations_vec;
+    wire [2:0]           candidates_int;
+    wire [2:0]           candidates_vec;
 
     function [2:0] count;
         input [5:0] bits;
         begin
             count = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]}
                   + {2'b00, bits[3]} + {2'b00, bits[4]} + {2'b00, bits[5]};
+        end
+    endfunction
+
+    function [2:0] pick_rank;
+        input [5:0]  select;
+        input [17:0] ranks;
+        begin
+            pick_rank = ({3{select[0]}} & ranks[2:0]) | ({3{select[1]}} & ranks[5:3])
+                      | ({3{select[2]}} & ranks[8:6]) | ({3{select[3]}} & ranks[11:9])
+                      | ({3{select[4]}} & ranks[14:12]) | ({3{select[5]}} & ranks[17:15]);
         end
     endfunction
 
@@ -56,9 +71,14 @@ module ren_depend #(
 
     assign lane_taker = slot_valid & dst_valid & ~elim;
 
-    // each eliminated move takes one free table entry, shared tags are not known yet
-    assign lanes_int = count(lane_taker & ~dst_file);
-    assign lanes_vec = count(lane_taker & dst_file);
+    // each eliminated move takes one free table entry, shared tags are not known yet, so the first room candidates
+    // of a file are eliminated and the lanes needed follow from counts without waiting for each decision
+    assign destinations_int = count(slot_valid & dst_valid & ~dst_file);
+    assign destinations_vec = count(slot_valid & dst_valid & dst_file);
+    assign candidates_int = count(candidate & ~dst_file);
+    assign candidates_vec = count(candidate & dst_file);
+    assign lanes_int = destinations_int - (({1'b0, candidates_int} < room_int) ? candidates_int : room_int[2:0]);
+    assign lanes_vec = destinations_vec - (({1'b0, candidates_vec} < room_vec) ? candidates_vec : room_vec[2:0]);
 
     genvar i;
     genvar r;
@@ -76,6 +96,7 @@ module ren_depend #(
 
             // k-th destination of a file takes the k-th ready tag
             assign rank = count(lane_taker & BELOW & same_file);
+            assign lane_rank[i*3 +: 3] = rank;
             assign lane_tag[i*TAG_W +: TAG_W] = dst_file[i] ? vec_ready_tag[rank*TAG_W +: TAG_W]
                                                             : int_ready_tag[rank*TAG_W +: TAG_W];
 
@@ -83,7 +104,9 @@ module ren_depend #(
                 localparam P = i * 4 + r;
 
                 wire [5:0]       hit;
+                wire [2:0]       writer_rank;
                 wire [TAG_W-1:0] mapped;
+                wire [TAG_W-1:0] bypass;
 
                 if (r < 3) begin : source
                     assign read_file[P] = src_file[i*3+r];
@@ -109,7 +132,10 @@ module ren_depend #(
 
                 assign writer_any[P] = |hit;
                 assign mapped = read_file[P] ? vec_read_tag[P*TAG_W +: TAG_W] : int_read_tag[P*TAG_W +: TAG_W];
-                assign base_tag[P*TAG_W +: TAG_W] = writer_any[P] ? pick(writer[P*6 +: 6], lane_tag) : mapped;
+                // the writer's rank picks its ready tag directly, one select instead of two
+                assign writer_rank = pick_rank(writer[P*6 +: 6], lane_rank);
+                assign bypass = read_file[P] ? vec_ready_tag[writer_rank*TAG_W +: TAG_W] : int_ready_tag[writer_rank*TAG_W +: TAG_W];
+                assign base_tag[P*TAG_W +: TAG_W] = writer_any[P] ? bypass : mapped;
             end
         end
 

@@ -5,7 +5,8 @@ module ren_elim #(
     input  wire                  clock,
     input  wire                  reset_n,
 
-    input  wire [5:0]            add_valid,
+    input  wire [5:0]            add_request,
+    input  wire                  add_enable,
     input  wire [6*TAG_W-1:0]    add_tag,
 
     input  wire [5:0]            release_valid,
@@ -59,7 +60,7 @@ module ren_elim #(
         if (!reset_n) begin
             pending_valid <= 6'b000000;
         end else begin
-            pending_valid <= add_valid;
+            pending_valid <= add_request & {6{add_enable}};
         end
     end
 
@@ -201,13 +202,18 @@ module ren_elim #(
 
     // room for the next group: free entries less this cycle's and the next cycle's adds, from flops where possible
     // entries emptied in this cycle count one cycle later
+    // both outcomes of the add are prepared, the late enable only chooses
     wire [3:0] free_entries;
     wire [3:0] adding;
     wire [3:0] taking;
+    wire [3:0] room_idle;
+    wire [3:0] room_adding;
 
     assign free_entries = ones8(~entry_valid);
     assign taking = {1'b0, ones6(pending_valid)};
-    assign adding = {1'b0, ones6(add_valid)};
+    assign adding = {1'b0, ones6(add_request)};
+    assign room_idle = (taking >= free_entries) ? 4'd0 : free_entries - taking;
+    assign room_adding = (adding >= room_idle) ? 4'd0 : room_idle - adding;
 
     // freed tags reach the free list a cycle later
     always @(posedge clock) begin
@@ -228,7 +234,7 @@ module ren_elim #(
             room <= 4'd8;
         end else begin
             entry_valid <= next_valid;
-            room <= (taking + adding >= free_entries) ? 4'd0 : free_entries - taking - adding;
+            room <= add_enable ? room_adding : room_idle;
         end
     end
 

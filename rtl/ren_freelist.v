@@ -20,13 +20,15 @@ module ren_freelist #(
     reg  [NUM_PREGS-1:0] free_bits;
     reg  [6*TAG_W-1:0]   lane_tag;
     reg  [5:0]           lane_ready;
-    reg  [2:0]           start;
+    reg  [5:0]           start;
 
+    wire [5:0]           rotated_ready;
+    wire [6*TAG_W-1:0]   rotated_tag;
     wire [17:0]          order;
+    wire [5:0]           rotated_used;
+    wire [5:0]           rotated_last;
     wire [5:0]           used;
-    wire [5:0]           last_used;
-    wire [17:0]          start_term;
-    wire [2:0]           start_next;
+    wire [5:0]           start_next;
     wire [5:0]           refill;
     wire [5:0]           found;
     wire [6*TAG_W-1:0]   found_tag;
@@ -53,33 +55,12 @@ module ren_freelist #(
 
     generate
         for (l = 0; l < 6; l = l + 1) begin : lane
-            localparam [2:0] LANE = l;
-            localparam [2:0] NEXT = (l == 5) ? 3'd0 : l + 1;
-
-            wire [5:0]              ahead;
             wire [GROUPS*8-1:0]     share_bits;
             wire [GROUPS-1:0]       group_any;
             wire [GROUPS*8-1:0]     pick;
             wire [GROUPS*8*TAG_W-1:0] pick_term;
 
-            // lanes ahead of this one, counted from the rotating start
-            for (m = 0; m < 6; m = m + 1) begin : rotate
-                localparam [2:0] OTHER = m;
-
-                if (m < l) begin : lower
-                    assign ahead[m] = ~((start > OTHER) & (start <= LANE));
-                end else if (m > l) begin : upper
-                    assign ahead[m] = (start > LANE) & (start <= OTHER);
-                end else begin : self
-                    assign ahead[m] = 1'b0;
-                end
-            end
-
-            assign order[l*3 +: 3] = count(lane_ready & ahead);
-            assign used[l] = lane_ready[l] & (order[l*3 +: 3] < take_count);
-            assign last_used[l] = lane_ready[l] & (take_count != 3'd0) & (order[l*3 +: 3] == take_count - 3'd1);
             assign refill[l] = ~lane_ready[l] | used[l];
-            assign start_term[l*3 +: 3] = {3{last_used[l]}} & NEXT;
 
             // next free tag of the lane's share, lowest first, by groups of eight
             for (q = 0; q < GROUPS * 8; q = q + 1) begin : share
@@ -121,18 +102,52 @@ module ren_freelist #(
             assign found[l] = |group_any;
         end
 
-        // ready tags in lane order
+        // lanes seen from the rotating start, a one-hot lane
+        for (n = 0; n < 6; n = n + 1) begin : rotated
+            localparam [5:0] BELOW = (6'd1 << n) - 6'd1;
+
+            wire [5:0]         ready_from;
+            wire [6*TAG_W-1:0] tag_from;
+
+            for (l = 0; l < 6; l = l + 1) begin : from_start
+                assign ready_from[l] = start[l] & lane_ready[(l+n)%6];
+                assign tag_from[l*TAG_W +: TAG_W] = {TAG_W{start[l]}} & lane_tag[((l+n)%6)*TAG_W +: TAG_W];
+            end
+
+            assign rotated_ready[n] = |ready_from;
+            assign rotated_tag[n*TAG_W +: TAG_W] = tag_from[0*TAG_W +: TAG_W] | tag_from[1*TAG_W +: TAG_W] | tag_from[2*TAG_W +: TAG_W]
+                                                 | tag_from[3*TAG_W +: TAG_W] | tag_from[4*TAG_W +: TAG_W] | tag_from[5*TAG_W +: TAG_W];
+            assign order[n*3 +: 3] = count(rotated_ready & BELOW);
+            assign rotated_used[n] = rotated_ready[n] & (order[n*3 +: 3] < take_count);
+            assign rotated_last[n] = rotated_ready[n] & (take_count != 3'd0) & (order[n*3 +: 3] == take_count - 3'd1);
+        end
+
+        // ready tags in lane order, the first ones taken
         for (n = 0; n < 6; n = n + 1) begin : ordered
             localparam [2:0] RANK = n;
 
             wire [6*TAG_W-1:0] masked;
 
-            for (l = 0; l < 6; l = l + 1) begin : lane_select
-                assign masked[l*TAG_W +: TAG_W] = {TAG_W{lane_ready[l] & (order[l*3 +: 3] == RANK)}} & lane_tag[l*TAG_W +: TAG_W];
+            for (m = 0; m < 6; m = m + 1) begin : position
+                assign masked[m*TAG_W +: TAG_W] = {TAG_W{rotated_ready[m] & (order[m*3 +: 3] == RANK)}} & rotated_tag[m*TAG_W +: TAG_W];
             end
 
             assign ready_tag[n*TAG_W +: TAG_W] = masked[0*TAG_W +: TAG_W] | masked[1*TAG_W +: TAG_W] | masked[2*TAG_W +: TAG_W]
                                                | masked[3*TAG_W +: TAG_W] | masked[4*TAG_W +: TAG_W] | masked[5*TAG_W +: TAG_W];
+        end
+
+        // back to lanes, and the start moves past the last lane taken
+        for (l = 0; l < 6; l = l + 1) begin : unrotate
+            wire [5:0] used_from;
+            wire [5:0] next_from;
+
+            for (m = 0; m < 6; m = m + 1) begin : from_start
+                assign used_from[m] = start[m] & rotated_used[(l-m+6)%6];
+                assign next_from[m] = start[m] & rotated_last[(l-m+5)%6];
+            end
+
+            assign used[l] = |used_from;
+            assign start_next[l] = (take_count == 3'd0) ? start[l] : |next_from;
         end
 
         // releases, a tag already free is refused
@@ -160,16 +175,12 @@ module ren_freelist #(
         end
     endgenerate
 
-    // the start moves past the last lane taken
-    assign start_next = (take_count == 3'd0) ? start
-                      : start_term[2:0] | start_term[5:3] | start_term[8:6] | start_term[11:9] | start_term[14:12] | start_term[17:15];
-
     // state
     always @(posedge clock) begin
         if (!reset_n) begin
             free_bits <= {{(NUM_PREGS-32){1'b1}}, 32'h0000_0000};
             lane_ready <= 6'b000000;
-            start <= 3'd0;
+            start <= 6'b000001;
         end else begin
             free_bits <= (free_bits | release_bits) & ~pick_bits;
             lane_ready <= (lane_ready & ~refill) | (found & refill);

@@ -1666,10 +1666,87 @@ module garda_ren_tb;
         fail("R5: no retire released one tag twice in a group");
     end
     north_paced = 0;
+
+    // every table entry counts past 16 references and back (R6)
+    overwrite_all();
+    shared_counts(0);
+    shared_counts(1);
     traffic_defaults();
     cycles(300);
     count_free_tags();
+
+    // a second round hands out again every tag that the first round took and then released
+    count_free_tags();
     check_counters(1);
+  endtask
+
+  // move r(16+e) <- r(8+e), whose source tag lands in table entry e
+  function automatic micro_op shared_move(bit file, int e);
+    micro_op u = new_uop();
+    u.move = 1;
+    u.dst_valid = 1;
+    u.dst_file = file;
+    u.dst_index = 5'(16 + e);
+    u.src_valid[0] = 1;
+    u.src_file[0] = file;
+    u.src_index[0] = 5'(8 + e);
+    return u;
+  endfunction
+
+  // deliver moves of entry e one group at a time until the wanted number is eliminated
+  task automatic shared_moves(bit file, int e, int size, int wanted);
+    micro_op uops[$];
+    renamed_group g;
+    int moves;
+    int tries;
+    moves = 0;
+    tries = 0;
+    while (moves < wanted && tries < 2 * wanted) begin
+      uops.delete();
+      for (int i = 0; i < size; i++)
+        uops.push_back(shared_move(file, e));
+      deliver(uops, g);
+      tries++;
+      if (g != null)
+        for (int i = 0; i < g.count; i++)
+          if (g.slot[i].elim)
+            moves++;
+    end
+    require(moves >= wanted, $sformatf("%0d eliminated moves of one source in file %0d, entry %0d", wanted, file, e));
+  endtask
+
+  // entries 0 to 6 take 18 references each in turn and are retired. entry 7 can only grow once entry 0 has been
+  // freed, because no move is eliminated while the table has no free entry
+  task automatic shared_counts(bit file);
+    micro_op uops[$];
+    micro_op u;
+    renamed_group g;
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    for (int e = 0; e < 7; e++)
+      shared_moves(file, e, e < 6 ? 2 : 1, 18);
+    shared_moves(file, 7, 1, 1);
+    drain();
+
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    uops.delete();
+    for (int i = 0; i < 2; i++) begin
+      u = new_uop();
+      u.dst_valid = 1;
+      u.dst_file = file;
+      u.dst_index = 5'(i == 0 ? 16 : 8);
+      uops.push_back(u);
+    end
+    deliver(uops, g);
+    ret_enable = 1;
+    cycles(40);
+    ret_enable = 0;
+    shared_moves(file, 7, 1, 17);
+    north_paced = 0;
+    drain();
   endtask
 
   // write every register but RSP once, so that no eliminated move still shares a tag
@@ -1825,6 +1902,10 @@ module garda_ren_tb;
 
   task automatic run_parity();
     bit [31:0] value;
+    bit taken;
+    micro_op uops[$];
+    micro_op u;
+    renamed_group g;
     traffic_defaults();
     p_branch = 200;
     ret_delay_min = 40;
@@ -1839,6 +1920,39 @@ module garda_ren_tb;
     $display("parity: ERR_PARITY %0d after injection", value);
     if (value == 0)
       fail("parity: no error counted after reads of words written with inverted parity");
+
+    // a mispredict uses ten snapshot words and six records, so repeating it saturates the counter
+    cfg_write_word(ADDR_ERR_PARITY, 0);
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    u = new_uop();
+    u.branch = 1;
+    add_source(u, 0, 0);
+    uops.push_back(u);
+    u = new_uop();
+    set_destination(u, 1);
+    uops.push_back(u);
+    deliver(uops, g);
+    north_mode = 0;
+    north_paced = 0;
+    if (g != null) begin
+      for (int n = 0; n < 3; n++)
+        redirect_now(0, g.group, 0, g.snap, taken);
+      cycles(10);
+      cfg_read(ADDR_ERR_PARITY, value);
+      if (value != 48)
+        fail($sformatf("parity: ERR_PARITY reads %0d after three mispredicts on words with inverted parity, expected 48",
+                       value));
+      for (int n = 0; n < 4100; n++)
+        redirect_now(0, g.group, 0, g.snap, taken);
+      cycles(10);
+      cfg_read(ADDR_ERR_PARITY, value);
+      if (value != 32'hffff)
+        fail($sformatf("parity: ERR_PARITY reads %0d after 65648 errors, expected to saturate at 65535", value));
+    end
+    ret_enable = 1;
+    drain();
     write_ctrl(4'h7);
     cfg_write_word(ADDR_ERR_PARITY, 0);
     cfg_read(ADDR_ERR_PARITY, value);
