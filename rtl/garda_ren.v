@@ -1,5 +1,5 @@
 module garda_ren #(
-    parameter NUM_PREGS = 320
+    parameter NUM_PREGS = 256
 ) (
     input  wire                  core_clk,
     input  wire                  core_rst_n,

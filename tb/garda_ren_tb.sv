@@ -3,7 +3,7 @@
 module garda_ren_tb;
   import garda_ren_model_pkg::*;
 
-  localparam int NUM_PREGS = 320;
+  localparam int NUM_PREGS = 256;
   localparam int TAG_W = $clog2(NUM_PREGS);
   localparam int LATENCY_STREAM = 6;
   localparam int RESUME_LATENCY = 3;
