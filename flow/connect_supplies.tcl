@@ -1,0 +1,2 @@
+# cells added by repair have no supply connections until the global rules run again
+global_connect

@@ -1,0 +1,100 @@
+ifndef FLOW_ROOT
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 8
+
+flow_dir = $(FLOW_ROOT)/flow
+flow_results = $(FLOW_WORK)/results/asap7/garda_ren/base
+flow_stamps = $(FLOW_WORK)/stamps
+flow_sdc = $(FLOW_ROOT)/constraints/garda_ren_func.sdc
+flow_verilog = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
+
+-include $(FLOW_WORK)/setup.mk
+
+# ORFS gets the extended don't-use list on its command line, because the platform overwrites
+# DONT_USE_CELLS from the design config.
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(flow_dir)/config.mk FLOW_ROOT=$(FLOW_ROOT) WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)'
+flow_kit = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(flow_dir)/config.mk WORK_HOME=$(FLOW_WORK)
+flow_check = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/checks.tcl
+
+# A stage reruns only when the hash of its inputs' content differs from the one kept after its
+# last good run, or its database is gone: $(1) stage, $(2) input files, $(3) commands,
+# $(4) database.
+define flow_stage
+	@mkdir -p $(flow_stamps)
+	@key=$$(cat $(2) | sha256sum | cut -c1-32); \
+	if [ -f $(4) ] && [ -f $(flow_stamps)/$(1).key ] && [ "$$key" = "$$(cat $(flow_stamps)/$(1).key)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(flow_stamps)/$(1).key; \
+	  set -e; $(3); \
+	  echo $$key > $(flow_stamps)/$(1).key; \
+	fi
+endef
+
+# set-up
+$(FLOW_WORK)/setup.mk: $(flow_dir)/setup.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+	@mkdir -p $(FLOW_WORK)
+	tclsh $< $(FLOW_HOME)/platforms/asap7 \
+	  "$$($(flow_kit) print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
+	  "$$($(flow_kit) print-HOLD_BUF_CELL | sed 's/^HOLD_BUF_CELL: //')" $@
+
+# synthesis
+flow_synth_inputs = $(flow_verilog) $(flow_dir)/config.mk $(flow_dir)/synth.mk $(FLOW_WORK)/setup.mk
+flow_synth_run = $(flow_orfs) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan
+flow_floorplan_inputs = $(flow_results)/1_2_yosys.v $(flow_sdc) $(flow_dir)/config.mk \
+	$(flow_dir)/floorplan.mk $(FLOW_WORK)/setup.mk $(addprefix $(flow_dir)/, \
+	core_size.tcl scan_swap.tcl macros.tcl pdn.tcl checks.tcl)
+flow_floorplan_run = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size; \
+	$(flow_orfs) CORE_UTILIZATION= do-floorplan; \
+	$(flow_check) RUN_LOG_NAME_STEM=2_5_checks FLOW_CHECK_DB=2_floorplan.odb
+
+# placement
+flow_place_inputs = $(flow_stamps)/floorplan.key $(flow_dir)/place.mk \
+	$(addprefix $(flow_dir)/, pins.tcl scan_stitch.tcl connect_supplies.tcl checks.tcl)
+flow_place_run = $(flow_orfs) do-place; \
+	$(flow_check) RUN_LOG_NAME_STEM=3_6_checks FLOW_CHECK_DB=3_place.odb
+
+.PHONY: flow-setup synth floorplan place place-targets place-images flow-cases
+
+flow-setup: $(FLOW_WORK)/setup.mk
+
+synth: flow-setup
+	$(call flow_stage,synth,$(flow_synth_inputs),$(flow_synth_run),$(flow_results)/1_synth.odb)
+	@cmp -s $(flow_sdc) $(flow_results)/1_2_yosys.sdc || \
+	  { cp $(flow_sdc) $(flow_results)/1_2_yosys.sdc; $(flow_orfs) do-1_synth; }
+
+# The core size script reads CORE_UTILIZATION, which ORFS must not see next to DIE_AREA.
+floorplan: synth
+	$(call flow_stage,floorplan,$(flow_floorplan_inputs),$(flow_floorplan_run),$(flow_results)/2_floorplan.odb)
+
+place: floorplan
+	$(call flow_stage,place,$(flow_place_inputs),$(flow_place_run),$(flow_results)/3_place.odb)
+
+# floorplan, scan and Vt targets on the placed block
+place-targets: place
+	openroad -python $(FLOW_ROOT)/scripts/check_floorplan.py $(flow_results)/3_place.odb --work-home $(FLOW_WORK)
+	openroad -python $(FLOW_ROOT)/scripts/slvt_share.py $(flow_results)/3_place.odb
+
+# pictures of the placed block, drawn without a display
+place-images: place
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(flow_results)/3_place.odb \
+	  FLOW_IMAGE_STEM=$(FLOW_WORK)/garda_ren_place openroad -no_init -exit $(flow_dir)/image.tcl
+
+# each bad input must stop the checks
+flow-cases: place
+	@for case in $(sort $(wildcard $(FLOW_ROOT)/tests/cases/flow_*)); do \
+	  name=$$(basename $$case); \
+	  if $(flow_check) RUN_LOG_NAME_STEM=case_$$name FLOW_CHECK_DB=3_place.odb \
+	      FLOW_CHECK_CASE=$$case >/dev/null 2>&1; then \
+	    echo "$$name: not caught"; exit 1; \
+	  fi; \
+	  echo "$$name: caught"; \
+	done
