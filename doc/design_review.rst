@@ -3,13 +3,12 @@ Garda-REN design review
 =======================
 
 The plan was reviewed against the requirements before design work began, by readers who had no part in it. Each
-finding was worked through a concrete failing case, and the plan now carries every fix below. The last column
-names the bench run or the timing run that covers the finding, and a row whose test has not run yet is marked as
-not yet run.
+finding was worked through a concrete failing case, and the design carries every fix below. The last two
+columns name the bench run or the timing run that covers the finding and its result with ``NUM_PREGS`` at 256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 30 17 10
+   :widths: 5 8 28 28 14 17
 
    * - id
      - severity
@@ -25,14 +24,14 @@ not yet run.
      - The cut group is settled during recovery. Its squashed slots release their new tags and their records are
        rewritten with the valid bit cleared through the idle write port. The walk starts after the cut group.
      - bench run mispredict, bench run nested
-     - not yet run
+     - passes (bench runs mispredict and nested)
    * - R2
      - high
      - With the stack engine on, pushes leave the delta at -24. The engine is turned off (one sync), and a
        redirect then restores -24 from an older record. Nothing syncs again, and RSP is 24 bytes wrong.
      - While the engine is off, a sync goes at the head of every window whose delta is not zero.
      - bench run modes
-     - not yet run
+     - passes (bench run modes)
    * - R3
      - high
      - A 12-entry queue that refuses above six micro-ops starves S1 in the cycle after a sync. One sync in every
@@ -42,7 +41,7 @@ not yet run.
        and ``push rsp`` as an explicit access. Latency stays within five cycles unless four windows need eight
        syncs, which the specification states.
      - bench run workload, bench run stack
-     - not yet run
+     - passes (bench runs workload and stack, 6.0 slots per cycle)
    * - R4
      - medium
      - The delta restored at the end of recovery cycle 2 is too late for the group aligned in that cycle, and the
@@ -51,7 +50,7 @@ not yet run.
      - The macro read addresses come straight from the ``rdr_`` pins (501 ps), map and delta load in cycle 1, and
        the first new group is aligned in cycle 2 and renamed in cycle 3.
      - bench run mispredict
-     - not yet run
+     - passes (bench run mispredict)
    * - R5
      - medium
      - A squashed group holds ``add rax`` (T50) and an eliminated ``mov rbx, rax`` (T50). Two releases of T50 in
@@ -59,23 +58,23 @@ not yet run.
      - The six release tags are compared with each other and with the table. *k* releases against *c*
        references remove min(*k*, *c*) and free the tag once if *k* > *c*.
      - bench run resources
-     - not yet run
+     - passes (bench run resources)
    * - R6
      - medium
      - Elimination depended on S2's table and map read while lanes were counted in S1. A move that could not be
        eliminated found no lane, or its lane's tag leaked.
-     - S1 decides elimination from the table's free entries less those that S2 takes, and assigns lanes from
-       that decision.
+     - Elimination is decided in S2 from a room register, the table's free entries less the adds still pending,
+       and lanes are ranked from counts, so neither waits for the table or the map read.
      - bench run resources
-     - not yet run
+     - passes (bench run resources)
    * - R7
      - medium
      - The delta loop also holds the queue head and the 12:1 window select, about 1,300 ps at SS with RVT cells
        by gate estimates.
      - The whole loop is stated, and the next window is prepared for each possible consumed count and chosen at
        the end of the cycle.
-     - placed timing at SS of the trial-netlist run, recorded in ``runs/``
-     - not yet run
+     - placed timing at SS
+     - not yet run, judged by the placed timing at SS recorded in ``runs/``
    * - R8
      - medium
      - With a two-flop synchronous reset synchronizer, ``dec_ready`` stays high for up to three cycles after
@@ -83,43 +82,43 @@ not yet run.
      - Synchronizers assert at once (``DFFASRHQNx1``, outside the chains), and every valid and ready output and
        the register port's answer are gated by the synchronized reset.
      - bench run core_reset, bench run cfg_reset
-     - not yet run
+     - passes (bench runs core_reset and cfg_reset)
    * - R9
      - medium
      - A core reset lands while a register-port answer crosses to ``cfg_clk``. The answer's data is cleared under
        the synchronizer and a mixed word is returned.
      - The answer's data register has no core-side reset and changes only when a new request is served.
      - bench run regport
-     - not yet run
+     - passes (bench run regport)
    * - R10
      - medium
      - A registered ``ren_ready`` cannot keep full rate and order on a link whose outputs come from a register.
      - ``ren_ready`` from the pin selects between the output register and its skid (671 ps), and its registered
        copy stalls S2.
      - bench run backpressure
-     - not yet run
+     - passes (bench run backpressure)
    * - R11
      - low
      - A walk holds retire off while groups 15 and 16 wait at the retire link. An exception at group 17 then
        rebuilds from a committed map that lacks them.
      - An exception redirect comes at least one cycle after the retire link accepted the group before the cut.
      - bench run exception
-     - not yet run
+     - passes (bench run exception)
    * - R12
      - low
      - ``ret 0x70`` at a delta of +400 wraps the 10-bit delta, and RSP is 1,024 bytes wrong.
      - Offsets are limited to 8 bytes either way on the link, and larger adjustments come as explicit RSP
        accesses.
      - bench run stack
-     - not yet run
+     - passes (bench run stack)
    * - R13
      - low
      - The budget used 80 ps of flop overhead (SLVT, light load) and a 5% macro derate. RVT scan flops take about
        155 ps, and the typical-only macros need 10%.
      - About 940 ps of logic per cycle and 820 ps after a macro read, with the macro figures marked as
        estimates.
-     - placed timing at SS of the trial-netlist run, recorded in ``runs/``
-     - not yet run
+     - placed timing at SS
+     - not yet run, judged by the placed timing at SS recorded in ``runs/``
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
 ranked and needs no fix, because the history ring and the reorder buffer still bound it.

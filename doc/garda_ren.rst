@@ -10,13 +10,14 @@ comparison, section on register renaming. The unit also runs the stack engine, e
 map snapshots for branch recovery, and reclaims the tags of squashed micro-ops.
 
 The block is one flat level, ``garda_ren``, on ASAP7. It runs at 0.85 GHz (1.176 ns) on ``core_clk`` and holds
-about 50,000 cells and 16 SRAM macros. At one group per cycle it renames 5.1 billion micro-ops per second, less
+about 85,000 cells and 16 SRAM macros. At one group per cycle it renames 5.1 billion micro-ops per second, less
 one slot for each injected sync micro-op. The ports and everything observable at them are specified in
 ``interface.rst``.
 
-The number of physical registers per file, ``NUM_PREGS``, sets the size of most of the block. It is 320 and may
-be set from 256 to 384. Tags are ``TAG_W`` bits wide, 9 bits from 257 registers up and 8 bits at 256. All figures
-below are for 320.
+The number of physical registers per file, ``NUM_PREGS``, sets the size of most of the block. It may be set from
+256 to 384 and is 256, the size nearest the planned 50,000 cells. Flat synthesis with the flow's settings gives
+84,823 cells at 256, 92,077 at 320 and 95,382 at 384 (run r02 in ``runs/``). Tags are ``TAG_W`` bits wide, 8 bits
+at 256 and 9 bits from 257 up. All figures below are for 256.
 
 Architectural state
 ===================
@@ -29,20 +30,20 @@ Architectural state
      - organization
      - bits
    * - speculative maps
-     - integer and vector, 32 entries of 9 bits each, in flops
-     - 576
+     - integer and vector, 32 entries of 8 bits each, in flops
+     - 512
    * - committed maps
      - the same again, written at retire, the base for an exception
-     - 576
+     - 512
    * - free lists
-     - one bit per tag, 320 per file
-     - 640
+     - one bit per tag, 256 per file
+     - 512
    * - lane ready tags
      - six per file, tag and valid bit
-     - 120
+     - 108
    * - shared-tag tables
      - 8 entries per file of valid bit, tag and 10-bit reference count
-     - 320
+     - 304
    * - stack delta
      - signed, bytes of RSP change not yet applied
      - 10
@@ -59,20 +60,20 @@ Architectural state
 Integer entry 4 is RSP. At reset map entry *i* of each file holds tag *i*, every other tag is free, the delta is
 zero and both rings are empty.
 
-The pipeline adds the input queue (18 micro-ops of 84 bits, 1,512 bits), the S1 register and the output and
-skid registers (2 x 674 bits). With the ring pointers and the register port this comes to about 6,400 flops, an
-estimate that the first synthesis replaces.
+The pipeline adds the input queue (18 micro-ops of 85 bits, 1,530 bits), the S1 register and the output and
+skid registers (2 x 644 bits). With the ring pointers and the register port this comes to about 6,200 flops, as
+synthesis confirms.
 
-A snapshot holds both speculative maps as they stood before its group, 2 x 288 = 576 bits. It is written as one
+A snapshot holds both speculative maps as they stood before its group, 2 x 256 = 512 bits. It is written as one
 word in each of the ten macros at the snapshot's number. Macros 0 to 4 hold the integer map and 5 to 9 the
-vector map. A map is taken as one vector with entry *e* at bit ``TAG_W`` x *e* and cut into five 63-bit pieces,
-one for each word, so with 9-bit tags a word holds exactly seven entries (7, 7, 7, 7 and 4). Unused bits are
-zero, and bit 63 holds even parity over bits 0 to 62, so 586 of the 640 bits carry information.
+vector map. A map is taken as one vector with entry *e* at bit ``TAG_W`` x *e* and cut into 63-bit pieces, one
+for each word, so the words carry 63, 63, 63, 63 and 4 bits and some entries straddle two words. Unused bits are
+zero, and bit 63 holds even parity over bits 0 to 62, so 522 of the 640 bits carry information.
 
 A history record describes one output slot, and each slot has its own macro, addressed by the group's history
 index. S2 writes all six records of each group in full, including those of empty slots (destination valid
 clear, both deltas equal to the delta after the group). The fields are packed from bit 0 in the order below,
-shown for 9-bit tags. With 8-bit tags the fields above the new tag move down.
+shown for 8-bit tags. With 9-bit tags the fields above the new tag move up.
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +87,19 @@ shown for 9-bit tags. With 8-bit tags the fields above the new tag move down.
      - destination file (0 integer, 1 vector)
    * - 6:2
      - destination index
-   * - 15:7
+   * - 14:7
      - new tag
-   * - 24:16
+   * - 22:15
      - old tag
-   * - 25
+   * - 23
      - eliminated move
-   * - 26
+   * - 24
      - sync micro-op
-   * - 36:27
+   * - 34:25
      - delta before the slot
-   * - 46:37
+   * - 44:35
      - delta after the slot
-   * - 62:47
+   * - 62:45
      - zero
    * - 63
      - even parity over bits 0 to 62
@@ -119,16 +120,20 @@ Pipeline
        cycle
    * - S1 align
      - aligned group
-     - takes up to six slots in program order, inserts syncs, folds the delta, decides which moves are
-       eliminated, assigns allocation lanes, compares each source and destination with the earlier destinations
-       of the group, and decodes each destination to a one-hot entry select
+     - takes up to six micro-ops in program order, sums their offsets, inserts syncs, updates the delta, marks
+       the moves that may be eliminated and aligns the micro-ops to output slots
    * - S2 rename
      - maps, free lists, output register and skid
-     - reads all sources and old destinations, takes new tags, writes the maps, the history and the snapshot,
-       and drives the renamed group down the strip to the output register
+     - compares each source and destination with the earlier destinations of the group, ranks the
+       destinations onto allocation lanes, decides which moves are eliminated, reads all sources and old
+       destinations, takes new tags, writes the maps, works out the delta at each slot and folds it into the
+       displacements, writes the history and the snapshot, and drives the renamed group down the strip to the
+       output register
 
 A group accepted in cycle *n* is aligned in cycle *n* + 1, renamed in *n* + 2 and shown on the south pins in
-*n* + 3. Three cycles is the latency through an empty queue with ``ren_ready`` high.
+*n* + 3. Three cycles is the latency through an empty queue with ``ren_ready`` high. The in-group compares, lane
+ranks, elimination decision, slot deltas and displacement folding are done in S2 rather than S1, to leave S1's
+cycle to the delta loop.
 
 The queue threshold follows from two conditions. A group refused at 12 or more micro-ops still leaves six for the
 next window after S1 has taken six, so the window never runs dry while groups are offered and each sync costs
@@ -164,17 +169,17 @@ Units
    * - unit
      - job
    * - ``ren_align``
-     - input queue, window of six slots, sync insertion
+     - input queue, window of six micro-ops, sync insertion, elimination candidates
    * - ``ren_stack``
-     - delta, prefix sums, the overflow band, displacement folding
+     - delta, prefix sums, the overflow band, slot deltas, displacement folding
    * - ``ren_depend``
-     - in-group bypass selects for sources and old destinations
+     - in-group compares and bypass selects, lane ranks, elimination decision
    * - ``ren_map`` (x2)
      - speculative and committed map of one file, 24 read ports, six write ports, restore, readback port
    * - ``ren_freelist`` (x2)
      - free bit vector, six lanes with a ready tag each, six releases a cycle
    * - ``ren_elim`` (x2)
-     - shared-tag table, reference counts, release comparison
+     - shared-tag table, reference counts, release comparison, room for elimination
    * - ``ren_ckpt``
      - snapshot ring and the ten 64x64 macros
    * - ``ren_history``
@@ -211,15 +216,18 @@ a window may start anywhere in [-464, +463] within the range [-512, +511]. While
 sync also goes at the head of each window whose delta is not zero. Offsets are still summed then, because the
 south link carries no offset, and a redirect that restores an old delta is corrected at the next window. Each
 sync takes exactly one output slot and an integer tag, and the micro-ops it displaces move to the next group.
+S2 works out the delta in force at each slot from the S1 prefix sums, restarting after each sync, and folds it
+into the displacements.
 
 Allocation and release
 ======================
 
-Each file's free list is split into six lanes. A lane holds one prefetched ready tag and the free bits of its
-share of the tags. The *k*-th destination of a group in a file takes the *k*-th ready lane, counted round-robin
-from a start that rotates with each group. A lane that hands out its tag finds the next free bit in its share in the
-same cycle. S1 counts each file's destinations and assigns the lanes, so S2 only selects. A group waits in S1
-only when fewer lanes are ready than it has destinations in a file.
+Each file's free list is split into six lanes. Lane *l* holds the free bits of the tags equal to *l* modulo 6 and
+one prefetched ready tag among them. The *k*-th destination of a group in a file that is not an eliminated move
+takes the *k*-th ready lane, counted from a start that moves past the last lane taken. A lane that hands out its
+tag finds the next free bit in its share in the same cycle. The ranks come from per-file counts of destinations and
+candidates in slot order, so they do not wait for the elimination of each move. A group stays in the S1 register
+while fewer lanes are ready than it needs in a file.
 
 Six release ports per file serve retire and recovery. The release tags of a cycle come from one source, chosen
 in this order: a retire record, the settlement of a cut group, then the walk. ``ret_ready`` is low while a
@@ -233,10 +241,13 @@ A register move whose destination and source are in the same file can be elimina
 set. The eliminated move takes its source's tag as its new tag and adds one reference to that tag in the file's
 shared-tag table. Several eliminated moves of one source share one entry.
 
-S1 decides which moves are eliminated. It eliminates only if the table's free entries, less those the group in
-S2 is taking, cover all eliminable moves in the window at one entry each. The decision therefore does not wait
-for S2's map read, and a move that is not eliminated has its lane assigned in S1 like any other destination.
-When the table has no room the move is renamed normally and nothing waits.
+S1 marks a move as a candidate when its file's mode bit is set, unless the nearest earlier micro-op of the window
+that writes its source 0 is itself a move. An eliminated move's tag therefore never comes through another
+eliminated move. S2 eliminates the first *room* candidates of each file in slot order. Room is a register that
+holds the table's free entries less the moves eliminated by the two groups renamed before, because a group's adds
+enter the table one cycle after S2. Entries emptied by releases count one cycle late, and each candidate counts one
+entry even when it shares its source with another. The decision therefore waits neither for the table nor for the
+map read. A candidate beyond the room is renamed normally and nothing waits.
 
 The six release tags of a cycle are compared with each other and with the table. When *k* releases of one tag
 meet *c* extra references, min(*k*, *c*) references are removed, and the tag is freed once if *k* is greater
@@ -253,7 +264,8 @@ taken, and any group waits when all 128 history entries are taken or the next on
 A redirect names a group, a slot and, for a mispredict, the snapshot. The map is rebuilt from a base plus the
 kept slots of the cut group, which are read from that group's history records. The base is the snapshot for a
 mispredict, whose branch slot is kept, and the committed map for an exception, whose faulting slot is not. The
-delta comes from the record of the cut slot. The history tail moves to the group after the cut.
+delta comes from the record of the cut slot. The history tail moves to the group after the cut. A mispredict
+cuts the snapshot ring after ``rdr_snap``, and an exception empties it at its head.
 
 .. list-table::
    :header-rows: 1
@@ -267,19 +279,20 @@ delta comes from the record of the cut slot. The history tail moves to the group
        registered at the east edge
    * - 1
      - queue, S1 and S2 cleared, map loaded from the base and the kept slots, delta set, squashed records of
-       the cut group rewritten, newer entries marked for reclaim
+       the cut group rewritten, the cut group's releases and commits captured, newer entries marked for
+       reclaim, ``ret_ready`` low, tags of a retire accepted in cycle 0 released
    * - 2
-     - first new group aligned with the restored delta, the cut group's tags released, first walk read
+     - first new group aligned with the restored delta, the cut group's tags released and an exception's kept
+       slots committed, first walk read
    * - 3
-     - first new group renamed, first walked entry released
+     - first new group renamed
    * - 4
-     - first new group on the south pins
+     - first new group on the south pins, first walked entry released
 
-The test whether the redirect names a group in flight is made twice. In cycle 0 it runs from the pins and
-decides whether the output register, the skid and ``dec_ready`` are acted on, so that they stay plain register
-outputs. In cycle 1 it runs from the east-edge register for everything else. Both judge the groups in flight at
-the start of cycle 0, so they always agree. A redirect that names no group in flight is counted and has no other
-effect.
+The test whether the redirect names a group in flight is made once, in cycle 0 from the pins, against the
+groups in flight at the start of that cycle. It decides whether the output register, the skid and ``dec_ready``
+are acted on, so that they stay plain register outputs, and its registered copy starts cycle 1. A redirect that
+names no group in flight is counted and changes no state.
 
 The cut group is settled during the recovery. Its squashed slots release their new tags, and their records are
 rewritten in cycle 1 through the idle write port with the destination valid bit cleared and bit 63 set to the new
@@ -287,11 +300,14 @@ word's parity (``wmask_in`` bits 0 and 63), so no later walk can release them ag
 slots also commit. This writes the committed map and releases their old tags. Each newer history entry gets its
 pending-reclaim bit set.
 
-The walk starts at the group after the cut in cycle 2 and visits one marked entry a cycle, up to the farthest tail
-that any redirect left. It releases the new tags of the valid destinations of each marked entry and clears its bit.
-Renaming waits whenever the tail would reach a marked entry. A second redirect during a walk, in any cycle
-including cycle 1 of a recovery, only moves the start and extends the marks, because entries already walked are no
-longer marked. When a second redirect in cycle 1 names the group being settled, its history read would meet the
+The walk starts at the group after the cut in cycle 2 and reads one marked entry a cycle, up to the farthest tail
+that any redirect left. It clears the entry's bit as it reads it, and two cycles later, once the read data has
+been registered, releases the new tags of the entry's valid destinations. Renaming waits whenever the tail entry
+is marked. A redirect at the pins takes the history read port in its cycle, so the walk pauses for one cycle.
+When a redirect that is ignored arrives in cycle 2 of a recovery with a walk, the group after the cut is read a
+cycle late and the first new group is renamed in cycle 4. A second redirect during a walk, in any cycle including
+cycle 1 of a recovery, only moves the start and extends the marks, because entries already walked are no longer
+marked. When a second redirect in cycle 1 names the group being settled, its history read would meet the
 rewrite at one address and return the old word. The rewrite then waits one cycle and the settled slots' valid bits
 are masked in the read data, so their tags are not released twice.
 
@@ -332,7 +348,8 @@ Floorplan
 =========
 
 The block is a north-south strip of about 4:1, with the decoder to the north and the schedulers to the south.
-Each link enters at the edge that faces its neighbour.
+Each link enters at the edge that faces its neighbour. The pitches and widths below are for the planned core of
+78 by 312 um. The core that the flow sizes from the measured cell area is larger, as recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -350,28 +367,28 @@ Each link enters at the edge that faces its neighbour.
      - 0.152 um
    * - south
      - ``ren_``
-     - 676
+     - 646
      - M5, M7
-     - 0.115 um
+     - 0.121 um
    * - east
      - ``ret_``, ``rdr_``
-     - 178
+     - 166
      - M6
-     - 1.75 um
+     - 1.88 um
    * - west
      - ``cfg_``, ``scan_``, clocks and resets
      - 96
      - M6
      - 3.25 um
 
-The north edge carries 6 x 85 slot bits and the handshake. The south edge carries 6 x 110 slot bits (three
+The north edge carries 6 x 85 slot bits and the handshake. The south edge carries 6 x 105 slot bits (three
 source tags, new and old tag, destination, displacement, payload and flags) and 16 group bits, which include
-the handshake. The east edge carries 10 + 6 x 25 retire bits and 18 redirect bits. The west edge carries the
+the handshake. The east edge carries 10 + 6 x 23 retire bits and 18 redirect bits. The west edge carries the
 75 register-port bits, 17 scan bits and the two clocks and two resets.
 
 The south edge is the tightest. With a pin on every fourth track of each layer (0.192 um on M5, 0.256 um on M7)
-the 78 um edge holds 406 + 304 = 710 pins, and the 676 pins need a width of at least 74 um. The M5 straps take
-some of these tracks, so the estimated outline leaves little margin on this edge.
+the 78 um edge holds 406 + 304 = 710 pins, and the 646 pins need a width of at least 71 um. The flow places the
+pins at least two tracks apart, which needs 38 um with the corner keep-outs and leaves room for the M5 straps.
 
 The 16 macros stand in two columns flush with the west and east core edges. Each column is 8.36 um wide and
 holds five 64x64 macros (28.0 um high) and three 128x64 macros (33.6 um high), 240.8 um in all. The integer
@@ -452,8 +469,7 @@ derated by 10% to 240 ps, and the figures that rest on it are estimates.
 Hold is closed with 8 ps of uncertainty at the fast corner, and at the macro pins with their 50 ps at every
 corner.
 
-The area is set by the first cell count. About 50,000 cells are estimated at 7,400 um2 (0.15 um2 a cell on
-average, flops included). The macros take 10 x 8.36 x 28.0 + 6 x 8.36 x 33.6 = 4,026 um2. At 47% utilization,
-counting cells and macros over the core, the core is (7,400 + 4,026) / 0.47 = 24,300 um2, or 78 by 312 um at
-4:1. The utilization is set low for the wire-bound map tables. This outline is an estimate that the first
-synthesis replaces, and the measured cell area and the outline taken from it are recorded in ``runs/``.
+The core is sized from the synthesized cell area, with each flop counted at the size of its scan flop, and the
+macros' 10 x 8.36 x 28.0 + 6 x 8.36 x 33.6 = 4,026 um2, at 47% utilization over the core and an aspect of 4:1.
+The utilization is set low for the wire-bound map tables. The planned 50,000 cells (7,400 um2) gave the 78 by
+312 um core used above. The measured cell area and the outline taken from it are recorded in ``runs/``.

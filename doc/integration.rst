@@ -2,9 +2,10 @@
 Garda-REN integration notes
 ===========================
 
-Garda-REN is a hard block with a core of about 78 by 312 um, an estimate until the first synthesis. It sits between
-the decoder to the north and the schedulers to the south, with the retire and redirect logic to the east. Its ports
-and behaviour are specified in ``interface.rst`` and its design in ``garda_ren.rst``.
+Garda-REN is a hard block with 16 SRAM macros and about 85,000 cells, built with ``NUM_PREGS`` = 256 physical
+registers per file, so every tag on its ports is 8 bits wide. It sits between the decoder to the north and the
+schedulers to the south, with the retire and redirect logic to the east. Its ports and behaviour are specified in
+``interface.rst`` and its design in ``garda_ren.rst``.
 
 Clocks and resets
 =================
@@ -114,6 +115,6 @@ repository.
 Status
 ======
 
-The block is not signed off yet. The outline, the area and the timing budgets in these documents are estimates
-made before the first synthesis, and the macro figures rest on a typical-only model. The measured figures are
+The block is not signed off yet. All twelve bench runs pass at ``NUM_PREGS`` = 256. The timing budgets are
+estimates, and the macro figures rest on a typical-only model. The measured cell count, outline and timing are
 recorded in ``runs/``, and each item still open stands in ``signoff/pending`` with its figure.

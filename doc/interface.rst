@@ -4,9 +4,9 @@ Garda-REN interface
 
 Garda-REN is seen through four links on ``core_clk``, a register port on ``cfg_clk``, and its clock, reset and
 scan pins. Every port is a packed vector. A field of width *W* in slot *i* occupies bits [*i* x *W* +: *W*], and
-source *j* of slot *i* is item 3 x *i* + *j*. Tags are ``TAG_W`` bits wide, 9 bits for 257 to 384 physical
-registers per file and 8 bits for 256. On a valid/ready link a transfer takes place at a rising edge of
-``core_clk`` at which valid and ready are both high.
+source *j* of slot *i* is item 3 x *i* + *j*. Tags are ``TAG_W`` bits wide, 8 bits for 256 physical registers
+per file and 9 bits for 257 to 384. The block is built with 256, so its tags are 8 bits wide. On a valid/ready
+link a transfer takes place at a rising edge of ``core_clk`` at which valid and ready are both high.
 
 Clock, reset and test pins
 ==========================
@@ -493,9 +493,11 @@ tag is handed out is not specified.
 A slot with ``dec_move`` set, a valid destination and a valid source 0 in the destination's file may be
 eliminated, and only while the file's mode bit (ELIM_INT or ELIM_VEC) is set. An eliminated move shows
 ``ren_elim`` = 1 and source 0's tag as its new tag, and the file's shared-tag table counts one extra reference of
-that tag. Moves of one source share one entry, and each file's table has 8 entries. A move that finds no room is
-renamed normally and nothing waits. Because room is judged across the group being aligned and the group being
-renamed, whether a given move is eliminated while the table is nearly full is not specified.
+that tag. Moves of one source share one entry, and each file's table has 8 entries. A move is renamed normally
+when the nearest earlier slot of its group that writes its source 0 is itself a move. A move that finds no room
+is renamed normally and nothing waits. Room is judged conservatively. Each move counts as one entry, the
+eliminated moves of the two groups before count as taken, and entries emptied by releases count a cycle late.
+Whether a given move is eliminated while the table is nearly full is therefore not specified.
 
 A group that holds a branch in any slot takes the next snapshot, shown by ``ren_snap_valid`` and ``ren_snap``,
 starting from 0 after a core reset and counting modulo 64. The snapshot holds both speculative maps as they
@@ -526,7 +528,8 @@ sets the delta to 0:
   and the delta is not 0.
 
 Offsets are summed and displacements folded whether STACK_EN is set or not. Each sync takes one output slot and
-an integer tag, and the micro-ops it displaces move to the next group.
+an integer tag, and the micro-ops it displaces move to the next group. A sync whose micro-op no longer fits in
+the group still takes the last slot, and the micro-op heads the next group with the delta at 0.
 
 Retirement and release
 ======================
@@ -543,9 +546,9 @@ compared with each other and with the shared-tag table. When *k* releases of one
 min(*k*, *c*) references are removed, and the tag is freed once if *k* is greater than *c*. Each release of a tag
 that is free at the start of the cycle is counted in ERR_FREE and has no other effect.
 
-``ret_ready`` is low during a core reset and in cycle 1 of every redirect. For a redirect that is acted on it
-stays low until the recovery and its walk are over. Otherwise it is high. A retire accepted in the cycle of a
-redirect is processed normally.
+``ret_ready`` is low during a core reset and in cycle 1 of every redirect. For a redirect that is acted on it stays
+low through cycle 2 and, when a walk runs, rises in the cycle of the walk's last release. Otherwise it is high. A
+retire accepted in the cycle of a redirect is processed normally.
 
 When all traffic has ended, with all groups retired and all walks done, each tag is either held by the
 speculative map or free, and never both. The speculative map then equals the committed map. If the block is
@@ -556,7 +559,8 @@ Redirects
 =========
 
 Cycle 0 is the cycle in which ``rdr_valid`` is high at the pins. A redirect is acted on when it names a group
-that is in flight at the start of cycle 0. Then:
+that is in flight at the start of cycle 0, that is after every retire and every redirect taken before cycle 0.
+Then:
 
 * The input queue, the groups in alignment and renaming, and any group accepted on the north link in cycle 0 are
   squashed.
@@ -573,16 +577,16 @@ freed, and the next snapshot is ``rdr_snap`` + 1.
 An exception at slot *s* of group *g*, the oldest group in flight, squashes slots *s* to 5. The speculative map
 becomes the committed map with slots 0 to *s* - 1 of *g* applied in slot order, and these slots also commit,
 which writes the committed map and releases their old tags. The delta becomes the delta before slot *s*. The new
-tags of slots *s* to 5 are released, group *g* leaves flight, and all snapshots are freed. The next snapshot
-number follows the newest snapshot taken before the redirect.
+tags of slots *s* to 5 are released, group *g* leaves flight, and all snapshots are freed. The snapshot ring
+rolls back to its head, so the next snapshot number is the oldest one not yet freed by ``ret_snap_free``.
 
-The walk visits the squashed groups one per cycle and releases their new tags. STATUS bit 1 is set from cycle 1
-until the walk is over. A second redirect may come in any cycle, during cycle 1 of a recovery or during a walk
-included. Each redirect is judged and acted on in its turn. No tag is released twice or lost. A redirect that
-names a group squashed by an earlier one is not in flight.
+The walk visits the squashed groups one per cycle from cycle 2 and releases their new tags from cycle 4. STATUS
+bit 1 is set from cycle 1 until the walk's last release. A second redirect may come in any cycle, during cycle 1
+of a recovery or during a walk included. Each redirect is judged and acted on in its turn. No tag is released
+twice or lost. A redirect that names a group squashed by an earlier one is not in flight.
 
-A redirect that names no group in flight is counted in ERR_GROUP and changes no state. The only other trace it
-leaves is ``ret_ready`` low in its cycle 1.
+A redirect that names no group in flight is counted in ERR_GROUP and changes no state. Its only other traces are
+``ret_ready`` low in its cycle 1 and a pause of one cycle in a running walk.
 
 Timing
 ======
@@ -615,13 +619,16 @@ The cycles below hold while ``ren_ready`` stays high and no redirect or wait int
    * - redirect at the pins
      - 0
    * - ``ren_valid`` low
-     - 1 to 3
+     - 1 to 3 (4)
    * - ``dec_ready`` high
      - 1
    * - group accepted in cycle 1 on the south pins
-     - 4
+     - 4 (5)
    * - ``ret_ready`` low
-     - from 1 until the walk is over
+     - from 1 to 2, or to the cycle before the last walk release
+
+The figures in brackets apply when a redirect that is ignored arrives in cycle 2 while the walk has groups to
+reclaim, because it takes the history read port from the walk for that cycle.
 
 ``dec_ready`` comes from a register and is high while the queue can take a whole group. Its exact formula is not
 part of the interface. With a group offered every cycle, ``ren_ready`` always high, retire keeping pace and syncs
@@ -638,8 +645,9 @@ after the clear. Because the core answers only when it is out of reset, STATUS b
 
 ERR_PARITY counts each macro word whose parity is wrong among the words that the block uses: the ten snapshot
 words of a mispredict, the six records of the cut group of every redirect acted on, and the six records of each
-walk step. The data is used as read. With PARITY_INJECT set, the snapshots and records written carry the wrong
-parity, so each such word counts when it is read. ERR_GROUP counts each retire and each redirect that names a
+walk step. The reads of an ignored redirect and the snapshot read of an exception are not used and not counted.
+The data is used as read. With PARITY_INJECT set, the snapshots and records written carry the wrong parity, so
+each such word counts when it is read. ERR_GROUP counts each retire and each redirect that names a
 group not in flight. ERR_FREE counts as described under retirement.
 
 Mode changes
@@ -685,9 +693,8 @@ Requests that meet
    * - case
      - outcome
    * - a retire and a redirect in one cycle
-     - The retire is processed first. A mispredict may name the group being retired, and that retire must then
-       carry only slots 0 to *s*. Its snapshot is freed, but the restore uses the snapshot as read in cycle 0.
-       Afterwards no group and no snapshot is in flight.
+     - The redirect is judged against the groups in flight at the start of the cycle, and the retire is
+       processed normally. A mispredict must not name the group being retired.
    * - a redirect in cycle 1 of a recovery or during a walk
      - The later redirect is judged against the state left by the earlier one and acted on in turn. Map, delta,
        next index and next snapshot follow the later one. The walk covers the groups squashed by either, and no
@@ -724,9 +731,9 @@ Obligations of the neighbouring units
 * The retire link offers groups in order, oldest first, each group once, with the tags that the south link showed
   for its slots still in flight. ``ret_snap_free`` is set exactly for groups that took a snapshot.
 * A redirect names a group that the south link has delivered and a slot of it that holds a micro-op still in
-  flight. A mispredict names a branch slot and the group's own snapshot. An exception names a slot of the oldest
-  group in flight, comes at least one cycle after the retire link accepted the group before it, and the faulting
-  group is never retired.
+  flight. A mispredict names a branch slot and the group's own snapshot, and never a group whose retire the
+  link has taken, in the same cycle or before. An exception names a slot of the oldest group in flight, comes at
+  least one cycle after the retire link accepted the group before it, and the faulting group is never retired.
 * No redirect is sent during a core reset.
 * The register port follows the four-phase handshake.
 
@@ -743,11 +750,14 @@ follow them.
 * Which free tag is handed out, and whether a move is eliminated while its table is nearly full, are not
   specified.
 * With STACK_EN clear the offsets are still summed and folded, and only the head-of-group sync changes.
-* A redirect is judged against the groups in flight at the start of its cycle 0, and a retire in the same cycle
-  is processed first. A mispredict may name the group retired in that cycle.
+* A redirect is judged against the groups in flight at the start of its cycle 0. A mispredict that names a group
+  retired before that cycle is ignored and counted in ERR_GROUP. The neighbours must not send it, nor one that
+  names the group retired in the same cycle.
 * ``ret_ready`` is low in cycle 1 of each redirect, ignored ones included.
 * ``ret_snap_free`` with no snapshot held has no effect and is not counted.
-* After an exception the snapshot numbers continue after the newest one taken.
+* After an exception the snapshot numbers restart at the ring's head, the oldest snapshot not yet freed. The
+  neighbours can count it, whereas the newest snapshot taken may belong to a group dropped before the south link
+  showed it.
 * An exception that names a group in flight other than the oldest, a slot without a micro-op, and a mispredict
   with the wrong snapshot are not checked. The neighbours must not send them.
 * ERR_FREE counts each release of a tag that is free at the start of the cycle. ERR_PARITY counts each used word
