@@ -93,6 +93,10 @@ module garda_ren #(
     wire [5:0]           group_dst_file;
     wire [29:0]          group_dst_index;
     wire [5:0]           group_candidate;
+    wire [17:0]          group_dst_rank;
+    wire [17:0]          group_candidate_rank;
+    wire [5:0]           group_dst_count;
+    wire [5:0]           group_candidate_count;
     wire [5:0]           group_elim;
     wire [5:0]           group_branch;
     wire [29:0]          group_offset;
@@ -264,6 +268,10 @@ module garda_ren #(
         .group_dst_file     (group_dst_file),
         .group_dst_index    (group_dst_index),
         .group_candidate    (group_candidate),
+        .group_dst_rank     (group_dst_rank),
+        .group_candidate_rank (group_candidate_rank),
+        .group_dst_count    (group_dst_count),
+        .group_candidate_count (group_candidate_count),
         .group_branch       (group_branch),
         .group_offset       (group_offset),
         .group_prefix       (group_prefix),
@@ -311,7 +319,8 @@ module garda_ren #(
         .read_index         (group_read_index),
         .read_tag           (int_read_tag),
         .map_state          (int_map_state),
-        .write_valid        ({6{group_advance}} & group_dst_valid & ~group_dst_file),
+        .write_enable       (group_advance),
+        .write_valid        (group_dst_valid & ~group_dst_file),
         .write_index        (group_dst_index),
         .write_tag          (new_tag),
         .restore_valid      (restore_valid),
@@ -337,7 +346,8 @@ module garda_ren #(
         .read_index         (group_read_index),
         .read_tag           (vec_read_tag),
         .map_state          (vec_map_state),
-        .write_valid        ({6{group_advance}} & group_dst_valid & group_dst_file),
+        .write_enable       (group_advance),
+        .write_valid        (group_dst_valid & group_dst_file),
         .write_index        (group_dst_index),
         .write_tag          (new_tag),
         .restore_valid      (restore_valid),
@@ -364,7 +374,8 @@ module garda_ren #(
         .reset_n     (core_reset_n),
         .ready_tag   (int_ready_tag),
         .ready_count (int_ready_count),
-        .take_count  (group_lanes_int & {3{group_advance}}),
+        .take_count  (group_lanes_int),
+        .take        (group_advance),
         .free_valid  (int_free_valid),
         .free_tag    (int_free_tag),
         .error_free  (int_error_free)
@@ -377,7 +388,8 @@ module garda_ren #(
         .reset_n     (core_reset_n),
         .ready_tag   (vec_ready_tag),
         .ready_count (vec_ready_count),
-        .take_count  (group_lanes_vec & {3{group_advance}}),
+        .take_count  (group_lanes_vec),
+        .take        (group_advance),
         .free_valid  (vec_free_valid),
         .free_tag    (vec_free_tag),
         .error_free  (vec_error_free)
@@ -424,6 +436,10 @@ module garda_ren #(
         .dst_file      (group_dst_file),
         .dst_index     (group_dst_index),
         .candidate     (group_candidate),
+        .dst_rank      (group_dst_rank),
+        .candidate_rank (group_candidate_rank),
+        .dst_count     (group_dst_count),
+        .candidate_count (group_candidate_count),
         .room_int      (int_elim_room),
         .room_vec      (vec_elim_room),
         .elim          (group_elim),

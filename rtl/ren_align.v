@@ -44,6 +44,10 @@ module ren_align (
     output reg  [5:0]    group_dst_file,
     output reg  [29:0]   group_dst_index,
     output reg  [5:0]    group_candidate,
+    output reg  [17:0]   group_dst_rank,
+    output reg  [17:0]   group_candidate_rank,
+    output reg  [5:0]    group_dst_count,
+    output reg  [5:0]    group_candidate_count,
     output reg  [5:0]    group_branch,
     output reg  [29:0]   group_offset,
     output reg  [47:0]   group_prefix,
@@ -109,7 +113,6 @@ module ren_align (
     reg  [23:0]          position;
     reg  [5:0]           uop_emit;
     reg  [5:0]           sync_emit;
-    reg  [6:0]           consume_raw;
     reg  [4:0]           count_next;
     reg                  ready_next;
     reg  [2:0]           head_col_next;
@@ -126,6 +129,14 @@ module ren_align (
     reg  [5:0]           dst_file_next;
     reg  [29:0]          dst_index_next;
     reg  [5:0]           candidate_next;
+    reg  [17:0]          dst_rank_next;
+    reg  [17:0]          candidate_rank_next;
+    reg  [5:0]           dst_count_next;
+    reg  [5:0]           candidate_count_next;
+    reg  [17:0]          uop_dst_rank;
+    reg  [17:0]          uop_candidate_rank;
+    reg  [17:0]          sync_dst_rank;
+    reg  [17:0]          sync_candidate_rank;
     reg  [5:0]           branch_next;
     reg  [29:0]          offset_next;
     reg  [47:0]          prefix_next;
@@ -133,6 +144,14 @@ module ren_align (
     reg  [143:0]         disp_next;
     reg  [143:0]         payload_next;
     wire                 group_clock;
+
+    function [2:0] ones;
+        input [5:0] bits;
+        begin
+            ones = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]}
+                 + {2'b00, bits[3]} + {2'b00, bits[4]} + {2'b00, bits[5]};
+        end
+    endfunction
 
     // north link
     assign dec_ready = ready_flop & reset_n;
@@ -279,23 +298,24 @@ module ren_align (
         end
         trailing_sync = |(sync_emit & ~uop_emit);
 
-        consume_raw[0] = ~uop_emit[0];
+        consume[0] = ~uop_emit[0];
         for (j = 1; j < 6; j = j + 1) begin
-            consume_raw[j] = uop_emit[j-1] & ~uop_emit[j];
+            consume[j] = uop_emit[j-1] & ~uop_emit[j];
         end
-        consume_raw[6] = uop_emit[5];
-        consume = load ? consume_raw : 7'b0000001;
+        consume[6] = uop_emit[5];
     end
 
     assign load = ~recover_flush & (window_count != 3'd0) & (~group_valid | group_advance);
 
     // window control for every consumed count, chosen at the end of the cycle
+    // consume holds the count taken if the window loads, and the late load only picks between taken and kept
     always @(*) begin : control
-        reg  [4:0] source;
-        reg  [4:0] incoming_slot;
-        integer    m;
-        integer    j;
-        integer    c;
+        reg  [4:0]  source;
+        reg  [4:0]  incoming_slot;
+        reg  [35:0] taken;
+        integer     m;
+        integer     j;
+        integer     c;
 
         for (m = 0; m < 12; m = m + 1) begin
             source = m[4:0];
@@ -310,11 +330,12 @@ module ren_align (
         end
 
         for (j = 0; j < 6; j = j + 1) begin
-            control_next[j*6 +: 6] = 6'd0;
+            taken[j*6 +: 6] = 6'd0;
             for (c = 0; c < 7; c = c + 1) begin
-                control_next[j*6 +: 6] = control_next[j*6 +: 6] | ({6{consume[c]}} & extended_control[(j+c)*6 +: 6]);
+                taken[j*6 +: 6] = taken[j*6 +: 6] | ({6{consume[c]}} & extended_control[(j+c)*6 +: 6]);
             end
         end
+        control_next = load ? taken : extended_control[35:0];
     end
 
     // next count, ready and head for every consumed count, chosen at the end of the cycle
@@ -322,26 +343,34 @@ module ren_align (
         reg  [4:0] filled;
         reg  [4:0] left;
         reg  [3:0] column;
+        reg  [4:0] count_taken;
+        reg        ready_taken;
+        reg  [2:0] col_taken;
+        reg  [1:0] row_taken;
         integer    c;
 
         filled = count_effective + {2'b00, accept_count};
-        count_next = 5'd0;
-        ready_next = 1'b0;
-        head_col_next = 3'd0;
-        head_row_next = 2'd0;
+        count_taken = 5'd0;
+        ready_taken = 1'b0;
+        col_taken = 3'd0;
+        row_taken = 2'd0;
         for (c = 0; c < 7; c = c + 1) begin
             left = filled - c[4:0];
             column = {1'b0, head_col} + c[3:0];
-            count_next = count_next | ({5{consume[c]}} & left);
-            ready_next = ready_next | (consume[c] & (left <= 5'd11));
+            count_taken = count_taken | ({5{consume[c]}} & left);
+            ready_taken = ready_taken | (consume[c] & (left <= 5'd11));
             if (column >= 4'd6) begin
-                head_col_next = head_col_next | ({3{consume[c]}} & (column[2:0] - 3'd6));
-                head_row_next = head_row_next | ({2{consume[c]}} & ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1));
+                col_taken = col_taken | ({3{consume[c]}} & (column[2:0] - 3'd6));
+                row_taken = row_taken | ({2{consume[c]}} & ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1));
             end else begin
-                head_col_next = head_col_next | ({3{consume[c]}} & column[2:0]);
-                head_row_next = head_row_next | ({2{consume[c]}} & head_row);
+                col_taken = col_taken | ({3{consume[c]}} & column[2:0]);
+                row_taken = row_taken | ({2{consume[c]}} & head_row);
             end
         end
+        count_next = load ? count_taken : filled;
+        ready_next = load ? ready_taken : (filled <= 5'd11);
+        head_col_next = load ? col_taken : head_col;
+        head_row_next = load ? row_taken : head_row;
     end
 
     // queue pointers
@@ -403,6 +432,49 @@ module ren_align (
         end
     endgenerate
 
+    // per-file ranks and counts of destinations and candidates, so S2 starts its lane choice from flops
+    // they come from window prefix counts and the sync positions, each sync being an integer write
+    always @(*) begin : ranks
+        reg  [20:0] int_below;
+        reg  [20:0] vec_below;
+        reg  [20:0] int_candidates;
+        reg  [20:0] vec_candidates;
+        reg  [5:0]  below;
+        reg  [2:0]  syncs_through;
+        reg  [2:0]  int_count;
+        integer     j;
+        integer     c;
+
+        for (j = 0; j < 7; j = j + 1) begin
+            below = (6'd1 << j) - 6'd1;
+            int_below[j*3 +: 3] = ones(window_dst_valid & ~window_dst_file & below);
+            vec_below[j*3 +: 3] = ones(window_dst_valid & window_dst_file & below);
+            int_candidates[j*3 +: 3] = ones(candidate & ~window_dst_file & below);
+            vec_candidates[j*3 +: 3] = ones(candidate & window_dst_file & below);
+        end
+
+        for (j = 0; j < 6; j = j + 1) begin
+            syncs_through = position[j*4 +: 3] - j[2:0];
+            uop_dst_rank[j*3 +: 3] = window_dst_file[j] ? vec_below[j*3 +: 3] : int_below[j*3 +: 3] + syncs_through;
+            uop_candidate_rank[j*3 +: 3] = window_dst_file[j] ? vec_candidates[j*3 +: 3] : int_candidates[j*3 +: 3];
+            sync_dst_rank[j*3 +: 3] = int_below[j*3 +: 3] + syncs_through - 3'd1;
+            sync_candidate_rank[j*3 +: 3] = int_candidates[j*3 +: 3];
+        end
+
+        // c micro-ops taken, with the syncs before them and a trailing sync in the last slot
+        dst_count_next = 6'd0;
+        candidate_count_next = 6'd0;
+        for (c = 1; c < 7; c = c + 1) begin
+            if (trailing_sync) begin
+                int_count = int_below[c*3 +: 3] + 3'd6 - c[2:0];
+            end else begin
+                int_count = int_below[c*3 +: 3] + position[(c-1)*4 +: 3] - c[2:0] + 3'd1;
+            end
+            dst_count_next = dst_count_next | ({6{consume[c]}} & {vec_below[c*3 +: 3], int_count});
+            candidate_count_next = candidate_count_next | ({6{consume[c]}} & {vec_candidates[c*3 +: 3], int_candidates[c*3 +: 3]});
+        end
+    end
+
     // output slots: each micro-op moves up by the syncs before it
     always @(*) begin : align
         reg        as_uop;
@@ -419,6 +491,8 @@ module ren_align (
         dst_file_next = 6'd0;
         dst_index_next = 30'd0;
         candidate_next = 6'd0;
+        dst_rank_next = 18'd0;
+        candidate_rank_next = 18'd0;
         branch_next = 6'd0;
         offset_next = 30'd0;
         prefix_next = 48'd0;
@@ -442,6 +516,10 @@ module ren_align (
                 dst_index_next[i*5 +: 5] = dst_index_next[i*5 +: 5] | ({5{as_uop}} & window_dst_index[j*5 +: 5])
                                          | ({5{as_sync}} & 5'd4);
                 candidate_next[i] = candidate_next[i] | (as_uop & candidate[j]);
+                dst_rank_next[i*3 +: 3] = dst_rank_next[i*3 +: 3] | ({3{as_uop}} & uop_dst_rank[j*3 +: 3])
+                                        | ({3{as_sync}} & sync_dst_rank[j*3 +: 3]);
+                candidate_rank_next[i*3 +: 3] = candidate_rank_next[i*3 +: 3] | ({3{as_uop}} & uop_candidate_rank[j*3 +: 3])
+                                              | ({3{as_sync}} & sync_candidate_rank[j*3 +: 3]);
                 branch_next[i] = branch_next[i] | (as_uop & window_branch[j]);
                 offset_next[i*5 +: 5] = offset_next[i*5 +: 5] | ({5{as_uop}} & window_offset[j*5 +: 5]);
                 prefix_next[i*8 +: 8] = prefix_next[i*8 +: 8] | ({8{as_uop | as_sync}} & prefix[j*8 +: 8]);
@@ -482,6 +560,10 @@ module ren_align (
         group_dst_file <= dst_file_next;
         group_dst_index <= dst_index_next;
         group_candidate <= candidate_next;
+        group_dst_rank <= dst_rank_next;
+        group_candidate_rank <= candidate_rank_next;
+        group_dst_count <= dst_count_next;
+        group_candidate_count <= candidate_count_next;
         group_branch <= branch_next;
         group_offset <= offset_next;
         group_prefix <= prefix_next;

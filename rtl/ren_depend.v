@@ -9,6 +9,10 @@ module ren_depend #(
     input  wire [5:0]            dst_file,
     input  wire [29:0]           dst_index,
     input  wire [5:0]            candidate,
+    input  wire [17:0]           dst_rank,
+    input  wire [17:0]           candidate_rank,
+    input  wire [5:0]            dst_count,
+    input  wire [5:0]            candidate_count,
     input  wire [3:0]            room_int,
     input  wire [3:0]            room_vec,
     output wire [5:0]            elim,
@@ -31,23 +35,10 @@ module ren_depend #(
     wire [23:0]          read_file;
     wire [143:0]         writer;
     wire [23:0]          writer_any;
-    wire [5:0]           lane_taker;
     wire [6*TAG_W-1:0]   lane_tag;
     wire [17:0]          lane_rank;
     wire [24*TAG_W-1:0]  base_tag;
     wire [24*TAG_W-1:0]  final_tag;
-    wire [2:0]           destinations_int;
-    wire [2:0]           destinations_vec;
-    wire [2:0]           candidates_int;
-    wire [2:0]           candidates_vec;
-
-    function [2:0] count;
-        input [5:0] bits;
-        begin
-            count = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]}
-                  + {2'b00, bits[3]} + {2'b00, bits[4]} + {2'b00, bits[5]};
-        end
-    endfunction
 
     function [2:0] pick_rank;
         input [5:0]  select;
@@ -69,16 +60,10 @@ module ren_depend #(
         end
     endfunction
 
-    assign lane_taker = slot_valid & dst_valid & ~elim;
-
     // each eliminated move takes one free table entry, shared tags are not known yet, so the first room candidates
-    // of a file are eliminated and the lanes needed follow from counts without waiting for each decision
-    assign destinations_int = count(slot_valid & dst_valid & ~dst_file);
-    assign destinations_vec = count(slot_valid & dst_valid & dst_file);
-    assign candidates_int = count(candidate & ~dst_file);
-    assign candidates_vec = count(candidate & dst_file);
-    assign lanes_int = destinations_int - (({1'b0, candidates_int} < room_int) ? candidates_int : room_int[2:0]);
-    assign lanes_vec = destinations_vec - (({1'b0, candidates_vec} < room_vec) ? candidates_vec : room_vec[2:0]);
+    // of a file are eliminated and the lanes needed follow from the counts of S1 without waiting for each decision
+    assign lanes_int = dst_count[2:0] - (({1'b0, candidate_count[2:0]} < room_int) ? candidate_count[2:0] : room_int[2:0]);
+    assign lanes_vec = dst_count[5:3] - (({1'b0, candidate_count[5:3]} < room_vec) ? candidate_count[5:3] : room_vec[2:0]);
 
     genvar i;
     genvar r;
@@ -86,16 +71,19 @@ module ren_depend #(
 
     generate
         for (i = 0; i < 6; i = i + 1) begin : slot
-            localparam [5:0] BELOW = (6'd1 << i) - 6'd1;
-
+            wire [3:0]       room;
+            wire [2:0]       earlier;
+            wire [2:0]       eliminated;
             wire [2:0]       rank;
-            wire [5:0]       same_file;
 
-            assign same_file = dst_file[i] ? dst_file : ~dst_file;
-            assign elim[i] = candidate[i] & ({1'b0, count(candidate & BELOW & same_file)} < (dst_file[i] ? room_vec : room_int));
+            // the k-th candidate of a file is eliminated when k < room, so min(earlier, room) are gone below
+            assign room = dst_file[i] ? room_vec : room_int;
+            assign earlier = candidate_rank[i*3 +: 3];
+            assign elim[i] = candidate[i] & ({1'b0, earlier} < room);
+            assign eliminated = ({1'b0, earlier} < room) ? earlier : room[2:0];
 
             // k-th destination of a file takes the k-th ready tag
-            assign rank = count(lane_taker & BELOW & same_file);
+            assign rank = dst_rank[i*3 +: 3] - eliminated;
             assign lane_rank[i*3 +: 3] = rank;
             assign lane_tag[i*TAG_W +: TAG_W] = dst_file[i] ? vec_ready_tag[rank*TAG_W +: TAG_W]
                                                             : int_ready_tag[rank*TAG_W +: TAG_W];

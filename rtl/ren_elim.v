@@ -25,6 +25,12 @@ module ren_elim #(
 
     reg  [5:0]           pending_valid;
     reg  [6*TAG_W-1:0]   pending_tag;
+    reg  [5:0]           release_held;
+    reg  [6*TAG_W-1:0]   release_held_tag;
+    reg  [47:0]          release_hit;
+    reg  [35:0]          release_pair;
+    wire [47:0]          release_hit_next;
+    wire [35:0]          release_pair_next;
 
     wire [47:0]          pending_entry;
     wire [47:0]          release_entry;
@@ -68,6 +74,24 @@ module ren_elim #(
         pending_tag <= add_tag;
     end
 
+    // release lanes are registered on entry, which keeps the release arbitration out of the count update
+    // their compares with the table are made before the register, against the entries as they will stand
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            release_held <= 6'b000000;
+            release_hit <= 48'd0;
+            release_pair <= 36'd0;
+        end else begin
+            release_held <= release_valid;
+            release_hit <= release_hit_next;
+            release_pair <= release_pair_next;
+        end
+    end
+
+    always @(posedge clock) begin
+        release_held_tag <= release_tag;
+    end
+
     genvar e;
     genvar p;
     genvar r;
@@ -77,20 +101,24 @@ module ren_elim #(
         for (p = 0; p < 6; p = p + 1) begin : lane
             for (e = 0; e < 8; e = e + 1) begin : entry_compare
                 assign pending_entry[p*8+e] = pending_valid[p] & entry_valid[e] & (pending_tag[p*TAG_W +: TAG_W] == entry_tag[e*TAG_W +: TAG_W]);
-                assign release_entry[p*8+e] = release_valid[p] & entry_valid[e] & (release_tag[p*TAG_W +: TAG_W] == entry_tag[e*TAG_W +: TAG_W]);
+                assign release_hit_next[p*8+e] = release_valid[p] & (release_tag[p*TAG_W +: TAG_W] == next_tag[e*TAG_W +: TAG_W]);
+                assign release_entry[p*8+e] = release_hit[p*8+e] & entry_valid[e];
             end
             for (r = 0; r < 6; r = r + 1) begin : lane_compare
                 if (r < p) begin : lower
                     assign pending_same[p*6+r] = pending_valid[p] & pending_valid[r] & (pending_tag[p*TAG_W +: TAG_W] == pending_tag[r*TAG_W +: TAG_W]);
-                    assign release_same[p*6+r] = release_valid[p] & release_valid[r] & (release_tag[p*TAG_W +: TAG_W] == release_tag[r*TAG_W +: TAG_W]);
+                    assign release_pair_next[p*6+r] = release_valid[p] & release_valid[r] & (release_tag[p*TAG_W +: TAG_W] == release_tag[r*TAG_W +: TAG_W]);
+                    assign release_same[p*6+r] = release_pair[p*6+r];
                 end else if (r > p) begin : upper
                     assign pending_same[p*6+r] = pending_same[r*6+p];
+                    assign release_pair_next[p*6+r] = 1'b0;
                     assign release_same[p*6+r] = release_same[r*6+p];
                 end else begin : self
                     assign pending_same[p*6+r] = pending_valid[p];
-                    assign release_same[p*6+r] = release_valid[p];
+                    assign release_pair_next[p*6+r] = 1'b0;
+                    assign release_same[p*6+r] = release_held[p];
                 end
-                assign pending_release[p*6+r] = pending_valid[p] & release_valid[r] & (pending_tag[p*TAG_W +: TAG_W] == release_tag[r*TAG_W +: TAG_W]);
+                assign pending_release[p*6+r] = pending_valid[p] & release_held[r] & (pending_tag[p*TAG_W +: TAG_W] == release_held_tag[r*TAG_W +: TAG_W]);
             end
         end
     endgenerate
@@ -196,7 +224,7 @@ module ren_elim #(
                                     | ({3{entry_hits[6]}} & (few[6] ? entry_count[6*COUNT_W +: 3] : 3'd7))
                                     | ({3{entry_hits[7]}} & (few[7] ? entry_count[7*COUNT_W +: 3] : 3'd7));
             assign references = {1'b0, entry_references} + {1'b0, ones6(pending_hits)};
-            assign freed[r] = release_valid[r] & ~(|(same & BELOW)) & ({1'b0, ones6(same)} > references);
+            assign freed[r] = release_held[r] & ~(|(same & BELOW)) & ({1'b0, ones6(same)} > references);
         end
     endgenerate
 
@@ -225,7 +253,7 @@ module ren_elim #(
     end
 
     always @(posedge clock) begin
-        free_tag <= release_tag;
+        free_tag <= release_held_tag;
     end
 
     always @(posedge clock) begin

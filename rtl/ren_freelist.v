@@ -8,6 +8,7 @@ module ren_freelist #(
     output wire [6*TAG_W-1:0]    ready_tag,
     output wire [2:0]            ready_count,
     input  wire [2:0]            take_count,
+    input  wire                  take,
 
     input  wire [5:0]            free_valid,
     input  wire [6*TAG_W-1:0]    free_tag,
@@ -22,12 +23,14 @@ module ren_freelist #(
     reg  [5:0]           lane_ready;
     reg  [5:0]           start;
 
-    wire [5:0]           rotated_ready;
-    wire [6*TAG_W-1:0]   rotated_tag;
-    wire [17:0]          order;
-    wire [5:0]           rotated_used;
-    wire [5:0]           rotated_last;
+    reg  [35:0]          rank_select;
+    reg  [2:0]           ready_lanes;
     wire [5:0]           used;
+    wire [5:0]           last;
+    wire [7*36-1:0]      select_taking;
+    wire [20:0]          count_taking;
+    wire [35:0]          rank_select_next;
+    wire [2:0]           ready_count_next;
     wire [5:0]           start_next;
     wire [5:0]           refill;
     wire [5:0]           found;
@@ -46,12 +49,39 @@ module ren_freelist #(
     endfunction
 
     genvar l;
-    genvar m;
     genvar n;
     genvar q;
     genvar t;
 
-    assign ready_count = count(lane_ready);
+    // lane l holds the k-th ready tag from the start when rank_select[k*6+l] is set
+    function [35:0] ranked;
+        input [5:0] first;
+        input [5:0] ready;
+        reg   [5:0] rotated;
+        reg   [2:0] order;
+        integer     i;
+        integer     j;
+        integer     b;
+        begin
+            for (i = 0; i < 6; i = i + 1) begin
+                rotated[i] = 1'b0;
+                for (b = 0; b < 6; b = b + 1) begin
+                    rotated[i] = rotated[i] | (first[b] & ready[(b+i)%6]);
+                end
+            end
+            ranked = 36'd0;
+            for (i = 0; i < 6; i = i + 1) begin
+                order = count(rotated & ((6'd1 << i) - 6'd1));
+                for (j = 0; j <= i; j = j + 1) begin
+                    for (b = 0; b < 6; b = b + 1) begin
+                        ranked[j*6+(b+i)%6] = ranked[j*6+(b+i)%6] | (rotated[i] & first[b] & (order == j[2:0]));
+                    end
+                end
+            end
+        end
+    endfunction
+
+    assign ready_count = ready_lanes;
 
     generate
         for (l = 0; l < 6; l = l + 1) begin : lane
@@ -102,55 +132,67 @@ module ren_freelist #(
             assign found[l] = |group_any;
         end
 
-        // lanes seen from the rotating start, a one-hot lane
-        for (n = 0; n < 6; n = n + 1) begin : rotated
-            localparam [5:0] BELOW = (6'd1 << n) - 6'd1;
-
-            wire [5:0]         ready_from;
-            wire [6*TAG_W-1:0] tag_from;
-
-            for (l = 0; l < 6; l = l + 1) begin : from_start
-                assign ready_from[l] = start[l] & lane_ready[(l+n)%6];
-                assign tag_from[l*TAG_W +: TAG_W] = {TAG_W{start[l]}} & lane_tag[((l+n)%6)*TAG_W +: TAG_W];
-            end
-
-            assign rotated_ready[n] = |ready_from;
-            assign rotated_tag[n*TAG_W +: TAG_W] = tag_from[0*TAG_W +: TAG_W] | tag_from[1*TAG_W +: TAG_W] | tag_from[2*TAG_W +: TAG_W]
-                                                 | tag_from[3*TAG_W +: TAG_W] | tag_from[4*TAG_W +: TAG_W] | tag_from[5*TAG_W +: TAG_W];
-            assign order[n*3 +: 3] = count(rotated_ready & BELOW);
-            assign rotated_used[n] = rotated_ready[n] & (order[n*3 +: 3] < take_count);
-            assign rotated_last[n] = rotated_ready[n] & (take_count != 3'd0) & (order[n*3 +: 3] == take_count - 3'd1);
-        end
-
-        // ready tags in lane order, the first ones taken
+        // ready tags in rank order, from the registered rank select
         for (n = 0; n < 6; n = n + 1) begin : ordered
-            localparam [2:0] RANK = n;
-
             wire [6*TAG_W-1:0] masked;
 
-            for (m = 0; m < 6; m = m + 1) begin : position
-                assign masked[m*TAG_W +: TAG_W] = {TAG_W{rotated_ready[m] & (order[m*3 +: 3] == RANK)}} & rotated_tag[m*TAG_W +: TAG_W];
+            for (l = 0; l < 6; l = l + 1) begin : lane_term
+                assign masked[l*TAG_W +: TAG_W] = {TAG_W{rank_select[n*6+l]}} & lane_tag[l*TAG_W +: TAG_W];
             end
 
             assign ready_tag[n*TAG_W +: TAG_W] = masked[0*TAG_W +: TAG_W] | masked[1*TAG_W +: TAG_W] | masked[2*TAG_W +: TAG_W]
                                                | masked[3*TAG_W +: TAG_W] | masked[4*TAG_W +: TAG_W] | masked[5*TAG_W +: TAG_W];
         end
 
-        // back to lanes, and the start moves past the last lane taken
-        for (l = 0; l < 6; l = l + 1) begin : unrotate
-            wire [5:0] used_from;
-            wire [5:0] next_from;
+        // the first take_count ranks are used, and the start moves past the last lane taken
+        for (l = 0; l < 6; l = l + 1) begin : lane_use
+            wire [5:0] used_rank;
+            wire [5:0] last_rank;
 
-            for (m = 0; m < 6; m = m + 1) begin : from_start
-                assign used_from[m] = start[m] & rotated_used[(l-m+6)%6];
-                assign next_from[m] = start[m] & rotated_last[(l-m+5)%6];
+            for (n = 0; n < 6; n = n + 1) begin : rank_term
+                assign used_rank[n] = rank_select[n*6+l] & (n < take_count);
+                assign last_rank[n] = rank_select[n*6+l] & (n == take_count - 3'd1);
             end
 
-            assign used[l] = |used_from;
-            assign start_next[l] = (take_count == 3'd0) ? start[l] : |next_from;
+            assign used[l] = take & (|used_rank);
+            assign last[l] = |last_rank;
         end
 
-        // releases, a tag already free is refused
+        // next rank select and ready count for every take count, chosen by the late take at the end
+        for (t = 0; t < 7; t = t + 1) begin : outcome
+            wire [5:0]  used_taking;
+            wire [5:0]  last_taking;
+            wire [5:0]  start_taking;
+            wire [5:0]  ready_taking;
+
+            for (l = 0; l < 6; l = l + 1) begin : lane_state
+                wire [5:0] used_rank;
+
+                for (n = 0; n < 6; n = n + 1) begin : rank_term
+                    assign used_rank[n] = rank_select[n*6+l] & (n < t);
+                end
+
+                assign used_taking[l] = |used_rank;
+                if (t == 0) begin : none
+                    assign last_taking[l] = 1'b0;
+                end else begin : some
+                    assign last_taking[l] = rank_select[(t-1)*6+l];
+                end
+            end
+
+            assign start_taking = (t == 0) ? start : {last_taking[4:0], last_taking[5]};
+            assign ready_taking = (lane_ready & ~(~lane_ready | used_taking)) | (found & (~lane_ready | used_taking));
+            assign select_taking[t*36 +: 36] = ranked(start_taking, ready_taking);
+            assign count_taking[t*3 +: 3] = count(ready_taking);
+        end
+
+        assign rank_select_next = take ? select_taking[take_count*36 +: 36] : select_taking[35:0];
+        assign ready_count_next = take ? count_taking[take_count*3 +: 3] : count_taking[2:0];
+        assign start_next = (take & (take_count != 3'd0)) ? {last[4:0], last[5]} : start;
+
+        // releases, a tag already free or held in a ready lane is refused
+        // a tag already free is set again unchanged, so only the lane compare gates the set and the wide free test
+        // feeds nothing but the error count
         for (n = 0; n < 6; n = n + 1) begin : release_lane
             wire [5:0] in_lane;
 
@@ -165,7 +207,7 @@ module ren_freelist #(
             end
 
             assign error_free[n] = free_valid[n] & ((|(release_decode[n*NUM_PREGS +: NUM_PREGS] & free_bits)) | (|in_lane));
-            assign release_accept[n] = free_valid[n] & ~error_free[n];
+            assign release_accept[n] = free_valid[n] & ~(|in_lane);
         end
 
         for (t = 0; t < NUM_PREGS; t = t + 1) begin : release_bit
@@ -181,10 +223,14 @@ module ren_freelist #(
             free_bits <= {{(NUM_PREGS-32){1'b1}}, 32'h0000_0000};
             lane_ready <= 6'b000000;
             start <= 6'b000001;
+            rank_select <= 36'd0;
+            ready_lanes <= 3'd0;
         end else begin
             free_bits <= (free_bits | release_bits) & ~pick_bits;
             lane_ready <= (lane_ready & ~refill) | (found & refill);
             start <= start_next;
+            rank_select <= rank_select_next;
+            ready_lanes <= ready_count_next;
         end
     end
 

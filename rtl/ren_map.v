@@ -10,6 +10,7 @@ module ren_map #(
     output wire [24*TAG_W-1:0]   read_tag,
     output wire [32*TAG_W-1:0]   map_state,
 
+    input  wire                  write_enable,
     input  wire [5:0]            write_valid,
     input  wire [29:0]           write_index,
     input  wire [6*TAG_W-1:0]    write_tag,
@@ -44,6 +45,7 @@ module ren_map #(
     end
 
     // the restore overlay shares the slot write lanes, which are idle in a recovery cycle
+    // the slot lanes carry the group's destinations and the late write enable only gates the entry update
     assign lane_valid = restore_valid ? restore_lane_valid : write_valid;
     assign lane_index = restore_valid ? restore_lane_index : write_index;
     assign lane_tag = restore_valid ? restore_lane_tag : write_tag;
@@ -99,7 +101,7 @@ module ren_map #(
             always @(posedge clock) begin
                 if (!reset_n) begin
                     speculative <= RESET_TAG;
-                end else if (|write_hit) begin
+                end else if ((|write_hit) & (write_enable | restore_valid)) begin
                     speculative <= write_data;
                 end else if (restore_valid) begin
                     speculative <= restore_source;

@@ -139,28 +139,70 @@ module ren_stack (
     end
 
     // S2 slot deltas, restarted after each sync
+    // every base is summed in parallel, the group delta or the prefix at each earlier sync, and the sync flags
+    // only choose among the sums, so the displacement fold does not wait for the sync decode
     generate
         for (j = 0; j < 6; j = j + 1) begin : slot
             localparam [5:0] BELOW = (6'd1 << j) - 6'd1;
 
-            wire [5:0]  last_sync;
-            wire [7:0]  sync_prefix;
-            wire [9:0]  base;
-            wire [9:0]  in_force;
-            wire [9:0]  after;
-            wire [10:0] low_sum;
-            wire [13:0] high;
+            wire [5:0]   last_sync;
+            wire [5:0]   choose;
+            wire [9:0]   prefix_here;
+            wire [9:0]   offset_here;
+            wire [13:0]  high;
+            wire [59:0]  force_from;
+            wire [59:0]  after_from;
+            wire [143:0] fold_from;
+            reg  [9:0]   in_force;
+            reg  [9:0]   after_sum;
+            reg  [23:0]  fold;
+            wire [9:0]   after;
 
             for (k = 0; k < 6; k = k + 1) begin : earlier_sync
                 assign last_sync[k] = slot_sync[k] & BELOW[k] & ~(|((slot_sync & BELOW) >> (k + 1)));
             end
 
-            assign sync_prefix = ({8{last_sync[0]}} & slot_prefix[7:0]) | ({8{last_sync[1]}} & slot_prefix[15:8])
-                               | ({8{last_sync[2]}} & slot_prefix[23:16]) | ({8{last_sync[3]}} & slot_prefix[31:24])
-                               | ({8{last_sync[4]}} & slot_prefix[39:32]);
-            assign base = (|last_sync) ? 10'd0 - {{2{sync_prefix[7]}}, sync_prefix} : group_delta;
-            assign in_force = base + {{2{slot_prefix[j*8+7]}}, slot_prefix[j*8 +: 8]};
-            assign after = slot_sync[j] ? 10'd0 : in_force + {{5{slot_offset[j*5+4]}}, slot_offset[j*5 +: 5]};
+            assign choose = last_sync | ({5'd0, ~(|last_sync)} << j);
+            assign prefix_here = {{2{slot_prefix[j*8+7]}}, slot_prefix[j*8 +: 8]};
+            assign offset_here = {{5{slot_offset[j*5+4]}}, slot_offset[j*5 +: 5]};
+            assign high = slot_disp[j*24+10 +: 14];
+
+            for (k = 0; k < 6; k = k + 1) begin : base
+                wire [9:0]  value;
+                wire [10:0] low_sum;
+
+                if (k < j) begin : from_sync
+                    assign value = prefix_here - {{2{slot_prefix[k*8+7]}}, slot_prefix[k*8 +: 8]};
+                end else if (k == j) begin : from_group
+                    assign value = group_delta + prefix_here;
+                end else begin : unused
+                    assign value = 10'd0;
+                end
+
+                // fold into a stack-relative displacement; the upper bits only step by one
+                assign low_sum = {1'b0, slot_disp[j*24 +: 10]} + {1'b0, value};
+                assign force_from[k*10 +: 10] = value;
+                assign after_from[k*10 +: 10] = value + offset_here;
+                assign fold_from[k*24 +: 24] = {(low_sum[10] == value[9]) ? high
+                                                : low_sum[10] ? high + 14'd1
+                                                : high - 14'd1,
+                                                low_sum[9:0]};
+            end
+
+            always @(*) begin : select
+                integer c;
+
+                in_force = 10'd0;
+                after_sum = 10'd0;
+                fold = 24'd0;
+                for (c = 0; c < 6; c = c + 1) begin
+                    in_force = in_force | ({10{choose[c]}} & force_from[c*10 +: 10]);
+                    after_sum = after_sum | ({10{choose[c]}} & after_from[c*10 +: 10]);
+                    fold = fold | ({24{choose[c]}} & fold_from[c*24 +: 24]);
+                end
+            end
+
+            assign after = slot_sync[j] ? 10'd0 : after_sum;
 
             // invalid slots carry the delta after the group
             if (j == 0) begin : first
@@ -171,16 +213,9 @@ module ren_stack (
 
             assign slot_delta_before[j*10 +: 10] = slot_valid[j] ? in_force : carried[j*10 +: 10];
             assign slot_delta_after[j*10 +: 10] = carried[j*10 +: 10];
-
-            // fold the delta into a stack-relative displacement; the upper bits only step by one
-            assign low_sum = {1'b0, slot_disp[j*24 +: 10]} + {1'b0, in_force};
-            assign high = slot_disp[j*24+10 +: 14];
             assign slot_folded_disp[j*24 +: 24] = slot_sync[j] ? {{14{in_force[9]}}, in_force}
                                                 : ~slot_stack_base[j] ? slot_disp[j*24 +: 24]
-                                                : {(low_sum[10] == in_force[9]) ? high
-                                                   : low_sum[10] ? high + 14'd1
-                                                   : high - 14'd1,
-                                                   low_sum[9:0]};
+                                                : fold;
         end
     endgenerate
 
