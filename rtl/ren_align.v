@@ -111,6 +111,7 @@ module ren_align (
     reg  [5:0]           window_valid;
 
     reg  [23:0]          position;
+    wire [17:0]          syncs_through;
     reg  [5:0]           uop_emit;
     reg  [5:0]           sync_emit;
     reg  [4:0]           count_next;
@@ -285,18 +286,29 @@ module ren_align (
     endgenerate
 
     // output positions and the consumed count
+    // the syncs up to each slot are counted apart and compared with constants, not summed along the window
+    genvar s;
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : through
+            localparam [6:0] UP_TO = (7'd2 << s) - 7'd1;
+
+            assign syncs_through[s*3 +: 3] = ones(sync & UP_TO[5:0]);
+        end
+    endgenerate
+
     always @(*) begin : positions
-        reg  [3:0] syncs;
+        reg  [2:0] syncs;
         integer    j;
 
-        syncs = 4'd0;
         for (j = 0; j < 6; j = j + 1) begin
-            syncs = syncs + {3'b000, sync[j]};
-            position[j*4 +: 4] = {1'b0, j[2:0]} + syncs;
-            uop_emit[j] = window_valid[j] & (position[j*4 +: 4] <= 4'd5);
-            sync_emit[j] = window_valid[j] & sync[j] & (position[j*4 +: 4] <= 4'd6);
+            syncs = syncs_through[j*3 +: 3];
+            position[j*4 +: 4] = {1'b0, j[2:0]} + {1'b0, syncs};
+            uop_emit[j] = window_valid[j] & (syncs <= 3'd5 - j[2:0]);
+            sync_emit[j] = window_valid[j] & sync[j] & (syncs <= 3'd6 - j[2:0]);
         end
-        trailing_sync = |(sync_emit & ~uop_emit);
+        // a sync left alone in the last slot, its micro-op at position 6
+        trailing_sync = |(window_valid & sync & {syncs_through[15 +: 3] == 3'd1, syncs_through[12 +: 3] == 3'd2,
+                                                 syncs_through[9 +: 3] == 3'd3, 3'b000});
 
         consume[0] = ~uop_emit[0];
         for (j = 1; j < 6; j = j + 1) begin
@@ -309,24 +321,23 @@ module ren_align (
 
     // window control for every consumed count, chosen at the end of the cycle
     // consume holds the count taken if the window loads, and the late load only picks between taken and kept
+    // the incoming slots pass one and-or with selects decoded from the count, since the pins arrive late
     always @(*) begin : control
-        reg  [4:0]  source;
-        reg  [4:0]  incoming_slot;
+        reg  [5:0]  queued;
+        reg  [5:0]  arriving;
         reg  [35:0] taken;
         integer     m;
+        integer     n;
         integer     j;
         integer     c;
 
         for (m = 0; m < 12; m = m + 1) begin
-            source = m[4:0];
-            incoming_slot = source - count_effective;
-            if (source < count_effective) begin
-                extended_control[m*6 +: 6] = (m < 6) ? window_control[(m%6)*6 +: 6] : far_control[(m%6)*6 +: 6];
-            end else if (incoming_slot < 5'd6) begin
-                extended_control[m*6 +: 6] = incoming_control[incoming_slot[2:0]*6 +: 6];
-            end else begin
-                extended_control[m*6 +: 6] = 6'd0;
+            queued = (m < 6) ? window_control[(m%6)*6 +: 6] : far_control[(m%6)*6 +: 6];
+            arriving = 6'd0;
+            for (n = 0; n < 6; n = n + 1) begin
+                arriving = arriving | ({6{count_effective + n[4:0] == m[4:0]}} & incoming_control[n*6 +: 6]);
             end
+            extended_control[m*6 +: 6] = ({6{m[4:0] < count_effective}} & queued) | arriving;
         end
 
         for (j = 0; j < 6; j = j + 1) begin
@@ -339,9 +350,11 @@ module ren_align (
     end
 
     // next count, ready and head for every consumed count, chosen at the end of the cycle
+    // the accepted count from the pins joins each candidate after the consumed count is taken off
     always @(*) begin : pointer_candidates
-        reg  [4:0] filled;
+        reg  [4:0] kept;
         reg  [4:0] left;
+        reg        ready_left;
         reg  [3:0] column;
         reg  [4:0] count_taken;
         reg        ready_taken;
@@ -349,16 +362,17 @@ module ren_align (
         reg  [1:0] row_taken;
         integer    c;
 
-        filled = count_effective + {2'b00, accept_count};
         count_taken = 5'd0;
         ready_taken = 1'b0;
         col_taken = 3'd0;
         row_taken = 2'd0;
         for (c = 0; c < 7; c = c + 1) begin
-            left = filled - c[4:0];
+            kept = count_effective - c[4:0];
+            left = kept + {2'b00, accept_count};
+            ready_left = (kept <= 5'd11) & ({2'b00, accept_count} <= 5'd11 - kept);
             column = {1'b0, head_col} + c[3:0];
             count_taken = count_taken | ({5{consume[c]}} & left);
-            ready_taken = ready_taken | (consume[c] & (left <= 5'd11));
+            ready_taken = ready_taken | (consume[c] & ready_left);
             if (column >= 4'd6) begin
                 col_taken = col_taken | ({3{consume[c]}} & (column[2:0] - 3'd6));
                 row_taken = row_taken | ({2{consume[c]}} & ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1));
@@ -367,8 +381,8 @@ module ren_align (
                 row_taken = row_taken | ({2{consume[c]}} & head_row);
             end
         end
-        count_next = load ? count_taken : filled;
-        ready_next = load ? ready_taken : (filled <= 5'd11);
+        count_next = load ? count_taken : count_effective + {2'b00, accept_count};
+        ready_next = load ? ready_taken : ({2'b00, accept_count} <= 5'd11 - count_effective) & (count_effective <= 5'd11);
         head_col_next = load ? col_taken : head_col;
         head_row_next = load ? row_taken : head_row;
     end
@@ -440,7 +454,6 @@ module ren_align (
         reg  [20:0] int_candidates;
         reg  [20:0] vec_candidates;
         reg  [5:0]  below;
-        reg  [2:0]  syncs_through;
         reg  [2:0]  int_count;
         integer     j;
         integer     c;
@@ -454,10 +467,9 @@ module ren_align (
         end
 
         for (j = 0; j < 6; j = j + 1) begin
-            syncs_through = position[j*4 +: 3] - j[2:0];
-            uop_dst_rank[j*3 +: 3] = window_dst_file[j] ? vec_below[j*3 +: 3] : int_below[j*3 +: 3] + syncs_through;
+            uop_dst_rank[j*3 +: 3] = window_dst_file[j] ? vec_below[j*3 +: 3] : int_below[j*3 +: 3] + syncs_through[j*3 +: 3];
             uop_candidate_rank[j*3 +: 3] = window_dst_file[j] ? vec_candidates[j*3 +: 3] : int_candidates[j*3 +: 3];
-            sync_dst_rank[j*3 +: 3] = int_below[j*3 +: 3] + syncs_through - 3'd1;
+            sync_dst_rank[j*3 +: 3] = int_below[j*3 +: 3] + syncs_through[j*3 +: 3] - 3'd1;
             sync_candidate_rank[j*3 +: 3] = int_candidates[j*3 +: 3];
         end
 
@@ -468,7 +480,7 @@ module ren_align (
             if (trailing_sync) begin
                 int_count = int_below[c*3 +: 3] + 3'd6 - c[2:0];
             end else begin
-                int_count = int_below[c*3 +: 3] + position[(c-1)*4 +: 3] - c[2:0] + 3'd1;
+                int_count = int_below[c*3 +: 3] + syncs_through[(c-1)*3 +: 3];
             end
             dst_count_next = dst_count_next | ({6{consume[c]}} & {vec_below[c*3 +: 3], int_count});
             candidate_count_next = candidate_count_next | ({6{consume[c]}} & {vec_candidates[c*3 +: 3], int_candidates[c*3 +: 3]});

@@ -44,6 +44,9 @@ module ren_cfg #(
     reg  [15:0] parity_events;
     reg  [1:0]  group_events;
     reg  [11:0] free_events;
+    reg  [4:0]  parity_added;
+    reg  [4:0]  group_added;
+    reg  [4:0]  free_added;
     reg  [15:0] parity_count;
     reg  [15:0] group_count;
     reg  [15:0] free_count;
@@ -212,7 +215,7 @@ module ren_cfg #(
         answer_data <= answer_value;
     end
 
-    // error counters
+    // error counters, the events registered and then counted a cycle before the add, and a clear chosen after it
     wire clear_parity = serve & request_write & (request_address == 8'h02);
     wire clear_group = serve & request_write & (request_address == 8'h03);
     wire clear_free = serve & request_write & (request_address == 8'h04);
@@ -222,6 +225,9 @@ module ren_cfg #(
             parity_events <= 16'd0;
             group_events <= 2'd0;
             free_events <= 12'd0;
+            parity_added <= 5'd0;
+            group_added <= 5'd0;
+            free_added <= 5'd0;
             parity_count <= 16'd0;
             group_count <= 16'd0;
             free_count <= 16'd0;
@@ -229,9 +235,12 @@ module ren_cfg #(
             parity_events <= error_parity;
             group_events <= error_group;
             free_events <= error_free;
-            parity_count <= saturate(clear_parity ? 16'd0 : parity_count, ones(parity_events));
-            group_count <= saturate(clear_group ? 16'd0 : group_count, ones({14'd0, group_events}));
-            free_count <= saturate(clear_free ? 16'd0 : free_count, ones({4'd0, free_events}));
+            parity_added <= ones(parity_events);
+            group_added <= ones({14'd0, group_events});
+            free_added <= ones({4'd0, free_events});
+            parity_count <= clear_parity ? {11'd0, parity_added} : saturate(parity_count, parity_added);
+            group_count <= clear_group ? {11'd0, group_added} : saturate(group_count, group_added);
+            free_count <= clear_free ? {11'd0, free_added} : saturate(free_count, free_added);
         end
     end
 

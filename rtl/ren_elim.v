@@ -152,11 +152,9 @@ module ren_elim #(
             wire [5:0]         taken;
             wire [2:0]         added;
             wire [2:0]         removed;
-            wire [2:0]         excess;
-            wire [3:0]         change;
+            wire [COUNT_W-1:0] reduced;
             wire               emptied;
             wire [4:0]         low_sum;
-            wire [COUNT_W-5:0] high;
             wire [COUNT_W-1:0] updated;
 
             for (p = 0; p < 6; p = p + 1) begin : gather
@@ -166,22 +164,22 @@ module ren_elim #(
             end
 
             assign free_order[e*3 +: 3] = ones6(~entry_valid[5:0] & BELOW[5:0]) + {2'b00, ~entry_valid[6] & BELOW[6]};
-            // the net change is small, so only the low bits add and the upper bits step by one
+            // the releases come from flops, so the count less them is ready before the adds arrive
+            // a held entry has at least one reference, so it empties when c + a <= k
             assign added = ones6(added_lanes);
             assign removed = ones6(removed_lanes);
-            assign excess = removed - added;
-            assign change = {1'b0, added} - {1'b0, removed};
-            assign emptied = (removed > added) & (entry_count[e*COUNT_W+3 +: COUNT_W-3] == {(COUNT_W-3){1'b0}})
-                           & (entry_count[e*COUNT_W +: 3] <= excess);
+            assign reduced = entry_count[e*COUNT_W +: COUNT_W] - {{(COUNT_W-3){1'b0}}, removed};
+            assign emptied = (entry_count[e*COUNT_W +: COUNT_W] <= {{(COUNT_W-3){1'b0}}, removed})
+                           & (added <= removed - entry_count[e*COUNT_W +: 3]);
 
             assign next_valid[e] = entry_valid[e] ? ~emptied : |taken;
             assign next_tag[e*TAG_W +: TAG_W] = entry_valid[e] ? entry_tag[e*TAG_W +: TAG_W]
                                               : ({TAG_W{taken[0]}} & pending_tag[0*TAG_W +: TAG_W]) | ({TAG_W{taken[1]}} & pending_tag[1*TAG_W +: TAG_W])
                                               | ({TAG_W{taken[2]}} & pending_tag[2*TAG_W +: TAG_W]) | ({TAG_W{taken[3]}} & pending_tag[3*TAG_W +: TAG_W])
                                               | ({TAG_W{taken[4]}} & pending_tag[4*TAG_W +: TAG_W]) | ({TAG_W{taken[5]}} & pending_tag[5*TAG_W +: TAG_W]);
-            assign low_sum = {1'b0, entry_count[e*COUNT_W +: 4]} + {1'b0, change};
-            assign high = entry_count[e*COUNT_W+4 +: COUNT_W-4];
-            assign updated = {(low_sum[4] == change[3]) ? high : low_sum[4] ? high + 1'b1 : high - 1'b1, low_sum[3:0]};
+            // the adds then only carry into the upper bits by one
+            assign low_sum = {1'b0, reduced[3:0]} + {2'b00, added};
+            assign updated = {low_sum[4] ? reduced[COUNT_W-1:4] + 1'b1 : reduced[COUNT_W-1:4], low_sum[3:0]};
             assign next_count[e*COUNT_W +: COUNT_W] = entry_valid[e] ? updated
                                                     : ({COUNT_W{taken[0]}} & allocate_count[0*COUNT_W +: COUNT_W])
                                                     | ({COUNT_W{taken[1]}} & allocate_count[1*COUNT_W +: COUNT_W])

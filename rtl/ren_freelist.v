@@ -129,7 +129,8 @@ module ren_freelist #(
                 assign found_tag[l*TAG_W+q] = |column;
             end
 
-            assign found[l] = |group_any;
+            // a plain reduction of the share, kept apart from the chained priority terms of the pick
+            assign found[l] = |share_bits;
         end
 
         // ready tags in rank order, from the registered rank select

@@ -57,7 +57,7 @@ module ren_history #(
     localparam RECORD_W   = AFTER_LSB + 10;
 
     reg  [127:0] reclaim;
-    reg  [6:0]   walk_pointer;
+    reg  [127:0] walk_mask;
     reg          rewrite_pending;
     reg  [6:0]   rewrite_pending_group;
     reg  [5:0]   rewrite_pending_mask;
@@ -105,6 +105,20 @@ module ren_history #(
         end
     endfunction
 
+    // bit i set when any bit below i is set
+    function [127:0] set_below;
+        input [127:0] bits;
+        reg   [127:0] spread;
+        integer       step;
+        begin
+            spread = bits;
+            for (step = 1; step < 128; step = step * 2) begin
+                spread = spread | (spread << step);
+            end
+            set_below = spread << 1;
+        end
+    endfunction
+
     assign history_can_alloc = ~history_count[7] & ~reclaim[history_tail];
 
     // ring pointers
@@ -135,10 +149,14 @@ module ren_history #(
     wire [127:0] before_tail = ~({128{1'b1}} << history_tail);
     wire [127:0] mark_range = (mark_start > history_tail) ? (from_start | before_tail) : (from_start & before_tail);
 
-    wire [127:0] ahead = reclaim & ({128{1'b1}} << walk_pointer);
-    wire [6:0]   walk_address = first_set((ahead != 128'd0) ? ahead : reclaim);
+    // the walk mask holds the entries after the last one visited, and the visited entry is cleared as a one-hot
+    // taken straight from the marks rather than decoded from its index
+    wire [127:0] ahead = reclaim & walk_mask;
+    wire [127:0] walk_pick = (ahead != 128'd0) ? ahead : reclaim;
+    wire [127:0] walk_later = set_below(walk_pick);
+    wire [6:0]   walk_address = first_set(walk_pick);
     wire         walk_read = reset_n & reclaim_busy & ~rdr_valid & ~cut_valid;
-    wire [127:0] walk_clear = {127'd0, walk_read} << walk_address;
+    wire [127:0] walk_clear = {128{walk_read}} & walk_pick & ~walk_later;
     wire [127:0] reclaim_update = (reclaim & ~walk_clear) | (cut_valid ? mark_range : 128'd0);
 
     assign reclaim_busy = reclaim != 128'd0;
@@ -156,9 +174,9 @@ module ren_history #(
 
     always @(posedge clock) begin
         if (cut_valid) begin
-            walk_pointer <= mark_start;
+            walk_mask <= from_start;
         end else if (walk_read) begin
-            walk_pointer <= walk_address + 7'd1;
+            walk_mask <= walk_later;
         end
     end
 
@@ -208,6 +226,11 @@ module ren_history #(
                 history_dst_valid[i]
             };
             wire [62:0] record_bits = {{(63 - RECORD_W){1'b0}}, record};
+            // the tags come last out of S2, so their parity joins last
+            wire        fields_parity = ^{history_delta_after[10*i +: 10], history_delta_before[10*i +: 10], history_sync[i],
+                                          history_elim[i], history_dst_index[5*i +: 5], history_dst_file[i],
+                                          history_dst_valid[i], parity_inject};
+            wire        record_parity = fields_parity ^ (^history_old_tag[TAG_W*i +: TAG_W]) ^ (^history_new_tag[TAG_W*i +: TAG_W]);
             wire [63:0] read_word;
             wire [63:0] cleared_word = {^read_word[62:1] ^ parity_inject, read_word[62:1], 1'b0};
             wire        write_enable = rewrite_want ? (rewrite & rewrite_mask[i] & read_word[0]) : history_write;
@@ -219,7 +242,7 @@ module ren_history #(
                 .read_data     (read_word),
                 .write_enable  (write_enable),
                 .write_address (write_address),
-                .write_data    (rewrite_want ? cleared_word : {^record_bits ^ parity_inject, record_bits}),
+                .write_data    (rewrite_want ? cleared_word : {record_parity, record_bits}),
                 .write_mask    (rewrite_want ? {1'b1, 62'd0, 1'b1} : {64{1'b1}})
             );
 

@@ -47,6 +47,7 @@ module ren_recover #(
     output wire                  recover_busy,
 
     input  wire [5:0]            retire_lane_valid,
+    input  wire                  retire_active,
     input  wire [5:0]            retire_lane_file,
     input  wire [29:0]           retire_lane_index,
     input  wire [6*TAG_W-1:0]    retire_new_tag,
@@ -101,8 +102,11 @@ module ren_recover #(
     endfunction
 
     // cycle 0: group check at the pins
-    wire [6:0] distance = rdr_group - flight_head;
-    wire       in_flight = {1'b0, distance} < flight_count;
+    // the pins are compared with both ends of the ring apart, with no subtraction after them
+    wire [6:0] flight_tail = flight_head + flight_count[6:0];
+    wire       from_head = rdr_group >= flight_head;
+    wire       before_tail = rdr_group < flight_tail;
+    wire       in_flight = flight_count[7] | ((flight_tail < flight_head) ? (from_head | before_tail) : (from_head & before_tail));
 
     assign redirect_take = rdr_valid & reset_n & in_flight;
 
@@ -226,7 +230,8 @@ module ren_recover #(
     end
 
     // release and commit arbitration
-    wire retiring = retire_lane_valid != 6'd0;
+    // retire_active is a flop copy of retire_lane_valid != 0, so the wide selects start from a flop
+    wire retiring = retire_active;
 
     assign release_valid = retiring ? retire_lane_valid
                          : settle_pending ? settle_release_valid

@@ -23,6 +23,7 @@ module ren_retire #(
     output wire                  snapshot_free,
 
     output wire [5:0]            retire_lane_valid,
+    output reg                   retire_active,
     output wire [5:0]            retire_lane_file,
     output wire [29:0]           retire_lane_index,
     output wire [6*TAG_W-1:0]    retire_new_tag,
@@ -74,10 +75,12 @@ module ren_retire #(
             ready <= 1'b0;
             record_valid <= 1'b0;
             record_oldest <= 1'b0;
+            retire_active <= 1'b0;
         end else begin
             ready <= ~retire_hold;
             record_valid <= accept;
             record_oldest <= accept & oldest;
+            retire_active <= accept & oldest & (|ret_dst_valid);
         end
     end
 

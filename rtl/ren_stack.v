@@ -29,12 +29,18 @@ module ren_stack (
 );
 
     reg  [9:0]  delta_value;
+    reg         delta_outside;
+    reg         delta_zero;
     wire        head_sync;
     wire [59:0] offset;
     wire [5:0]  mid_sync;
     wire [69:0] running;
     wire [69:0] selected;
     wire [9:0]  delta_next;
+    wire [6:0]  outside_from;
+    wire [6:0]  zero_from;
+    wire        outside_next;
+    wire        zero_next;
     wire [59:0] carried;
 
     // carry-save step: three addends to a sum and a carry word
@@ -57,11 +63,19 @@ module ren_stack (
         end
     endfunction
 
+    // outside [-464, +463], where six pushes or pops could overflow
+    function outside;
+        input [9:0] value;
+        begin
+            outside = (~value[9] & (value[8:0] > 9'd463)) | (value[9] & (value[8:0] < 9'd48));
+        end
+    endfunction
+
     assign delta = delta_value;
 
-    // head sync outside [-464, +463], or with the engine off and a delta left
-    assign head_sync = (~delta_value[9] & (delta_value[8:0] > 9'd463)) | (delta_value[9] & (delta_value[8:0] < 9'd48))
-                     | (~mode_stack_en & (delta_value != 10'd0));
+    // head sync outside the band, or with the engine off and a delta left
+    // both tests are kept in flops beside the delta, so the loop starts two gates later
+    assign head_sync = delta_outside | (~mode_stack_en & ~delta_zero);
 
     genvar j;
     genvar k;
@@ -95,6 +109,8 @@ module ren_stack (
             wire [19:0] level_two;
             wire [19:0] level_three;
             wire [19:0] level_four;
+            wire [19:0] with_delta;
+            wire        zero;
 
             for (k = 0; k < 6; k = k + 1) begin : addend
                 assign restart[k] = window_explicit[k] & BELOW[k] & ~(|((window_explicit & BELOW) >> (k + 1)));
@@ -112,12 +128,19 @@ module ren_stack (
             assign level_three = compress(level_two[9:0], level_two[19:10], level_one_high[19:10]);
             assign level_four = compress(level_three[9:0], level_three[19:10], base);
 
+            // the zero test is made with and without the delta, and the head sync only chooses
+            assign with_delta = compress(level_three[9:0], level_three[19:10], delta_value);
+            assign zero = (restarted | head_sync) ? is_zero(level_three[9:0], level_three[19:10])
+                                                  : is_zero(with_delta[9:0], with_delta[19:10]);
+
             if (j < 6) begin : zero_test
-                assign mid_sync[j] = ~is_zero(level_four[9:0], level_four[19:10]);
+                assign mid_sync[j] = ~zero;
             end
 
             assign running[j*10 +: 10] = level_four[9:0] + level_four[19:10];
             assign selected[j*10 +: 10] = {10{consume[j]}} & running[j*10 +: 10];
+            assign outside_from[j] = consume[j] & outside(running[j*10 +: 10]);
+            assign zero_from[j] = consume[j] & zero;
         end
     endgenerate
 
@@ -127,14 +150,22 @@ module ren_stack (
     assign delta_next = trailing_sync ? 10'd0
                       : selected[9:0] | selected[19:10] | selected[29:20] | selected[39:30]
                       | selected[49:40] | selected[59:50] | selected[69:60];
+    assign outside_next = ~trailing_sync & (|outside_from);
+    assign zero_next = trailing_sync | (|zero_from);
 
     always @(posedge clock) begin
         if (!reset_n) begin
             delta_value <= 10'd0;
+            delta_outside <= 1'b0;
+            delta_zero <= 1'b1;
         end else if (restore_valid) begin
             delta_value <= restore_delta;
+            delta_outside <= outside(restore_delta);
+            delta_zero <= restore_delta == 10'd0;
         end else if (advance) begin
             delta_value <= delta_next;
+            delta_outside <= outside_next;
+            delta_zero <= zero_next;
         end
     end
 
