@@ -146,11 +146,22 @@ module ren_align (
     reg  [143:0]         payload_next;
     wire                 group_clock;
 
+    // two full adders and a two-bit sum, so the count is three gates deep rather than a chain of adds
     function [2:0] ones;
         input [5:0] bits;
+        reg         low_sum;
+        reg         low_carry;
+        reg         high_sum;
+        reg         high_carry;
+        reg         both;
         begin
-            ones = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]}
-                 + {2'b00, bits[3]} + {2'b00, bits[4]} + {2'b00, bits[5]};
+            low_sum = bits[0] ^ bits[1] ^ bits[2];
+            low_carry = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
+            high_sum = bits[3] ^ bits[4] ^ bits[5];
+            high_carry = (bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]);
+            both = low_sum & high_sum;
+            ones = {(low_carry & high_carry) | (low_carry & both) | (high_carry & both), low_carry ^ high_carry ^ both,
+                    low_sum ^ high_sum};
         end
     endfunction
 
@@ -350,26 +361,49 @@ module ren_align (
     end
 
     // next count, ready and head for every consumed count, chosen at the end of the cycle
-    // the accepted count from the pins joins each candidate after the consumed count is taken off
+    // every sum with the incoming count is prepared from flops, and the pins only pick one by their one-hot count
     always @(*) begin : pointer_candidates
+        reg  [6:0] arrive;
         reg  [4:0] kept;
+        reg  [4:0] sum;
         reg  [4:0] left;
         reg        ready_left;
+        reg  [4:0] count_kept;
+        reg        ready_kept;
         reg  [3:0] column;
         reg  [4:0] count_taken;
         reg        ready_taken;
         reg  [2:0] col_taken;
         reg  [1:0] row_taken;
+        integer    a;
         integer    c;
+
+        // the valid slots of the north link are contiguous from slot 0
+        arrive[0] = ~accept | ~dec_uop_valid[0];
+        for (a = 1; a < 6; a = a + 1) begin
+            arrive[a] = accept & dec_uop_valid[a-1] & ~dec_uop_valid[a];
+        end
+        arrive[6] = accept & dec_uop_valid[5];
 
         count_taken = 5'd0;
         ready_taken = 1'b0;
         col_taken = 3'd0;
         row_taken = 2'd0;
+        count_kept = 5'd0;
+        ready_kept = 1'b0;
         for (c = 0; c < 7; c = c + 1) begin
             kept = count_effective - c[4:0];
-            left = kept + {2'b00, accept_count};
-            ready_left = (kept <= 5'd11) & ({2'b00, accept_count} <= 5'd11 - kept);
+            left = 5'd0;
+            ready_left = 1'b0;
+            for (a = 0; a < 7; a = a + 1) begin
+                sum = kept + a[4:0];
+                left = left | ({5{arrive[a]}} & sum);
+                ready_left = ready_left | (arrive[a] & (sum <= 5'd11));
+            end
+            if (c == 0) begin
+                count_kept = left;
+                ready_kept = ready_left;
+            end
             column = {1'b0, head_col} + c[3:0];
             count_taken = count_taken | ({5{consume[c]}} & left);
             ready_taken = ready_taken | (consume[c] & ready_left);
@@ -381,8 +415,8 @@ module ren_align (
                 row_taken = row_taken | ({2{consume[c]}} & head_row);
             end
         end
-        count_next = load ? count_taken : count_effective + {2'b00, accept_count};
-        ready_next = load ? ready_taken : ({2'b00, accept_count} <= 5'd11 - count_effective) & (count_effective <= 5'd11);
+        count_next = load ? count_taken : count_kept;
+        ready_next = load ? ready_taken : ready_kept;
         head_col_next = load ? col_taken : head_col;
         head_row_next = load ? row_taken : head_row;
     end

@@ -53,6 +53,45 @@ module ren_freelist #(
     genvar q;
     genvar t;
 
+    // lowest set bit of a share as {any, index}, as a tree
+    function [6:0] first_free;
+        input [63:0] bits;
+        reg   [31:0] any1;
+        reg   [31:0] index1;
+        reg   [15:0] any2;
+        reg   [31:0] index2;
+        reg   [7:0]  any3;
+        reg   [23:0] index3;
+        reg   [3:0]  any4;
+        reg   [15:0] index4;
+        reg   [1:0]  any5;
+        reg   [9:0]  index5;
+        integer b;
+        begin
+            for (b = 0; b < 32; b = b + 1) begin
+                any1[b] = bits[2*b] | bits[2*b+1];
+                index1[b] = ~bits[2*b];
+            end
+            for (b = 0; b < 16; b = b + 1) begin
+                any2[b] = any1[2*b] | any1[2*b+1];
+                index2[2*b +: 2] = any1[2*b] ? {1'b0, index1[2*b]} : {1'b1, index1[2*b+1]};
+            end
+            for (b = 0; b < 8; b = b + 1) begin
+                any3[b] = any2[2*b] | any2[2*b+1];
+                index3[3*b +: 3] = any2[2*b] ? {1'b0, index2[4*b +: 2]} : {1'b1, index2[4*b+2 +: 2]};
+            end
+            for (b = 0; b < 4; b = b + 1) begin
+                any4[b] = any3[2*b] | any3[2*b+1];
+                index4[4*b +: 4] = any3[2*b] ? {1'b0, index3[6*b +: 3]} : {1'b1, index3[6*b+3 +: 3]};
+            end
+            for (b = 0; b < 2; b = b + 1) begin
+                any5[b] = any4[2*b] | any4[2*b+1];
+                index5[5*b +: 5] = any4[2*b] ? {1'b0, index4[8*b +: 4]} : {1'b1, index4[8*b+4 +: 4]};
+            end
+            first_free = {any5[0] | any5[1], any5[0] ? {1'b0, index5[4:0]} : {1'b1, index5[9:5]}};
+        end
+    endfunction
+
     // lane l holds the k-th ready tag from the start when rank_select[k*6+l] is set
     function [35:0] ranked;
         input [5:0] first;
@@ -85,15 +124,15 @@ module ren_freelist #(
 
     generate
         for (l = 0; l < 6; l = l + 1) begin : lane
-            wire [GROUPS*8-1:0]     share_bits;
-            wire [GROUPS-1:0]       group_any;
+            wire [63:0]             share_bits;
+            wire [6:0]              first;
             wire [GROUPS*8-1:0]     pick;
             wire [GROUPS*8*TAG_W-1:0] pick_term;
 
             assign refill[l] = ~lane_ready[l] | used[l];
 
-            // next free tag of the lane's share, lowest first, by groups of eight
-            for (q = 0; q < GROUPS * 8; q = q + 1) begin : share
+            // next free tag of the lane's share, lowest first, by a tree
+            for (q = 0; q < 64; q = q + 1) begin : share
                 if (l + 6 * q < NUM_PREGS) begin : member
                     assign share_bits[q] = free_bits[l + 6 * q];
                 end else begin : beyond
@@ -101,16 +140,13 @@ module ren_freelist #(
                 end
             end
 
-            for (q = 0; q < GROUPS; q = q + 1) begin : group
-                assign group_any[q] = |share_bits[q*8 +: 8];
-            end
+            assign first = first_free(share_bits);
 
-            for (q = 0; q < GROUPS * 8; q = q + 1) begin : first
+            for (q = 0; q < GROUPS * 8; q = q + 1) begin : choose
                 localparam [TAG_W-1:0] TAG_VALUE = l + 6 * q;
-                localparam [7:0]       LOWER = (8'd1 << (q % 8)) - 8'd1;
-                localparam [GROUPS-1:0] EARLIER = ({{(GROUPS-1){1'b0}}, 1'b1} << (q / 8)) - {{(GROUPS-1){1'b0}}, 1'b1};
+                localparam [5:0]       INDEX = q;
 
-                assign pick[q] = share_bits[q] & ~(|(share_bits[(q/8)*8 +: 8] & LOWER)) & ~(|(group_any & EARLIER));
+                assign pick[q] = first[6] & (first[5:0] == INDEX);
                 assign pick_term[q*TAG_W +: TAG_W] = {TAG_W{pick[q]}} & TAG_VALUE;
 
                 if (l + 6 * q < NUM_PREGS) begin : member
@@ -129,8 +165,7 @@ module ren_freelist #(
                 assign found_tag[l*TAG_W+q] = |column;
             end
 
-            // a plain reduction of the share, kept apart from the chained priority terms of the pick
-            assign found[l] = |share_bits;
+            assign found[l] = first[6];
         end
 
         // ready tags in rank order, from the registered rank select
