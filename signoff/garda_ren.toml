@@ -2,10 +2,13 @@ include = "signoff/garda_ren.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/garda_ren/base"
+
 [files]
-synth = "build/flow/results/asap7/garda_ren/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/garda_ren/base/6_final.odb"
-gds = "build/flow/results/asap7/garda_ren/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes
 
