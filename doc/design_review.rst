@@ -73,8 +73,8 @@ columns name the bench run or the timing run that covers the finding and its res
        by gate estimates.
      - The whole loop is stated, and the next window is prepared for each possible consumed count and chosen at
        the end of the cycle.
-     - placed timing at SS
-     - not yet run, judged by the placed timing at SS recorded in ``runs/``
+     - placed timing at SS, run r05
+     - open: placed setup WNS at SS is -134 ps in run r05, on the north link's path to ``dec_ready``
    * - R8
      - medium
      - With a two-flop synchronous reset synchronizer, ``dec_ready`` stays high for up to three cycles after
@@ -117,8 +117,8 @@ columns name the bench run or the timing run that covers the finding and its res
        155 ps, and the typical-only macros need 10%.
      - About 940 ps of logic per cycle and 820 ps after a macro read, with the macro figures marked as
        estimates.
-     - placed timing at SS
-     - not yet run, judged by the placed timing at SS recorded in ``runs/``
+     - placed timing at SS, run r05
+     - open: the scan flops are placed, and setup WNS at SS is -134 ps against -59 ps in run r05
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
 ranked and needs no fix, because the history ring and the reorder buffer still bound it.

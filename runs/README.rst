@@ -45,4 +45,20 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - 10,045, 10,925, 11,300
 
-Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``.
+   * - r05
+     - d18e99e
+     - detailed placement
+     - 256
+     - 95,097
+     - -134
+     - -2.3
+     - not timed
+     - 127 (GPL estimate)
+     - not routed
+     - 12,366 (placed)
+
+Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
+commits replaced their RTL, and they gave no figures. Run r06 (commit 6ea8d73) was still placing when these
+records were written.
+
+Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``.
