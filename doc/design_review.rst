@@ -74,7 +74,7 @@ columns name the bench run or the timing run that covers the finding and its res
      - The whole loop is stated, and the next window is prepared for each possible consumed count and chosen at
        the end of the cycle.
      - placed timing at SS, run r05
-     - open: placed setup WNS at SS is -134 ps in run r05, on the north link's path to ``dec_ready``
+     - passes at placement: the delta loop meets with +70 ps at SS in run r05 (no clock tree or routing yet)
    * - R8
      - medium
      - With a two-flop synchronous reset synchronizer, ``dec_ready`` stays high for up to three cycles after

@@ -39,6 +39,13 @@ The worst path starts at the north link's valid bits and ends at the register of
    ...     MAJx2, NOR2, OR3, AO21, OA211, AO221 after the slot decode
    -134.43   slack (VIOLATED)
 
+A report of the placed database (``report_checks -format end`` at SS after ``estimate_parasitics -placement``)
+gives 85 failing endpoints, nearly all fed from the pins: the north link's valid bits into ``dec_ready``, the queue
+count and the clock-gate enables of the queue entries (-134 to -68 ps), the redirect pins into ``redirect_valid``,
+``redirect_error`` and the output and skid valid bits (-103 to -86 ps), and the incoming window's displacement and
+payload registers (-26 ps and better). The delta loop itself meets with +70 ps (``stack.delta_zero``), so the
+window select and prefix sums of finding R7 fit in one cycle once placed.
+
 The RTL prepares the next queue count for every incoming count and lets the pins select one, but synthesis folds
 the select back into the adder, so the incoming count still passes a full adder after the 470 ps input delay. The
 next step is to keep the prepared values apart, for example as registered one-hot candidates that only an and-or
