@@ -44,7 +44,7 @@ check-cases: place
 	CASE_IN=$(placed) CASE_OUT=$(cases)/chain_on_sync.odb \
 	    openroad -exit -no_init tests/cases/floorplan_chain_on_sync.tcl
 	! openroad -python scripts/check_floorplan.py $(cases)/chain_on_sync.odb --floorplan $(floorplanned)
-	! FLOW_HOME= scripts/run_xprop.sh
+	! scripts/run_xprop.sh tests/cases/xprop_unknown_flags.patch
 	$(MAKE) flow-cases
 
 ci:
