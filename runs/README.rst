@@ -57,8 +57,19 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - 12,366 (placed)
 
-Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
-commits replaced their RTL, and they gave no figures. Run r06 (commit 6ea8d73) was still placing when these
-records were written.
+   * - r06
+     - 6ea8d73
+     - detailed placement
+     - 256
+     - 96,086
+     - -271
+     - -75.2
+     - not timed
+     - 81 (GPL estimate)
+     - not routed
+     - 12,638 (placed)
 
-Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``.
+Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
+commits replaced their RTL, and they gave no figures.
+
+Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``.

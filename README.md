@@ -27,8 +27,8 @@ clock tree, routing and GDS are the next step. What is closed and open is listed
 | cells | about 50,000 | 95,097 at NUM_PREGS 256 after the timing changes; 84,823 at 256, 92,077 at 320, 95,382 at 384 before them | r05, d18e99e; r02, b9a509e |
 | utilization | 47% at the floorplan | 47% at the floorplan, 48% after global placement (die 95.9 x 371.5 um) | r05, d18e99e |
 | SLVT share | at most 28% of instances | 15.7% of placed instances | r05, d18e99e |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants, 75bf2ea |
-| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, 75bf2ea |
+| mutants | 26 of 30, 14 of 20 in control | passes; 3 survivors of 30 | signoff mutants, 6ea8d73 |
+| coverage | 90% of lines and branches | passes (100% and 100% at 75bf2ea) | signoff coverage, 6ea8d73 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1, every check of `scripts/check_floorplan.py` passes, chains 0 to 6 of 946 to 951 flops on core_clk and chain 7 of 33 on cfg_clk | r05, d18e99e |
 | routing layers | signals M2 to M7, supplies to M9 | set in the flow, checked on the placed design's settings | r05, d18e99e |
 | IR drop | 2.5% per rail | not measured yet (no routed database) | |
@@ -43,13 +43,17 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   functional SDC holds `scan_en` at 0 and repair skips a constant net. It needs a buffer tree before the clock tree.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02 and r05), so the outline is
   larger than the plan's estimate of 78 x 312 um.
-- The RTL of the last commit, 6ea8d73, is two timing changes past r05 and has not been placed yet.
+- The RTL of the last commit, 6ea8d73, is three timing changes past r05 and places worse: -271 ps and -75.2 ns
+  in run r06, with the worst path through the aligner's window select. r05 (d18e99e) stays the best placement;
+  the record of r06 says what to try next.
 - `make ci` took about 82 minutes on a clean checkout of commit c6d2c02 (placement alone 59), against an aim of 20.
 - No whole `signoff` run has judged a routed database, since none exists yet; a whole run with the layout files
   missing showed every layout and timing check open as listed and bench, coverage, design and lock passing.
-- One mutant survives, in the register-port reset synchronizer's second stage on the falling edge: the only
-  visible change is that the first answer after a `cfg_rst_n` reset can come one cycle sooner, which the
-  specification leaves free.
+- Mutants pass at 6ea8d73 with three survivors of 30 (the bar is 26): the register-port reset synchronizer's
+  second stage on the falling edge, whose only visible change is that the first answer after a `cfg_rst_n` reset
+  can come one cycle sooner, which the specification leaves free; `int_elim.pending_release[4]` stuck at 0 in
+  `ren_elim.v`; and a lane-order compare in `ren_freelist.v`. The last two came with the timing changes and
+  still need a better test.
 
 ## Tools
 
