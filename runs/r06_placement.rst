@@ -40,4 +40,9 @@ pass through the aligner's window select, whose sync count changed in this commi
 suspect. It was not isolated, because no run placed the three changes separately. The next run should place
 d18e99e's aligner with 6ea8d73's free list and history, and read the mapped netlist of the sync count.
 
+A second placement of the same RTL in the flow's own folder gave the same -270.7 ps, with 781 failing endpoints
+(align to align 446, recovery to the maps 319, align to the vector map 7, redirect pins 8), hold WNS at FF of
+-8.0 ps at ``ckpt.word[9]/raddr_in``, which the redirect pins feed directly, and no overflow in a global-route
+probe (M3 at 58.8%, 41.1% overall).
+
 r05 stays the best placed result. Not checked in this run: hold, clock tree, routing, the scan_shift mode.
