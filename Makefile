@@ -9,11 +9,14 @@ placed := $(flow_results)/3_place.odb
 floorplanned := $(flow_results)/2_1_floorplan.odb
 cases := build/cases
 
-.PHONY: bench mutants coverage xprop early check-floorplan check-slvt check-cases ci signoff
+.PHONY: bench function mutants coverage xprop early check-floorplan check-slvt check-cases ci signoff
 
 # function
 bench:
 	signoff run $(config) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(config) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 mutants:
 	signoff run $(config) --only mutants -j 8 --out build/signoff/mutants

@@ -3,8 +3,6 @@ set -u
 cd "$(dirname "$0")/.."
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-config=signoff/garda_ren.toml
-placed=build/flow/results/asap7/garda_ren/base/3_place.odb
 logs=build/ci
 mkdir -p "$logs"
 
@@ -25,10 +23,10 @@ step() {
 }
 
 # signoff prints PARTIAL for a clean --only or --early run and exits 1 on a miss
-step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+step function make function
 step xprop make xprop
 step place make place
-step early signoff run $config --early $placed --out build/signoff/ci_early
+step early make early
 step floorplan make check-floorplan
 step slvt make check-slvt
 step cases make check-cases
