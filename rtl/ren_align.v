@@ -146,22 +146,11 @@ module ren_align (
     reg  [143:0]         payload_next;
     wire                 group_clock;
 
-    // two full adders and a two-bit sum, so the count is three gates deep rather than a chain of adds
     function [2:0] ones;
         input [5:0] bits;
-        reg         low_sum;
-        reg         low_carry;
-        reg         high_sum;
-        reg         high_carry;
-        reg         both;
         begin
-            low_sum = bits[0] ^ bits[1] ^ bits[2];
-            low_carry = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
-            high_sum = bits[3] ^ bits[4] ^ bits[5];
-            high_carry = (bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]);
-            both = low_sum & high_sum;
-            ones = {(low_carry & high_carry) | (low_carry & both) | (high_carry & both), low_carry ^ high_carry ^ both,
-                    low_sum ^ high_sum};
+            ones = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]}
+                 + {2'b00, bits[3]} + {2'b00, bits[4]} + {2'b00, bits[5]};
         end
     endfunction
 
