@@ -49,6 +49,7 @@ flow_synth_inputs = $(flow_verilog) $(flow_dir)/config.mk $(flow_dir)/synth.mk $
 flow_synth_run = $(flow_orfs) do-yosys-canonicalize do-yosys do-1_synth
 
 # floorplan
+# The core size script reads CORE_UTILIZATION, which ORFS must not see next to DIE_AREA.
 flow_floorplan_inputs = $(flow_results)/1_2_yosys.v $(flow_sdc) $(flow_dir)/config.mk \
 	$(flow_dir)/floorplan.mk $(FLOW_WORK)/setup.mk $(addprefix $(flow_dir)/, \
 	core_size.tcl scan_swap.tcl macros.tcl pdn.tcl checks.tcl)
@@ -62,7 +63,19 @@ flow_place_inputs = $(flow_stamps)/floorplan.key $(flow_dir)/place.mk \
 flow_place_run = $(flow_orfs) do-place; \
 	$(flow_check) RUN_LOG_NAME_STEM=3_6_checks FLOW_CHECK_DB=3_place.odb
 
-.PHONY: flow-setup synth floorplan place place-targets place-images flow-cases
+# clock tree
+flow_cts_inputs = $(flow_stamps)/place.key $(flow_sdc) $(addprefix $(flow_dir)/, cts.mk clock_pre.tcl clock_post.tcl)
+flow_cts_run = $(flow_orfs) do-cts
+
+# routing
+flow_route_inputs = $(flow_stamps)/cts.key $(flow_dir)/route.mk
+flow_route_run = $(flow_orfs) do-route
+
+# fill, final views and GDS
+flow_final_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, final.mk layer_rc.tcl)
+flow_final_run = $(flow_orfs) do-finish; $(flow_orfs) do-gds
+
+.PHONY: flow-setup synth floorplan place cts route final place-targets place-images flow-cases
 
 flow-setup: $(FLOW_WORK)/setup.mk
 
@@ -71,12 +84,20 @@ synth: flow-setup
 	@cmp -s $(flow_sdc) $(flow_results)/1_2_yosys.sdc || \
 	  { cp $(flow_sdc) $(flow_results)/1_2_yosys.sdc; $(flow_orfs) do-1_synth; }
 
-# The core size script reads CORE_UTILIZATION, which ORFS must not see next to DIE_AREA.
 floorplan: synth
 	$(call flow_stage,floorplan,$(flow_floorplan_inputs),$(flow_floorplan_run),$(flow_results)/2_floorplan.odb)
 
 place: floorplan
 	$(call flow_stage,place,$(flow_place_inputs),$(flow_place_run),$(flow_results)/3_place.odb)
+
+cts: place
+	$(call flow_stage,cts,$(flow_cts_inputs),$(flow_cts_run),$(flow_results)/4_cts.odb)
+
+route: cts
+	$(call flow_stage,route,$(flow_route_inputs),$(flow_route_run),$(flow_results)/5_route.odb)
+
+final: route
+	$(call flow_stage,final,$(flow_final_inputs),$(flow_final_run),$(flow_results)/6_final.gds)
 
 # floorplan, scan and Vt targets on the placed block
 place-targets: place
