@@ -1,8 +1,8 @@
-# register file clocks on the nearest leaf of the ungated core_clk tree
+# register file clocks on the nearest leaf of the core_clk register tree
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_*core_clk [$net getName]]} {
+  if {![string match clknet_leaf_*_core_clk_regs [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
