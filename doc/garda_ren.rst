@@ -116,8 +116,8 @@ Pipeline
      - work
    * - S0 accept
      - input queue, 18 micro-ops
-     - the north link writes a group while the queue will hold at most 11 micro-ops at the start of the next
-       cycle
+     - the north link writes a group when the window taken in the cycle leaves at most five micro-ops in the
+       queue
    * - S1 align
      - aligned group
      - takes up to six micro-ops in program order, sums their offsets, inserts syncs, updates the delta, marks
@@ -135,14 +135,14 @@ A group accepted in cycle *n* is aligned in cycle *n* + 1, renamed in *n* + 2 an
 ranks, elimination decision, slot deltas and displacement folding are done in S2 rather than S1, to leave S1's
 cycle to the delta loop.
 
-The queue threshold follows from two conditions. A group refused at 12 or more micro-ops still leaves six for the
-next window after S1 has taken six, so the window never runs dry while groups are offered and each sync costs
-exactly one slot. A group accepted at 11 or fewer has at most 5 + *x* micro-ops ahead of it once the current window
-has taken 6 - *x* (*x* syncs), so its last micro-op is at most 11 + *x* places from the head. It leaves S1 within
-the next three windows (18 slots), and reaches the south pins within five cycles, as long as the current window and
-the next three together need at most seven syncs. Eight syncs in four windows arise only from pushes alternating
-with explicit RSP reads (two syncs per window), and such a stream can take six cycles. The queue holds at most 17
-micro-ops.
+The acceptance rule follows from two conditions. A group is refused only when the current window leaves six or
+more micro-ops behind it, so the next window is full, the window never runs dry while groups are offered and each
+sync costs exactly one slot. A group that is accepted has at most five micro-ops ahead of it once the current
+window has been taken, so its last micro-op is at most 11 places from the head. Each window carries at least four
+micro-ops, because a window holds at most two syncs when pushes alternate with explicit RSP reads, so the group
+leaves S1 within the next three windows and reaches the south pins within five cycles in any stream. A fixed
+threshold on the queue count cannot give both, because the window taken in the cycle carries four to six
+micro-ops. The queue holds at most 11 micro-ops at the start of a cycle.
 
 Two loops must close in one cycle, and they are the critical paths of the block.
 

@@ -562,10 +562,12 @@ Cycle 0 is the cycle in which ``rdr_valid`` is high at the pins. A redirect is a
 that is in flight at the start of cycle 0, that is after every retire and every redirect taken before cycle 0.
 Then:
 
-* The input queue, the groups in alignment and renaming, and any group accepted on the north link in cycle 0 are
-  squashed.
-* Renamed groups that the south link has not accepted by the end of cycle 0 are dropped, so ``ren_valid`` is
-  low in cycle 1. A group accepted in cycle 0 is delivered, and the consumer squashes it itself.
+* The input queue, the groups in alignment and renaming, and every group accepted on the north link in cycle 0
+  or before and not yet renamed are squashed. The first north-link transfer that is kept is the one accepted in
+  cycle 1, in which ``dec_ready`` is high.
+* Renamed groups that the south link has not accepted by the end of cycle 0 are withdrawn. ``ren_valid`` is low
+  in cycle 1, and these groups never appear again. A group that the south link accepted in cycle 0 is delivered,
+  and the consumer discards it itself.
 * All groups newer than the cut group are squashed, and their tags return to the free lists through the walk.
 * The next group takes index *g* + 1, where *g* is ``rdr_group``.
 
@@ -577,8 +579,12 @@ freed, and the next snapshot is ``rdr_snap`` + 1.
 An exception at slot *s* of group *g*, the oldest group in flight, squashes slots *s* to 5. The speculative map
 becomes the committed map with slots 0 to *s* - 1 of *g* applied in slot order, and these slots also commit,
 which writes the committed map and releases their old tags. The delta becomes the delta before slot *s*. The new
-tags of slots *s* to 5 are released, group *g* leaves flight, and all snapshots are freed. The snapshot ring
-rolls back to its head, so the next snapshot number is the oldest one not yet freed by ``ret_snap_free``.
+tags of slots *s* to 5 are released.
+
+An exception empties both rings. The history head moves past group *g*, which leaves flight without being
+retired, so the retire link sends no record for it. All snapshots are freed, the one that *g* took included. The
+snapshot ring rolls back to its head, so the next snapshot number is the oldest one not yet freed by
+``ret_snap_free``.
 
 The walk visits the squashed groups one per cycle from cycle 2 and releases their new tags from cycle 4. STATUS
 bit 1 is set from cycle 1 until the walk's last release. A second redirect may come in any cycle, during cycle 1
@@ -603,12 +609,8 @@ The cycles below hold while ``ren_ready`` stays high and no redirect or wait int
      - *n*
    * - group on the south pins, when the queue was empty and no sync displaces it
      - *n* + 3
-   * - every micro-op of the group on the south pins, when no four consecutive output groups need more than
-       seven syncs
+   * - every micro-op of the group on the south pins, in any stream
      - *n* + 5 at the latest
-   * - every micro-op of the group on the south pins, in any stream (eight syncs in four groups arise only when
-       pushes alternate with explicit RSP reads)
-     - *n* + 6 at the latest
 
 .. list-table::
    :header-rows: 1
@@ -630,9 +632,11 @@ The cycles below hold while ``ren_ready`` stays high and no redirect or wait int
 The figures in brackets apply when a redirect that is ignored arrives in cycle 2 while the walk has groups to
 reclaim, because it takes the history read port from the walk for that cycle.
 
-``dec_ready`` comes from a register and is high while the queue can take a whole group. Its exact formula is not
-part of the interface. With a group offered every cycle, ``ren_ready`` always high, retire keeping pace and syncs
-at a realistic rate, the south link carries six slots every cycle, syncs included.
+``dec_ready`` comes from a register. A group is accepted only when the window that alignment takes from the
+queue in that cycle leaves fewer than six micro-ops in it, which bounds the backlog ahead of any group to three
+windows. A group refused by this rule still leaves a full window for the next cycle. Beyond this rule the formula
+of ``dec_ready`` is not part of the interface. With a group offered every cycle, ``ren_ready`` always high,
+retire keeping pace and syncs at a realistic rate, the south link carries six slots every cycle, syncs included.
 
 Register port behaviour
 =======================
@@ -673,7 +677,8 @@ other tag is free, the delta is 0, both rings are empty, no entry is marked and 
 affected, and the first group after the reset is formed under CTRL as it stands. After ``core_rst_n`` rises,
 ``dec_ready`` and ``ret_ready`` go high by the fourth rising edge of ``core_clk``, and a group offered in the
 first cycle with ``dec_ready`` high is taken. A register-port request for core-side state made during the reset
-is answered after it.
+is answered after it. A request that the core served before the reset is not served again, and its answer
+completes with the data it was raised with.
 
 A register-port reset alone takes effect from the moment ``cfg_rst_n`` falls. ``cfg_ack`` is low, the request
 in progress is abandoned, and CTRL returns to 0x7 at the next edge of ``cfg_clk``. The core keeps running and
@@ -713,8 +718,8 @@ Requests that meet
      - min(*k*, *c*) references are removed, and the tag is freed once if *k* is greater than *c*.
    * - a register-port request during a core reset
      - Answered after the reset, with the state after the reset. An answer raised before the reset completes
-       with its data. A request served but not yet answered returns either the value served before the reset or
-       one served after it, never a mixture.
+       with its data. A request is served once, so a request served before the reset and not yet answered
+       returns the value served before the reset.
    * - a register-port reset during a request
      - ``cfg_ack`` falls at once and the request is abandoned, as described under resets.
    * - an error event and a clear of its counter in one cycle
@@ -725,6 +730,9 @@ Requests that meet
 Obligations of the neighbouring units
 =====================================
 
+* From cycle 1 of a redirect that is acted on, the decoder offers only groups of the new path. The groups that
+  the block took in cycle 0 or before and had not renamed are squashed, and the decoder must offer their
+  micro-ops again if the new path holds them.
 * The decoder keeps ``dec_stack_offset`` within -8 to +8, gives an explicit RSP access offset 0, and sets source
   0 to integer entry 4 on each slot with ``dec_stack_base``. A larger stack adjustment comes as an explicit RSP
   access.
