@@ -137,8 +137,8 @@ package garda_ren_model_pkg;
     micro_op pending[$];
     renamed_group inflight[$];
     int next_group;
-    bit next_snap_known;
     int next_snap;
+    int snap_head;
 
     // mode bits and their change windows
     bit mode_value[3];
@@ -207,8 +207,8 @@ package garda_ren_model_pkg;
       pending.delete();
       inflight.delete();
       next_group = 0;
-      next_snap_known = 1;
       next_snap = 0;
+      snap_head = 0;
       occupancy_since = cycle;
       quiet_from = cycle + 20;
       expected_error_group = 0;
@@ -516,10 +516,9 @@ package garda_ren_model_pkg;
       if (g.snap_valid != g.has_branch())
         fail($sformatf("group %0d: snapshot flag %0b but branch %0b", g.group, g.snap_valid, g.has_branch()));
       if (g.snap_valid) begin
-        if (next_snap_known && g.snap != next_snap)
+        if (g.snap != next_snap)
           fail($sformatf("group %0d: snapshot %0d, expected %0d", g.group, g.snap, next_snap));
         next_snap = (g.snap + 1) % SNAPSHOTS;
-        next_snap_known = 1;
       end
       inflight.push_back(g);
       if (inflight.size() > GROUPS)
@@ -553,6 +552,8 @@ package garda_ren_model_pkg;
       end
       g = inflight[0];
       k = 0;
+      if (snap_free && g.snap_valid)
+        snap_head = (g.snap + 1) % SNAPSHOTS;
       for (int i = 0; i < 6; i++)
         if (dst_valid[i]) begin
           committed_map[dst_file[i]][dst_index[i]] = new_tag[i];
@@ -598,7 +599,6 @@ package garda_ren_model_pkg;
           g.last_kept = slot;
         delta = g.slot[slot].delta_after;
         next_snap = (snap + 1) % SNAPSHOTS;
-        next_snap_known = 1;
         squash_after(k);
       end else begin
         if (k != 0)
@@ -624,7 +624,8 @@ package garda_ren_model_pkg;
           s.live = 0;
         end
         delta = g.slot[slot].delta_before;
-        next_snap_known = 0;
+        // both rings empty, and the snapshot ring restarts at its head
+        next_snap = snap_head;
         squash_after(k);
         void'(inflight.pop_back());
       end
