@@ -5,7 +5,6 @@ module garda_ren_tb;
 
   localparam int NUM_PREGS = 256;
   localparam int TAG_W = $clog2(NUM_PREGS);
-  localparam int LATENCY_STREAM = 6;
   localparam int RESUME_LATENCY = 3;
 
   // ports
@@ -153,7 +152,7 @@ module garda_ren_tb;
   bit redirect_seen;
   micro_op script[$];
   int script_sizes[$];
-  int stream_limit;
+  bit stream_measure;
 
   // link policies
   int north_mode;
@@ -224,6 +223,19 @@ module garda_ren_tb;
   int ret_extra_index;
   int ret_extra_new;
   int ret_extra_old;
+  bit unique_payload;
+  bit withdraw_watch;
+  bit withdraw_first;
+  int withdraw_cut;
+  bit withdrawn[int];
+  int withdraw_first_payload;
+  int withdraw_rounds_held;
+  int withdraw_rounds_north;
+  int withdraw_rounds_south;
+  real cfg_req_time;
+  real cfg_ack_time;
+  longint cfg_edges;
+  bit [31:0] cfg_prev_rdata;
 
   // configuration
   localparam bit [7:0] ADDR_CTRL = 8'h00;
@@ -260,6 +272,7 @@ module garda_ren_tb;
     cfg_addr = addr;
     cfg_wdata = wdata;
     cfg_req = 1;
+    cfg_req_time = $realtime;
     waited = 0;
     do begin
       @(negedge cfg_clk);
@@ -275,6 +288,7 @@ module garda_ren_tb;
       return;
     end
     rdata = cfg_rdata;
+    cfg_ack_time = $realtime;
     cfg_req = 0;
     waited = 0;
     do begin
@@ -320,10 +334,16 @@ module garda_ren_tb;
         fail("cfg_ack fell while the request was still high");
       if (watch_reset_answer && cfg_ack && !core_rst_n)
         fail("a request for core-side state was answered while the core was in reset");
+      if (cfg_ack && cfg_prev_ack && !cfg_write && cfg_rdata != cfg_prev_rdata)
+        fail($sformatf("cfg_rdata changed from %08h to %08h while cfg_ack was high", cfg_prev_rdata, cfg_rdata));
     end
     cfg_prev_ack = cfg_ack;
     cfg_prev_req = cfg_req;
+    cfg_prev_rdata = cfg_rdata;
   end
+
+  always @(negedge cfg_clk)
+    cfg_edges++;
 
   // micro-op generator
   function automatic int int_register();
@@ -349,7 +369,7 @@ module garda_ren_tb;
   function automatic micro_op new_uop();
     micro_op u = new();
     u.number = uop_number++;
-    u.payload = 24'(draw());
+    u.payload = unique_payload ? 24'(u.number) : 24'(draw());
     u.disp = chance(500) ? 24'(pick(256)) : 24'(draw());
     // junk in fields that are not valid
     for (int j = 0; j < 3; j++) begin
@@ -588,7 +608,7 @@ module garda_ren_tb;
     for (int k = 0; fresh && k < n && k < model.pending.size(); k++) begin
       u = model.pending[k];
       age = int'(now - u.accept_cycle);
-      if (u.latency_limit == LATENCY_STREAM && age > stream_latency_max)
+      if (stream_measure && age > stream_latency_max)
         stream_latency_max = age;
       if (u.first_after_redirect && u.latency_limit == RESUME_LATENCY && !latency_exempt(u, 1))
         resume_checked++;
@@ -831,6 +851,16 @@ module garda_ren_tb;
       mispredict_slot_count[fire_slot]++;
     if (k >= 0 && fire_kind == 1)
       exception_slot_count[fire_slot]++;
+    if (withdraw_watch && k >= 0) begin
+      withdraw_first = 1;
+      withdraw_cut = fire_group;
+      withdraw_first_payload = -1;
+      foreach (model.pending[i])
+        withdrawn[int'(model.pending[i].payload)] = 1;
+      if (shown != null && !ren_ready)
+        for (int i = 0; i < shown.count; i++)
+          withdrawn[int'(shown.slot[i].payload)] = 1;
+    end
     taken = model.redirect(fire_kind, fire_group, fire_slot, fire_snap);
     if (trace)
       $display("trace %0d: %s at group %0d slot %0d, %0d groups squashed, %s", now,
@@ -1007,6 +1037,25 @@ module garda_ren_tb;
         first_group_after_reset = shown.group;
         watch_first_group = 0;
       end
+      if (withdraw_first || withdrawn.size() > 0) begin
+        for (int i = 0; i < shown.count; i++)
+          if (!shown.slot[i].sync && withdrawn.exists(int'(shown.slot[i].payload)))
+            fail($sformatf("redirect: micro-op %0d, withdrawn in cycle 0, appeared again in group %0d",
+                           shown.slot[i].payload, shown.group));
+        if (withdraw_first) begin
+          withdraw_first = 0;
+          if (shown.group != (withdraw_cut + 1) % 128)
+            fail($sformatf("redirect: first new group has index %0d, expected %0d", shown.group,
+                           (withdraw_cut + 1) % 128));
+          for (int i = 0; i < shown.count; i++)
+            if (!shown.slot[i].sync) begin
+              if (shown.slot[i].payload != 24'(withdraw_first_payload))
+                fail($sformatf("redirect: first new group starts with micro-op %0d, expected %0d accepted in cycle 1",
+                               shown.slot[i].payload, withdraw_first_payload));
+              break;
+            end
+        end
+      end
       if (trace)
         $display("trace %0d: group %0d delivered, %0d slots", now, shown.group, shown.count);
       model.south(shown);
@@ -1025,19 +1074,28 @@ module garda_ren_tb;
       end
     end
     if (north_take) begin
+      if (withdraw_first && now == redirect_taken_cycle + 1)
+        withdraw_first_payload = int'(offer[0].payload);
       foreach (offer[i]) begin
         offer[i].accept_cycle = now;
         if (now == redirect_taken_cycle + 1 && i == 0) begin
           offer[i].first_after_redirect = 1;
           offer[i].latency_limit = RESUME_LATENCY;
-        end else if (stream_limit > 0)
-          offer[i].latency_limit = stream_limit;
+        end
         model.accept(offer[i]);
       end
       offer.delete();
     end
     prev_flush = 0;
     if (fire) begin
+      if (withdraw_watch && model.group_index(fire_group) >= 0) begin
+        if (ren_valid && !ren_ready)
+          withdraw_rounds_held++;
+        if (north_take)
+          withdraw_rounds_north++;
+        if (south_take)
+          withdraw_rounds_south++;
+      end
       if (ren_valid && !ren_ready)
         held_at_redirect++;
       if (ret_take)
@@ -1279,7 +1337,7 @@ module garda_ren_tb;
     p_exception = 0;
     p_follow = 0;
     follow_mode = 0;
-    stream_limit = 0;
+    stream_measure = 0;
     bubble_check = 0;
     stack_first_after_redirect = 0;
   endfunction
@@ -1373,8 +1431,63 @@ module garda_ren_tb;
     cycles(1500);
     require(south_transfers > 1500, "south transfers under backpressure");
     require(held_at_redirect >= 10, "redirects with a group held on the south link");
+    withdrawn_groups();
     count_free_tags();
     check_counters(1);
+  endtask
+
+  // a mispredict while the south link holds groups: they are withdrawn, and renaming restarts at g + 1 with the
+  // group accepted in cycle 1
+  task automatic withdrawn_groups();
+    micro_op uops[$];
+    micro_op u;
+    renamed_group g;
+    bit taken;
+    int stall;
+    for (int round = 0; round < 12; round++) begin
+      drain();
+      traffic_defaults();
+      quiet_generator();
+      p_dst = 900;
+      unique_payload = 1;
+      north_mode = 1;
+      north_paced = 1;
+      ret_enable = 0;
+      uops.delete();
+      u = new_uop();
+      set_destination(u, 0);
+      uops.push_back(u);
+      u = new_uop();
+      u.branch = 1;
+      add_source(u, 0, 0);
+      uops.push_back(u);
+      deliver(uops, g);
+      if (g == null)
+        continue;
+      north_paced = 0;
+      ready_mode = (round % 4 == 3) ? 0 : 2;
+      stall = 1 + round;
+      cycles(stall);
+      withdrawn.delete();
+      withdraw_watch = 1;
+      redirect_now(0, g.group, 1, g.snap, taken);
+      withdraw_watch = 0;
+      ready_mode = 0;
+      if (!taken)
+        fail("redirect: mispredict on a group in flight was not taken");
+      cycles(40);
+      if (withdraw_first)
+        fail($sformatf("redirect: no group renamed after a mispredict with %0d cycles of stall", stall));
+      withdraw_first = 0;
+      withdrawn.delete();
+      unique_payload = 0;
+    end
+    $display("backpressure: %0d redirects with a group held, %0d with a north transfer and %0d with a south transfer in cycle 0",
+             withdraw_rounds_held, withdraw_rounds_north, withdraw_rounds_south);
+    require(withdraw_rounds_held >= 6, "redirects with groups held on the south link");
+    require(withdraw_rounds_north >= 2, "redirects with a north transfer in cycle 0");
+    require(withdraw_rounds_south >= 1, "redirects with a south transfer in cycle 0");
+    traffic_defaults();
   endtask
 
   task automatic run_mispredict();
@@ -1444,8 +1557,51 @@ module garda_ren_tb;
     end
     require(r11_count >= 4, "exception right after a walk with retire records held (R11)");
     require(retire_held_cycles >= 20, "retire records held during a walk");
+    exceptions_beyond_rings();
     count_free_tags();
     check_counters(1);
+  endtask
+
+  // more exceptions than either ring has entries, each on a group that took a snapshot, must leave both rings
+  // empty, so groups with branches keep flowing
+  task automatic exceptions_beyond_rings();
+    micro_op uops[$];
+    micro_op u;
+    renamed_group g;
+    bit taken;
+    int done;
+    drain();
+    traffic_defaults();
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    done = 0;
+    for (int n = 0; n < 140; n++) begin
+      uops.delete();
+      u = new_uop();
+      u.branch = 1;
+      add_source(u, 0, 0);
+      uops.push_back(u);
+      u = new_uop();
+      set_destination(u, 1'(n % 2));
+      uops.push_back(u);
+      deliver(uops, g);
+      if (g == null || !g.snap_valid) begin
+        fail($sformatf("exception: a group with a branch was not renamed after %0d exceptions on such groups", n));
+        break;
+      end
+      redirect_now(1, g.group, n % 2, pick(64), taken);
+      if (!taken)
+        fail($sformatf("exception: exception %0d on the only group in flight was not taken", n));
+      else
+        done++;
+      cycles(3);
+    end
+    $display("exception: %0d exceptions on groups holding a snapshot", done);
+    north_paced = 0;
+    traffic_defaults();
+    p_branch = 200;
+    cycles(300);
   endtask
 
   task automatic run_nested();
@@ -1514,6 +1670,15 @@ module garda_ren_tb;
     ret_enable = 1;
     cycles(150);
     require(model.pending.size() < 40, "free lists: renaming resumed");
+    // retire held back far enough that the free list of one file stays nearly empty, with groups of one to six
+    // destinations ranked onto whichever lanes still hold a tag
+    for (int f = 0; f < 2; f++) begin
+      size_min = 1;
+      p_vec = f == 0 ? 0 : 1000;
+      ret_delay_min = 70;
+      ret_delay_span = 30;
+      cycles(700);
+    end
     drain();
 
     // snapshots
@@ -1796,17 +1961,19 @@ module garda_ren_tb;
     p_explicit = 120;
     explicit_gap = 3;
     cycles(800);
-    // alternating push and explicit RSP read
+    // pushes alternating with explicit RSP reads, two syncs in every window, then the same stream with a plain
+    // micro-op now and then, so that windows of five micro-ops leave the queue at every count before the next group
     quiet_generator();
-    p_push = 1000;
     p_explicit = 1000;
     explicit_gap = 1;
-    stream_limit = LATENCY_STREAM;
+    stream_measure = 1;
     stream_latency_max = 0;
-    cycles(600);
-    stream_limit = 0;
-    $display("stack: alternating push and explicit RSP read stream, longest latency %0d cycles",
-             stream_latency_max);
+    for (int mix = 0; mix < 3; mix++) begin
+      p_push = 1000 - 75 * mix;
+      cycles(300);
+    end
+    stream_measure = 0;
+    $display("stack: pushes alternating with explicit RSP reads, longest latency %0d cycles", stream_latency_max);
     require(stream_latency_max > 0, "alternating stream measured");
     traffic_defaults();
     cycles(300);
@@ -2222,9 +2389,86 @@ module garda_ren_tb;
           fail($sformatf("map read issued in a core reset returned %0d, expected the reset value 13", value));
       end
     join
+    served_once();
     cycles(200);
     count_free_tags();
     check_counters(1);
+  endtask
+
+  function automatic int bits_apart(int a, int b);
+    return $countones(32'(a) ^ 32'(b));
+  endfunction
+
+  // a core reset swept over the answer of a MAP read; a request served before the reset answers with its first data
+  task automatic served_once();
+    bit [31:0] value;
+    bit [31:0] answer;
+    bit ok;
+    int file;
+    int entry;
+    int old_value;
+    int apart;
+    int strict;
+    real answer_by;
+    real offset;
+    for (int round = 0; round < 18; round++) begin
+      traffic_defaults();
+      cycles(80 + pick(40));
+      north_mode = 0;
+      ret_enable = 0;
+      cycles(30);
+      file = 0;
+      entry = 0;
+      apart = -1;
+      for (int f = 0; f < 2; f++)
+        for (int e = 0; e < 32; e++)
+          if (bits_apart(model.spec_map[f][e], e) > apart) begin
+            apart = bits_apart(model.spec_map[f][e], e);
+            file = f;
+            entry = e;
+          end
+      old_value = model.spec_map[file][entry];
+
+      // reference read, started on an odd cfg_clk edge like the read below, so both see one clock phase
+      @(negedge cfg_clk);
+      while (cfg_edges[0])
+        @(negedge cfg_clk);
+      cfg_access(0, 8'h80 + 8'(32 * file + entry), 0, value, ok);
+      if (!ok || value != old_value)
+        fail($sformatf("served once: reference read of MAP file %0d entry %0d gave %0d, expected %0d", file, entry,
+                       value, old_value));
+      // two synchronizer flops on cfg_clk put the core's answer at least 15 ns before the edge that sees cfg_ack
+      answer_by = cfg_ack_time - cfg_req_time - 15.0;
+      offset = answer_by - 20.0 + 2.0 * round;
+      cycles(4);
+      @(negedge cfg_clk);
+      while (cfg_edges[0])
+        @(negedge cfg_clk);
+      fork
+        cfg_access(0, 8'h80 + 8'(32 * file + entry), 0, answer, ok);
+        begin
+          @(posedge cfg_req);
+          #(offset);
+          core_rst_n = 0;
+          cycles(3 + pick(2));
+          #(pick(1000) / 1000.0 * core_period);
+          core_rst_n = 1;
+        end
+      join
+      strict = offset >= answer_by;
+      if (!ok)
+        fail($sformatf("served once: MAP read did not complete across a core reset %.1f ns after the request", offset));
+      else if (strict && answer != old_value)
+        fail($sformatf("served once: core reset %.1f ns after the request, after the core answered, and the MAP read of file %0d entry %0d returned %0d, not the value %0d served before the reset",
+                       offset, file, entry, answer, old_value));
+      else if (!strict && answer != old_value && answer != entry)
+        fail($sformatf("served once: core reset %.1f ns after the request, MAP read of file %0d entry %0d returned %0d, neither %0d nor the reset value %0d",
+                       offset, file, entry, answer, old_value, entry));
+      $display("served once: file %0d entry %0d (%0d bits from reset), reset %.1f ns after the request, answer by %.1f ns, read %0d, before the reset %0d",
+               file, entry, apart, offset, answer_by, answer, old_value);
+      cycles(10);
+    end
+    require(apart >= 4, "MAP entry far from its reset value for the served-once sweep");
   endtask
 
   task automatic run_cfg_reset();
@@ -2365,6 +2609,18 @@ module garda_ren_tb;
     visible_start = 0;
     ready_burst = 0;
     stream_latency_max = 0;
+    unique_payload = 0;
+    withdraw_watch = 0;
+    withdraw_first = 0;
+    withdraw_cut = 0;
+    withdraw_first_payload = -1;
+    withdraw_rounds_held = 0;
+    withdraw_rounds_north = 0;
+    withdraw_rounds_south = 0;
+    cfg_req_time = 0;
+    cfg_ack_time = 0;
+    cfg_edges = 0;
+    cfg_prev_rdata = 0;
     window_first = -1;
     window_last = 0;
     window_slots = 0;
