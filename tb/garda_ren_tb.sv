@@ -200,6 +200,9 @@ module garda_ren_tb;
   int nested_cycle1_count;
   int nested_walk_count;
   int nested_after_walk_count;
+  int watched_file;
+  int watched_entry;
+  int watched_tag;
   int first_stack_after_redirect;
   int resume_checked;
   int r11_count;
@@ -1206,14 +1209,65 @@ module garda_ren_tb;
       g = model.inflight[model.inflight.size() - 1];
   endtask
 
-  // drain, then rename destinations without retiring until the free list runs dry
-  task automatic count_free_tags();
+  // rename destinations of one file without retiring until its free list runs dry, then check for a leak
+  task automatic run_dry(int f);
     bit taken;
+    bit ok;
     micro_op uops[$];
     micro_op u;
     renamed_group last;
     int size;
     int remaining;
+    size = 6;
+    last = null;
+    forever begin
+      uops.delete();
+      for (int i = 0; i < size; i++) begin
+        u = new_uop();
+        set_destination(u, 1'(f));
+        if (f == 0 && u.dst_index == RSP)
+          u.dst_index = 5;
+        u.branch = i == size - 1;
+        uops.push_back(u);
+      end
+      script_group(uops);
+      wait_delivered(30, ok);
+      if (ok) begin
+        last = model.inflight[model.inflight.size() - 1];
+        if (watched_tag >= 0 && f == watched_file)
+          for (int i = 0; i < last.count; i++)
+            if (last.slot[i].dst_valid && !last.slot[i].elim && last.slot[i].dst_file == f
+                && last.slot[i].dst_tag == watched_tag && model.committed_map[f][watched_entry] == watched_tag)
+              fail($sformatf("drain check: tag %0d handed out while file %0d entry %0d still maps to it",
+                             watched_tag, f, watched_entry));
+        if (model.snapshots_held() >= 64 || model.inflight.size() >= 127) begin
+          fail("drain check: a ring filled before the free list ran dry");
+          break;
+        end
+        continue;
+      end
+      if (size == 1 || last == null)
+        break;
+      north_mode = 0;
+      redirect_now(0, last.group, branch_slot(last, 0), last.snap, taken);
+      cycles(8);
+      script.delete();
+      script_sizes.delete();
+      north_mode = 1;
+      size--;
+    end
+    remaining = model.free_count(f);
+    $display("drain check, file %0d: %0d tags handed out, %0d left free in the model", f,
+             NUM_PREGS - 32 - remaining, remaining);
+    if (remaining != 0)
+      fail($sformatf("drain check: the free list of file %0d ran dry with %0d tags unaccounted (leak)", f,
+                     remaining));
+  endtask
+
+  // drain, then rename destinations without retiring until the free list runs dry
+  task automatic count_free_tags();
+    micro_op uops[$];
+    micro_op u;
     bit ok;
     drain();
     overwrite_all();
@@ -1238,44 +1292,7 @@ module garda_ren_tb;
       if (model.free_count(f) != NUM_PREGS - 32)
         fail($sformatf("drain check: model holds %0d free tags in file %0d after the drain", model.free_count(f),
                        f));
-      size = 6;
-      last = null;
-      forever begin
-        uops.delete();
-        for (int i = 0; i < size; i++) begin
-          u = new_uop();
-          set_destination(u, 1'(f));
-          if (f == 0 && u.dst_index == RSP)
-            u.dst_index = 5;
-          u.branch = i == size - 1;
-          uops.push_back(u);
-        end
-        script_group(uops);
-        wait_delivered(30, ok);
-        if (ok) begin
-          last = model.inflight[model.inflight.size() - 1];
-          if (model.snapshots_held() >= 64 || model.inflight.size() >= 127) begin
-            fail("drain check: a ring filled before the free list ran dry");
-            break;
-          end
-          continue;
-        end
-        if (size == 1 || last == null)
-          break;
-        north_mode = 0;
-        redirect_now(0, last.group, branch_slot(last, 0), last.snap, taken);
-        cycles(8);
-        script.delete();
-        script_sizes.delete();
-        north_mode = 1;
-        size--;
-      end
-      remaining = model.free_count(f);
-      $display("drain check, file %0d: %0d tags handed out, %0d left free in the model", f,
-               NUM_PREGS - 32 - remaining, remaining);
-      if (remaining != 0)
-        fail($sformatf("drain check: the free list of file %0d ran dry with %0d tags unaccounted (leak)", f,
-                       remaining));
+      run_dry(f);
       north_mode = 0;
       script.delete();
       script_sizes.delete();
@@ -1604,6 +1621,134 @@ module garda_ren_tb;
     cycles(300);
   endtask
 
+  // group G holds branches in slots 1 and 3 and an eliminated move rbx <- rax in slot 4, the only extra reference
+  // of rax's tag. a mispredict at slot 3 is followed one to three cycles later by a mispredict or an exception at
+  // slot 1 of G. the first settlement releases slot 4 and empties the count, so a second release of slot 4 would
+  // free the tag while rax still maps to it
+  task automatic settled_group_redirects();
+    micro_op uops[$];
+    micro_op u;
+    renamed_group g;
+    bit taken;
+    bit second_kind;
+    longint first_cycle;
+    int gap;
+    int shared_tag;
+    int done;
+    string kind_name[2] = '{"mispredict", "exception"};
+    drain();
+    overwrite_all();
+    done = 0;
+    for (int round = 0; round < 6; round++) begin
+      gap = 1 + round % 3;
+      second_kind = round >= 3;
+
+      // rax takes a tag of its own, and this group retires before G
+      north_mode = 1;
+      north_paced = 1;
+      ret_enable = 0;
+      uops.delete();
+      u = new_uop();
+      u.dst_valid = 1;
+      u.dst_file = 0;
+      u.dst_index = 0;
+      u.src_valid[0] = 1;
+      u.src_file[0] = 0;
+      u.src_index[0] = 10;
+      uops.push_back(u);
+      deliver(uops, g);
+      drain();
+
+      // group G, with nothing else in flight
+      north_mode = 1;
+      north_paced = 1;
+      ret_enable = 0;
+      shared_tag = model.spec_map[0][0];
+      uops.delete();
+      for (int i = 0; i < 6; i++) begin
+        u = new_uop();
+        case (i)
+          1, 3: begin
+            u.branch = 1;
+            u.src_valid[0] = 1;
+            u.src_file[0] = 0;
+            u.src_index[0] = 5'(i == 1 ? 1 : 8);
+          end
+          4: begin
+            u.move = 1;
+            u.dst_valid = 1;
+            u.dst_file = 0;
+            u.dst_index = 3;
+            u.src_valid[0] = 1;
+            u.src_file[0] = 0;
+            u.src_index[0] = 0;
+          end
+          default: begin
+            u.dst_valid = 1;
+            u.dst_file = 0;
+            u.dst_index = 5'(i == 0 ? 1 : i == 2 ? 8 : 9);
+            u.src_valid[0] = 1;
+            u.src_file[0] = 0;
+            u.src_index[0] = 11;
+          end
+        endcase
+        uops.push_back(u);
+      end
+      deliver(uops, g);
+      if (g == null || g.count != 6 || g.slot[0].sync || !g.slot[1].branch || !g.slot[3].branch || !g.slot[4].elim
+          || g.slot[4].dst_tag != shared_tag || model.refs[0][shared_tag] != 2) begin
+        fail($sformatf("settled group: group G not renamed as planned (slot 4 not eliminated onto tag %0d)",
+                       shared_tag));
+        north_mode = 0;
+        continue;
+      end
+
+      // the two redirects
+      north_mode = 0;
+      redirect_now(0, g.group, 3, g.snap, taken);
+      first_cycle = now;
+      if (!taken)
+        fail("settled group: the mispredict at slot 3 was not taken");
+      if (gap > 1)
+        cycles(gap - 1);
+      redirect_now(second_kind, g.group, 1, second_kind ? pick(64) : g.snap, taken);
+      if (!taken)
+        fail($sformatf("settled group: the second redirect, in cycle %0d, was not taken", now - first_cycle));
+      else if (now - first_cycle != gap)
+        fail($sformatf("settled group: the second redirect came in cycle %0d, planned %0d", now - first_cycle, gap));
+      else
+        done++;
+
+      // maps, counters and the free list once everything has drained
+      drain();
+      read_maps(0, 3);
+      read_maps(8, 9);
+      read_maps(64, 67);
+      read_maps(72, 73);
+      check_counters(1);
+      if (model.spec_map[0][0] != shared_tag || model.committed_map[0][0] != shared_tag)
+        fail($sformatf("settled group: rax no longer maps to tag %0d in the model", shared_tag));
+      north_mode = 1;
+      north_paced = 1;
+      ret_enable = 0;
+      watched_file = 0;
+      watched_entry = 0;
+      watched_tag = shared_tag;
+      run_dry(0);
+      watched_tag = -1;
+      north_mode = 0;
+      script.delete();
+      script_sizes.delete();
+      north_paced = 0;
+      drain();
+      $display("settled group: group %0d, %s at slot 1 in cycle %0d after the mispredict at slot 3, rax on tag %0d",
+               g.group, kind_name[second_kind], gap, shared_tag);
+    end
+    north_paced = 0;
+    traffic_defaults();
+    require(done == 6, "two redirects to one group, the second in cycles 1 to 3");
+  endtask
+
   task automatic run_nested();
     traffic_defaults();
     p_branch = 220;
@@ -1621,6 +1766,7 @@ module garda_ren_tb;
     cycles(1200);
     require(nested_cycle1_count >= 5, "second redirect in recovery cycle 1");
     require(nested_walk_count >= 5, "second redirect during a walk");
+    settled_group_redirects();
     count_free_tags();
     check_counters(1);
   endtask
@@ -1641,6 +1787,132 @@ module garda_ren_tb;
     held = int'(now - last);
   endtask
 
+  // after a core reset, integer lane l hands out the free tags l, l + 6, ... of its own share, one per group of six.
+  // the first group writes registers whose reset tags the bench wants back, and its retire frees them. groups of
+  // destinations then bring every share down to one tag, except the start lane and one lane two to five places
+  // after it, which keep two. a group of six then leaves only those two lanes ready, and a group of two follows
+  // in the next cycle
+  task automatic ranks_around_dry_lanes();
+    micro_op uops[$];
+    micro_op u;
+    int base[6];
+    int target[6];
+    int wanted;
+    int registers[$];
+    int rounds;
+    int back_to_back;
+    int m;
+    int total;
+    int left;
+    int size;
+    int first;
+    int waited;
+    bit ok;
+    renamed_group g;
+    rounds = 0;
+    back_to_back = 0;
+    for (int start = 0; start < 6; start++)
+      for (int apart = 2; apart < 6; apart++) begin
+        traffic_defaults();
+        quiet_generator();
+        north_mode = 0;
+        ret_enable = 1;
+        ret_delay_min = 0;
+        core_reset_pulse();
+        cycles(12);
+
+        // shares after the reset, the target before the group of six, and the reset tags to free
+        for (int l = 0; l < 6; l++) begin
+          base[l] = 0;
+          for (int t = 32; t < NUM_PREGS; t++)
+            if (t % 6 == l)
+              base[l]++;
+          target[l] = (l == start || l == (start + apart) % 6) ? 2 : 1;
+        end
+        m = 0;
+        for (int l = 0; l < 6; l++)
+          if (base[l] - target[l] - (l < start ? 1 : 0) > m)
+            m = base[l] - target[l] - (l < start ? 1 : 0);
+        total = 6 * m + start;
+        registers.delete();
+        for (int l = 0; l < 6; l++) begin
+          wanted = target[l] - base[l] + m + (l < start ? 1 : 0);
+          for (int e = l; e < 32 && wanted > 0; e += 6)
+            if (e != RSP) begin
+              registers.push_back(e);
+              wanted--;
+            end
+        end
+
+        // the first group retires at once and frees the reset tags of the registers it writes
+        north_mode = 1;
+        north_paced = 1;
+        left = total;
+        while (registers.size() > 0) begin
+          uops.delete();
+          while (registers.size() > 0 && uops.size() < 6) begin
+            u = new_uop();
+            u.dst_valid = 1;
+            u.dst_file = 0;
+            u.dst_index = 5'(registers.pop_front());
+            uops.push_back(u);
+          end
+          left -= uops.size();
+          script_group(uops);
+          wait_delivered(30, ok);
+        end
+        waited = 0;
+        while (model.inflight.size() > 0 && waited < 100) begin
+          cycles(1);
+          waited++;
+        end
+        ret_enable = 0;
+
+        // groups of destinations down to the target
+        while (left > 0) begin
+          size = left < 6 ? left : 6;
+          uops.delete();
+          for (int i = 0; i < size; i++) begin
+            u = new_uop();
+            set_destination(u, 0);
+            uops.push_back(u);
+          end
+          left -= size;
+          script_group(uops);
+          wait_delivered(30, ok);
+          if (!ok)
+            break;
+        end
+
+        // a group of six and a group of two, back to back
+        first = model.inflight.size();
+        north_paced = 0;
+        for (int n = 6; n >= 2; n -= 4) begin
+          uops.delete();
+          for (int i = 0; i < n; i++) begin
+            u = new_uop();
+            set_destination(u, 0);
+            uops.push_back(u);
+          end
+          script_group(uops);
+        end
+        cycles(20);
+        north_mode = 0;
+        cycles(10);
+        if (model.inflight.size() >= first + 2) begin
+          g = model.inflight[first + 1];
+          if (g.visible_cycle == model.inflight[first].visible_cycle + 1)
+            back_to_back++;
+        end
+        rounds++;
+      end
+    $display("resources: %0d rounds with lanes left dry, %0d with the group of two renamed in the next cycle",
+             rounds, back_to_back);
+    traffic_defaults();
+    ret_enable = 1;
+    drain();
+  endtask
+
   task automatic run_resources();
     bit ok;
     bit taken;
@@ -1649,6 +1921,8 @@ module garda_ren_tb;
     renamed_group g;
     int held;
     int releases_before;
+
+    ranks_around_dry_lanes();
 
     // free lists
     traffic_defaults();
@@ -2599,6 +2873,9 @@ module garda_ren_tb;
     nested_cycle1_count = 0;
     nested_walk_count = 0;
     nested_after_walk_count = 0;
+    watched_file = 0;
+    watched_entry = 0;
+    watched_tag = -1;
     first_stack_after_redirect = 0;
     resume_checked = 0;
     held_at_redirect = 0;
