@@ -3,8 +3,9 @@ Garda-REN design review
 =======================
 
 The plan was reviewed against the requirements before design work began, by readers who had no part in it. Each
-finding was worked through a concrete failing case, and the design carries every fix below. The last two
-columns name the bench run or the timing run that covers the finding and its result with ``NUM_PREGS`` at 256.
+finding was worked through a concrete failing case, and the design carries every fix below except the queue
+acceptance rule of R3. The last two columns name the bench run or the timing run that covers the finding and its
+result with ``NUM_PREGS`` at 256.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,8 @@ columns name the bench run or the timing run that covers the finding and its res
        redirect to group 8 releases slots 2 to 5 a second time.
      - The cut group is settled during recovery. Its squashed slots release their new tags and their records are
        rewritten with the valid bit cleared through the idle write port. The walk starts after the cut group.
-     - bench run mispredict, bench run nested
+     - bench run mispredict, bench run nested (a second redirect to the cut group one to three cycles after the
+       first)
      - passes (bench runs mispredict and nested)
    * - R2
      - high
@@ -37,11 +39,13 @@ columns name the bench run or the timing run that covers the finding and its res
      - A 12-entry queue that refuses above six micro-ops starves S1 in the cycle after a sync. One sync in every
        group gives 4.0 micro-ops a cycle against 5.14 required, and a stream of ``push rsp`` takes six cycles pin
        to pin.
-     - Three stages with the output register in S2, an 18-entry queue that accepts while it will hold at most 11,
-       and ``push rsp`` as an explicit access. Latency stays within five cycles unless four windows need eight
-       syncs, which the specification states.
-     - bench run workload, bench run stack
-     - passes (bench runs workload and stack, 6.0 slots per cycle)
+     - Three stages with the output register in S2, an 18-entry queue, and ``push rsp`` as an explicit access. A
+       group is accepted only when the window taken in that cycle leaves fewer than six micro-ops queued, so the
+       backlog stays within three windows and every micro-op leaves within five cycles in every stream.
+     - bench run workload (six slots per cycle), bench run stack (five cycles for every micro-op, pushes
+       alternating with explicit RSP reads included)
+     - open: the workload run gives 6.0 slots per cycle, and the stack run fails its five-cycle check until the
+       design takes the acceptance rule
    * - R4
      - medium
      - The delta restored at the end of recovery cycle 2 is too late for the group aligned in that cycle, and the
