@@ -110,6 +110,11 @@ module garda_ren #(
     wire [143:0]         slot_disp;
     wire [29:0]          window_offset;
     wire [5:0]           window_explicit;
+    wire [24:0]          far_offset;
+    wire [4:0]           far_explicit;
+    wire [11:0]          next_zero;
+    wire [6:0]           next_outside;
+    wire [6:0]           next_hold;
     wire [5:0]           window_sync;
     wire [47:0]          window_prefix;
     wire [9:0]           stack_delta;
@@ -252,9 +257,14 @@ module garda_ren #(
         .recover_flush         (recover_flush),
         .window_offset         (window_offset),
         .window_explicit       (window_explicit),
+        .far_offset            (far_offset),
+        .far_explicit          (far_explicit),
         .sync                  (window_sync),
         .prefix                (window_prefix),
         .delta                 (stack_delta),
+        .next_zero             (next_zero),
+        .next_outside          (next_outside),
+        .next_hold             (next_hold),
         .load                  (window_load),
         .consume               (window_consume),
         .trailing_sync         (window_trailing_sync),
@@ -290,9 +300,14 @@ module garda_ren #(
         .mode_stack_en     (mode_stack_en),
         .window_offset     (window_offset),
         .window_explicit   (window_explicit),
+        .far_offset        (far_offset),
+        .far_explicit      (far_explicit),
         .sync              (window_sync),
         .prefix            (window_prefix),
         .delta             (stack_delta),
+        .next_zero         (next_zero),
+        .next_outside      (next_outside),
+        .next_hold         (next_hold),
         .advance           (window_load),
         .consume           (window_consume),
         .trailing_sync     (window_trailing_sync),

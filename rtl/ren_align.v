@@ -26,9 +26,14 @@ module ren_align (
 
     output wire [29:0]   window_offset,
     output wire [5:0]    window_explicit,
+    output wire [24:0]   far_offset,
+    output wire [4:0]    far_explicit,
     input  wire [5:0]    sync,
     input  wire [47:0]   prefix,
     input  wire [9:0]    delta,
+    input  wire [11:0]   next_zero,
+    input  wire [6:0]    next_outside,
+    input  wire [6:0]    next_hold,
     output wire          load,
     output reg  [6:0]    consume,
     output reg           trailing_sync,
@@ -115,6 +120,12 @@ module ren_align (
     reg  [5:0]           uop_emit;
     reg  [5:0]           sync_emit;
     reg  [4:0]           count_next;
+    reg  [11:0]          sync_at;
+    reg                  arrival_sync;
+    reg  [7:0]           room_stay;
+    reg  [47:0]          room_moved;
+    reg  [23:0]          room_trailed;
+    reg  [7:0]           room_next;
     reg                  ready_next;
     reg  [2:0]           head_col_next;
     reg  [1:0]           head_row_next;
@@ -279,6 +290,10 @@ module ren_align (
     genvar w;
     generate
         for (w = 0; w < 6; w = w + 1) begin : field
+            if (w < 5) begin : far
+                assign far_offset[w*5 +: 5] = far_control[w*6 +: 5];
+                assign far_explicit[w] = far_control[w*6+5];
+            end
             assign window_offset[w*5 +: 5] = window_control[w*6 +: 5];
             assign window_explicit[w] = window_control[w*6+5];
             assign window_src_valid[w*3 +: 3] = window[w*ENTRY_W+SRC_VALID +: 3];
@@ -360,6 +375,81 @@ module ren_align (
         control_next = load ? taken : extended_control[35:0];
     end
 
+    // room left by the next window, for a queue of kept micro-ops followed by 0 to 6 arriving ones
+    // its micro-op m - 1 is taken when at most 6 - m syncs fall before or on it, so a queue of k leaves at most five
+    // when the first k - 5 micro-ops hold at most 11 - k syncs, which matters only for k of 9 to 11
+    // bits 6 and 7 are for six arriving with the first of them plain or explicit, when it is among those k - 5
+    function [7:0] room;
+        input [4:0] kept;
+        input [5:0] syncs;
+        input       hold;
+        input       arrival_sync;
+        reg   [2:0] three;
+        reg   [2:0] four;
+        reg   [2:0] five;
+        reg   [2:0] six;
+        reg   [4:0] total;
+        integer     a;
+        begin
+            three = ones(syncs & 6'b000111);
+            four = ones(syncs & 6'b001111);
+            five = ones(syncs & 6'b011111);
+            six = ones(syncs);
+            for (a = 0; a < 6; a = a + 1) begin
+                total = kept + a[4:0];
+                room[a] = (total <= 5'd8)
+                        | (~hold & (((total == 5'd9) & (four <= 3'd2)) | ((total == 5'd10) & (five <= 3'd1))
+                                    | ((total == 5'd11) & (six == 3'd0))));
+            end
+            room[6] = (kept <= 5'd2)
+                    | (~hold & (((kept == 5'd3) & (three <= 3'd2)) | ((kept == 5'd4) & (four <= 3'd1))
+                                | ((kept == 5'd5) & (five == 3'd0))));
+            room[7] = (kept <= 5'd2)
+                    | (~hold & (((kept == 5'd3) & (three <= (arrival_sync ? 3'd1 : 3'd2)))
+                                | ((kept == 5'd4) & (four <= (arrival_sync ? 3'd0 : 3'd1)))
+                                | ((kept == 5'd5) & ~arrival_sync & (five == 3'd0))));
+        end
+    endfunction
+
+    // syncs of the next window at each queue position, as the stack engine continues the delta past this window
+    // a head sync outside the band joins the head's flag, and one with the engine off gives no room above eight
+    always @(*) begin : next_window
+        integer c;
+        integer p;
+
+        sync_at = {far_control[35], far_control[29], far_control[23], far_control[17], far_control[11],
+                   far_control[5], window_explicit} & ~next_zero;
+        arrival_sync = 1'b0;
+        for (p = 0; p < 12; p = p + 1) begin
+            arrival_sync = arrival_sync | ((count_effective == p[4:0]) & ~next_zero[p]);
+        end
+
+        room_stay = room(count_effective, {sync_at[5:1], sync_at[0] | next_outside[0]}, next_hold[0], arrival_sync);
+        room_trailed = 24'd0;
+        for (c = 1; c < 7; c = c + 1) begin
+            room_moved[(c-1)*8 +: 8] = room(count_effective - c[4:0], {sync_at[c+1 +: 5], sync_at[c] | next_outside[c]},
+                                            next_hold[c], arrival_sync);
+            // a trailing sync was already placed for micro-op c, and the delta is 0 after it
+            if (c >= 3 && c <= 5) begin
+                room_trailed[(c-3)*8 +: 8] = room(count_effective - c[4:0], {sync_at[c+1 +: 5], 1'b0}, 1'b0,
+                                                  arrival_sync);
+            end
+        end
+
+        room_next = room_stay;
+        if (load) begin
+            room_next = 8'd0;
+            for (c = 1; c < 7; c = c + 1) begin
+                if (c >= 3 && c <= 5) begin
+                    room_next = room_next | ({8{consume[c] & ~trailing_sync}} & room_moved[(c-1)*8 +: 8])
+                              | ({8{consume[c] & trailing_sync}} & room_trailed[(c-3)*8 +: 8]);
+                end else begin
+                    room_next = room_next | ({8{consume[c]}} & room_moved[(c-1)*8 +: 8]);
+                end
+            end
+        end
+    end
+
     // next count, ready and head for every consumed count, chosen at the end of the cycle
     // every sum with the incoming count is prepared from flops, and the pins only pick one by their one-hot count
     always @(*) begin : pointer_candidates
@@ -367,12 +457,9 @@ module ren_align (
         reg  [4:0] kept;
         reg  [4:0] sum;
         reg  [4:0] left;
-        reg        ready_left;
         reg  [4:0] count_kept;
-        reg        ready_kept;
         reg  [3:0] column;
         reg  [4:0] count_taken;
-        reg        ready_taken;
         reg  [2:0] col_taken;
         reg  [1:0] row_taken;
         integer    a;
@@ -385,28 +472,28 @@ module ren_align (
         end
         arrive[6] = accept & dec_uop_valid[5];
 
+        // the first arriving slot's explicit flag only chooses between two prepared values
+        ready_next = arrive[6] & (incoming_control[5] ? room_next[7] : room_next[6]);
+        for (a = 0; a < 6; a = a + 1) begin
+            ready_next = ready_next | (arrive[a] & room_next[a]);
+        end
+
         count_taken = 5'd0;
-        ready_taken = 1'b0;
         col_taken = 3'd0;
         row_taken = 2'd0;
         count_kept = 5'd0;
-        ready_kept = 1'b0;
         for (c = 0; c < 7; c = c + 1) begin
             kept = count_effective - c[4:0];
             left = 5'd0;
-            ready_left = 1'b0;
             for (a = 0; a < 7; a = a + 1) begin
                 sum = kept + a[4:0];
                 left = left | ({5{arrive[a]}} & sum);
-                ready_left = ready_left | (arrive[a] & (sum <= 5'd11));
             end
             if (c == 0) begin
                 count_kept = left;
-                ready_kept = ready_left;
             end
             column = {1'b0, head_col} + c[3:0];
             count_taken = count_taken | ({5{consume[c]}} & left);
-            ready_taken = ready_taken | (consume[c] & ready_left);
             if (column >= 4'd6) begin
                 col_taken = col_taken | ({3{consume[c]}} & (column[2:0] - 3'd6));
                 row_taken = row_taken | ({2{consume[c]}} & ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1));
@@ -416,7 +503,6 @@ module ren_align (
             end
         end
         count_next = load ? count_taken : count_kept;
-        ready_next = load ? ready_taken : ready_kept;
         head_col_next = load ? col_taken : head_col;
         head_row_next = load ? row_taken : head_row;
     end

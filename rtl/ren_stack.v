@@ -5,9 +5,14 @@ module ren_stack (
 
     input  wire [29:0]   window_offset,
     input  wire [5:0]    window_explicit,
+    input  wire [24:0]   far_offset,
+    input  wire [4:0]    far_explicit,
     output wire [5:0]    sync,
     output wire [47:0]   prefix,
     output wire [9:0]    delta,
+    output wire [11:0]   next_zero,
+    output wire [6:0]    next_outside,
+    output wire [6:0]    next_hold,
 
     input  wire          advance,
     input  wire [6:0]    consume,
@@ -31,6 +36,7 @@ module ren_stack (
     reg  [9:0]  delta_value;
     reg         delta_outside;
     reg         delta_zero;
+    reg         stack_enable;
     wire        head_sync;
     wire [59:0] offset;
     wire [5:0]  mid_sync;
@@ -42,6 +48,7 @@ module ren_stack (
     wire        outside_next;
     wire        zero_next;
     wire [59:0] carried;
+    wire [19:0] sum_at_six;
 
     // carry-save step: three addends to a sum and a carry word
     function [19:0] compress;
@@ -75,7 +82,12 @@ module ren_stack (
 
     // head sync outside the band, or with the engine off and a delta left
     // both tests are kept in flops beside the delta, so the loop starts two gates later
-    assign head_sync = delta_outside | (~mode_stack_en & ~delta_zero);
+    assign head_sync = delta_outside | (~stack_enable & ~delta_zero);
+
+    // the mode is taken a cycle after its synchronizer, so the aligner knows the next cycle's mode from a flop
+    always @(posedge clock) begin
+        stack_enable <= mode_stack_en;
+    end
 
     genvar j;
     genvar k;
@@ -138,6 +150,12 @@ module ren_stack (
             end
 
             assign running[j*10 +: 10] = level_four[9:0] + level_four[19:10];
+            assign next_zero[j] = zero;
+
+            if (j == 6) begin : last
+                assign sum_at_six = level_four;
+            end
+
             assign selected[j*10 +: 10] = {10{consume[j]}} & running[j*10 +: 10];
             assign outside_from[j] = consume[j] & outside(running[j*10 +: 10]);
             assign zero_from[j] = consume[j] & zero;
@@ -145,6 +163,55 @@ module ren_stack (
     endgenerate
 
     assign sync = {window_explicit[5:1] & mid_sync[5:1], head_sync | (window_explicit[0] & mid_sync[0])};
+
+    // delta before queue positions 7 to 11, continued from position 6 unless an explicit access restarts it
+    // the far offsets are reduced apart, and the sum at position 6 joins in the last two steps
+    generate
+        for (j = 1; j < 6; j = j + 1) begin : far_segment
+            localparam [4:0] BELOW = (5'd1 << j) - 5'd1;
+
+            wire [4:0]  restart;
+            wire [4:0]  counted;
+            wire        restarted;
+            wire [49:0] term;
+            wire [19:0] base;
+            wire [19:0] level_one;
+            wire [19:0] level_two;
+            wire [19:0] level_three;
+            wire [19:0] with_sum;
+            wire [19:0] with_carry;
+
+            for (k = 0; k < 5; k = k + 1) begin : addend
+                assign restart[k] = far_explicit[k] & BELOW[k] & ~(|((far_explicit & BELOW) >> (k + 1)));
+                assign counted[k] = BELOW[k] & ~(|(restart >> (k + 1)));
+                assign term[k*10 +: 10] = {10{counted[k]}} & {{5{far_offset[k*5+4]}}, far_offset[k*5 +: 5]};
+            end
+
+            assign restarted = |restart;
+            assign base = sum_at_six;
+
+            assign level_one = compress(term[9:0], term[19:10], term[29:20]);
+            assign level_two = compress(level_one[9:0], level_one[19:10], term[39:30]);
+            assign level_three = compress(level_two[9:0], level_two[19:10], term[49:40]);
+            assign with_sum = compress(level_three[9:0], level_three[19:10], base[9:0]);
+            assign with_carry = compress(with_sum[9:0], with_sum[19:10], base[19:10]);
+
+            assign next_zero[6+j] = restarted ? is_zero(level_three[9:0], level_three[19:10])
+                                              : is_zero(with_carry[9:0], with_carry[19:10]);
+        end
+    endgenerate
+
+    // head of the next window for each consumed count, index 0 for a window that does not move
+    // the hold marks a head sync with the engine off, after which the deltas above no longer apply
+    assign next_outside[0] = delta_outside;
+    assign next_hold[0] = ~delta_zero & ~(stack_enable & mode_stack_en);
+
+    generate
+        for (j = 1; j < 7; j = j + 1) begin : next_head
+            assign next_outside[j] = outside(running[j*10 +: 10]);
+            assign next_hold[j] = ~mode_stack_en & ~next_zero[j];
+        end
+    endgenerate
 
     // delta after the group
     assign delta_next = trailing_sync ? 10'd0
