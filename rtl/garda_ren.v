@@ -74,6 +74,7 @@ module garda_ren #(
 
     wire                 core_reset_n;
     wire                 cfg_reset_n;
+    wire                 core_port_reset_n;
 
     wire                 mode_elim_int;
     wire                 mode_elim_vec;
@@ -226,6 +227,13 @@ module garda_ren #(
         .clock       (cfg_clk),
         .reset_in_n  (cfg_rst_n),
         .reset_out_n (cfg_reset_n)
+    );
+
+    // the register-port reset released on core_clk, for the core side of the port
+    ren_reset_sync port_reset (
+        .clock       (core_clk),
+        .reset_in_n  (cfg_rst_n),
+        .reset_out_n (core_port_reset_n)
     );
 
     // stitched by the flow
@@ -673,6 +681,7 @@ module garda_ren #(
         .cfg_reset_n        (cfg_reset_n),
         .core_clk           (core_clk),
         .core_reset_n       (core_reset_n),
+        .core_port_reset_n  (core_port_reset_n),
         .scan_en            (scan_en),
         .cfg_req            (cfg_req),
         .cfg_write          (cfg_write),

@@ -6,6 +6,7 @@ module ren_cfg #(
     input  wire                  cfg_reset_n,
     input  wire                  core_clk,
     input  wire                  core_reset_n,
+    input  wire                  core_port_reset_n,
     input  wire                  scan_en,
 
     input  wire                  cfg_req,
@@ -139,44 +140,52 @@ module ren_cfg #(
 
     // crossings
     ren_sync_bit answer_sync (
-        .clock (cfg_clk),
-        .d     (answer),
-        .q     (answer_seen)
+        .clock   (cfg_clk),
+        .reset_n (1'b1),
+        .d       (answer),
+        .q       (answer_seen)
     );
 
+    // cleared by the register-port reset only, so a core reset neither drops an answer nor serves a request twice
     ren_sync_bit request_sync (
-        .clock (core_clk),
-        .d     (request),
-        .q     (request_seen)
+        .clock   (core_clk),
+        .reset_n (core_port_reset_n),
+        .d       (request),
+        .q       (request_seen)
     );
 
     ren_sync_bit elim_int_sync (
-        .clock (core_clk),
-        .d     (control[0]),
-        .q     (mode_elim_int)
+        .clock   (core_clk),
+        .reset_n (1'b1),
+        .d       (control[0]),
+        .q       (mode_elim_int)
     );
 
     ren_sync_bit elim_vec_sync (
-        .clock (core_clk),
-        .d     (control[1]),
-        .q     (mode_elim_vec)
+        .clock   (core_clk),
+        .reset_n (1'b1),
+        .d       (control[1]),
+        .q       (mode_elim_vec)
     );
 
     ren_sync_bit stack_en_sync (
-        .clock (core_clk),
-        .d     (control[2]),
-        .q     (mode_stack_en)
+        .clock   (core_clk),
+        .reset_n (1'b1),
+        .d       (control[2]),
+        .q       (mode_stack_en)
     );
 
     ren_sync_bit parity_inject_sync (
-        .clock (core_clk),
-        .d     (control[3]),
-        .q     (mode_parity_inject)
+        .clock   (core_clk),
+        .reset_n (1'b1),
+        .d       (control[3]),
+        .q       (mode_parity_inject)
     );
 
     // core side answer
     // the answer level and its data have no core reset, so an answer raised before a core reset completes with
-    // its data. a request is served only while the core is out of reset, as seen by a plain copy of the reset,
+    // its data. the level falls only with the synchronized request, which the register-port reset clears.
+    // a request is served only while the core is out of reset, as seen by a plain copy of the reset,
     // because the synchronizer cell would race the answer gate against the answer level in zero-delay simulation
     reg         core_ready;
     wire        serve = request_seen & ~answer & core_ready;
