@@ -109,8 +109,10 @@ module ren_align (
     wire [143:0]         window_disp;
     wire [143:0]         window_payload;
     reg  [35:0]          far_control;
-    reg  [71:0]          extended_control;
+    reg  [35:0]          beyond_control;
+    reg  [107:0]         extended_control;
     reg  [35:0]          control_next;
+    reg  [35:0]          far_next;
     reg  [4:0]           count_effective;
     reg  [2:0]           window_count;
     reg  [5:0]           window_valid;
@@ -253,9 +255,9 @@ module ren_align (
     // window read from the head
     always @(*) begin : window_read
         reg  [6*ENTRY_W-1:0] bank_out;
-        reg  [35:0]          bank_far;
+        reg  [35:0]          bank_beyond;
         reg  [1:0]           row;
-        reg  [1:0]           far_row;
+        reg  [1:0]           beyond_row;
         reg  [2:0]           bank;
         reg  [3:0]           column;
         integer              b;
@@ -267,16 +269,16 @@ module ren_align (
             end else begin
                 row = head_row;
             end
-            far_row = (row == 2'd2) ? 2'd0 : row + 2'd1;
+            beyond_row = (row == 2'd0) ? 2'd2 : row - 2'd1;
             bank_out[b*ENTRY_W +: ENTRY_W] = queue[(row*6+b)*ENTRY_W +: ENTRY_W];
-            bank_far[b*6 +: 5] = queue[(far_row*6+b)*ENTRY_W+OFFSET +: 5];
-            bank_far[b*6+5] = queue[(far_row*6+b)*ENTRY_W+EXPLICIT];
+            bank_beyond[b*6 +: 5] = queue[(beyond_row*6+b)*ENTRY_W+OFFSET +: 5];
+            bank_beyond[b*6+5] = queue[(beyond_row*6+b)*ENTRY_W+EXPLICIT];
         end
         for (j = 0; j < 6; j = j + 1) begin
             column = {1'b0, head_col} + j[3:0];
             bank = (column >= 4'd6) ? column[2:0] - 3'd6 : column[2:0];
             window[j*ENTRY_W +: ENTRY_W] = bank_out[bank*ENTRY_W +: ENTRY_W];
-            far_control[j*6 +: 6] = bank_far[bank*6 +: 6];
+            beyond_control[j*6 +: 6] = bank_beyond[bank*6 +: 6];
         end
 
         count_effective = recover_flush ? 5'd0 : count;
@@ -348,17 +350,20 @@ module ren_align (
     // window control for every consumed count, chosen at the end of the cycle
     // consume holds the count taken if the window loads, and the late load only picks between taken and kept
     // the incoming slots pass one and-or with selects decoded from the count, since the pins arrive late
+    // the six positions after the window are kept in flops as well, for the look-ahead of dec_ready
     always @(*) begin : control
         reg  [5:0]  queued;
         reg  [5:0]  arriving;
-        reg  [35:0] taken;
+        reg  [71:0] taken;
         integer     m;
         integer     n;
         integer     j;
         integer     c;
 
-        for (m = 0; m < 12; m = m + 1) begin
-            queued = (m < 6) ? window_control[(m%6)*6 +: 6] : far_control[(m%6)*6 +: 6];
+        for (m = 0; m < 18; m = m + 1) begin
+            queued = (m < 6) ? window_control[(m%6)*6 +: 6]
+                   : (m < 12) ? far_control[(m%6)*6 +: 6]
+                   : beyond_control[(m%6)*6 +: 6];
             arriving = 6'd0;
             for (n = 0; n < 6; n = n + 1) begin
                 arriving = arriving | ({6{count_effective + n[4:0] == m[4:0]}} & incoming_control[n*6 +: 6]);
@@ -366,19 +371,19 @@ module ren_align (
             extended_control[m*6 +: 6] = ({6{m[4:0] < count_effective}} & queued) | arriving;
         end
 
-        for (j = 0; j < 6; j = j + 1) begin
+        for (j = 0; j < 12; j = j + 1) begin
             taken[j*6 +: 6] = 6'd0;
             for (c = 0; c < 7; c = c + 1) begin
                 taken[j*6 +: 6] = taken[j*6 +: 6] | ({6{consume[c]}} & extended_control[(j+c)*6 +: 6]);
             end
         end
-        control_next = load ? taken : extended_control[35:0];
+        control_next = load ? taken[35:0] : extended_control[35:0];
+        far_next = load ? taken[71:36] : extended_control[71:36];
     end
 
-    // room left by the next window, for a queue of kept micro-ops followed by 0 to 6 arriving ones
-    // its micro-op m - 1 is taken when at most 6 - m syncs fall before or on it, so a queue of k leaves at most five
-    // when the first k - 5 micro-ops hold at most 11 - k syncs, which matters only for k of 9 to 11
-    // bits 6 and 7 are for six arriving with the first of them plain or explicit, when it is among those k - 5
+    // room after the next window for kept micro-ops and 0 to 6 arriving ones, bits 6 and 7 for six arriving whose
+    // first is plain or explicit. a window takes micro-op m - 1 when at most 6 - m syncs fall up to it, so a queue
+    // of k keeps at most five when its first k - 5 micro-ops hold at most 11 - k syncs, which matters for k of 9 to 11
     function [7:0] room;
         input [4:0] kept;
         input [5:0] syncs;
@@ -411,8 +416,8 @@ module ren_align (
         end
     endfunction
 
-    // syncs of the next window at each queue position, as the stack engine continues the delta past this window
-    // a head sync outside the band joins the head's flag, and one with the engine off gives no room above eight
+    // syncs of the next window at each queue position, with the delta continued past this window
+    // a head sync outside the band joins the head's flag, and one with the engine off leaves no room above eight
     always @(*) begin : next_window
         integer c;
         integer p;
@@ -472,7 +477,7 @@ module ren_align (
         end
         arrive[6] = accept & dec_uop_valid[5];
 
-        // the first arriving slot's explicit flag only chooses between two prepared values
+        // the explicit flag of the first arriving slot only chooses between two prepared values
         ready_next = arrive[6] & (incoming_control[5] ? room_next[7] : room_next[6]);
         for (a = 0; a < 6; a = a + 1) begin
             ready_next = ready_next | (arrive[a] & room_next[a]);
@@ -519,10 +524,12 @@ module ren_align (
             count <= 5'd0;
             ready_flop <= 1'b0;
             window_control <= 36'd0;
+            far_control <= 36'd0;
         end else begin
             count <= count_next;
             ready_flop <= redirect_take | ready_next;
             window_control <= control_next;
+            far_control <= far_next;
 
             column = {1'b0, tail_col} + {1'b0, accept_count};
             if (column >= 4'd6) begin
