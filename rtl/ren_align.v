@@ -122,11 +122,11 @@ module ren_align (
     reg  [5:0]           uop_emit;
     reg  [5:0]           sync_emit;
     reg  [4:0]           count_next;
-    reg  [11:0]          sync_at;
+    wire [11:0]          sync_at;
     reg                  arrival_sync;
-    reg  [7:0]           room_stay;
-    reg  [47:0]          room_moved;
-    reg  [23:0]          room_trailed;
+    wire [7:0]           room_stay;
+    wire [47:0]          room_moved;
+    wire [23:0]          room_trailed;
     reg  [7:0]           room_next;
     reg                  ready_next;
     reg  [2:0]           head_col_next;
@@ -418,28 +418,37 @@ module ren_align (
 
     // syncs of the next window at each queue position, with the delta continued past this window
     // a head sync outside the band joins the head's flag, and one with the engine off leaves no room above eight
-    always @(*) begin : next_window
-        integer c;
+    assign sync_at = {far_control[35], far_control[29], far_control[23], far_control[17], far_control[11],
+                      far_control[5], window_explicit} & ~next_zero;
+
+    always @(*) begin : arrival
         integer p;
 
-        sync_at = {far_control[35], far_control[29], far_control[23], far_control[17], far_control[11],
-                   far_control[5], window_explicit} & ~next_zero;
         arrival_sync = 1'b0;
         for (p = 0; p < 12; p = p + 1) begin
             arrival_sync = arrival_sync | ((count_effective == p[4:0]) & ~next_zero[p]);
         end
+    end
 
-        room_stay = room(count_effective, {sync_at[5:1], sync_at[0] | next_outside[0]}, next_hold[0], arrival_sync);
-        room_trailed = 24'd0;
-        for (c = 1; c < 7; c = c + 1) begin
-            room_moved[(c-1)*8 +: 8] = room(count_effective - c[4:0], {sync_at[c+1 +: 5], sync_at[c] | next_outside[c]},
-                                            next_hold[c], arrival_sync);
-            // a trailing sync was already placed for micro-op c, and the delta is 0 after it
-            if (c >= 3 && c <= 5) begin
-                room_trailed[(c-3)*8 +: 8] = room(count_effective - c[4:0], {sync_at[c+1 +: 5], 1'b0}, 1'b0,
-                                                  arrival_sync);
+    assign room_stay = room(count_effective, {sync_at[5:1], sync_at[0] | next_outside[0]}, next_hold[0], arrival_sync);
+
+    genvar g;
+    generate
+        for (g = 1; g < 7; g = g + 1) begin : moved
+            wire       head_flag = sync_at[g] | next_outside[g];
+            wire [4:0] kept = count_effective - g;
+
+            assign room_moved[(g-1)*8 +: 8] = room(kept, {sync_at[g+5:g+1], head_flag}, next_hold[g], arrival_sync);
+
+            // a trailing sync was already placed for micro-op g, and the delta is 0 after it
+            if (g >= 3 && g <= 5) begin : trailed
+                assign room_trailed[(g-3)*8 +: 8] = room(kept, {sync_at[g+5:g+1], 1'b0}, 1'b0, arrival_sync);
             end
         end
+    endgenerate
+
+    always @(*) begin : next_window
+        integer c;
 
         room_next = room_stay;
         if (load) begin
