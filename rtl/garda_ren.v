@@ -74,6 +74,7 @@ module garda_ren #(
 
     wire                 core_reset_n;
     wire                 cfg_reset_n;
+    wire                 core_port_reset_n;
 
     wire                 mode_elim_int;
     wire                 mode_elim_vec;
@@ -110,6 +111,11 @@ module garda_ren #(
     wire [143:0]         slot_disp;
     wire [29:0]          window_offset;
     wire [5:0]           window_explicit;
+    wire [24:0]          far_offset;
+    wire [4:0]           far_explicit;
+    wire [11:0]          next_zero;
+    wire [6:0]           next_outside;
+    wire [6:0]           next_hold;
     wire [5:0]           window_sync;
     wire [47:0]          window_prefix;
     wire [9:0]           stack_delta;
@@ -223,6 +229,13 @@ module garda_ren #(
         .reset_out_n (cfg_reset_n)
     );
 
+    // the register-port reset released on core_clk, for the core side of the port
+    ren_reset_sync port_reset (
+        .clock       (core_clk),
+        .reset_in_n  (cfg_rst_n),
+        .reset_out_n (core_port_reset_n)
+    );
+
     // stitched by the flow
     assign scan_out = 8'h00;
 
@@ -252,9 +265,14 @@ module garda_ren #(
         .recover_flush         (recover_flush),
         .window_offset         (window_offset),
         .window_explicit       (window_explicit),
+        .far_offset            (far_offset),
+        .far_explicit          (far_explicit),
         .sync                  (window_sync),
         .prefix                (window_prefix),
         .delta                 (stack_delta),
+        .next_zero             (next_zero),
+        .next_outside          (next_outside),
+        .next_hold             (next_hold),
         .load                  (window_load),
         .consume               (window_consume),
         .trailing_sync         (window_trailing_sync),
@@ -290,9 +308,14 @@ module garda_ren #(
         .mode_stack_en     (mode_stack_en),
         .window_offset     (window_offset),
         .window_explicit   (window_explicit),
+        .far_offset        (far_offset),
+        .far_explicit      (far_explicit),
         .sync              (window_sync),
         .prefix            (window_prefix),
         .delta             (stack_delta),
+        .next_zero         (next_zero),
+        .next_outside      (next_outside),
+        .next_hold         (next_hold),
         .advance           (window_load),
         .consume           (window_consume),
         .trailing_sync     (window_trailing_sync),
@@ -658,6 +681,7 @@ module garda_ren #(
         .cfg_reset_n        (cfg_reset_n),
         .core_clk           (core_clk),
         .core_reset_n       (core_reset_n),
+        .core_port_reset_n  (core_port_reset_n),
         .scan_en            (scan_en),
         .cfg_req            (cfg_req),
         .cfg_write          (cfg_write),

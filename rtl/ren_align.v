@@ -26,9 +26,14 @@ module ren_align (
 
     output wire [29:0]   window_offset,
     output wire [5:0]    window_explicit,
+    output wire [24:0]   far_offset,
+    output wire [4:0]    far_explicit,
     input  wire [5:0]    sync,
     input  wire [47:0]   prefix,
     input  wire [9:0]    delta,
+    input  wire [11:0]   next_zero,
+    input  wire [6:0]    next_outside,
+    input  wire [6:0]    next_hold,
     output wire          load,
     output reg  [6:0]    consume,
     output reg           trailing_sync,
@@ -104,8 +109,10 @@ module ren_align (
     wire [143:0]         window_disp;
     wire [143:0]         window_payload;
     reg  [35:0]          far_control;
-    reg  [71:0]          extended_control;
+    reg  [35:0]          beyond_control;
+    reg  [107:0]         extended_control;
     reg  [35:0]          control_next;
+    reg  [35:0]          far_next;
     reg  [4:0]           count_effective;
     reg  [2:0]           window_count;
     reg  [5:0]           window_valid;
@@ -115,6 +122,12 @@ module ren_align (
     reg  [5:0]           uop_emit;
     reg  [5:0]           sync_emit;
     reg  [4:0]           count_next;
+    wire [11:0]          sync_at;
+    reg                  arrival_sync;
+    wire [7:0]           room_stay;
+    wire [47:0]          room_moved;
+    wire [23:0]          room_trailed;
+    reg  [7:0]           room_next;
     reg                  ready_next;
     reg  [2:0]           head_col_next;
     reg  [1:0]           head_row_next;
@@ -231,9 +244,9 @@ module ren_align (
     // window read from the head
     always @(*) begin : window_read
         reg  [6*ENTRY_W-1:0] bank_out;
-        reg  [35:0]          bank_far;
+        reg  [35:0]          bank_beyond;
         reg  [1:0]           row;
-        reg  [1:0]           far_row;
+        reg  [1:0]           beyond_row;
         reg  [2:0]           bank;
         reg  [3:0]           column;
         integer              b;
@@ -245,16 +258,16 @@ module ren_align (
             end else begin
                 row = head_row;
             end
-            far_row = (row == 2'd2) ? 2'd0 : row + 2'd1;
+            beyond_row = (row == 2'd0) ? 2'd2 : row - 2'd1;
             bank_out[b*ENTRY_W +: ENTRY_W] = queue[(row*6+b)*ENTRY_W +: ENTRY_W];
-            bank_far[b*6 +: 5] = queue[(far_row*6+b)*ENTRY_W+OFFSET +: 5];
-            bank_far[b*6+5] = queue[(far_row*6+b)*ENTRY_W+EXPLICIT];
+            bank_beyond[b*6 +: 5] = queue[(beyond_row*6+b)*ENTRY_W+OFFSET +: 5];
+            bank_beyond[b*6+5] = queue[(beyond_row*6+b)*ENTRY_W+EXPLICIT];
         end
         for (j = 0; j < 6; j = j + 1) begin
             column = {1'b0, head_col} + j[3:0];
             bank = (column >= 4'd6) ? column[2:0] - 3'd6 : column[2:0];
             window[j*ENTRY_W +: ENTRY_W] = bank_out[bank*ENTRY_W +: ENTRY_W];
-            far_control[j*6 +: 6] = bank_far[bank*6 +: 6];
+            beyond_control[j*6 +: 6] = bank_beyond[bank*6 +: 6];
         end
 
         count_effective = recover_flush ? 5'd0 : count;
@@ -268,6 +281,10 @@ module ren_align (
     genvar w;
     generate
         for (w = 0; w < 6; w = w + 1) begin : field
+            if (w < 5) begin : far
+                assign far_offset[w*5 +: 5] = far_control[w*6 +: 5];
+                assign far_explicit[w] = far_control[w*6+5];
+            end
             assign window_offset[w*5 +: 5] = window_control[w*6 +: 5];
             assign window_explicit[w] = window_control[w*6+5];
             assign window_src_valid[w*3 +: 3] = window[w*ENTRY_W+SRC_VALID +: 3];
@@ -322,17 +339,20 @@ module ren_align (
     // window control for every consumed count, chosen at the end of the cycle
     // consume holds the count taken if the window loads, and the late load only picks between taken and kept
     // the incoming slots pass one and-or with selects decoded from the count, since the pins arrive late
+    // the six positions after the window are kept in flops as well, for the look-ahead of dec_ready
     always @(*) begin : control
         reg  [5:0]  queued;
         reg  [5:0]  arriving;
-        reg  [35:0] taken;
+        reg  [71:0] taken;
         integer     m;
         integer     n;
         integer     j;
         integer     c;
 
-        for (m = 0; m < 12; m = m + 1) begin
-            queued = (m < 6) ? window_control[(m%6)*6 +: 6] : far_control[(m%6)*6 +: 6];
+        for (m = 0; m < 18; m = m + 1) begin
+            queued = (m < 6) ? window_control[(m%6)*6 +: 6]
+                   : (m < 12) ? far_control[(m%6)*6 +: 6]
+                   : beyond_control[(m%6)*6 +: 6];
             arriving = 6'd0;
             for (n = 0; n < 6; n = n + 1) begin
                 arriving = arriving | ({6{count_effective + n[4:0] == m[4:0]}} & incoming_control[n*6 +: 6]);
@@ -340,13 +360,97 @@ module ren_align (
             extended_control[m*6 +: 6] = ({6{m[4:0] < count_effective}} & queued) | arriving;
         end
 
-        for (j = 0; j < 6; j = j + 1) begin
+        for (j = 0; j < 12; j = j + 1) begin
             taken[j*6 +: 6] = 6'd0;
             for (c = 0; c < 7; c = c + 1) begin
                 taken[j*6 +: 6] = taken[j*6 +: 6] | ({6{consume[c]}} & extended_control[(j+c)*6 +: 6]);
             end
         end
-        control_next = load ? taken : extended_control[35:0];
+        control_next = load ? taken[35:0] : extended_control[35:0];
+        far_next = load ? taken[71:36] : extended_control[71:36];
+    end
+
+    // room after the next window for kept micro-ops and 0 to 6 arriving ones, bits 6 and 7 for six arriving whose
+    // first is plain or explicit. a window takes micro-op m - 1 when at most 6 - m syncs fall up to it, so a queue
+    // of k keeps at most five when its first k - 5 micro-ops hold at most 11 - k syncs, which matters for k of 9 to 11
+    function [7:0] room;
+        input [4:0] kept;
+        input [5:0] syncs;
+        input       hold;
+        input       arrival_sync;
+        reg   [2:0] three;
+        reg   [2:0] four;
+        reg   [2:0] five;
+        reg   [2:0] six;
+        reg   [4:0] total;
+        integer     a;
+        begin
+            three = ones(syncs & 6'b000111);
+            four = ones(syncs & 6'b001111);
+            five = ones(syncs & 6'b011111);
+            six = ones(syncs);
+            for (a = 0; a < 6; a = a + 1) begin
+                total = kept + a[4:0];
+                room[a] = (total <= 5'd8)
+                        | (~hold & (((total == 5'd9) & (four <= 3'd2)) | ((total == 5'd10) & (five <= 3'd1))
+                                    | ((total == 5'd11) & (six == 3'd0))));
+            end
+            room[6] = (kept <= 5'd2)
+                    | (~hold & (((kept == 5'd3) & (three <= 3'd2)) | ((kept == 5'd4) & (four <= 3'd1))
+                                | ((kept == 5'd5) & (five == 3'd0))));
+            room[7] = (kept <= 5'd2)
+                    | (~hold & (((kept == 5'd3) & (three <= (arrival_sync ? 3'd1 : 3'd2)))
+                                | ((kept == 5'd4) & (four <= (arrival_sync ? 3'd0 : 3'd1)))
+                                | ((kept == 5'd5) & ~arrival_sync & (five == 3'd0))));
+        end
+    endfunction
+
+    // syncs of the next window at each queue position, with the delta continued past this window
+    // a head sync outside the band joins the head's flag, and one with the engine off leaves no room above eight
+    assign sync_at = {far_control[35], far_control[29], far_control[23], far_control[17], far_control[11],
+                      far_control[5], window_explicit} & ~next_zero;
+
+    always @(*) begin : arrival
+        integer p;
+
+        arrival_sync = 1'b0;
+        for (p = 0; p < 12; p = p + 1) begin
+            arrival_sync = arrival_sync | ((count_effective == p[4:0]) & ~next_zero[p]);
+        end
+    end
+
+    assign room_stay = room(count_effective, {sync_at[5:1], sync_at[0] | next_outside[0]}, next_hold[0], arrival_sync);
+
+    genvar g;
+    generate
+        for (g = 1; g < 7; g = g + 1) begin : moved
+            wire       head_flag = sync_at[g] | next_outside[g];
+            wire [4:0] kept = count_effective - g;
+
+            assign room_moved[(g-1)*8 +: 8] = room(kept, {sync_at[g+5:g+1], head_flag}, next_hold[g], arrival_sync);
+
+            // a trailing sync was already placed for micro-op g, and the delta is 0 after it
+            if (g >= 3 && g <= 5) begin : trailed
+                assign room_trailed[(g-3)*8 +: 8] = room(kept, {sync_at[g+5:g+1], 1'b0}, 1'b0, arrival_sync);
+            end
+        end
+    endgenerate
+
+    always @(*) begin : next_window
+        integer c;
+
+        room_next = room_stay;
+        if (load) begin
+            room_next = 8'd0;
+            for (c = 1; c < 7; c = c + 1) begin
+                if (c >= 3 && c <= 5) begin
+                    room_next = room_next | ({8{consume[c] & ~trailing_sync}} & room_moved[(c-1)*8 +: 8])
+                              | ({8{consume[c] & trailing_sync}} & room_trailed[(c-3)*8 +: 8]);
+                end else begin
+                    room_next = room_next | ({8{consume[c]}} & room_moved[(c-1)*8 +: 8]);
+                end
+            end
+        end
     end
 
     // next count, ready and head for every consumed count, chosen at the end of the cycle
@@ -356,12 +460,9 @@ module ren_align (
         reg  [4:0] kept;
         reg  [4:0] sum;
         reg  [4:0] left;
-        reg        ready_left;
         reg  [4:0] count_kept;
-        reg        ready_kept;
         reg  [3:0] column;
         reg  [4:0] count_taken;
-        reg        ready_taken;
         reg  [2:0] col_taken;
         reg  [1:0] row_taken;
         integer    a;
@@ -374,28 +475,28 @@ module ren_align (
         end
         arrive[6] = accept & dec_uop_valid[5];
 
+        // the explicit flag of the first arriving slot only chooses between two prepared values
+        ready_next = arrive[6] & (incoming_control[5] ? room_next[7] : room_next[6]);
+        for (a = 0; a < 6; a = a + 1) begin
+            ready_next = ready_next | (arrive[a] & room_next[a]);
+        end
+
         count_taken = 5'd0;
-        ready_taken = 1'b0;
         col_taken = 3'd0;
         row_taken = 2'd0;
         count_kept = 5'd0;
-        ready_kept = 1'b0;
         for (c = 0; c < 7; c = c + 1) begin
             kept = count_effective - c[4:0];
             left = 5'd0;
-            ready_left = 1'b0;
             for (a = 0; a < 7; a = a + 1) begin
                 sum = kept + a[4:0];
                 left = left | ({5{arrive[a]}} & sum);
-                ready_left = ready_left | (arrive[a] & (sum <= 5'd11));
             end
             if (c == 0) begin
                 count_kept = left;
-                ready_kept = ready_left;
             end
             column = {1'b0, head_col} + c[3:0];
             count_taken = count_taken | ({5{consume[c]}} & left);
-            ready_taken = ready_taken | (consume[c] & ready_left);
             if (column >= 4'd6) begin
                 col_taken = col_taken | ({3{consume[c]}} & (column[2:0] - 3'd6));
                 row_taken = row_taken | ({2{consume[c]}} & ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1));
@@ -405,7 +506,6 @@ module ren_align (
             end
         end
         count_next = load ? count_taken : count_kept;
-        ready_next = load ? ready_taken : ready_kept;
         head_col_next = load ? col_taken : head_col;
         head_row_next = load ? row_taken : head_row;
     end
@@ -422,10 +522,12 @@ module ren_align (
             count <= 5'd0;
             ready_flop <= 1'b0;
             window_control <= 36'd0;
+            far_control <= 36'd0;
         end else begin
             count <= count_next;
             ready_flop <= redirect_take | ready_next;
             window_control <= control_next;
+            far_control <= far_next;
 
             column = {1'b0, tail_col} + {1'b0, accept_count};
             if (column >= 4'd6) begin
