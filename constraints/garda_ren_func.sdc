@@ -91,8 +91,9 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer releases core_rst_n on core_clk, so the pin needs no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
-# cfg_rst_n is asynchronous and drives only the clear and set pins of its synchronizer, so one cfg_clk period
-# bounds it.
+# cfg_rst_n is asynchronous and drives only the clear and set pins of its two synchronizers, one on cfg_clk and one
+# on core_clk for the core side of the register port. Each releases on its own clock, and the pin is held low for
+# at least three cfg_clk cycles, so one cfg_clk period bounds it.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
-# The synchronizer releases cfg_rst_n on cfg_clk, so the pin needs no hold check.
+# Both synchronizers release cfg_rst_n on their clocks, so the pin needs no hold check.
 set_false_path -hold -from [get_ports cfg_rst_n]

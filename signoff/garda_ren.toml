@@ -26,7 +26,7 @@ sdc = ["constraints/garda_ren_scan_shift.sdc"]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset pin enters only its own two-flop synchronizer, which asserts at once and releases on its clock"
+reason = "each reset pin enters only two-flop synchronizers that assert at once and release on their own clock: core_rst_n one on core_clk, cfg_rst_n one on cfg_clk and one on core_clk for the core side of the register port"
 
 [[crossing]]
 scheme = "synchroniser"
