@@ -3,8 +3,7 @@ Garda-REN design review
 =======================
 
 The plan was reviewed against the requirements before design work began, by readers who had no part in it. Each
-finding was worked through a concrete failing case, and the design carries every fix below except the queue
-acceptance rule of R3. The last two columns name the bench run or the timing run that covers the finding and its
+finding was worked through a concrete failing case, and the design carries every fix below. The last two columns name the bench run or the timing run that covers the finding and its
 result with ``NUM_PREGS`` at 256.
 
 .. list-table::
@@ -44,8 +43,8 @@ result with ``NUM_PREGS`` at 256.
        backlog stays within three windows and every micro-op leaves within five cycles in every stream.
      - bench run workload (six slots per cycle), bench run stack (five cycles for every micro-op, pushes
        alternating with explicit RSP reads included)
-     - open: the workload run gives 6.0 slots per cycle, and the stack run fails its five-cycle check until the
-       design takes the acceptance rule
+     - passes (bench runs workload and stack at commit 99e76de). The stack run's five-cycle check fails on the
+       RTL of commit 55d950b, which accepted a group with eleven micro-ops queued
    * - R4
      - medium
      - The delta restored at the end of recovery cycle 2 is too late for the group aligned in that cycle, and the
@@ -126,3 +125,54 @@ result with ``NUM_PREGS`` at 256.
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
 ranked and needs no fix, because the history ring and the reorder buffer still bound it.
+
+Second review
+=============
+
+A second reading of the plan against the requirements gave five more cases. Each now has a directed check in the
+testbench, and each check was seen to fail on a design with the fault planted or, for S4, on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 17 18
+
+   * - id
+     - failing case
+     - outcome
+     - covered by
+     - status
+   * - S1
+     - A mispredict at slot 3 of group G is followed one cycle later by one at slot 1 of G, whose record read can
+       meet the rewrite that clears slot 4. An eliminated move in slot 4 would then release its tag twice.
+     - Already handled. A redirect that names the group being rewritten holds the rewrite a cycle with the merged
+       mask, and the settlement masks the record's valid bits with the pending mask.
+     - bench run nested (second mispredict or exception one to three cycles after the first)
+     - passes
+   * - S2
+     - An exception gave no rule for the cut group's history entry and snapshot, so either they stayed taken or
+       their old tags were released twice.
+     - Settled in the interface specification. An exception empties both rings, the history head moves past the
+       cut group, all snapshots are freed and no retire record is sent for that group. The RTL already did so.
+     - bench run exception (140 exceptions on groups holding a snapshot, then groups with branches still flow)
+     - passes
+   * - S3
+     - No rule said which groups a redirect discards on the north and south links.
+     - Settled in the interface specification. The first north-link transfer kept is the one of cycle 1, groups
+       that the south link has not taken by the end of cycle 0 are withdrawn, and the decoder drives only new-path
+       groups from cycle 1. The RTL already did so.
+     - bench run backpressure (redirects with the output register and skid full)
+     - passes
+   * - S4
+     - A group accepted with eleven micro-ops queued behind pushes and explicit RSP reads needs five windows, so its
+       last micro-op leaves after six cycles.
+     - Fixed. A group is accepted only when the window of that cycle leaves at most five micro-ops, found one cycle
+       ahead from the next window's syncs. See R3.
+     - bench run stack (five cycles for every micro-op in every stream)
+     - passes at commit 99e76de, fails on 55d950b
+   * - S5
+     - A short core reset while a register read's answer crosses to ``cfg_clk`` could serve the read again and change
+       the data being captured.
+     - The request synchronizer and answer flag were already outside the core reset. They had no reset at all, so
+       they are now cleared by the register-port reset through a synchronizer of their own on ``core_clk``.
+     - bench run core_reset (core reset swept across the answer of a MAP read)
+     - passes
