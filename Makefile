@@ -7,9 +7,12 @@ include flow/flow.mk
 config := signoff/garda_ren.toml
 placed := $(flow_results)/3_place.odb
 floorplanned := $(flow_results)/2_1_floorplan.odb
+clocked := $(flow_results)/4_cts.odb
+chains := $(FLOW_WORK)/reports/asap7/garda_ren/base/scan_chains.txt
 cases := build/cases
 
-.PHONY: bench function mutants coverage xprop early check-floorplan check-slvt check-cases ci signoff
+.PHONY: bench function mutants coverage xprop early check-floorplan check-slvt check-scan clock-report \
+	check-cases ci signoff
 
 # function
 bench:
@@ -37,6 +40,14 @@ check-floorplan: place
 check-slvt: place
 	openroad -python scripts/slvt_share.py $(placed)
 
+# scan chains and clock tree
+check-scan: place
+	scripts/scan_shift.py $(placed) --record $(chains)
+
+# needs the clock tree database, which this branch's flow does not build
+clock-report:
+	scripts/clock_report.py $(clocked) --work-home $(FLOW_WORK)
+
 # Every project check must fail on its bad input.
 check-cases: place
 	@mkdir -p $(cases)
@@ -48,6 +59,23 @@ check-cases: place
 	    openroad -exit -no_init tests/cases/floorplan_chain_on_sync.tcl
 	! openroad -python scripts/check_floorplan.py $(cases)/chain_on_sync.odb --floorplan $(floorplanned)
 	! scripts/run_xprop.sh tests/cases/xprop_unknown_flags.patch
+	CASE_IN=$(placed) CASE_OUT=$(cases)/scan_inverted.odb \
+	    openroad -exit -no_init tests/cases/scan_shift_inverted.tcl
+	! scripts/scan_shift.py $(cases)/scan_inverted.odb --record $(chains) --out $(cases)/scan_inverted \
+	    > $(cases)/scan_inverted.log
+	grep "^FAIL chain 3 has 1 inverter on" $(cases)/scan_inverted.log
+	CASE_IN=$(placed) CASE_OUT=$(cases)/scan_cut.odb openroad -exit -no_init tests/cases/scan_shift_cut.tcl
+	! scripts/scan_shift.py $(cases)/scan_cut.odb --record $(chains) --out $(cases)/scan_cut \
+	    > $(cases)/scan_cut.log
+	grep "^FAIL chain 5: scan_out\[5\] never repeats" $(cases)/scan_cut.log
+	! scripts/clock_report.py $(placed) --work-home $(FLOW_WORK) --corners slow --out $(cases)/clock_no_tree \
+	    > $(cases)/clock_no_tree.log
+	grep "^FAIL slow: no clock tree on core_clk" $(cases)/clock_no_tree.log
+	CASE_IN=$(placed) CASE_OUT=$(cases)/clock_open_macro.odb \
+	    openroad -exit -no_init tests/cases/clock_report_open_macro.tcl
+	! scripts/clock_report.py $(cases)/clock_open_macro.odb --ideal --work-home $(FLOW_WORK) \
+	    --corners slow --out $(cases)/clock_open_macro > $(cases)/clock_open_macro.log
+	grep "rclk (macros) is reached by no clock" $(cases)/clock_open_macro.log
 	$(MAKE) flow-cases
 
 ci:
