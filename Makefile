@@ -8,6 +8,8 @@ config := signoff/garda_ren.toml
 placed := $(flow_results)/3_place.odb
 floorplanned := $(flow_results)/2_1_floorplan.odb
 clocked := $(flow_results)/4_cts.odb
+final := $(flow_results)/6_final.odb
+final_spef := $(flow_results)/6_final.spef
 chains := $(FLOW_WORK)/reports/asap7/garda_ren/base/scan_chains.txt
 cases := build/cases
 
@@ -44,8 +46,7 @@ check-slvt: place
 check-scan: place
 	scripts/scan_shift.py $(placed) --record $(chains)
 
-# needs the clock tree database, which this branch's flow does not build
-clock-report:
+clock-report: cts
 	scripts/clock_report.py $(clocked) --work-home $(FLOW_WORK)
 
 # Every project check must fail on its bad input.
@@ -81,5 +82,11 @@ check-cases: place
 ci:
 	scripts/ci.sh
 
-signoff: place
-	signoff run $(config)
+# the routed block: the whole signoff run and the project's own scripts on the final database
+signoff: final
+	signoff run $(config) --out build/signoff/full
+	scripts/scan_shift.py $(final) --record $(chains) --out build/scan_shift_final
+	scripts/clock_report.py $(final) --spef $(final_spef) --work-home $(FLOW_WORK) --out build/clock_report_final
+	scripts/run_xprop.sh
+	openroad -python scripts/slvt_share.py $(final)
+	openroad -python scripts/check_floorplan.py $(final) --floorplan $(floorplanned)
