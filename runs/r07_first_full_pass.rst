@@ -1,0 +1,87 @@
+=====================================
+r07: first full pass, placement to GDS
+=====================================
+
+The RTL of commit 55d950b (the aligner's sync count back to a plain sum) went through the whole flow of commit
+1f33059 at 8 threads: synthesis, floorplan, scan swap and stitching, placement, clock tree, global and detailed
+routing, fill and GDS. This is the RTL freeze. Timing is at SS with 5% derate and 35 ps setup uncertainty, hold at FF
+with 8 ps, from the flow's own reports unless a line says otherwise.
+
+Placement
+=========
+
+With the aligner's sum restored, placed setup at SS went from -271 ps (r06) to -65 ps. The sync count written as
+two full adders in 6ea8d73 had put the window select on the worst path. The same flow and the RTL of 6ea8d73 gave
+-279 ps again in a placement started alongside, which was stopped at detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r06 (6ea8d73)
+     - r07 (55d950b)
+   * - synthesized cells (macros included)
+     - 96,086
+     - 95,420
+   * - die
+     - 96.34 x 375.84 um
+     - 96.336 x 371.52 um
+   * - utilization at the floorplan, after placement
+     - 47%, 48%
+     - 46.9%, 48.3%
+   * - placed setup WNS at SS
+     - -271 ps
+     - -65 ps
+   * - placed setup TNS at SS
+     - -75.2 ns
+     - -0.91 ns
+   * - failing endpoints
+     - 781
+     - 55
+   * - SLVT share of placed instances
+     - not measured
+     - 13.5% (13,301 of 98,791)
+
+The 55 failing endpoints are the pin paths seen in r05 and a few aligner paths::
+
+   align.ready_flop$_SDFF_PN0_/D        -64.97   from dec_uop_valid
+   recover.redirect_valid$_SDFF_PN0_/D  -58.02   from rdr_group
+   out.skid_valid$_SDFFE_PP0P_/D        -57.92   from rdr_group
+   align -> int_map, vec_map            44 endpoints
+   align -> history                     6 endpoints
+
+``scripts/check_floorplan.py`` passes (chains 0 to 5 of 951 flops, chain 6 of 946, chain 7 of 33 on
+``cfg_clk``), and ``signoff --early`` passes sdc, constrained and exceptions on the placed database.
+
+Clock tree
+==========
+
+The clock stage buffers ``scan_en`` first (315 buffers; the functional case analysis had kept repair off it), takes
+the 32 register-file clock pins off the net, builds the tree with BUFx4 to BUFx12 and clock wires estimated on M5,
+and then hangs each register file on the nearest leaf of the register tree. The first attempt matched the leaves of
+the clock-gate tree by mistake. It put the register files up to 94 um from their drivers and about 350 ps ahead of
+the flops, and the slack after the constraints were read again was -383 ps setup and -431 ps hold. It was stopped.
+On the register tree's leaves every register file sits within 12 um of a driver.
+
+The tree builder treats the 90 clock gates as macro sinks on a tree of their own and builds a second tree behind
+each gate. ``scripts/clock_report.py`` on the clock-tree database (placement parasitics, no derate)::
+
+   corner   clock     sinks      pins  earliest ps  latest ps  skew ps
+   slow     core_clk  registers  6654  464.7        603.6      138.9
+   slow     core_clk  macros     32    557.6        601.2      43.6
+   slow     cfg_clk   registers  35    175.3        195.9      20.6
+   fast     core_clk  registers  6654  251.8        360.7      108.9
+   fast     core_clk  macros     32    290.4        330.8      40.4
+
+With the constraints read again against the tree, setup was -264 ps and hold -132 ps. The worst endpoints were the
+enables of the queue-entry and group clock gates, whose clock pins sit on the short gate tree about 300 ps ahead of
+the registers that drive them. Repair took setup to -61 ps (10 endpoints, TNS -0.27 ns) and hold to +14 ps with
+4,094 hold buffers, in 40 minutes.
+
+Routing
+=======
+
+Global routing found no overflow (46% of the resources, M3 66%, M5 59%, 1.52 m of wire). The repair on
+global-route parasitics was left out of this pass for time. Timing on global-route parasitics was -154 ps setup
+(TNS -90.6 ns), with the worst path from the aligner into an integer map entry, and 20 pins over the 320 ps slew
+limit (up to 524 ps) on long nets that the repair would have buffered.
