@@ -195,6 +195,12 @@ module garda_ren_tb;
   longint window_last;
   longint window_slots;
   int stream_latency_max;
+  longint delivered_total;
+  longint backlog_cycle[$];
+  int backlog_pending[$];
+  longint backlog_delivered[$];
+  int backlog_checked;
+  int backlog_most;
   int mispredict_slot_count[6];
   int exception_slot_count[6];
   int nested_cycle1_count;
@@ -927,6 +933,9 @@ module garda_ren_tb;
       model.cycle = now;
       model.reset();
       offer.delete();
+      backlog_cycle.delete();
+      backlog_pending.delete();
+      backlog_delivered.delete();
       ret_offer = 0;
       follow_cycle = 0;
       drive_north();
@@ -1025,7 +1034,13 @@ module garda_ren_tb;
       retire_held_cycles++;
     if (ret_take)
       take_retire();
+    if (north_take) begin
+      backlog_cycle.push_back(now);
+      backlog_pending.push_back(model.pending.size());
+      backlog_delivered.push_back(delivered_total);
+    end
     if (south_take) begin
+      delivered_total += nonsync_count(shown);
       if (r2_armed == 2) begin
         if (r2_expect_head && !shown.slot[0].sync)
           fail("engine off and a restored delta: no sync at the head of the first group (R2)");
@@ -1115,6 +1130,22 @@ module garda_ren_tb;
     if (now <= bind_until || model.free_count(0) < 64 || model.free_count(1) < 64 || model.snapshots_held() >= 60
         || model.inflight.size() >= 120)
       bind_resource_cycle = now;
+
+    // a group is taken only when the window of its cycle leaves at most five micro-ops, and with the south link
+    // flowing that window is on the pins two cycles later
+    while (backlog_cycle.size() > 0 && backlog_cycle[0] + 2 <= now) begin
+      longint n = backlog_cycle.pop_front();
+      int left = backlog_pending.pop_front() - int'(delivered_total - backlog_delivered.pop_front());
+      if (n + 2 == now && bind_ready_cycle < n - 3 && bind_resource_cycle < n - 8 && bind_walk_cycle < n - 8
+          && redirect_taken_cycle < n - 8 && release_cycle < n - 8) begin
+        backlog_checked++;
+        if (left > backlog_most)
+          backlog_most = left;
+        if (left > 5)
+          fail($sformatf("group taken in cycle %0d while the window of that cycle left %0d micro-ops queued", n,
+                         left));
+      end
+    end
 
     prev_valid = ren_valid;
     prev_take = south_take;
@@ -2213,6 +2244,60 @@ module garda_ren_tb;
     drain();
   endtask
 
+  function automatic micro_op stack_push();
+    micro_op u = new_uop();
+    stack_access(u, -8);
+    add_source(u, 1, 0);
+    return u;
+  endfunction
+
+  function automatic micro_op rsp_read();
+    micro_op u = new_uop();
+    add_source(u, 0, 0);
+    u.src_valid[1] = 1;
+    u.src_file[1] = 0;
+    u.src_index[1] = RSP;
+    set_destination(u, 0);
+    return u;
+  endfunction
+
+  // one group per string, p for a push and e for an explicit RSP read
+  task automatic offer_patterns(string groups[$]);
+    micro_op uops[$];
+    bit ok;
+    north_mode = 0;
+    wait_delivered(200, ok);
+    foreach (groups[g]) begin
+      uops.delete();
+      foreach (groups[g][i])
+        uops.push_back(groups[g][i] == "e" ? rsp_read() : stack_push());
+      script_group(uops);
+    end
+    north_mode = 1;
+    while (script_sizes.size() > 0 || offer.size() > 0)
+      @(cycle_done);
+    north_mode = 0;
+    wait_delivered(200, ok);
+    if (!ok)
+      fail("scripted stack groups not delivered within 200 cycles");
+  endtask
+
+  // from an empty queue, a window of six pushes leaves four micro-ops that need two syncs while a full group
+  // arrives, so the window of the next cycle takes only four and the group offered then must wait
+  task automatic window_after_plain_window();
+    int checked;
+    string reset_delta[$];
+    string groups[$];
+    reset_delta = '{"e"};
+    groups = '{"pepepe", "pepppp", "pppppp", "pppepe", "pppppp", "pppppp"};
+    for (int round = 0; round < 4; round++) begin
+      offer_patterns(reset_delta);
+      checked = backlog_checked;
+      offer_patterns(groups);
+      require(backlog_checked >= checked + 6, "backlog checked on every scripted group");
+    end
+  endtask
+
   task automatic run_stack();
     int pushes;
     traffic_defaults();
@@ -2249,6 +2334,9 @@ module garda_ren_tb;
     stream_measure = 0;
     $display("stack: pushes alternating with explicit RSP reads, longest latency %0d cycles", stream_latency_max);
     require(stream_latency_max > 0, "alternating stream measured");
+    window_after_plain_window();
+    $display("stack: backlog checked on %0d groups, at most %0d micro-ops left by the window", backlog_checked,
+             backlog_most);
     traffic_defaults();
     cycles(300);
     require(model.count_sync_explicit > 100, "syncs before explicit accesses");
