@@ -75,7 +75,7 @@ flow_route_run = $(flow_orfs) do-route
 flow_final_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, final.mk layer_rc.tcl)
 flow_final_run = $(flow_orfs) do-finish; $(flow_orfs) do-gds
 
-.PHONY: flow-setup synth floorplan place cts route final place-targets place-images flow-cases
+.PHONY: flow-setup synth floorplan place cts route final place-targets place-images final-images flow-cases
 
 flow-setup: $(FLOW_WORK)/setup.mk
 
@@ -108,6 +108,10 @@ place-targets: place
 place-images: place
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(flow_results)/3_place.odb \
 	  FLOW_IMAGE_STEM=$(FLOW_WORK)/garda_ren_place openroad -no_init -exit $(flow_dir)/image.tcl
+
+final-images: final
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(flow_results)/6_final.odb \
+	  FLOW_IMAGE_STEM=$(FLOW_WORK)/garda_ren_final openroad -no_init -exit $(flow_dir)/image.tcl
 
 # each bad input must stop the checks
 flow-cases: place

@@ -69,7 +69,50 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - 12,638 (placed)
 
+   * - r07
+     - 55d950b (flow 1f33059)
+     - global routing, then detailed routing (see its record)
+     - 256
+     - 95,420
+     - -65 placed, -61 after the tree, -154 at global route
+     - -0.91 placed, -90.6 at global route
+     - +14 ps at FF after the tree
+     - 0 (global route)
+     - see its record
+     - 12,284 (placed), 13,035 (after the tree)
+
+   * - r08
+     - 55d950b (flow 1f33059)
+     - global routing with repair, stopped
+     - 256
+     - 95,420
+     - -116 during repair
+     - not finished
+     - not timed
+     - 0 (global route)
+     - not routed
+     - not recorded
+
+   * - r09
+     - d18618c
+     - detailed placement
+     - 256
+     - 95,860
+     - -156
+     - -44.6
+     - not timed
+     - not recorded
+     - not routed
+     - 12,670 (placed)
+
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
 
-Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``.
+Run r08 repeated r07's global routing from the same clock-tree database with the repair on global-route
+parasitics switched on (``SKIP_INCREMENTAL_REPAIR=0`` on make's command line). It was stopped during that repair, at
+-116 ps, to give the detailed routing of r07 the machine. Run r09 placed the RTL that carries the queue acceptance
+rule and the register-port reset fix, with the flow of r07 at 4 threads. Its worst paths are recorded in
+``r07_first_full_pass.rst``.
+
+Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
+``r07_first_full_pass.rst``.

@@ -85,3 +85,20 @@ Global routing found no overflow (46% of the resources, M3 66%, M5 59%, 1.52 m o
 global-route parasitics was left out of this pass for time. Timing on global-route parasitics was -154 ps setup
 (TNS -90.6 ns), with the worst path from the aligner into an integer map entry, and 20 pins over the 320 ps slew
 limit (up to 524 ps) on long nets that the repair would have buffered.
+
+Placement of the RTL after the freeze (r09)
+===========================================
+
+Commit d18618c adds the queue acceptance rule (a group is accepted only when the window of its cycle leaves at most
+five micro-ops, found one cycle ahead from the next window's syncs) and the register-port reset of the core side.
+Placed with the flow of r07 at 4 threads it gave -156 ps and -44.6 ns, with 617 failing endpoints and 95,860
+synthesized cells::
+
+   align.ready_flop/D                         -156.30   from rdr_group[0], a magnitude compare of MAJ gates
+   history.slot[5].memory/wdata_in[63]        -135.80
+   out.skid_valid/D                           -122.69   from rdr_group[0]
+   int_map.entry[23].speculative[0]/D         -121.65   from vec_elim.room[3]
+   vec_elim -> int_map, vec_map               512 endpoints
+
+The look-ahead lengthened the logic behind the redirect's in-flight compare, and the placement moved the
+elimination path into the map entries onto the worst list. These paths need RTL work before the next full pass.

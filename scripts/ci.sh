@@ -29,6 +29,7 @@ step place make place
 step early make early
 step floorplan make check-floorplan
 step slvt make check-slvt
+step scan make check-scan
 step cases make check-cases
 
 echo "$passed passed, $failed failed"

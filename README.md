@@ -9,51 +9,54 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 
 <img src="doc/layout_place.png" alt="placed layout" width="120">
 
-The picture shows the placed design of run r05 (commit d18e99e): two macro columns, checkpoints above history, with the west
-column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving south.
+The picture shows the placed design of run r05 (commit d18e99e): two macro columns, checkpoints above history, with
+the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving south.
 
 ## Status
 
-The design is **not signed off**, and the placement target is not met: placed setup WNS at SS is -134 ps against
--59 ps (5% of the period). The design is placed at the target clock with scan flops, chains and clock gates in; the
-clock tree, routing and GDS are the next step. What is closed and open is listed below; every figure names its run
+The design is **not signed off**. The RTL froze at commit 55d950b (95,420 synthesized cells with the 16 macros,
+12,284 um2 of placed standard cells, die 96.336 x 371.52 um, core 2.16 to 94.176 x 2.16 to 369.36 um at 47%
+utilization), and its first full pass is run r07 with the flow of commit 1f33059: placement, scan, clock tree and
+global routing are done, and the state of detailed routing, GDS and the whole signoff run is given under "First
+full pass" below. Changes after the freeze carry the reason in their commit message. Every figure names its run
 (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | core_clk 1.176 ns at SS, OCV 5%, 35 ps setup uncertainty | placed setup WNS -134 ps (target -59), TNS -2.3 ns; **missed** | r05, d18e99e |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, 6ea8d73 |
-| latency | at most 5 cycles pin to pin, 3 from redirect to resume | asserted in every bench run | signoff bench, 6ea8d73 |
-| cells | about 50,000 | 95,097 at NUM_PREGS 256 after the timing changes; 84,823 at 256, 92,077 at 320, 95,382 at 384 before them | r05, d18e99e; r02, b9a509e |
-| utilization | 47% at the floorplan | 47% at the floorplan, 48% after global placement (die 95.9 x 371.5 um) | r05, d18e99e |
-| SLVT share | at most 28% of instances | 15.7% of placed instances | r05, d18e99e |
-| mutants | 26 of 30, 14 of 20 in control | passes; 3 survivors of 30 | signoff mutants, 6ea8d73 |
-| coverage | 90% of lines and branches | passes (100% and 100% at 75bf2ea) | signoff coverage, 6ea8d73 |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1, every check of `scripts/check_floorplan.py` passes, chains 0 to 6 of 946 to 951 flops on core_clk and chain 7 of 33 on cfg_clk | r05, d18e99e |
-| routing layers | signals M2 to M7, supplies to M9 | set in the flow, checked on the placed design's settings | r05, d18e99e |
-| IR drop | 2.5% per rail | not measured yet (no routed database) | |
-| hold at FF | no violation | not measured yet (no clock tree) | |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns, 55 endpoints; **missed by 6 ps** | r07, 55d950b |
+| clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (10 endpoints), hold +14 ps at FF, placement parasitics | r07, 55d950b |
+| clock, global route | as above | setup -154 ps, TNS -90.6 ns (no repair at this stage) | r07, 55d950b |
+| skew and insertion | reported per corner | core_clk registers 465 to 604 ps at SS (skew 139), 252 to 361 at FF (skew 109); register files 558 to 601 at SS | r07, 55d950b, `scripts/clock_report.py` |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, d18618c |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run | signoff bench, d18618c |
+| cells | about 50,000 | 95,420 at NUM_PREGS 256 (frozen RTL), 95,860 after the queue acceptance rule | r07, 55d950b; r09, d18618c |
+| utilization | 47% at the floorplan | 46.9% at the floorplan, 48.3% placed, 50% after the tree | r07, 55d950b |
+| SLVT share | at most 28% of instances | 13.5% of placed instances | r07, 55d950b |
+| mutants | 26 of 30, 14 of 20 in control | passes; 28 of 30 and 19 of 20 caught | signoff mutants, d18618c |
+| coverage | 90% of lines and branches | passes | signoff coverage, 99e76de |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1, `scripts/check_floorplan.py` passes; chains 0 to 5 of 951, 6 of 946 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the clock-tree database | r07, 55d950b |
+| routing layers | signals M2 to M7, supplies to M9 | global route on M2 to M7, no overflow | r07, 55d950b |
+| IR drop | 2.5% per rail | not measured yet | |
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- Placed setup WNS is -134 ps (r05). The worst path runs from the `dec_uop_valid` pins to the register of
-  `dec_ready`, where synthesis folds the prepared per-count values back into an adder; the next path, `rdr_snap`
-  to a checkpoint macro's read address, is at -30 ps. The record of r05 gives the next steps.
-- The scan enable net reaches 6,778 scan flops unbuffered after placement (slew violations), because the
-  functional SDC holds `scan_en` at 0 and repair skips a constant net. It needs a buffer tree before the clock tree.
-- The design is well over the planned 50,000 cells at every allowed size (runs r02 and r05), so the outline is
+- Timing after the clock tree. The tree builder puts the 90 clock gates on a short tree of their own, so their
+  clock pins sit about 300 ps ahead of the registers behind them, and the gate enables were the worst endpoints
+  (-264 ps before repair). Repair brought setup to -61 ps on placement parasitics, but global-route parasitics
+  give -154 ps, with 20 pins over the slew limit on long nets, because the repair at global route was left out of
+  r07 for time (run r08, which had it, was stopped). The register files hang on the register tree's leaves and
+  are within 45 ps of each other.
+- The RTL after the freeze (d18618c, the queue acceptance rule and the register-port reset fix) places at
+  -156 ps (run r09): the redirect pins' in-flight compare now feeds the look-ahead of `dec_ready`, and the
+  elimination path into the map entries got longer. It needs RTL work before the next full pass.
+- The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
-- The RTL of the last commit, 6ea8d73, is three timing changes past r05 and places worse: -271 ps and -75.2 ns
-  in run r06, with the worst path through the aligner's window select. r05 (d18e99e) stays the best placement;
-  the record of r06 says what to try next.
-- `make ci` took about 82 minutes on a clean checkout of commit c6d2c02 (placement alone 59), against an aim of 20.
-- No whole `signoff` run has judged a routed database, since none exists yet; a whole run with the layout files
-  missing showed every layout and timing check open as listed and bench, coverage, design and lock passing.
-- Mutants pass at 6ea8d73 with three survivors of 30 (the bar is 26): the register-port reset synchronizer's
-  second stage on the falling edge, whose only visible change is that the first answer after a `cfg_rst_n` reset
-  can come one cycle sooner, which the specification leaves free; `int_elim.pending_release[4]` stuck at 0 in
-  `ren_elim.v`; and a lane-order compare in `ren_freelist.v`. The last two came with the timing changes and
-  still need a better test.
+- `make ci` took 105 minutes at the last landing, against an aim of 20; placement is most of it.
+- Mutants pass with three survivors, each argued here: the register-port reset
+  synchronizer's second stage on the falling edge (the first answer after a `cfg_rst_n` reset can come a cycle
+  sooner, which the specification leaves free); `int_elim.pending_release[4]` stuck at 0 (no legal stimulus
+  releases a tag more often than the table holds references while an add is pending); and the free list's
+  `take_count != 0` stuck at 0 (it changes only which free tag is handed out, which is not specified).
 
 ## Tools
 
@@ -65,10 +68,11 @@ Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state run, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan, SLVT and bad-input checks |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state run, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan, SLVT and scan shift checks and the bad-input checks |
 | `make bench` | `signoff` lock, design and bench checks |
 | `make place` | synthesis, floorplan and placement in `build/flow/`; a stage reruns only when its inputs' content changes |
-| `make signoff` | the whole `signoff` run (needs the routed database, not built yet) |
+| `make cts`, `make route`, `make final` | the clock tree, routing, and fill, final views and GDS, in `build/flow/` |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own scripts on the final database |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which calls `make ci`.
 
