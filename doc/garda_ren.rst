@@ -473,3 +473,11 @@ The core is sized from the synthesized cell area, with each flop counted at the 
 macros' 10 x 8.36 x 28.0 + 6 x 8.36 x 33.6 = 4,026 um2, at 47% utilization over the core and an aspect of 4:1.
 The utilization is set low for the wire-bound map tables. The planned 50,000 cells (7,400 um2) gave the 78 by
 312 um core used above. The measured cell area and the outline taken from it are recorded in ``runs/``.
+
+RTL freeze
+==========
+
+The RTL froze at commit 55d950b, with ``NUM_PREGS`` at 256. It synthesizes to 95,420 cells, the 16 macros included,
+and places as 98,791 standard cells of 12,284 um2 beside the macros' 4,026 um2. At 47% utilization the die is
+96.336 by 371.52 um and the core runs from 2.16 to 94.176 um in x and from 2.16 to 369.36 um in y. Every later RTL
+change names its reason, a report, a review case or a failing test, in its commit message.
