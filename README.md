@@ -7,10 +7,11 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 `garda_ren`, on ASAP7 at 0.85 GHz (`core_clk`), with a register port on its own 100 MHz clock (`cfg_clk`), about
 95,000 cells and 16 register-file macros.
 
-<img src="doc/layout_place.png" alt="placed layout" width="120">
+<img src="doc/layout_cts.png" alt="layout after the clock tree" width="120">
 
-The picture shows the placed design of run r05 (commit d18e99e): two macro columns, checkpoints above history, with
+The picture shows run r07 (commit 55d950b) after the clock tree: two macro columns, checkpoints above history, with
 the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving south.
+The picture of the placed design of run r05 is `doc/layout_place.png`.
 
 ## Status
 
