@@ -76,8 +76,9 @@ result with ``NUM_PREGS`` at 256.
        by gate estimates.
      - The whole loop is stated, and the next window is prepared for each possible consumed count and chosen at
        the end of the cycle.
-     - placed timing at SS, run r05
-     - passes at placement: the delta loop meets with +70 ps at SS in run r05 (no clock tree or routing yet)
+     - placed timing at SS, runs r05 and r07
+     - passes at placement: the delta loop meets with +74 ps at SS in run r07 (+70 ps in r05); not yet judged on a
+       routed database
    * - R8
      - medium
      - With a two-flop synchronous reset synchronizer, ``dec_ready`` stays high for up to three cycles after
@@ -120,8 +121,9 @@ result with ``NUM_PREGS`` at 256.
        155 ps, and the typical-only macros need 10%.
      - About 940 ps of logic per cycle and 820 ps after a macro read, with the macro figures marked as
        estimates.
-     - placed timing at SS, run r05
-     - open: the scan flops are placed, and setup WNS at SS is -134 ps against -59 ps in run r05
+     - placed and clock-tree timing at SS, run r07
+     - open: with the scan flops placed, setup WNS at SS is -65 ps against -59 ps at placement and -61 ps after
+       the clock tree in run r07 (-154 ps on global-route parasitics without repair)
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
 ranked and needs no fix, because the history ring and the reorder buffer still bound it.
