@@ -36,19 +36,8 @@ module ren_depend #(
     wire [143:0]         writer;
     wire [23:0]          writer_any;
     wire [6*TAG_W-1:0]   lane_tag;
-    wire [17:0]          lane_rank;
     wire [24*TAG_W-1:0]  base_tag;
     wire [24*TAG_W-1:0]  final_tag;
-
-    function [2:0] pick_rank;
-        input [5:0]  select;
-        input [17:0] ranks;
-        begin
-            pick_rank = ({3{select[0]}} & ranks[2:0]) | ({3{select[1]}} & ranks[5:3])
-                      | ({3{select[2]}} & ranks[8:6]) | ({3{select[3]}} & ranks[11:9])
-                      | ({3{select[4]}} & ranks[14:12]) | ({3{select[5]}} & ranks[17:15]);
-        end
-    endfunction
 
     function [TAG_W-1:0] pick;
         input [5:0]         select;
@@ -60,10 +49,32 @@ module ren_depend #(
         end
     endfunction
 
+    // bit k set when the room exceeds k, so a compare with the room is a lookup by a count from flops
+    function [7:0] room_above;
+        input [3:0] room;
+        integer     k;
+        begin
+            for (k = 0; k < 8; k = k + 1) begin
+                room_above[k] = room > k;
+            end
+        end
+    endfunction
+
+    wire [7:0] int_above = room_above(room_int);
+    wire [7:0] vec_above = room_above(room_vec);
+
     // each eliminated move takes one free table entry, shared tags are not known yet, so the first room candidates
     // of a file are eliminated and the lanes needed follow from the counts of S1 without waiting for each decision
-    assign lanes_int = dst_count[2:0] - (({1'b0, candidate_count[2:0]} < room_int) ? candidate_count[2:0] : room_int[2:0]);
-    assign lanes_vec = dst_count[5:3] - (({1'b0, candidate_count[5:3]} < room_vec) ? candidate_count[5:3] : room_vec[2:0]);
+    // both differences are formed from flops, and the room only picks one
+    wire       int_in_room = int_above[candidate_count[2:0]];
+    wire       vec_in_room = vec_above[candidate_count[5:3]];
+    wire [2:0] int_lanes_in_room = dst_count[2:0] - candidate_count[2:0];
+    wire [2:0] int_lanes_beyond = dst_count[2:0] - room_int[2:0];
+    wire [2:0] vec_lanes_in_room = dst_count[5:3] - candidate_count[5:3];
+    wire [2:0] vec_lanes_beyond = dst_count[5:3] - room_vec[2:0];
+
+    assign lanes_int = int_in_room ? int_lanes_in_room : int_lanes_beyond;
+    assign lanes_vec = vec_in_room ? vec_lanes_in_room : vec_lanes_beyond;
 
     genvar i;
     genvar r;
@@ -72,27 +83,35 @@ module ren_depend #(
     generate
         for (i = 0; i < 6; i = i + 1) begin : slot
             wire [3:0]       room;
+            wire [7:0]       above;
             wire [2:0]       earlier;
-            wire [2:0]       eliminated;
-            wire [2:0]       rank;
+            wire             in_room;
+            wire [2:0]       rank_in_room;
+            wire [2:0]       rank_beyond;
+            wire [TAG_W-1:0] tag_in_room;
+            wire [TAG_W-1:0] tag_beyond;
 
             // the k-th candidate of a file is eliminated when k < room, so min(earlier, room) are gone below
             assign room = dst_file[i] ? room_vec : room_int;
+            assign above = dst_file[i] ? vec_above : int_above;
             assign earlier = candidate_rank[i*3 +: 3];
-            assign elim[i] = candidate[i] & ({1'b0, earlier} < room);
-            assign eliminated = ({1'b0, earlier} < room) ? earlier : room[2:0];
+            assign in_room = above[earlier];
+            assign elim[i] = candidate[i] & in_room;
 
             // k-th destination of a file takes the k-th ready tag
-            assign rank = dst_rank[i*3 +: 3] - eliminated;
-            assign lane_rank[i*3 +: 3] = rank;
-            assign lane_tag[i*TAG_W +: TAG_W] = dst_file[i] ? vec_ready_tag[rank*TAG_W +: TAG_W]
-                                                            : int_ready_tag[rank*TAG_W +: TAG_W];
+            // the tag is read for both outcomes of the room compare, which only picks one at the end
+            assign rank_in_room = dst_rank[i*3 +: 3] - earlier;
+            assign rank_beyond = dst_rank[i*3 +: 3] - room[2:0];
+            assign tag_in_room = dst_file[i] ? vec_ready_tag[rank_in_room*TAG_W +: TAG_W]
+                                            : int_ready_tag[rank_in_room*TAG_W +: TAG_W];
+            assign tag_beyond = dst_file[i] ? vec_ready_tag[rank_beyond*TAG_W +: TAG_W]
+                                            : int_ready_tag[rank_beyond*TAG_W +: TAG_W];
+            assign lane_tag[i*TAG_W +: TAG_W] = in_room ? tag_in_room : tag_beyond;
 
             for (r = 0; r < 4; r = r + 1) begin : read
                 localparam P = i * 4 + r;
 
                 wire [5:0]       hit;
-                wire [2:0]       writer_rank;
                 wire [TAG_W-1:0] mapped;
                 wire [TAG_W-1:0] bypass;
 
@@ -120,9 +139,8 @@ module ren_depend #(
 
                 assign writer_any[P] = |hit;
                 assign mapped = read_file[P] ? vec_read_tag[P*TAG_W +: TAG_W] : int_read_tag[P*TAG_W +: TAG_W];
-                // the writer's rank picks its ready tag directly, one select instead of two
-                assign writer_rank = pick_rank(writer[P*6 +: 6], lane_rank);
-                assign bypass = read_file[P] ? vec_ready_tag[writer_rank*TAG_W +: TAG_W] : int_ready_tag[writer_rank*TAG_W +: TAG_W];
+                // the writer is of the read's file, so its lane tag is the one to pass on
+                assign bypass = pick(writer[P*6 +: 6], lane_tag);
                 assign base_tag[P*TAG_W +: TAG_W] = writer_any[P] ? bypass : mapped;
             end
         end
