@@ -150,6 +150,8 @@ module garda_ren #(
     wire [18*TAG_W-1:0]  src_tag;
     wire [6*TAG_W-1:0]   new_tag;
     wire [6*TAG_W-1:0]   old_tag;
+    wire [5:0]           new_parity;
+    wire [5:0]           old_parity;
     wire [OUT_W-1:0]     group_out;
     wire [OUT_W-1:0]     ren_out_data;
     wire                 skid_full;
@@ -475,6 +477,8 @@ module garda_ren #(
         .src_tag         (src_tag),
         .old_tag         (old_tag),
         .new_tag         (new_tag),
+        .old_parity      (old_parity),
+        .new_parity      (new_parity),
         .lanes_int       (group_lanes_int),
         .lanes_vec       (group_lanes_vec)
     );
@@ -558,6 +562,8 @@ module garda_ren #(
         .history_dst_index    (group_dst_index),
         .history_new_tag      (new_tag),
         .history_old_tag      (old_tag),
+        .history_new_parity   (new_parity),
+        .history_old_parity   (old_parity),
         .history_elim         (group_elim),
         .history_sync         (group_sync),
         .history_delta_before (slot_delta_before),

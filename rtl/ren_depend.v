@@ -26,6 +26,8 @@ module ren_depend #(
     output wire [18*TAG_W-1:0]   src_tag,
     output wire [6*TAG_W-1:0]    old_tag,
     output wire [6*TAG_W-1:0]    new_tag,
+    output wire [5:0]            old_parity,
+    output wire [5:0]            new_parity,
     output wire [2:0]            lanes_int,
     output wire [2:0]            lanes_vec
 );
@@ -36,6 +38,10 @@ module ren_depend #(
     wire [143:0]         writer;
     wire [23:0]          writer_any;
     wire [6*TAG_W-1:0]   lane_tag;
+    wire [5:0]           lane_parity;
+    wire [5:0]           int_ready_parity;
+    wire [5:0]           vec_ready_parity;
+    wire [23:0]          base_parity;
     wire [24*TAG_W-1:0]  base_tag;
     wire [24*TAG_W-1:0]  final_tag;
 
@@ -80,6 +86,15 @@ module ren_depend #(
     genvar r;
     genvar m;
 
+    // the tag parities for the history record follow the tag selects with one bit each, so the parity trees start
+    // from the ready tags and the map reads rather than from the late tags
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : ready_parity
+            assign int_ready_parity[i] = ^int_ready_tag[i*TAG_W +: TAG_W];
+            assign vec_ready_parity[i] = ^vec_ready_tag[i*TAG_W +: TAG_W];
+        end
+    endgenerate
+
     generate
         for (i = 0; i < 6; i = i + 1) begin : slot
             wire [3:0]       room;
@@ -107,6 +122,8 @@ module ren_depend #(
             assign tag_beyond = dst_file[i] ? vec_ready_tag[rank_beyond*TAG_W +: TAG_W]
                                             : int_ready_tag[rank_beyond*TAG_W +: TAG_W];
             assign lane_tag[i*TAG_W +: TAG_W] = in_room ? tag_in_room : tag_beyond;
+            assign lane_parity[i] = in_room ? (dst_file[i] ? vec_ready_parity[rank_in_room] : int_ready_parity[rank_in_room])
+                                            : (dst_file[i] ? vec_ready_parity[rank_beyond] : int_ready_parity[rank_beyond]);
 
             for (r = 0; r < 4; r = r + 1) begin : read
                 localparam P = i * 4 + r;
@@ -142,15 +159,25 @@ module ren_depend #(
                 // the writer is of the read's file, so its lane tag is the one to pass on
                 assign bypass = pick(writer[P*6 +: 6], lane_tag);
                 assign base_tag[P*TAG_W +: TAG_W] = writer_any[P] ? bypass : mapped;
+
+                // only source 0 and the old destination reach the history record
+                if (r == 0 || r == 3) begin : parity
+                    assign base_parity[P] = writer_any[P] ? |(writer[P*6 +: 6] & lane_parity) : ^mapped;
+                end else begin : no_parity
+                    assign base_parity[P] = 1'b0;
+                end
             end
         end
 
         // an eliminated writer passes on its source 0, which never comes from another eliminated move
         for (i = 0; i < 6; i = i + 1) begin : resolve
             wire [6*TAG_W-1:0] source_base;
+            wire [5:0]         source_parity;
+            wire [5:0]         old_writer;
 
             for (m = 0; m < 6; m = m + 1) begin : source
                 assign source_base[m*TAG_W +: TAG_W] = base_tag[(m*4)*TAG_W +: TAG_W];
+                assign source_parity[m] = base_parity[m*4];
             end
 
             for (r = 0; r < 4; r = r + 1) begin : read
@@ -163,6 +190,10 @@ module ren_depend #(
             assign src_tag[(i*3)*TAG_W +: 3*TAG_W] = final_tag[(i*4)*TAG_W +: 3*TAG_W];
             assign old_tag[i*TAG_W +: TAG_W] = final_tag[(i*4+3)*TAG_W +: TAG_W];
             assign new_tag[i*TAG_W +: TAG_W] = elim[i] ? base_tag[(i*4)*TAG_W +: TAG_W] : lane_tag[i*TAG_W +: TAG_W];
+
+            assign old_writer = writer[(i*4+3)*6 +: 6];
+            assign old_parity[i] = (|(old_writer & elim)) ? |(old_writer & source_parity) : base_parity[i*4+3];
+            assign new_parity[i] = elim[i] ? base_parity[i*4] : lane_parity[i];
         end
     endgenerate
 

@@ -19,6 +19,8 @@ module ren_history #(
     input  wire [29:0]           history_dst_index,
     input  wire [6*TAG_W-1:0]    history_new_tag,
     input  wire [6*TAG_W-1:0]    history_old_tag,
+    input  wire [5:0]            history_new_parity,
+    input  wire [5:0]            history_old_parity,
     input  wire [5:0]            history_elim,
     input  wire [5:0]            history_sync,
     input  wire [59:0]           history_delta_before,
@@ -102,27 +104,6 @@ module ren_history #(
                 index6[6*b +: 6] = any5[2*b] ? {1'b0, index5[10*b +: 5]} : {1'b1, index5[10*b+5 +: 5]};
             end
             first_set = (any5[0] | any5[1]) ? {1'b0, index6[5:0]} : {1'b1, index6[11:6]};
-        end
-    endfunction
-
-    // parity as a balanced tree of pairs, for the late tags
-    function pair_parity;
-        input [15:0] bits;
-        reg   [7:0]  level1;
-        reg   [3:0]  level2;
-        reg   [1:0]  level3;
-        integer b;
-        begin
-            for (b = 0; b < 8; b = b + 1) begin
-                level1[b] = bits[2*b] ^ bits[2*b+1];
-            end
-            for (b = 0; b < 4; b = b + 1) begin
-                level2[b] = level1[2*b] ^ level1[2*b+1];
-            end
-            for (b = 0; b < 2; b = b + 1) begin
-                level3[b] = level2[2*b] ^ level2[2*b+1];
-            end
-            pair_parity = level3[0] ^ level3[1];
         end
     endfunction
 
@@ -247,12 +228,11 @@ module ren_history #(
                 history_dst_valid[i]
             };
             wire [62:0] record_bits = {{(63 - RECORD_W){1'b0}}, record};
-            // the tags come last out of S2, so their parity joins last
+            // the tags come last out of S2, so their parities are formed there beside them and join last
             wire        fields_parity = ^{history_delta_after[10*i +: 10], history_delta_before[10*i +: 10], history_sync[i],
                                           history_elim[i], history_dst_index[5*i +: 5], history_dst_file[i],
                                           history_dst_valid[i], parity_inject};
-            wire        record_parity = fields_parity ^ (pair_parity({{(16-TAG_W){1'b0}}, history_old_tag[TAG_W*i +: TAG_W]})
-                                                         ^ pair_parity({{(16-TAG_W){1'b0}}, history_new_tag[TAG_W*i +: TAG_W]}));
+            wire        record_parity = fields_parity ^ (history_old_parity[i] ^ history_new_parity[i]);
             wire [63:0] read_word;
             wire [63:0] cleared_word = {^read_word[62:1] ^ parity_inject, read_word[62:1], 1'b0};
             wire        write_enable = rewrite_want ? (rewrite & rewrite_mask[i] & read_word[0]) : history_write;
