@@ -26,6 +26,8 @@ module ren_depend #(
     output wire [18*TAG_W-1:0]   src_tag,
     output wire [6*TAG_W-1:0]    old_tag,
     output wire [6*TAG_W-1:0]    new_tag,
+    output wire [5:0]            old_parity,
+    output wire [5:0]            new_parity,
     output wire [2:0]            lanes_int,
     output wire [2:0]            lanes_vec
 );
@@ -36,19 +38,12 @@ module ren_depend #(
     wire [143:0]         writer;
     wire [23:0]          writer_any;
     wire [6*TAG_W-1:0]   lane_tag;
-    wire [17:0]          lane_rank;
+    wire [5:0]           lane_parity;
+    wire [5:0]           int_ready_parity;
+    wire [5:0]           vec_ready_parity;
+    wire [23:0]          base_parity;
     wire [24*TAG_W-1:0]  base_tag;
     wire [24*TAG_W-1:0]  final_tag;
-
-    function [2:0] pick_rank;
-        input [5:0]  select;
-        input [17:0] ranks;
-        begin
-            pick_rank = ({3{select[0]}} & ranks[2:0]) | ({3{select[1]}} & ranks[5:3])
-                      | ({3{select[2]}} & ranks[8:6]) | ({3{select[3]}} & ranks[11:9])
-                      | ({3{select[4]}} & ranks[14:12]) | ({3{select[5]}} & ranks[17:15]);
-        end
-    endfunction
 
     function [TAG_W-1:0] pick;
         input [5:0]         select;
@@ -60,39 +55,80 @@ module ren_depend #(
         end
     endfunction
 
+    // bit k set when the room exceeds k, so a compare with the room is a lookup by a count from flops
+    function [7:0] room_above;
+        input [3:0] room;
+        integer     k;
+        begin
+            for (k = 0; k < 8; k = k + 1) begin
+                room_above[k] = room > k;
+            end
+        end
+    endfunction
+
+    wire [7:0] int_above = room_above(room_int);
+    wire [7:0] vec_above = room_above(room_vec);
+
     // each eliminated move takes one free table entry, shared tags are not known yet, so the first room candidates
     // of a file are eliminated and the lanes needed follow from the counts of S1 without waiting for each decision
-    assign lanes_int = dst_count[2:0] - (({1'b0, candidate_count[2:0]} < room_int) ? candidate_count[2:0] : room_int[2:0]);
-    assign lanes_vec = dst_count[5:3] - (({1'b0, candidate_count[5:3]} < room_vec) ? candidate_count[5:3] : room_vec[2:0]);
+    // both differences are formed from flops, and the room only picks one
+    wire       int_in_room = int_above[candidate_count[2:0]];
+    wire       vec_in_room = vec_above[candidate_count[5:3]];
+    wire [2:0] int_lanes_in_room = dst_count[2:0] - candidate_count[2:0];
+    wire [2:0] int_lanes_beyond = dst_count[2:0] - room_int[2:0];
+    wire [2:0] vec_lanes_in_room = dst_count[5:3] - candidate_count[5:3];
+    wire [2:0] vec_lanes_beyond = dst_count[5:3] - room_vec[2:0];
+
+    assign lanes_int = int_in_room ? int_lanes_in_room : int_lanes_beyond;
+    assign lanes_vec = vec_in_room ? vec_lanes_in_room : vec_lanes_beyond;
 
     genvar i;
     genvar r;
     genvar m;
 
+    // the tag parities for the history record follow the tag selects with one bit each, so the parity trees start
+    // from the ready tags and the map reads rather than from the late tags
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : ready_parity
+            assign int_ready_parity[i] = ^int_ready_tag[i*TAG_W +: TAG_W];
+            assign vec_ready_parity[i] = ^vec_ready_tag[i*TAG_W +: TAG_W];
+        end
+    endgenerate
+
     generate
         for (i = 0; i < 6; i = i + 1) begin : slot
             wire [3:0]       room;
+            wire [7:0]       above;
             wire [2:0]       earlier;
-            wire [2:0]       eliminated;
-            wire [2:0]       rank;
+            wire             in_room;
+            wire [2:0]       rank_in_room;
+            wire [2:0]       rank_beyond;
+            wire [TAG_W-1:0] tag_in_room;
+            wire [TAG_W-1:0] tag_beyond;
 
             // the k-th candidate of a file is eliminated when k < room, so min(earlier, room) are gone below
             assign room = dst_file[i] ? room_vec : room_int;
+            assign above = dst_file[i] ? vec_above : int_above;
             assign earlier = candidate_rank[i*3 +: 3];
-            assign elim[i] = candidate[i] & ({1'b0, earlier} < room);
-            assign eliminated = ({1'b0, earlier} < room) ? earlier : room[2:0];
+            assign in_room = above[earlier];
+            assign elim[i] = candidate[i] & in_room;
 
             // k-th destination of a file takes the k-th ready tag
-            assign rank = dst_rank[i*3 +: 3] - eliminated;
-            assign lane_rank[i*3 +: 3] = rank;
-            assign lane_tag[i*TAG_W +: TAG_W] = dst_file[i] ? vec_ready_tag[rank*TAG_W +: TAG_W]
-                                                            : int_ready_tag[rank*TAG_W +: TAG_W];
+            // the tag is read for both outcomes of the room compare, which only picks one at the end
+            assign rank_in_room = dst_rank[i*3 +: 3] - earlier;
+            assign rank_beyond = dst_rank[i*3 +: 3] - room[2:0];
+            assign tag_in_room = dst_file[i] ? vec_ready_tag[rank_in_room*TAG_W +: TAG_W]
+                                            : int_ready_tag[rank_in_room*TAG_W +: TAG_W];
+            assign tag_beyond = dst_file[i] ? vec_ready_tag[rank_beyond*TAG_W +: TAG_W]
+                                            : int_ready_tag[rank_beyond*TAG_W +: TAG_W];
+            assign lane_tag[i*TAG_W +: TAG_W] = in_room ? tag_in_room : tag_beyond;
+            assign lane_parity[i] = in_room ? (dst_file[i] ? vec_ready_parity[rank_in_room] : int_ready_parity[rank_in_room])
+                                            : (dst_file[i] ? vec_ready_parity[rank_beyond] : int_ready_parity[rank_beyond]);
 
             for (r = 0; r < 4; r = r + 1) begin : read
                 localparam P = i * 4 + r;
 
                 wire [5:0]       hit;
-                wire [2:0]       writer_rank;
                 wire [TAG_W-1:0] mapped;
                 wire [TAG_W-1:0] bypass;
 
@@ -120,19 +156,28 @@ module ren_depend #(
 
                 assign writer_any[P] = |hit;
                 assign mapped = read_file[P] ? vec_read_tag[P*TAG_W +: TAG_W] : int_read_tag[P*TAG_W +: TAG_W];
-                // the writer's rank picks its ready tag directly, one select instead of two
-                assign writer_rank = pick_rank(writer[P*6 +: 6], lane_rank);
-                assign bypass = read_file[P] ? vec_ready_tag[writer_rank*TAG_W +: TAG_W] : int_ready_tag[writer_rank*TAG_W +: TAG_W];
+                // the writer is of the read's file, so its lane tag is the one to pass on
+                assign bypass = pick(writer[P*6 +: 6], lane_tag);
                 assign base_tag[P*TAG_W +: TAG_W] = writer_any[P] ? bypass : mapped;
+
+                // only source 0 and the old destination reach the history record
+                if (r == 0 || r == 3) begin : parity
+                    assign base_parity[P] = writer_any[P] ? |(writer[P*6 +: 6] & lane_parity) : ^mapped;
+                end else begin : no_parity
+                    assign base_parity[P] = 1'b0;
+                end
             end
         end
 
         // an eliminated writer passes on its source 0, which never comes from another eliminated move
         for (i = 0; i < 6; i = i + 1) begin : resolve
             wire [6*TAG_W-1:0] source_base;
+            wire [5:0]         source_parity;
+            wire [5:0]         old_writer;
 
             for (m = 0; m < 6; m = m + 1) begin : source
                 assign source_base[m*TAG_W +: TAG_W] = base_tag[(m*4)*TAG_W +: TAG_W];
+                assign source_parity[m] = base_parity[m*4];
             end
 
             for (r = 0; r < 4; r = r + 1) begin : read
@@ -145,6 +190,10 @@ module ren_depend #(
             assign src_tag[(i*3)*TAG_W +: 3*TAG_W] = final_tag[(i*4)*TAG_W +: 3*TAG_W];
             assign old_tag[i*TAG_W +: TAG_W] = final_tag[(i*4+3)*TAG_W +: TAG_W];
             assign new_tag[i*TAG_W +: TAG_W] = elim[i] ? base_tag[(i*4)*TAG_W +: TAG_W] : lane_tag[i*TAG_W +: TAG_W];
+
+            assign old_writer = writer[(i*4+3)*6 +: 6];
+            assign old_parity[i] = (|(old_writer & elim)) ? |(old_writer & source_parity) : base_parity[i*4+3];
+            assign new_parity[i] = elim[i] ? base_parity[i*4] : lane_parity[i];
         end
     endgenerate
 
