@@ -39,6 +39,16 @@ full pass" below. Changes after the freeze carry the reason in their commit mess
 | routing layers | signals M2 to M7, supplies to M9 | global route on M2 to M7, no overflow | r07, 55d950b |
 | IR drop | 2.5% per rail | not measured yet | |
 
+### First full pass
+
+Run r07 took the frozen RTL through synthesis, floorplan, scan, placement, the clock tree and global routing with
+`make final` at 8 threads. Detailed routing was still running when work stopped: it started at 65,907 violations
+and was at 22,508 after its second pass (mostly end-of-line keep-out, shorts and spacing on M2 and M3), with each
+pass taking about 35 minutes. So no routed database, GDS or final views exist yet, and `signoff run` has not been
+run whole on a layout; `signoff --early` passes on the placed database. The next session reruns `make final` and
+then `make signoff`, which runs the whole check and the project's scripts (scan shift, four-state run, SLVT share,
+floorplan, and skew and insertion delay per corner).
+
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
 - Timing after the clock tree. The tree builder puts the 90 clock gates on a short tree of their own, so their
@@ -49,7 +59,9 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   are within 45 ps of each other.
 - The RTL after the freeze (d18618c, the queue acceptance rule and the register-port reset fix) places at
   -156 ps (run r09): the redirect pins' in-flight compare now feeds the look-ahead of `dec_ready`, and the
-  elimination path into the map entries got longer. It needs RTL work before the next full pass.
+  elimination path into the map entries got longer. Commit 6ccc2c2 shortens the three worst paths of r09 (the
+  redirect's in-flight test, the elimination room's tag select, the record's parity bit) with the behaviour
+  unchanged at the pins, but it has not been placed yet.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 105 minutes at the last landing, against an aim of 20; placement is most of it.
