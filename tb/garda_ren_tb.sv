@@ -2141,6 +2141,10 @@ module garda_ren_tb;
     overwrite_all();
     shared_counts(0);
     shared_counts(1);
+
+    // six vector moves of new sources with the table room at 0 to 6
+    for (int filled = 8; filled >= 2; filled--)
+      vector_room(filled);
     traffic_defaults();
     cycles(300);
     count_free_tags();
@@ -2217,6 +2221,59 @@ module garda_ren_tb;
     shared_moves(file, 7, 1, 17);
     north_paced = 0;
     drain();
+  endtask
+
+  // move v(24 + n % 8) <- v(n), the source tag of each n a table entry of its own
+  function automatic micro_op room_move(int n);
+    micro_op u = new_uop();
+    u.move = 1;
+    u.dst_valid = 1;
+    u.dst_file = 1;
+    u.dst_index = 5'(24 + n % 8);
+    u.src_valid[0] = 1;
+    u.src_file[0] = 1;
+    u.src_index[0] = 5'(n);
+    return u;
+  endfunction
+
+  // fill the vector table with single moves, then offer a group of six moves of new sources. the model checks
+  // the table capacity, the tags handed out and the map, and the maps are also read back over the register port
+  task automatic vector_room(int filled);
+    micro_op uops[$];
+    renamed_group g;
+    int occupied;
+    int eliminated;
+    overwrite_all();
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    for (int first = 0; first < filled; first += 6) begin
+      uops.delete();
+      for (int n = first; n < filled && n < first + 6; n++)
+        uops.push_back(room_move(n));
+      deliver(uops, g);
+    end
+    occupied = model.occupancy(1);
+    require(occupied == filled, $sformatf("%0d vector shared tags before six new moves, expected %0d", occupied, filled));
+
+    uops.delete();
+    for (int n = filled; n < filled + 6; n++)
+      uops.push_back(room_move(n));
+    deliver(uops, g);
+    eliminated = 0;
+    if (g != null)
+      for (int i = 0; i < g.count; i++)
+        if (g.slot[i].elim)
+          eliminated++;
+    if (occupied + eliminated > SHARED_ENTRIES)
+      fail($sformatf("%0d moves eliminated with %0d of %0d vector table entries taken", eliminated, occupied,
+                     SHARED_ENTRIES));
+    cycles(5);
+    read_maps(32, 63);
+    north_paced = 0;
+    drain();
+    read_maps(32, 63);
+    read_maps(96, 127);
   endtask
 
   // write every register but RSP once, so that no eliminated move still shares a tag
@@ -2510,6 +2567,112 @@ module garda_ren_tb;
     end
   endtask
 
+  function automatic micro_op branch_write();
+    micro_op u = new_uop();
+    set_destination(u, 1);
+    u.branch = 1;
+    return u;
+  endfunction
+
+  task automatic retire_oldest();
+    ret_target = model.inflight[0];
+    ret_offer = 1;
+    while (ret_offer)
+      @(cycle_done);
+  endtask
+
+  task automatic ring_redirect(bit kind, int group, bit in_flight);
+    renamed_group g;
+    int k;
+    bit taken;
+    k = model.group_index(group % GROUPS);
+    g = k >= 0 ? model.inflight[k] : null;
+    if ((k >= 0) != in_flight)
+      fail($sformatf("bench: group %0d is %0sin flight", group % GROUPS, k >= 0 ? "" : "not "));
+    if (in_flight && g != null)
+      redirect_now(0, g.group, branch_slot(g, 0), g.snap, taken);
+    else
+      redirect_now(kind, group % GROUPS, pick(6), pick(SNAPSHOTS), taken);
+    if (taken != in_flight)
+      fail($sformatf("bench: redirect to group %0d %0s by the model", group % GROUPS, taken ? "taken" : "ignored"));
+    cycles(3);
+  endtask
+
+  // the ring holds groups base + 4 to base + 11, so its head sits inside a block of eight indices and its tail in
+  // the next block. redirects name every place around both ends, the groups just below the head included, which
+  // have retired. mispredicts then move the tail back over the block boundary. any redirect the block takes
+  // wrongly shows up in the group index of the next group, in the maps or in ERR_GROUP
+  task automatic redirects_around_ring(int base);
+    micro_op uops[$];
+    renamed_group g;
+    bit [31:0] value;
+    int errors_before;
+    errors_before = model.expected_error_group;
+    north_mode = 1;
+    north_paced = 1;
+    drain_mode = 0;
+    ret_enable = 0;
+    while (model.next_group != base) begin
+      uops.delete();
+      uops.push_back(branch_write());
+      deliver(uops, g);
+      if (g == null)
+        return;
+      retire_oldest();
+    end
+    for (int n = 0; n < 12; n++) begin
+      uops.delete();
+      uops.push_back(branch_write());
+      deliver(uops, g);
+      if (g == null)
+        return;
+    end
+    repeat (4)
+      retire_oldest();
+    require(model.inflight.size() == 8 && model.inflight[0].group == (base + 4) % GROUPS,
+            $sformatf("ring holds groups %0d to %0d before the redirects", (base + 4) % GROUPS, (base + 11) % GROUPS));
+
+    // not in flight, below the head and from the tail on
+    for (int n = 0; n < 4; n++)
+      ring_redirect(1'(n), base + n, 0);
+    ring_redirect(0, base + GROUPS - 1, 0);
+    ring_redirect(1, base + GROUPS - 8, 0);
+    ring_redirect(0, base + 12, 0);
+    ring_redirect(1, base + 13, 0);
+    ring_redirect(0, base + 15, 0);
+    ring_redirect(1, base + 16, 0);
+    ring_redirect(0, base + 64, 0);
+    read_maps(0, 63);
+
+    // mispredicts at the tail, across the block boundary and at the head, with the squashed groups named after
+    ring_redirect(0, base + 11, 1);
+    ring_redirect(0, base + 8, 1);
+    cycles(10);
+    for (int n = 9; n < 12; n++)
+      ring_redirect(1'(n), base + n, 0);
+    ring_redirect(0, base + 7, 1);
+    cycles(10);
+    ring_redirect(0, base + 8, 0);
+    ring_redirect(1, base + 3, 0);
+    ring_redirect(0, base + 4, 1);
+    cycles(10);
+    ring_redirect(0, base + 5, 0);
+    ring_redirect(1, base + 6, 0);
+    ring_redirect(0, base + 3, 0);
+    read_maps(0, 63);
+
+    // the next group takes index base + 5
+    uops.delete();
+    uops.push_back(branch_write());
+    deliver(uops, g);
+    cfg_read(ADDR_ERR_GROUP, value);
+    if (value != model.expected_error_group || model.expected_error_group - errors_before != 19)
+      fail($sformatf("ERR_GROUP reads %0d after redirects around the ring, expected %0d (%0d new)", value,
+                     model.expected_error_group, 19));
+    drain();
+    check_counters(0);
+  endtask
+
   task automatic run_regport();
     micro_op uops[$];
     micro_op u;
@@ -2616,6 +2779,10 @@ module garda_ren_tb;
     model.expected_error_group = 0;
     model.expected_error_free = 0;
     check_counters(0);
+
+    // redirects around the head and tail of the history ring, once inside the indices and once across their wrap
+    redirects_around_ring((model.next_group + 7) / 8 * 8 % GROUPS);
+    redirects_around_ring(120);
 
     // STATUS bit 1 while a reclaim walk runs
     traffic_defaults();
