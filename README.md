@@ -28,13 +28,13 @@ full pass" below. Changes after the freeze carry the reason in their commit mess
 | clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (10 endpoints), hold +14 ps at FF, placement parasitics | r07, 55d950b |
 | clock, global route | as above | setup -154 ps, TNS -90.6 ns (no repair at this stage) | r07, 55d950b |
 | skew and insertion | reported per corner | core_clk registers 465 to 604 ps at SS (skew 139), 252 to 361 at FF (skew 109); register files 558 to 601 at SS | r07, 55d950b, `scripts/clock_report.py` |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, d18618c |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run | signoff bench, d18618c |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, e55596a |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, e55596a |
 | cells | about 50,000 | 95,420 at NUM_PREGS 256 (frozen RTL), 95,860 after the queue acceptance rule | r07, 55d950b; r09, d18618c |
 | utilization | 47% at the floorplan | 46.9% at the floorplan, 48.3% placed, 50% after the tree | r07, 55d950b |
 | SLVT share | at most 28% of instances | 13.5% of placed instances | r07, 55d950b |
-| mutants | 26 of 30, 14 of 20 in control | passes; 28 of 30 and 19 of 20 caught | signoff mutants, d18618c |
-| coverage | 90% of lines and branches | passes | signoff coverage, 99e76de |
+| mutants | 26 of 30, 14 of 20 in control | passes; 26 of 30 and 19 of 20 caught at 6ccc2c2, two of the survivors tested since (see below) | signoff mutants, 6ccc2c2 |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 6ccc2c2 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1, `scripts/check_floorplan.py` passes; chains 0 to 5 of 951, 6 of 946 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the clock-tree database | r07, 55d950b |
 | routing layers | signals M2 to M7, supplies to M9 | global route on M2 to M7, no overflow | r07, 55d950b |
 | IR drop | 2.5% per rail | not measured yet | |
@@ -66,11 +66,13 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 105 minutes at the last landing, against an aim of 20; placement is most of it.
-- Mutants pass with three survivors, each argued here: the register-port reset
+- Mutants pass at 6ccc2c2 with five survivors of the 50 drawn. Three are argued: the register-port reset
   synchronizer's second stage on the falling edge (the first answer after a `cfg_rst_n` reset can come a cycle
   sooner, which the specification leaves free); `int_elim.pending_release[4]` stuck at 0 (no legal stimulus
-  releases a tag more often than the table holds references while an add is pending); and the free list's
-  `take_count != 0` stuck at 0 (it changes only which free tag is handed out, which is not specified).
+  releases a tag more often than the table holds references while an add is pending); and `int_above[5]` of
+  slot 3 in `ren_depend.v` (slot 3 has at most three earlier candidates). The two others, the lowest bit of the
+  vector room compare and the in-flight test just below the ring head, got directed checks in e55596a, each seen
+  failing with its mutant applied by hand; the whole mutation check has not been run on e55596a.
 
 ## Tools
 
