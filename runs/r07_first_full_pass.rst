@@ -86,8 +86,9 @@ global-route parasitics was left out of this pass for time. Timing on global-rou
 (TNS -90.6 ns), with the worst path from the aligner into an integer map entry, and 20 pins over the 320 ps slew
 limit (up to 524 ps) on long nets that the repair would have buffered.
 
-Detailed routing at 8 threads started at 65,907 violations after its first pass, was at 22,508 after the second and
-21,105 after the third, each pass taking about 35 minutes and 18 GB. The second pass's markers were::
+Detailed routing at 8 threads gave these marker counts after its passes: 65,907, 22,508, 21,105, 1,339, 193, 54,
+38, 21 and 21. The first three passes took about 35 minutes and 18 GB each, the later ones a few minutes. The
+second pass's markers were::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
    EOL                  0   1672      0    696      0    347      0     78
@@ -95,12 +96,11 @@ Detailed routing at 8 threads started at 65,907 violations after its first pass,
    Short                0   1539     97   1088     15    393      7     77
    eolKeepOut           0   7806      0   2161      0   1679      0    357
 
-The third pass removed only 7% of the markers, so the router was not converging, and work stopped before it
-finished. r07 therefore has no routed database, GDS or final views, and no whole ``signoff`` run judged it. Most
-markers sit on M2 and M3, where the cells' pins are reached, at 50% utilization after 4,094 hold buffers. The next
-pass should read the marker map first, then give global routing a layer adjustment on M2 and M3 (or cells some
-padding) so that the detailed router starts from fewer markers, and keep the repair at global route (r08 had
-taken setup from -154 to -116 ps when it was stopped).
+Most markers sat on M2 and M3, where the cells' pins are reached, at 50% utilization after 4,094 hold buffers. The
+router was still on the last 21 markers when work stopped, so r07 has no routed database, GDS or final views, and
+no whole ``signoff`` run judged it. The next pass should keep the repair at global route (r08 had taken setup from
+-154 to -116 ps when it was stopped), and a layer adjustment on M2 and M3 in global routing may shorten the first
+three passes.
 
 Not checked in this run: routing, antenna, GDS, DRC, LVS, power, IR drop, extracted timing and the scan_shift mode.
 

@@ -42,10 +42,10 @@ full pass" below. Changes after the freeze carry the reason in their commit mess
 ### First full pass
 
 Run r07 took the frozen RTL through synthesis, floorplan, scan, placement, the clock tree and global routing with
-`make final` at 8 threads. Detailed routing was still running when work stopped: it started at 65,907 violations
-and was at 22,508 after its second pass and 21,105 after its third (mostly end-of-line keep-out, shorts and
-spacing on M2 and M3), with each pass taking about 35 minutes. The router is converging too slowly to finish, so
-the layout needs more room on M2 and M3 before the next pass. So no routed database, GDS or final views exist yet, and `signoff run` has not been
+`make final` at 8 threads. Detailed routing went from 65,907 violations after its first pass to 22,508, 21,105,
+1,339, 193, 54, 38 and 21 after the next ones (mostly end-of-line keep-out, shorts and spacing on M2 and M3); the
+first three passes took about 35 minutes each and the later ones a few minutes. It was still working on the last
+21 markers when work stopped, so no routed database, GDS or final views exist yet, and `signoff run` has not been
 run whole on a layout; `signoff --early` passes on the placed database. The next session reruns `make final` and
 then `make signoff`, which runs the whole check and the project's scripts (scan shift, four-state run, SLVT share,
 floorplan, and skew and insertion delay per corner).
