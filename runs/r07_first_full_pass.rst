@@ -87,8 +87,8 @@ global-route parasitics was left out of this pass for time. Timing on global-rou
 limit (up to 524 ps) on long nets that the repair would have buffered.
 
 Detailed routing at 8 threads gave these marker counts after its passes: 65,907, 22,508, 21,105, 1,339, 193, 54,
-38, 21 and 21. The first three passes took about 35 minutes and 18 GB each, the later ones a few minutes. The
-second pass's markers were::
+38, 21, 21 and 0. The first three passes took about 35 minutes and 18 GB each, the later ones a few minutes, and
+the routed block has 1.305 m of wire and 1.52 million vias on M2 to M7. The second pass's markers were::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
    EOL                  0   1672      0    696      0    347      0     78
@@ -96,13 +96,18 @@ second pass's markers were::
    Short                0   1539     97   1088     15    393      7     77
    eolKeepOut           0   7806      0   2161      0   1679      0    357
 
-Most markers sat on M2 and M3, where the cells' pins are reached, at 50% utilization after 4,094 hold buffers. The
-router was still on the last 21 markers when work stopped, so r07 has no routed database, GDS or final views, and
-no whole ``signoff`` run judged it. The next pass should keep the repair at global route (r08 had taken setup from
--154 to -116 ps when it was stopped), and a layer adjustment on M2 and M3 in global routing may shorten the first
-three passes.
+Most markers sat on M2 and M3, where the cells' pins are reached, at 50% utilization after 4,094 hold buffers. Fill
+and the final database, netlist, SDC and SPEF followed. A ``signoff run --only
+placement,macros,grid,routing,slack,clocks,electrical`` of that database, with the configuration of commit 1f33059,
+passed placement, macros and grid. Its routing and timing checks, the final report and the GDS were still running
+when work stopped, so r07 has no GDS and no whole ``signoff`` run judged it. The next pass should keep the repair at
+global route (r08 had taken setup from -154 to -116 ps when it was stopped), and a layer adjustment on M2 and M3 in
+global routing may shorten the first three routing passes.
 
-Not checked in this run: routing, antenna, GDS, DRC, LVS, power, IR drop, extracted timing and the scan_shift mode.
+``doc/layout_final.png`` is ``flow/image.tcl``'s picture of ``6_final.odb``, scaled to half size with ImageMagick.
+
+Not checked in this run: the routing checks of ``signoff``, antenna, GDS, DRC, LVS, power, IR drop, extracted timing
+and the scan_shift mode.
 
 Placement of the RTL after the freeze (r09)
 ===========================================

@@ -18,8 +18,7 @@ The picture of the placed design of run r05 is `doc/layout_place.png`.
 The design is **not signed off**. The RTL froze at commit 55d950b (95,420 synthesized cells with the 16 macros,
 12,284 um2 of placed standard cells, die 96.336 x 371.52 um, core 2.16 to 94.176 x 2.16 to 369.36 um at 47%
 utilization), and its first full pass is run r07 with the flow of commit 1f33059: placement, scan, clock tree and
-global routing are done, and the state of detailed routing, GDS and the whole signoff run is given under "First
-full pass" below. Changes after the freeze carry the reason in their commit message. Every figure names its run
+routing are done, and the state of the GDS and the whole signoff run is given under "First full pass" below. Changes after the freeze carry the reason in their commit message. Every figure names its run
 (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
@@ -36,19 +35,26 @@ full pass" below. Changes after the freeze carry the reason in their commit mess
 | mutants | 26 of 30, 14 of 20 in control | passes; 26 of 30 and 19 of 20 caught at 6ccc2c2, two of the survivors tested since (see below) | signoff mutants, 6ccc2c2 |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 6ccc2c2 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1, `scripts/check_floorplan.py` passes; chains 0 to 5 of 951, 6 of 946 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the clock-tree database | r07, 55d950b |
-| routing layers | signals M2 to M7, supplies to M9 | global route on M2 to M7, no overflow | r07, 55d950b |
+| routing layers | signals M2 to M7, supplies to M9 | routed on M2 to M7 with no marker from the router, 1.305 m of wire | r07, 55d950b |
 | IR drop | 2.5% per rail | not measured yet | |
 
 ### First full pass
 
-Run r07 took the frozen RTL through synthesis, floorplan, scan, placement, the clock tree and global routing with
-`make final` at 8 threads. Detailed routing went from 65,907 violations after its first pass to 22,508, 21,105,
-1,339, 193, 54, 38 and 21 after the next ones (mostly end-of-line keep-out, shorts and spacing on M2 and M3); the
-first three passes took about 35 minutes each and the later ones a few minutes. It was still working on the last
-21 markers when work stopped, so no routed database, GDS or final views exist yet, and `signoff run` has not been
-run whole on a layout; `signoff --early` passes on the placed database. The next session reruns `make final` and
-then `make signoff`, which runs the whole check and the project's scripts (scan shift, four-state run, SLVT share,
-floorplan, and skew and insertion delay per corner).
+Run r07 took the frozen RTL through synthesis, floorplan, scan, placement, the clock tree, and global and detailed
+routing with `make final` at 8 threads. Detailed routing ended with no marker: 65,907 after its first pass, then
+22,508, 21,105, 1,339, 193, 54, 38, 21, 21 and 0 (mostly end-of-line keep-out, shorts and spacing on M2 and M3 at
+first), 1.305 m of wire on M2 to M7. Fill, the final database, netlist, SDC and SPEF (`6_final.*`) were written.
+A `signoff run --only placement,macros,grid,routing,slack,clocks,electrical` on that database (the frozen commit's
+configuration) passed placement, macros and grid; the routing and timing checks, the final report's IR analysis and
+the GDS were still running when work stopped, so no GDS exists yet and `signoff run` has not been run whole on a
+layout. The next session reruns `make final` (the stages rebuild from the committed flow) and then `make signoff`,
+which runs the whole check and the project's scripts (scan shift, four-state run, SLVT share, floorplan, and skew
+and insertion delay per corner).
+
+<img src="doc/layout_final.png" alt="routed layout" width="120">
+
+The routed layout of run r07, drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
+half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
