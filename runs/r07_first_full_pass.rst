@@ -99,15 +99,25 @@ the routed block has 1.305 m of wire and 1.52 million vias on M2 to M7. The seco
 Most markers sat on M2 and M3, where the cells' pins are reached, at 50% utilization after 4,094 hold buffers. Fill
 and the final database, netlist, SDC and SPEF followed. A ``signoff run --only
 placement,macros,grid,routing,slack,clocks,electrical`` of that database, with the configuration of commit 1f33059,
-passed placement, macros and grid. Its routing and timing checks, the final report and the GDS were still running
-when work stopped, so r07 has no GDS and no whole ``signoff`` run judged it. The next pass should keep the repair at
+passed placement, macros and grid. Its routing and timing checks were still running when work stopped, so no whole
+``signoff`` run judged r07. The GDS was written with every macro and cell. The flow's final report on the extracted
+database::
+
+   finish report_wns          wns max -250.58
+   finish report_tns          tns max -155206.09
+   min path (FF)              -46.07 slack (VIOLATED)
+   VDD  Worstcase IR drop: 1.85e-02 V   Percentage drop: 2.94 %
+   VSS  Worstcase IR drop: 2.20e-02 V   Percentage drop: 3.49 %
+
+Setup lost another 100 ps from global route to extraction, hold missed at FF after routing, and the drop estimate
+(the flow's vectorless power, not signoff's workload) is over the 2.5% limit. The next pass should keep the repair at
 global route (r08 had taken setup from -154 to -116 ps when it was stopped), and a layer adjustment on M2 and M3 in
 global routing may shorten the first three routing passes.
 
 ``doc/layout_final.png`` is ``flow/image.tcl``'s picture of ``6_final.odb``, scaled to half size with ImageMagick.
 
-Not checked in this run: the routing checks of ``signoff``, antenna, GDS, DRC, LVS, power, IR drop, extracted timing
-and the scan_shift mode.
+Not checked in this run: the routing checks of ``signoff``, antenna, DRC, LVS, power and IR drop at the workload,
+signoff's extracted timing and the scan_shift mode.
 
 Placement of the RTL after the freeze (r09)
 ===========================================

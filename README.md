@@ -18,7 +18,7 @@ The picture of the placed design of run r05 is `doc/layout_place.png`.
 The design is **not signed off**. The RTL froze at commit 55d950b (95,420 synthesized cells with the 16 macros,
 12,284 um2 of placed standard cells, die 96.336 x 371.52 um, core 2.16 to 94.176 x 2.16 to 369.36 um at 47%
 utilization), and its first full pass is run r07 with the flow of commit 1f33059: placement, scan, clock tree and
-routing are done, and the state of the GDS and the whole signoff run is given under "First full pass" below. Changes after the freeze carry the reason in their commit message. Every figure names its run
+routing and the GDS are done, and the state of the whole signoff run is given under "First full pass" below. Changes after the freeze carry the reason in their commit message. Every figure names its run
 (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
@@ -26,6 +26,7 @@ routing are done, and the state of the GDS and the whole signoff run is given un
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns, 55 endpoints; **missed by 6 ps** | r07, 55d950b |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (10 endpoints), hold +14 ps at FF, placement parasitics | r07, 55d950b |
 | clock, global route | as above | setup -154 ps, TNS -90.6 ns (no repair at this stage) | r07, 55d950b |
+| clock, routed | as above | flow's final report on extracted parasitics: setup -251 ps, TNS -155 ns at SS, hold -46 ps at FF; **missed** | r07, 55d950b |
 | skew and insertion | reported per corner | core_clk registers 465 to 604 ps at SS (skew 139), 252 to 361 at FF (skew 109); register files 558 to 601 at SS | r07, 55d950b, `scripts/clock_report.py` |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, e55596a |
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, e55596a |
@@ -36,7 +37,7 @@ routing are done, and the state of the GDS and the whole signoff run is given un
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 6ccc2c2 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1, `scripts/check_floorplan.py` passes; chains 0 to 5 of 951, 6 of 946 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the clock-tree database | r07, 55d950b |
 | routing layers | signals M2 to M7, supplies to M9 | routed on M2 to M7 with no marker from the router, 1.305 m of wire | r07, 55d950b |
-| IR drop | 2.5% per rail | not measured yet | |
+| IR drop | 2.5% per rail | flow's own estimate 2.94% on VDD and 3.49% on VSS (vectorless power, not signoff's workload); **missed** | r07, 55d950b |
 
 ### First full pass
 
@@ -44,10 +45,12 @@ Run r07 took the frozen RTL through synthesis, floorplan, scan, placement, the c
 routing with `make final` at 8 threads. Detailed routing ended with no marker: 65,907 after its first pass, then
 22,508, 21,105, 1,339, 193, 54, 38, 21, 21 and 0 (mostly end-of-line keep-out, shorts and spacing on M2 and M3 at
 first), 1.305 m of wire on M2 to M7. Fill, the final database, netlist, SDC and SPEF (`6_final.*`) were written.
-A `signoff run --only placement,macros,grid,routing,slack,clocks,electrical` on that database (the frozen commit's
-configuration) passed placement, macros and grid; the routing and timing checks, the final report's IR analysis and
-the GDS were still running when work stopped, so no GDS exists yet and `signoff run` has not been run whole on a
-layout. The next session reruns `make final` (the stages rebuild from the committed flow) and then `make signoff`,
+The GDS (`6_final.gds`, every macro and cell) followed. The flow's own final report on the extracted
+database gives setup WNS -251 ps and TNS -155 ns at SS, hold -46 ps at FF, and a static drop of 2.94% on VDD and
+3.49% on VSS from its own vectorless power estimate, against the 2.5% limit. A `signoff run --only
+placement,macros,grid,routing,slack,clocks,electrical` on the final database (the frozen commit's configuration)
+passed placement, macros and grid; its routing and timing checks were still running when work stopped, so
+`signoff run` has not been run whole on a layout. The next session reruns `make final` (the stages rebuild from the committed flow) and then `make signoff`,
 which runs the whole check and the project's scripts (scan shift, four-state run, SLVT share, floorplan, and skew
 and insertion delay per corner).
 
