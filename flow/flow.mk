@@ -37,6 +37,10 @@ define flow_stage
 	fi
 endef
 
+# pictures of a database, drawn without a display: $(1) database, $(2) file stem
+flow_images = cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(flow_results)/$(1) \
+	FLOW_IMAGE_STEM=$(FLOW_WORK)/$(2) openroad -no_init -exit $(flow_dir)/image.tcl
+
 # set-up
 $(FLOW_WORK)/setup.mk: $(flow_dir)/setup.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 	@mkdir -p $(FLOW_WORK)
@@ -106,12 +110,10 @@ place-targets: place
 
 # pictures of the placed block, drawn without a display
 place-images: place
-	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(flow_results)/3_place.odb \
-	  FLOW_IMAGE_STEM=$(FLOW_WORK)/garda_ren_place openroad -no_init -exit $(flow_dir)/image.tcl
+	$(call flow_images,3_place.odb,garda_ren_place)
 
 final-images: final
-	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(flow_results)/6_final.odb \
-	  FLOW_IMAGE_STEM=$(FLOW_WORK)/garda_ren_final openroad -no_init -exit $(flow_dir)/image.tcl
+	$(call flow_images,6_final.odb,garda_ren_final)
 
 # each bad input must stop the checks
 flow-cases: place
