@@ -71,14 +71,14 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
 
    * - r07
      - 55d950b (flow 1f33059)
-     - global routing, then detailed routing (see its record)
+     - GDS
      - 256
      - 95,420
-     - -65 placed, -61 after the tree, -154 at global route
-     - -0.91 placed, -90.6 at global route
-     - +14 ps at FF after the tree
+     - -65 placed, -61 after the tree, -154 at global route, -251 routed and extracted
+     - -0.91 placed, -90.6 at global route, -155 routed
+     - +14 ps at FF after the tree, -46 ps routed
      - 0 (global route)
-     - see its record
+     - 0 router markers; signoff's routing check not finished
      - 12,284 (placed), 13,035 (after the tree)
 
    * - r08

@@ -74,7 +74,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   unchanged at the pins, but it has not been placed yet.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
-- `make ci` took 105 minutes at the last landing, against an aim of 20; placement is most of it.
+- `make ci` took 105 minutes on commit 6b4a1b7, against an aim of 20; placement is most of it.
 - Mutants pass at 6ccc2c2 with five survivors of the 50 drawn. Three are argued: the register-port reset
   synchronizer's second stage on the falling edge (the first answer after a `cfg_rst_n` reset can come a cycle
   sooner, which the specification leaves free); `int_elim.pending_release[4]` stuck at 0 (no legal stimulus
