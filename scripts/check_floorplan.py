@@ -36,6 +36,13 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PLAIN_FLOP = re.compile(r"^(DFFH|DFFL|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
 RESET_FLOP = re.compile(r"^DFFASRHQN")
+# the only flops with an asynchronous clear or set: the two stages of each reset synchronizer and of the
+# register port's request synchronizer, which the register-port reset clears
+RESET_FLOP_NAMES = [
+    re.compile(r"^(core_reset|cfg_reset|port_reset)\.(first|second)$"),
+    re.compile(r"^cfg\.request_sync\.(first|q)(\$.*)?$"),
+]
+RESET_FLOP_COUNT = 8
 
 failures = []
 
@@ -324,18 +331,24 @@ def loads_through_buffers(net, limit=1000):
 
 def check_flops(block):
     plain = []
-    resets = 0
+    resets = []
     scan = []
     for instance in block.getInsts():
         master = instance.getMaster().getName()
         if RESET_FLOP.match(master):
-            resets += 1
+            resets.append(instance.getName())
         elif PLAIN_FLOP.match(master):
             plain.append(f"{instance.getName()} ({master})")
         elif SCAN_FLOP.match(master):
             scan.append(instance)
     report(not plain, "scan/flops", f"{len(scan)} scan flops, {len(plain)} plain flops left {plain[:4]}")
-    report(resets == 4, "scan/reset_synchronizers", f"{resets} DFFASRHQN flops, wanted 4 (two per reset pin)")
+    stray = [name for name in resets if not any(pattern.match(name) for pattern in RESET_FLOP_NAMES)]
+    report(
+        len(resets) == RESET_FLOP_COUNT and not stray,
+        "scan/reset_synchronizers",
+        f"{len(resets)} DFFASRHQN flops, wanted {RESET_FLOP_COUNT} (three reset synchronizers and the request "
+        f"synchronizer, two stages each); not a synchronizer stage: {stray[:4]}",
+    )
     return scan
 
 
