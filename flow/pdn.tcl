@@ -10,9 +10,12 @@ add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.4 -pitch 19.44 -offset 4.0
+
+# The M7 and M9 pitches put a strap pair over the middle of each register-file column. With a pitch of
+# 19.44 um the east column had none, and its macros' centres set the worst drop of the block.
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.4 -pitch 17.0 -offset 4.0
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 0.4 -pitch 19.44 -offset 4.0
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 0.4 -pitch 20.6 -offset 5.34
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
