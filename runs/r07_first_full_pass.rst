@@ -97,11 +97,8 @@ the routed block has 1.305 m of wire and 1.52 million vias on M2 to M7. The seco
    eolKeepOut           0   7806      0   2161      0   1679      0    357
 
 Most markers sat on M2 and M3, where the cells' pins are reached, at 50% utilization after 4,094 hold buffers. Fill
-and the final database, netlist, SDC and SPEF followed. A ``signoff run --only
-placement,macros,grid,routing,slack,clocks,electrical`` of that database, with the configuration of commit 1f33059,
-passed placement, macros and grid. Its routing and timing checks were still running when work stopped, so no whole
-``signoff`` run judged r07. The GDS was written with every macro and cell. The flow's final report on the extracted
-database::
+and the final database, netlist, SDC and SPEF followed, and the GDS was written with every macro and cell. The
+flow's final report on the extracted database::
 
    finish report_wns          wns max -250.58
    finish report_tns          tns max -155206.09
@@ -116,8 +113,36 @@ global routing may shorten the first three routing passes.
 
 ``doc/layout_final.png`` is ``flow/image.tcl``'s picture of ``6_final.odb``, scaled to half size with ImageMagick.
 
-Not checked in this run: the routing checks of ``signoff``, antenna, DRC, LVS, power and IR drop at the workload,
-signoff's extracted timing and the scan_shift mode.
+Whole signoff run
+=================
+
+``signoff run signoff/garda_ren.toml -j 4`` (signoff 1.6d) judged r07's final database with the configuration and
+constraints of commit 1f33059, both modes at SS, TT and FF, in 4,687 s on a shared machine. Every check ran. Apart
+from rows of that commit's ``signoff/pending`` that had nothing left to cover, these were the misses::
+
+   ir           drop/VDD 2.7529 % (at most 2.5), 19.3 mV at ckpt.word[6].memory.memory (89.996, 264.48)
+                drop/VSS 3.2289 % (at most 2.5), 22.6 mV at ckpt.word[6].memory.memory (89.996, 264.48)
+   slack        setup/func/SS -0.25058 ns, align.head_row[1] to align.group_src_index[28]; 2074 of 14956 endpoints
+                hold/func/FF -0.044973 ns, vec_freelist.start[0] to out.out_data[345]/SI; 259 of 14950 endpoints
+                hold/func/TT -0.023299 ns (43 endpoints), hold/func/SS -0.00762 ns (3 endpoints), scan_shift alike
+   clocks       port_skew/func/SS/core_clk 0.075266 ns (at most 0.0588), 208 of 2652 port registers over
+                slew/func/TT 171.66 ps (at most 60), recover.walk_release_file[0]/CLK; 159 of 6689 pins over
+   electrical   slew/func/SS 155 pins over; worst _117381_/B 0.4637 ns (at most 0.32)
+   record       runs/signoff.csv has no row for garda_ren (the run was made without --record)
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, routing (0 router markers, no open or short), antenna (the kit has no antenna rules), power, drc (76 of 380
+windows drawn, 0 violations beyond the stock blocks' 19 rules), lvs (metal and vias traced to the cells' pins, as
+the kit has no LVS deck), corners, parasitics, sdc, constrained and exceptions. Setup passes at TT (+81 ps) and FF
+(+158 ps), and in scan_shift at every corner. Power at TT over the bench's workload is 126.1 mW, of which 93.7 mW is
+the register files: 4.7 mW a macro from the fake register files' Liberty plus the 1.0 or 1.4 mW that the limits add
+to each.
+
+The misses have four causes. The worst setup path starts at a flop on an overloaded leaf: two register-file clock
+pins of 25 fF each hang on ``clknet_leaf_61_core_clk_regs``, whose slew at the flops is 188 ps at SS. The same
+hanging explains the clock slew at TT. Long nets behind weak cells (slew up to 464 ps) are what the repair on
+global-route parasitics would have buffered, and hold at FF missed after routing with no repair after the tree.
+The drop is worst at the centre of the east column's register files, where each macro draws 5.9 mW.
 
 Placement of the RTL after the freeze (r09)
 ===========================================

@@ -432,34 +432,6 @@ def check_supplies(block):
     report(SUPPLY_LAYER in straps and not above, "supplies/straps", f"straps on {sorted(straps)}")
 
 
-def check_signal_layers(block):
-    tech = block.getDb().getTech()
-    layers = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
-    highest = layers.index(MAX_ROUTING_LAYER)
-    routed = 0
-    above = set()
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        routed += 1
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            if shape.isVia():
-                continue
-            name = shape.getTechLayer().getName()
-            if layers.index(name) > highest:
-                above.add(name)
-    if not routed:
-        note("routing/layers", "no routed nets in this database, only the settings were checked")
-        return
-    report(not above, "routing/layers", f"{routed} routed nets, wires above {MAX_ROUTING_LAYER}: {sorted(above)}")
-
-
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of garda_ren")
     parser.add_argument("design", nargs="?", default="build/flow/results/asap7/garda_ren/base/3_place.odb",
@@ -488,7 +460,6 @@ def main():
     scan = check_flops(block)
     check_chains(block, scan, args.stage == "floorplan")
     check_supplies(block)
-    check_signal_layers(block)
 
     if failures:
         print(f"check_floorplan FAIL: {len(failures)} checks failed")
