@@ -145,6 +145,7 @@ module garda_ren_tb;
   int p_stack_load;
   int p_explicit;
   int explicit_gap;
+  bit any_offset;
   int reg_span;
   int since_explicit;
   int uop_number;
@@ -457,12 +458,12 @@ module garda_ren_tb;
     u = new_uop();
     roll = pick(1000);
     if (roll < p_push) begin
-      stack_access(u, -8);
+      stack_access(u, any_offset ? -1 - pick(8) : -8);
       add_source(u, 1, chance(200));
       if (chance(150))
         u.branch = 1;
     end else if (roll < p_push + p_pop) begin
-      stack_access(u, 8);
+      stack_access(u, any_offset ? 1 + pick(8) : 8);
       if (chance(200))
         u.branch = 1;
       else
@@ -1370,6 +1371,7 @@ module garda_ren_tb;
     p_stack_load = 80;
     p_explicit = 45;
     explicit_gap = 4;
+    any_offset = 0;
     reg_span = 32;
     north_mode = 1;
     north_paced = 0;
@@ -1480,6 +1482,19 @@ module garda_ren_tb;
     require(south_transfers > 1500, "south transfers under backpressure");
     require(held_at_redirect >= 10, "redirects with a group held on the south link");
     withdrawn_groups();
+    // pushes and pops of 1 to 8 bytes among explicit RSP accesses while the south link stalls, so that the low
+    // offset bits reach every queue position behind a held window
+    traffic_defaults();
+    size_min = 1;
+    ready_mode = 1;
+    p_ready = 300;
+    p_push = 300;
+    p_pop = 250;
+    p_explicit = 150;
+    explicit_gap = 1;
+    any_offset = 1;
+    cycles(1000);
+    any_offset = 0;
     count_free_tags();
     check_counters(1);
   endtask
