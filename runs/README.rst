@@ -78,7 +78,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - -0.91 placed, -90.6 at global route, -155 routed
      - +14 ps at FF after the tree, -46 ps routed
      - 0 (global route)
-     - 0 router markers; signoff's routing check not finished
+     - 0 router markers; whole signoff run: 0 routing and DRC violations
      - 12,284 (placed), 13,035 (after the tree)
 
    * - r08
@@ -105,6 +105,51 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - 12,670 (placed)
 
+   * - r10
+     - 8402982
+     - clock tree, then global routing
+     - 256
+     - 94,529
+     - -132 placed, -61 after the tree
+     - -8.88 placed, -1.0 after the tree (43 endpoints before hold repair)
+     - +14 ps at FF after the tree, 4,894 hold buffers
+     - not routed
+     - not routed
+     - not recorded
+   * - r11
+     - dae84fc
+     - grid trials on r07's placed database
+     - 256
+     - 95,420
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - r12
+     - branch flow-icg, 0ed4940
+     - clock tree trials on r09's placed database, before repair
+     - 256
+     - 95,860
+     - -377 as built, -428 with the gates split
+     - -162.3, -183.7
+     - -149 ps, -103 ps at FF
+     - not routed
+     - not routed
+     - not recorded
+   * - r13
+     - branch rtl-pins, b23b483
+     - detailed placement
+     - 256
+     - not recorded
+     - -151
+     - -6.79
+     - not timed
+     - not recorded
+     - not routed
+     - not recorded
+
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
 
@@ -114,5 +159,10 @@ parasitics switched on (``SKIP_INCREMENTAL_REPAIR=0`` on make's command line). I
 rule and the register-port reset fix, with the flow of r07 at 4 threads. Its worst paths are recorded in
 ``r07_first_full_pass.rst``.
 
+Run r07 was also judged by a whole ``signoff`` run, recorded in ``r07_first_full_pass.rst``. Runs r10 to r14 are
+recorded in ``r10_second_pass.rst``: r10 is the current RTL through the clock tree, r11 the power grid trials, r12
+the clock gates split by location (not taken), r13 a trial RTL for the pin paths (not merged) and r14 the
+repair on r07's routed database.
+
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
-``r07_first_full_pass.rst``.
+``r07_first_full_pass.rst``, ``r10_second_pass.rst``.

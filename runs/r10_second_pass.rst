@@ -1,0 +1,138 @@
+==========================================
+r10 to r14: second pass and its trials
+==========================================
+
+Run r10 takes the RTL of commit 8402982 (the queue acceptance rule, the register-port reset and the timing fixes of
+6ccc2c2) through the flow of that commit at 8 threads. Runs r11 to r14 are trials on databases of r07, r09 and r10
+that decided what went into the flow. Timing is at SS with 5% derate and 35 ps uncertainty, hold at FF with 8 ps.
+
+r10: placement
+==============
+
+Synthesis gave 94,529 cells with the macros (r09: 95,860), and the placer reports 16,569 um2 of design area at 49%
+utilization. Placed setup at SS is -132 ps, TNS -8.88 ns, against -156 ps and -44.6 ns for r09. The worst path is still the redirect pin into the look-ahead of ``dec_ready``::
+
+   rdr_group[0] (in, 590 ps input delay)
+   OR2x2, six MAJx2 (the magnitude compare of the redirect's group against the ring), AO21x1, ...
+   align.ready_flop$_SDFF_PN0_/D          -132.28 slack (VIOLATED)
+
+r10: clock tree
+===============
+
+The clock stage of commit 8402982 gives each register file a BUFx8 of its own, fed from the net above its nearest
+register leaf (6.5 to 27.9 um away), in place of hanging its two clock pins on the leaf. With the constraints read
+again against the tree, before repair, setup was -218 ps and hold -137 ps (r07: -264 and -132). The worst
+endpoints were again the queue-entry and group clock-gate enables. Repair took 1 hour 52 minutes at 8 threads, most
+of it in the setup pass over 1,211 endpoints::
+
+   final |  65 removed | 2663 resized | 317 inserted | 19 cloned | WNS -60.005 | 43 endpoints
+   [INFO RSZ-0032] Inserted 4894 hold buffers.
+   worst slack max -61.49
+   worst slack min 13.89
+
+r11: power grid trials
+======================
+
+Signoff put the worst drop of r07 at the centre of the east column's register files, where no M7 strap ran. The
+trials rebuilt the grid on r07's placed database with ``pdngen -ripup`` and the changed ``flow/pdn.tcl``, and ran
+OpenROAD's ``analyze_power_grid`` fed over the M9 pins, with the flow's vectorless cell power and the register files
+set by ``psm::set_inst_power``. The vectorless cell power is higher than the bench's, so only the differences
+count. The base grid read 2.77% on VDD where signoff read 2.75%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD, macros at 1.0 and 1.4 mW
+     - VSS, macros at 1.0 and 1.4 mW
+     - VDD, 6 mW a macro
+   * - r07 (M7 pitch 19.44 um, M9 19.44 um)
+     - 2.77%
+     - 3.27%
+     - 5.15%
+   * - M7 pitch 9.72 um
+     - 2.71%
+     - 1.96%
+     - not run
+   * - M7 pitch 17.0 um
+     - 2.23%
+     - 2.44%
+     - not run
+   * - M7 17.0 um and M9 20.6 um from 5.34 um (commit dae84fc)
+     - 2.03%
+     - 1.96%
+     - 3.47%
+
+With register files drawing nothing, the base grid read 2.30%, so the cells' own share is large in this estimate.
+The chosen grid puts a VDD and VSS pair on M7 and on M9 over the middle of each macro column. The floorplan stage
+with it passes the flow's checks (every shape of VDD and VSS connected). Signoff has not judged it yet.
+
+r12: clock gates split by location
+==================================
+
+The 92 clock gates sit on a short tree of their own, ahead of the registers behind them. A trial script split
+every gate with more than 32 registers, or spread over more than 40 um, into copies at the centres of their
+registers (24 gates became 247), on r09's placed database with the tree builder's settings of the flow. Before
+timing repair, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree as built
+     - gates split
+   * - gate clock ahead of its registers, median and worst
+     - 97 ps, 278 ps
+     - 99 ps, 116 ps
+   * - register skew
+     - 153 ps
+     - 128 ps
+   * - clock and delay buffers
+     - 1,122 and 33
+     - 1,438 and 59
+   * - setup WNS and TNS
+     - -377 ps, -162.3 ns
+     - -428 ps, -183.7 ns
+   * - hold WNS and TNS at FF
+     - -149 ps, -13.7 ns
+     - -103 ps, -10.2 ns
+
+Setup got worse. The copies are balanced unevenly (several branches get no delay buffer, so groups of copies land 35
+to 140 ps early), each queue-entry enable now reaches two to nine copies over about 130 um through three more
+buffers, and that enable path is about 736 ps of logic after the 470 ps input delay of ``dec_uop_valid``, so a
+perfectly timed gate would still miss by about 150 ps. About 95 ps of gate lead is the floor here: the gate's delay
+and the two buffer levels that the tree builder puts behind every gate. The split was not taken into the flow. The
+trial is on branch ``flow-icg``.
+
+r13: RTL of the pin paths
+=========================
+
+A trial RTL on branch ``rtl-pins`` (commit b23b483) replaced the redirect's magnitude compare with an in-flight mask
+of 128 flops in the history ring, selected by ``rdr_group``, and gave the incoming queue slots a single and-or in
+the window control. Its bench passed, and its mutation check passed with one survivor more, for which a test of
+stack offsets of 1 to 8 bytes was written (commit 187264d on main). Placed with the flow of r10 at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - r10
+     - r13
+   * - WNS, TNS
+     - -132.3 ps, -8.88 ns
+     - -150.7 ps, -6.79 ns
+   * - ``rdr_group`` to ``align.ready_flop``, ``out.skid_valid``
+     - -132, -118
+     - -116, -99
+   * - ``rdr_group`` to ``out_valid``, history ``wen_in``
+     - -56, -19
+     - -66, -75
+   * - worst ``dec_`` path (``window_control[35]``)
+     - -51
+     - +22
+   * - ``group_src_index`` to history parity ``wdata_in[63]``
+     - -84
+     - -151
+
+The 128-to-1 select is still seven levels deep, and each ``rdr_group`` bit now drives enough load to be buffered
+three times, which slows its other users. The history parity path became the worst. The trial was not merged.
