@@ -150,6 +150,18 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - not recorded
 
+   * - r14
+     - branch flow-eco, c7f515a, on r07
+     - repair on the routed database, stopped in detailed routing
+     - 256
+     - 95,420
+     - -251 before, -214 on the resizer's estimate
+     - -155 before
+     - -45 ps at FF before, +15 ps on the resizer's estimate
+     - not recorded
+     - 2,415,480 at 30% of the first pass
+     - not recorded
+
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
 
@@ -162,7 +174,7 @@ rule and the register-port reset fix, with the flow of r07 at 4 threads. Its wor
 Run r07 was also judged by a whole ``signoff`` run, recorded in ``r07_first_full_pass.rst``. Runs r10 to r14 are
 recorded in ``r10_second_pass.rst``: r10 is the current RTL through the clock tree, r11 the power grid trials, r12
 the clock gates split by location (not taken), r13 a trial RTL for the pin paths (not merged) and r14 the
-repair on r07's routed database.
+repair on r07's routed database (stopped).
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``.

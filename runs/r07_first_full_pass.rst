@@ -1,6 +1,6 @@
-=====================================
+======================================
 r07: first full pass, placement to GDS
-=====================================
+======================================
 
 The RTL of commit 55d950b (the aligner's sync count back to a plain sum) went through the whole flow of commit
 1f33059 at 8 threads: synthesis, floorplan, scan swap and stitching, placement, clock tree, global and detailed

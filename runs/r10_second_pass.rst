@@ -1,6 +1,6 @@
-==========================================
+======================================
 r10 to r14: second pass and its trials
-==========================================
+======================================
 
 Run r10 takes the RTL of commit 8402982 (the queue acceptance rule, the register-port reset and the timing fixes of
 6ccc2c2) through the flow of that commit at 8 threads. Runs r11 to r14 are trials on databases of r07, r09 and r10
@@ -29,6 +29,20 @@ of it in the setup pass over 1,211 endpoints::
    [INFO RSZ-0032] Inserted 4894 hold buffers.
    worst slack max -61.49
    worst slack min 13.89
+
+``scripts/clock_report.py`` on the clock-tree database (placement parasitics, no derate)::
+
+   corner   clock     sinks      pins  earliest ps  latest ps  skew ps
+   slow     core_clk  registers  6693  478.1        619.1      141.0
+   slow     core_clk  macros     32    579.3        621.5      42.2
+   fast     core_clk  registers  6693  263.9        361.8      97.9
+   fast     core_clk  macros     32    302.2        328.8      26.6
+   typical  core_clk  registers  6693  342.4        452.8      110.4
+   typical  core_clk  macros     32    402.4        434.3      31.9
+
+The register files now arrive with the registers' latest third, where r07's clock report on its final database had
+them from 592 to 656 ps at SS with a register skew of 171 ps. ``scripts/scan_shift.py`` passes on the same
+database (chains 0 to 5 of 956 flops, 6 of 951, 7 of 33).
 
 r11: power grid trials
 ======================
@@ -136,3 +150,22 @@ stack offsets of 1 to 8 bytes was written (commit 187264d on main). Placed with 
 
 The 128-to-1 select is still seven levels deep, and each ``rdr_group`` bit now drives enough load to be buffered
 three times, which slows its other users. The history parity path became the worst. The trial was not merged.
+
+r14: repair on the routed database
+==================================
+
+A stage between routing and the final views (branch ``flow-eco``, commit c7f515a) reads the routed block,
+extracts it with the platform's rules, repairs slew, hold and the worst setup path, relegalizes with unchanged cells
+locked, removes the wires of every net whose pins changed and routes again. On r07's routed block at 8 threads::
+
+   5_4_eco_before: setup slow wns -250.58 tns -155206.10, hold fast wns -44.97 tns -2608.88, slew 157 cap 0
+   [INFO RSZ-0038] Inserted 30 buffers in 34 nets.
+   [INFO RSZ-0032] Inserted 1547 hold buffers.
+   eco: 6955 nets to route again
+       Completing 20% with 0 violations.
+       Completing 30% with 2415480 violations.
+
+Setup reached -214 ps on the resizer's own estimate, which ran without parasitics (EST-0027), and a first attempt
+at 4 threads ended before its routing did. The router's count at 30% of its first pass was a
+hundred times r07's whole first pass, so the run was stopped, and the cause was not found. The stage is not in the
+flow. Its stop on router violations has not been seen to fail on a bad input.
