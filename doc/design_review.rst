@@ -76,9 +76,11 @@ result with ``NUM_PREGS`` at 256.
        by gate estimates.
      - The whole loop is stated, and the next window is prepared for each possible consumed count and chosen at
        the end of the cycle.
-     - placed timing at SS, runs r05 and r07
-     - passes at placement: the delta loop meets with +74 ps at SS in run r07 (+70 ps in r05); not yet judged on a
-       routed database
+     - placed timing at SS, runs r05 and r07; signoff on r07's routed database
+     - open: the delta loop meets with +74 ps at SS at placement in run r07 (+70 ps in r05), but signoff's worst
+       routed path in r07 is the queue head into the window select (``align.head_row`` to
+       ``align.group_src_index``, -251 ps), launched from a clock leaf that also drove two register files. The
+       register files have clock buffers of their own since 8402982, which has not been routed yet
    * - R8
      - medium
      - With a two-flop synchronous reset synchronizer, ``dec_ready`` stays high for up to three cycles after
@@ -121,9 +123,10 @@ result with ``NUM_PREGS`` at 256.
        155 ps, and the typical-only macros need 10%.
      - About 940 ps of logic per cycle and 820 ps after a macro read, with the macro figures marked as
        estimates.
-     - placed and clock-tree timing at SS, run r07
+     - placed, clock-tree and routed timing at SS, runs r07 and r10
      - open: with the scan flops placed, setup WNS at SS is -65 ps against -59 ps at placement and -61 ps after
-       the clock tree in run r07 (-154 ps on global-route parasitics without repair)
+       the clock tree in run r07, and signoff gives -251 ps on its routed database; the current RTL places at
+       -132 ps and reaches -61 ps after the tree (run r10)
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
 ranked and needs no fix, because the history ring and the reorder buffer still bound it.
