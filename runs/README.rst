@@ -171,7 +171,8 @@ parasitics switched on (``SKIP_INCREMENTAL_REPAIR=0`` on make's command line). I
 rule and the register-port reset fix, with the flow of r07 at 4 threads. Its worst paths are recorded in
 ``r07_first_full_pass.rst``.
 
-Run r07 was also judged by a whole ``signoff`` run, recorded in ``r07_first_full_pass.rst``. Runs r10 to r14 are
+Run r07 was also judged by two whole ``signoff`` runs, recorded in ``r07_first_full_pass.rst``. The second, with
+``--record``, wrote ``signoff.csv``, which is signoff's record of the main figures and is committed as written. Runs r10 to r14 are
 recorded in ``r10_second_pass.rst``: r10 is the current RTL through the clock tree, r11 the power grid trials, r12
 the clock gates split by location (not taken), r13 a trial RTL for the pin paths (not merged) and r14 the
 repair on r07's routed database (stopped).

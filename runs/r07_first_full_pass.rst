@@ -138,6 +138,13 @@ the kit has no LVS deck), corners, parasitics, sdc, constrained and exceptions. 
 the register files: 4.7 mW a macro from the fake register files' Liberty plus the 1.0 or 1.4 mW that the limits add
 to each.
 
+A second whole run with ``--record`` (8 cores, 2,618 s), with the pending list of commit 0c8f5c3 in place of that
+commit's, gave the same figures. It wrote ``runs/signoff.csv`` and ended ``SIGNOFF FAIL`` only on the pending row
+for the record itself, which that run's writing made empty::
+
+   SIGNOFF FAIL garda_ren (not signed off): 24 passed; failed: record; open: ir, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
 The misses have four causes. The worst setup path starts at a flop on an overloaded leaf: two register-file clock
 pins of 25 fF each hang on ``clknet_leaf_61_core_clk_regs``, whose slew at the flops is 188 ps at SS. The same
 hanging explains the clock slew at TT. Long nets behind weak cells (slew up to 464 ps) are what the repair on

@@ -25,7 +25,7 @@ RTL (commit 8402982) has been through the clock tree (run r10) but not routed. E
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | misses in ir, slack, clocks, electrical and record (below); every other check passed | r07, 55d950b, configuration of 1f33059 |
+| signoff, whole run | SIGNOFF PASS | open in ir, slack, clocks and electrical (below); 24 checks passed, and the run wrote `runs/signoff.csv` | r07, 55d950b, configuration of 1f33059 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (frozen RTL); -132 ps, TNS -8.88 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982 |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (10 endpoints), hold +14 ps at FF with 4,094 hold buffers (frozen RTL); setup -61 ps, hold +14 ps with 4,894 hold buffers (current RTL); placement parasitics | r07, 55d950b; r10, 8402982 |
 | clock, routed | as above | signoff: setup -251 ps at SS (2,074 endpoints), +81 ps at TT, +158 ps at FF; hold -45 ps at FF (259 endpoints), -23 ps at TT, -8 ps at SS; **missed** | r07, 55d950b |
@@ -60,7 +60,8 @@ commit's pending list that had nothing left to cover, it missed only these:
 - ir: 2.75% on VDD and 3.23% on VSS at the centre of an east-column register file. signoff adds the locked 1.0 or
   1.4 mW to each register file's own Liberty power of 4.7 mW, so each draws 5.7 to 6.1 mW where the specification
   takes 1.0 and 1.4 mW. That limit is listed as pending, and the grid is changed anyway (see below).
-- record: `runs/signoff.csv` is written only by a whole run with `--record`, which r07's was not.
+- record: `runs/signoff.csv` is written only by a whole run with `--record`. A second whole run of r07 with it
+  (the pending list of 0c8f5c3 in place of that commit's) gave the same figures and wrote the file.
 
 The project's scripts on the same final database: the scan shift passes on every chain, the clock report passes
 (figures above), the SLVT share is 13.1%, and `scripts/check_floorplan.py` passes every check except the count of
@@ -93,7 +94,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   the gates by location (run r12) made setup worse and was not taken.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
-- `make ci` took 90 minutes on the last recorded run, against an aim of 20; placement is most of it.
+- `make ci` took 90 minutes in CI on commit 84ae8fc, against an aim of 20; placement is most of it.
 - Mutant survivors. Three are argued: the register-port reset synchronizer's second stage on the falling edge (the
   first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification leaves free);
   `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than the table holds
