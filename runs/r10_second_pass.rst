@@ -44,6 +44,30 @@ The register files now arrive with the registers' latest third, where r07's cloc
 them from 592 to 656 ps at SS with a register skew of 171 ps. ``scripts/scan_shift.py`` passes on the same
 database (chains 0 to 5 of 956 flops, 6 of 951, 7 of 33).
 
+r10: global routing
+===================
+
+Global routing of r10's clock-tree database at 6 threads, with the repair on global-route parasitics, found no
+overflow at 41.4% of the resources (M3 58.3%, M5 46.9%; r07: 46.0%, 65.9% and 58.8%). Eight nets over the slew
+limit got 14 buffers. On global-route parasitics, before timing repair, setup at SS was -88 ps with 580 endpoints,
+against -154 ps for r07 without repair. The setup repair ended at::
+
+   final | 12 removed | 1078 resized | 190 inserted | 13 cloned | WNS -7.997 | TNS -14.6 ps | 3 endpoints
+   [INFO RSZ-0046] Found 618 endpoints with hold violations.
+
+Hold repair then took FF to -1.05 ps (``rdr_snap[4]`` into ``recover.redirect_snap[4]``) with 13 hold buffers and
+resizing, short of its 15 ps margin (RSZ-0064). The stage's own report on global-route parasitics::
+
+   global route report_tns        tns max -24.74
+   global route report_wns        wns max -9.35
+   min path (FF)                  -1.05 slack (VIOLATED)
+   max slew violation count 0
+   Design area 17480 um^2 52% utilization.
+
+The worst setup path runs from ``align.window_control[11]`` into ``align.ready_flop``. The whole stage took 1 hour
+53 minutes, nearly all of it in the two repairs. With no overflow and setup within 10 ps this database is ready for
+detailed routing, which has not been started: on r07 it took 2 hours 14 minutes at 8 threads.
+
 r11: power grid trials
 ======================
 

@@ -20,14 +20,15 @@ The design is **not signed off**. The RTL froze at commit 55d950b (95,420 synthe
 utilization), and its first full pass is run r07 with the flow of commit 1f33059, judged by a whole `signoff` run
 in both modes at SS, TT and FF. The RTL changed after the freeze for the queue acceptance rule and the register-port
 reset of the second review, and for the timing fixes of 6ccc2c2, each with its reason in the commit message. That
-RTL (commit 8402982) has been through the clock tree (run r10) but not routed. Every figure names its run (see
-`runs/`) and commit.
+RTL (commit 8402982) has been through the clock tree and global routing (run r10), within 10 ps of setup and 2 ps
+of hold, but not through detailed routing. Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in ir, slack, clocks and electrical (below); 24 checks passed, and the run wrote `runs/signoff.csv` | r07, 55d950b, configuration of 1f33059 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (frozen RTL); -132 ps, TNS -8.88 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982 |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (10 endpoints), hold +14 ps at FF with 4,094 hold buffers (frozen RTL); setup -61 ps, hold +14 ps with 4,894 hold buffers (current RTL); placement parasitics | r07, 55d950b; r10, 8402982 |
+| clock, global route | as above | setup -9.35 ps, TNS -24.7 ps at SS, hold -1.05 ps at FF, no slew violation, 0 overflow at 41.4% (current RTL, repair at global route) | r10, 8402982 |
 | clock, routed | as above | signoff: setup -251 ps at SS (2,074 endpoints), +81 ps at TT, +158 ps at FF; hold -45 ps at FF (259 endpoints), -23 ps at TT, -8 ps at SS; **missed** | r07, 55d950b |
 | clock tree | skew and slew per signoff, skew and insertion reported per corner | current RTL after the tree, placement parasitics: registers 478 to 619 ps at SS (skew 141), 342 to 453 at TT, 264 to 362 at FF, register files 579 to 622 at SS (r10, 8402982); frozen RTL routed, signoff: port skew 75 ps at SS against 58.8, clock slew 172 ps at TT against 60; `scripts/clock_report.py` on the final database: registers 488 to 660 ps at SS (skew 171), 341 to 490 at TT, 257 to 391 at FF; register files 592 to 656 at SS; **missed** | r07, 55d950b |
 | slew | 320 ps | signoff: 155 pins over at SS, up to 464 ps; **missed** | r07, 55d950b |
@@ -70,7 +71,8 @@ asynchronous-reset flops, because that RTL predates the register-port reset's sy
 Changes since r07, each judged on a trial or on r10 and not yet by a whole signoff run:
 
 - each register file gets a clock buffer of its own fed from the net above its nearest leaf (8402982);
-- the repair on global-route parasitics is back on (8402982);
+- the repair on global-route parasitics is back on (8402982); on r10 it took setup from -88 to -9 ps with no slew
+  violation left;
 - the grid has a VDD and VSS pair on M7 and on M9 over each register-file column (dae84fc; run r11 took the
   flow's own drop estimate from 2.77% to 2.03% on VDD and from 3.27% to 1.96% on VSS);
 - a repair stage on the routed database (run r14, branch `flow-eco`) was tried on r07's routed block. Hold repair
