@@ -92,8 +92,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   replaced the compare with an in-flight mask (run r13, branch `rtl-pins`) moved the worst path to the parity bit
   and placed at -151 ps, so it was not merged.
 - The clock gates sit on a short tree of their own, about 100 to 300 ps ahead of the registers behind them, and
-  the queue-entry enables from `dec_uop_valid` carry about 736 ps of logic after the 470 ps input delay. Splitting
-  the gates by location (run r12) made setup worse and was not taken.
+  on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
+  input delay. Splitting the gates by location (run r12) made setup worse and was not taken.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 90 minutes in CI on commit 84ae8fc, against an aim of 20; placement is most of it.
