@@ -133,7 +133,10 @@ Pipeline
 A group accepted in cycle *n* is aligned in cycle *n* + 1, renamed in *n* + 2 and shown on the south pins in
 *n* + 3. Three cycles is the latency through an empty queue with ``ren_ready`` high. The in-group compares, lane
 ranks, elimination decision, slot deltas and displacement folding are done in S2 rather than S1, to leave S1's
-cycle to the delta loop.
+cycle to the delta loop. For the same reason the displacement, payload and stack-base flag, which only S2 reads,
+are held in the S1 register in window order, beside the pick of at most one entry for each slot, and S2 moves them
+to their slots. The picks come late from the sync positions, and they load 15 flops rather than 294 aligned bits.
+Slot *i* picks from entries *i* / 2 (rounded down) to *i*, because each sync up to an entry moves it one slot on.
 
 The acceptance rule follows from two conditions. A group is refused only when the current window leaves six or
 more micro-ops behind it, so the next window is full, the window never runs dry while groups are offered and each

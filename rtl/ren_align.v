@@ -56,9 +56,9 @@ module ren_align (
     output reg  [5:0]    group_branch,
     output reg  [29:0]   group_offset,
     output reg  [47:0]   group_prefix,
-    output reg  [5:0]    group_stack_base,
-    output reg  [143:0]  group_disp,
-    output reg  [143:0]  group_payload,
+    output wire [5:0]    group_stack_base,
+    output wire [143:0]  group_disp,
+    output wire [143:0]  group_payload,
     output reg  [9:0]    group_delta,
     output reg           group_has_branch
 );
@@ -154,10 +154,11 @@ module ren_align (
     reg  [5:0]           branch_next;
     reg  [29:0]          offset_next;
     reg  [47:0]          prefix_next;
-    reg  [5:0]           stack_base_next;
-    reg  [143:0]         disp_next;
-    reg  [143:0]         payload_next;
+    reg  [35:0]          pick_next;
     wire                 group_clock;
+    reg  [5:0]           group_window_stack_base;
+    reg  [143:0]         group_window_disp;
+    reg  [143:0]         group_window_payload;
 
     function [2:0] ones;
         input [5:0] bits;
@@ -633,9 +634,7 @@ module ren_align (
         branch_next = 6'd0;
         offset_next = 30'd0;
         prefix_next = 48'd0;
-        stack_base_next = 6'd0;
-        disp_next = 144'd0;
-        payload_next = 144'd0;
+        pick_next = 36'd0;
 
         for (i = 0; i < 6; i = i + 1) begin
             for (j = 0; j < 6; j = j + 1) begin
@@ -660,9 +659,7 @@ module ren_align (
                 branch_next[i] = branch_next[i] | (as_uop & window_branch[j]);
                 offset_next[i*5 +: 5] = offset_next[i*5 +: 5] | ({5{as_uop}} & window_offset[j*5 +: 5]);
                 prefix_next[i*8 +: 8] = prefix_next[i*8 +: 8] | ({8{as_uop | as_sync}} & prefix[j*8 +: 8]);
-                stack_base_next[i] = stack_base_next[i] | (as_uop & window_stack_base[j]);
-                disp_next[i*24 +: 24] = disp_next[i*24 +: 24] | ({24{as_uop}} & window_disp[j*24 +: 24]);
-                payload_next[i*24 +: 24] = payload_next[i*24 +: 24] | ({24{as_uop}} & window_payload[j*24 +: 24]);
+                pick_next[i*6+j] = as_uop;
             end
         end
     end
@@ -704,11 +701,47 @@ module ren_align (
         group_branch <= branch_next;
         group_offset <= offset_next;
         group_prefix <= prefix_next;
-        group_stack_base <= stack_base_next;
-        group_disp <= disp_next;
-        group_payload <= payload_next;
+        group_window_stack_base <= window_stack_base;
+        group_window_disp <= window_disp;
+        group_window_payload <= window_payload;
         group_delta <= delta;
         group_has_branch <= |(uop_emit & window_branch);
     end
+
+    // S2 slot select for the fields only S2 reads
+    // the late picks are registered in place of 294 aligned bits, beside the entries in window order, so the
+    // select starts from flops in S2. a slot without a pick (a sync or an empty slot) reads zeros
+    // entry j lands at most j + 1 slots on, one for each sync up to it, so slot i only picks from entries i / 2 to i
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : slot_field
+            localparam FIRST = s / 2;
+
+            reg  [s-FIRST:0] pick;
+            reg              stack_base;
+            reg  [23:0]      disp;
+            reg  [23:0]      payload;
+
+            always @(posedge group_clock) begin
+                pick <= pick_next[s*6+FIRST +: s-FIRST+1];
+            end
+
+            always @(*) begin : select
+                integer j;
+
+                stack_base = 1'b0;
+                disp = 24'd0;
+                payload = 24'd0;
+                for (j = FIRST; j <= s; j = j + 1) begin
+                    stack_base = stack_base | (pick[j-FIRST] & group_window_stack_base[j]);
+                    disp = disp | ({24{pick[j-FIRST]}} & group_window_disp[j*24 +: 24]);
+                    payload = payload | ({24{pick[j-FIRST]}} & group_window_payload[j*24 +: 24]);
+                end
+            end
+
+            assign group_stack_base[s] = stack_base;
+            assign group_disp[s*24 +: 24] = disp;
+            assign group_payload[s*24 +: 24] = payload;
+        end
+    endgenerate
 
 endmodule
