@@ -292,7 +292,9 @@ cuts the snapshot ring after ``rdr_snap``, and an exception empties it at its he
 The test whether the redirect names a group in flight is made once, in cycle 0 from the pins, against the
 groups in flight at the start of that cycle. It decides whether the output register, the skid and ``dec_ready``
 are acted on, so that they stay plain register outputs, and its registered copy starts cycle 1. A redirect that
-names no group in flight is counted and changes no state.
+names no group in flight is counted and changes no state. The groups in flight are held as a 128-bit mask in
+flops beside the ring pointers, updated with them on every rename, retire and cut, so ``rdr_group`` only selects
+one bit of it.
 
 The cut group is settled during the recovery. Its squashed slots release their new tags, and their records are
 rewritten in cycle 1 through the idle write port with the destination valid bit cleared and bit 63 set to the new

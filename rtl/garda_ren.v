@@ -170,8 +170,7 @@ module garda_ren #(
     wire [6:0]           history_tail;
     wire [6:0]           history_head;
     wire [7:0]           history_count;
-    wire [6:0]           flight_head;
-    wire [7:0]           flight_count;
+    wire [127:0]         flight_mask;
     wire                 history_can_alloc;
     wire                 history_retire;
     wire [5:0]           read_dst_valid;
@@ -553,8 +552,7 @@ module garda_ren #(
         .history_tail         (history_tail),
         .history_head         (history_head),
         .history_count        (history_count),
-        .flight_head          (flight_head),
-        .flight_count         (flight_count),
+        .flight_mask          (flight_mask),
         .history_can_alloc    (history_can_alloc),
         .history_write        (group_advance),
         .history_dst_valid    (group_dst_valid),
@@ -600,8 +598,7 @@ module garda_ren #(
         .rdr_group              (rdr_group),
         .rdr_slot               (rdr_slot),
         .rdr_snap               (rdr_snap),
-        .flight_head            (flight_head),
-        .flight_count           (flight_count),
+        .flight_mask            (flight_mask),
         .read_dst_valid         (read_dst_valid),
         .read_dst_file          (read_dst_file),
         .read_dst_index         (read_dst_index),

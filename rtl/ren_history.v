@@ -9,8 +9,7 @@ module ren_history #(
     output reg  [6:0]            history_tail,
     output reg  [6:0]            history_head,
     output reg  [7:0]            history_count,
-    output wire [6:0]            flight_head,
-    output wire [7:0]            flight_count,
+    output wire [127:0]          flight_mask,
     output wire                  history_can_alloc,
 
     input  wire                  history_write,
@@ -124,12 +123,11 @@ module ren_history #(
     assign history_can_alloc = ~history_count[7] & ~reclaim[history_tail];
 
     // ring pointers
-    // flight_head and flight_count describe the ring after this cycle's retire and cut but without its rename,
-    // for the redirect check at the pins
+    // flight_head and flight_count describe the ring after this cycle's retire and cut but without its rename
     wire [6:0] head_next = history_head + {6'd0, history_retire};
 
-    assign flight_head = (cut_valid && cut_exception) ? cut_group + 7'd1 : head_next;
-    assign flight_count = (cut_valid && cut_exception) ? 8'd0
+    wire [6:0] flight_head = (cut_valid && cut_exception) ? cut_group + 7'd1 : head_next;
+    wire [7:0] flight_count = (cut_valid && cut_exception) ? 8'd0
                         : cut_valid ? {1'b0, cut_group - history_head} + 8'd1 - {7'd0, history_retire}
                         : history_count - {7'd0, history_retire};
 
@@ -160,6 +158,24 @@ module ren_history #(
     wire         walk_read = reset_n & reclaim_busy & ~rdr_valid & ~cut_valid;
     wire [127:0] walk_clear = {128{walk_read}} & walk_pick & ~walk_later;
     wire [127:0] reclaim_update = (reclaim & ~walk_clear) | (cut_valid ? mark_range : 128'd0);
+
+    // groups in flight, one bit per ring entry, for the redirect check at the pins
+    // the mask is kept in flops beside the pointers, so the pins only select a bit and no compare with the
+    // ring ends follows them
+    reg  [127:0] ring;
+    wire [127:0] head_bit = {127'd0, 1'b1} << history_head;
+    wire [127:0] tail_bit = {127'd0, 1'b1} << history_tail;
+    wire [127:0] ring_cut = (cut_valid && cut_exception) ? 128'd0 : ring & ~({128{cut_valid}} & mark_range);
+
+    assign flight_mask = ring_cut & ~({128{history_retire}} & head_bit);
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            ring <= 128'd0;
+        end else begin
+            ring <= flight_mask | ({128{history_write}} & tail_bit);
+        end
+    end
 
     assign reclaim_busy = reclaim != 128'd0;
     assign reclaim_next = reclaim_update != 128'd0;

@@ -12,8 +12,7 @@ module ren_recover #(
     input  wire [2:0]            rdr_slot,
     input  wire [5:0]            rdr_snap,
 
-    input  wire [6:0]            flight_head,
-    input  wire [7:0]            flight_count,
+    input  wire [127:0]          flight_mask,
     input  wire [5:0]            read_dst_valid,
     input  wire [5:0]            read_dst_file,
     input  wire [29:0]           read_dst_index,
@@ -102,36 +101,7 @@ module ren_recover #(
     endfunction
 
     // cycle 0: group check at the pins
-    // the pins are compared with both ends of the ring apart, with no subtraction after them
-    // each compare is split at bit 3 into tables made from the ring state, so the pins only index them
-    wire [6:0]  flight_tail = flight_head + flight_count[6:0];
-    reg  [15:0] above_head;
-    reg  [15:0] at_head;
-    reg  [15:0] below_tail;
-    reg  [15:0] at_tail;
-    reg  [7:0]  low_from_head;
-    reg  [7:0]  low_before_tail;
-
-    always @(*) begin : compare_tables
-        integer v;
-
-        for (v = 0; v < 16; v = v + 1) begin
-            above_head[v] = v[3:0] > flight_head[6:3];
-            at_head[v] = v[3:0] == flight_head[6:3];
-            below_tail[v] = v[3:0] < flight_tail[6:3];
-            at_tail[v] = v[3:0] == flight_tail[6:3];
-        end
-        for (v = 0; v < 8; v = v + 1) begin
-            low_from_head[v] = v[2:0] >= flight_head[2:0];
-            low_before_tail[v] = v[2:0] < flight_tail[2:0];
-        end
-    end
-
-    wire [3:0] group_high = rdr_group[6:3];
-    wire [2:0] group_low = rdr_group[2:0];
-    wire       from_head = above_head[group_high] | (at_head[group_high] & low_from_head[group_low]);
-    wire       before_tail = below_tail[group_high] | (at_tail[group_high] & low_before_tail[group_low]);
-    wire       in_flight = flight_count[7] | ((flight_tail < flight_head) ? (from_head | before_tail) : (from_head & before_tail));
+    wire in_flight = flight_mask[rdr_group];
 
     assign redirect_take = rdr_valid & reset_n & in_flight;
 

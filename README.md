@@ -87,10 +87,11 @@ half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- Placement of the current RTL misses by 73 ps (run r10). Its worst paths are the redirect pin's magnitude compare
-  into the look-ahead of `dec_ready` and `out.skid_valid`, and the history write data's parity bit. A trial that
-  replaced the compare with an in-flight mask (run r13, branch `rtl-pins`) moved the worst path to the parity bit
-  and placed at -151 ps, so it was not merged.
+- Placement missed by 73 ps in run r10. Its worst paths were the redirect pin's magnitude compare into the
+  look-ahead of `dec_ready` and `out.skid_valid`, and the history write data's parity bit. The compare is now
+  replaced by an in-flight mask kept in flops. Placed together with another change in run r13 (branch
+  `rtl-pins`), the mask took those two paths to -116 and -99 ps and left the parity bit as the worst path at
+  -151 ps. The RTL has not been placed since.
 - The clock gates sit on a short tree of their own, about 100 to 300 ps ahead of the registers behind them, and
   on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
   input delay. Splitting the gates by location (run r12) made setup worse and was not taken.
