@@ -99,10 +99,24 @@ shown for 8-bit tags. With 9-bit tags the fields above the new tag move up.
      - delta before the slot
    * - 44:35
      - delta after the slot
-   * - 62:45
+   * - 45
+     - parity of the new tag
+   * - 46
+     - parity of the old tag
+   * - 47
+     - parity of the delta before the slot
+   * - 48
+     - parity of the delta after the slot
+   * - 62:49
      - zero
    * - 63
-     - even parity over bits 0 to 62
+     - parity of bits 0 to 6, 23 and 24
+
+A record written correctly has even parity over all 64 bits, so a single flipped bit anywhere in it is counted when
+the record is read. The tags and deltas are the last fields to settle in S2. Each is stored with its own parity
+bit, which is formed from the ready tags, the map reads and the delta sums and taken through the same selects as
+the field, while bit 63 covers only the fields that settle early. No parity tree then lies between a late field and
+the macro. PARITY_INJECT inverts bit 63.
 
 Pipeline
 ========

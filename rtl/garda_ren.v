@@ -108,6 +108,8 @@ module garda_ren #(
     wire [9:0]           group_delta;
     wire [59:0]          slot_delta_before;
     wire [59:0]          slot_delta_after;
+    wire [5:0]           slot_delta_before_parity;
+    wire [5:0]           slot_delta_after_parity;
     wire [143:0]         slot_disp;
     wire [29:0]          window_offset;
     wire [5:0]           window_explicit;
@@ -331,6 +333,8 @@ module garda_ren #(
         .slot_disp         (group_disp),
         .slot_delta_before (slot_delta_before),
         .slot_delta_after  (slot_delta_after),
+        .slot_delta_before_parity (slot_delta_before_parity),
+        .slot_delta_after_parity  (slot_delta_after_parity),
         .slot_folded_disp  (slot_disp)
     );
 
@@ -566,6 +570,8 @@ module garda_ren #(
         .history_sync         (group_sync),
         .history_delta_before (slot_delta_before),
         .history_delta_after  (slot_delta_after),
+        .history_delta_before_parity (slot_delta_before_parity),
+        .history_delta_after_parity  (slot_delta_after_parity),
         .history_retire       (history_retire),
         .rdr_valid            (rdr_valid),
         .rdr_group            (rdr_group),

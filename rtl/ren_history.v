@@ -24,6 +24,8 @@ module ren_history #(
     input  wire [5:0]            history_sync,
     input  wire [59:0]           history_delta_before,
     input  wire [59:0]           history_delta_after,
+    input  wire [5:0]            history_delta_before_parity,
+    input  wire [5:0]            history_delta_after_parity,
 
     input  wire                  history_retire,
 
@@ -55,7 +57,8 @@ module ren_history #(
     localparam SYNC_BIT   = ELIM_BIT + 1;
     localparam BEFORE_LSB = SYNC_BIT + 1;
     localparam AFTER_LSB  = BEFORE_LSB + 10;
-    localparam RECORD_W   = AFTER_LSB + 10;
+    localparam PARITY_LSB = AFTER_LSB + 10;
+    localparam RECORD_W   = PARITY_LSB + 4;
 
     reg  [127:0] reclaim;
     reg  [127:0] walk_mask;
@@ -233,6 +236,10 @@ module ren_history #(
     generate
         for (i = 0; i < 6; i = i + 1) begin : slot
             wire [RECORD_W-1:0] record = {
+                history_delta_after_parity[i],
+                history_delta_before_parity[i],
+                history_old_parity[i],
+                history_new_parity[i],
                 history_delta_after[10*i +: 10],
                 history_delta_before[10*i +: 10],
                 history_sync[i],
@@ -244,11 +251,10 @@ module ren_history #(
                 history_dst_valid[i]
             };
             wire [62:0] record_bits = {{(63 - RECORD_W){1'b0}}, record};
-            // the tags come last out of S2, so their parities are formed there beside them and join last
-            wire        fields_parity = ^{history_delta_after[10*i +: 10], history_delta_before[10*i +: 10], history_sync[i],
-                                          history_elim[i], history_dst_index[5*i +: 5], history_dst_file[i],
+            // the tags and deltas come last out of S2, so each is stored with its own parity bit, formed beside
+            // its select, and bit 63 covers only the early fields. no xor tree then follows a late field
+            wire        record_parity = ^{history_sync[i], history_elim[i], history_dst_index[5*i +: 5], history_dst_file[i],
                                           history_dst_valid[i], parity_inject};
-            wire        record_parity = fields_parity ^ (history_old_parity[i] ^ history_new_parity[i]);
             wire [63:0] read_word;
             wire [63:0] cleared_word = {^read_word[62:1] ^ parity_inject, read_word[62:1], 1'b0};
             wire        write_enable = rewrite_want ? (rewrite & rewrite_mask[i] & read_word[0]) : history_write;

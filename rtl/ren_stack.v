@@ -30,6 +30,8 @@ module ren_stack (
     input  wire [143:0]  slot_disp,
     output wire [59:0]   slot_delta_before,
     output wire [59:0]   slot_delta_after,
+    output wire [5:0]    slot_delta_before_parity,
+    output wire [5:0]    slot_delta_after_parity,
     output wire [143:0]  slot_folded_disp
 );
 
@@ -48,6 +50,7 @@ module ren_stack (
     wire        outside_next;
     wire        zero_next;
     wire [59:0] carried;
+    wire [5:0]  carried_parity;
     wire [19:0] sum_at_six;
 
     // carry-save step: three addends to a sum and a carry word
@@ -255,6 +258,9 @@ module ren_stack (
             reg  [9:0]   after_sum;
             reg  [23:0]  fold;
             wire [9:0]   after;
+            wire [5:0]   force_parity;
+            wire [5:0]   after_parity;
+            wire         after_bit;
 
             for (k = 0; k < 6; k = k + 1) begin : earlier_sync
                 assign last_sync[k] = slot_sync[k] & BELOW[k] & ~(|((slot_sync & BELOW) >> (k + 1)));
@@ -275,6 +281,14 @@ module ren_stack (
                     assign value = group_delta + prefix_here;
                 end else begin : unused
                     assign value = 10'd0;
+                end
+
+                if (k <= j) begin : parity
+                    assign force_parity[k] = ^value;
+                    assign after_parity[k] = ^after_from[k*10 +: 10];
+                end else begin : no_parity
+                    assign force_parity[k] = 1'b0;
+                    assign after_parity[k] = 1'b0;
                 end
 
                 // fold into a stack-relative displacement; the upper bits only step by one
@@ -314,6 +328,19 @@ module ren_stack (
             assign slot_folded_disp[j*24 +: 24] = slot_sync[j] ? {{14{in_force[9]}}, in_force}
                                                 : ~slot_stack_base[j] ? slot_disp[j*24 +: 24]
                                                 : fold;
+
+            // delta parities for the history record, taken through the same selects as the deltas
+            // choose is one-hot, so the parity of the chosen sum is the chosen parity
+            assign after_bit = ~slot_sync[j] & (|(choose & after_parity));
+
+            if (j == 0) begin : first_parity
+                assign carried_parity[0] = after_bit;
+            end else begin : later_parity
+                assign carried_parity[j] = slot_valid[j] ? after_bit : carried_parity[j-1];
+            end
+
+            assign slot_delta_before_parity[j] = slot_valid[j] ? |(choose & force_parity) : carried_parity[j];
+            assign slot_delta_after_parity[j] = carried_parity[j];
         end
     endgenerate
 

@@ -91,7 +91,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   look-ahead of `dec_ready` and `out.skid_valid`, and the history write data's parity bit. The compare is now
   replaced by an in-flight mask kept in flops. Placed together with another change in run r13 (branch
   `rtl-pins`), the mask took those two paths to -116 and -99 ps and left the parity bit as the worst path at
-  -151 ps. The RTL has not been placed since.
+  -151 ps. The history record now keeps the parities of the tags and deltas in bits of their own, so bit 63 no
+  longer waits for them. The RTL has not been placed since.
 - The clock gates sit on a short tree of their own, about 100 to 300 ps ahead of the registers behind them, and
   on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
   input delay. Splitting the gates by location (run r12) made setup worse and was not taken.
