@@ -108,6 +108,8 @@ module garda_ren #(
     wire [9:0]           group_delta;
     wire [59:0]          slot_delta_before;
     wire [59:0]          slot_delta_after;
+    wire [5:0]           slot_delta_before_parity;
+    wire [5:0]           slot_delta_after_parity;
     wire [143:0]         slot_disp;
     wire [29:0]          window_offset;
     wire [5:0]           window_explicit;
@@ -170,8 +172,7 @@ module garda_ren #(
     wire [6:0]           history_tail;
     wire [6:0]           history_head;
     wire [7:0]           history_count;
-    wire [6:0]           flight_head;
-    wire [7:0]           flight_count;
+    wire [127:0]         flight_mask;
     wire                 history_can_alloc;
     wire                 history_retire;
     wire [5:0]           read_dst_valid;
@@ -332,6 +333,8 @@ module garda_ren #(
         .slot_disp         (group_disp),
         .slot_delta_before (slot_delta_before),
         .slot_delta_after  (slot_delta_after),
+        .slot_delta_before_parity (slot_delta_before_parity),
+        .slot_delta_after_parity  (slot_delta_after_parity),
         .slot_folded_disp  (slot_disp)
     );
 
@@ -553,8 +556,7 @@ module garda_ren #(
         .history_tail         (history_tail),
         .history_head         (history_head),
         .history_count        (history_count),
-        .flight_head          (flight_head),
-        .flight_count         (flight_count),
+        .flight_mask          (flight_mask),
         .history_can_alloc    (history_can_alloc),
         .history_write        (group_advance),
         .history_dst_valid    (group_dst_valid),
@@ -568,6 +570,8 @@ module garda_ren #(
         .history_sync         (group_sync),
         .history_delta_before (slot_delta_before),
         .history_delta_after  (slot_delta_after),
+        .history_delta_before_parity (slot_delta_before_parity),
+        .history_delta_after_parity  (slot_delta_after_parity),
         .history_retire       (history_retire),
         .rdr_valid            (rdr_valid),
         .rdr_group            (rdr_group),
@@ -600,8 +604,7 @@ module garda_ren #(
         .rdr_group              (rdr_group),
         .rdr_slot               (rdr_slot),
         .rdr_snap               (rdr_snap),
-        .flight_head            (flight_head),
-        .flight_count           (flight_count),
+        .flight_mask            (flight_mask),
         .read_dst_valid         (read_dst_valid),
         .read_dst_file          (read_dst_file),
         .read_dst_index         (read_dst_index),

@@ -9,8 +9,7 @@ module ren_history #(
     output reg  [6:0]            history_tail,
     output reg  [6:0]            history_head,
     output reg  [7:0]            history_count,
-    output wire [6:0]            flight_head,
-    output wire [7:0]            flight_count,
+    output wire [127:0]          flight_mask,
     output wire                  history_can_alloc,
 
     input  wire                  history_write,
@@ -25,6 +24,8 @@ module ren_history #(
     input  wire [5:0]            history_sync,
     input  wire [59:0]           history_delta_before,
     input  wire [59:0]           history_delta_after,
+    input  wire [5:0]            history_delta_before_parity,
+    input  wire [5:0]            history_delta_after_parity,
 
     input  wire                  history_retire,
 
@@ -56,7 +57,8 @@ module ren_history #(
     localparam SYNC_BIT   = ELIM_BIT + 1;
     localparam BEFORE_LSB = SYNC_BIT + 1;
     localparam AFTER_LSB  = BEFORE_LSB + 10;
-    localparam RECORD_W   = AFTER_LSB + 10;
+    localparam PARITY_LSB = AFTER_LSB + 10;
+    localparam RECORD_W   = PARITY_LSB + 4;
 
     reg  [127:0] reclaim;
     reg  [127:0] walk_mask;
@@ -124,12 +126,11 @@ module ren_history #(
     assign history_can_alloc = ~history_count[7] & ~reclaim[history_tail];
 
     // ring pointers
-    // flight_head and flight_count describe the ring after this cycle's retire and cut but without its rename,
-    // for the redirect check at the pins
+    // flight_head and flight_count describe the ring after this cycle's retire and cut but without its rename
     wire [6:0] head_next = history_head + {6'd0, history_retire};
 
-    assign flight_head = (cut_valid && cut_exception) ? cut_group + 7'd1 : head_next;
-    assign flight_count = (cut_valid && cut_exception) ? 8'd0
+    wire [6:0] flight_head = (cut_valid && cut_exception) ? cut_group + 7'd1 : head_next;
+    wire [7:0] flight_count = (cut_valid && cut_exception) ? 8'd0
                         : cut_valid ? {1'b0, cut_group - history_head} + 8'd1 - {7'd0, history_retire}
                         : history_count - {7'd0, history_retire};
 
@@ -160,6 +161,24 @@ module ren_history #(
     wire         walk_read = reset_n & reclaim_busy & ~rdr_valid & ~cut_valid;
     wire [127:0] walk_clear = {128{walk_read}} & walk_pick & ~walk_later;
     wire [127:0] reclaim_update = (reclaim & ~walk_clear) | (cut_valid ? mark_range : 128'd0);
+
+    // groups in flight, one bit per ring entry, for the redirect check at the pins
+    // the mask is kept in flops beside the pointers, so the pins only select a bit and no compare with the
+    // ring ends follows them
+    reg  [127:0] ring;
+    wire [127:0] head_bit = {127'd0, 1'b1} << history_head;
+    wire [127:0] tail_bit = {127'd0, 1'b1} << history_tail;
+    wire [127:0] ring_cut = (cut_valid && cut_exception) ? 128'd0 : ring & ~({128{cut_valid}} & mark_range);
+
+    assign flight_mask = ring_cut & ~({128{history_retire}} & head_bit);
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            ring <= 128'd0;
+        end else begin
+            ring <= flight_mask | ({128{history_write}} & tail_bit);
+        end
+    end
 
     assign reclaim_busy = reclaim != 128'd0;
     assign reclaim_next = reclaim_update != 128'd0;
@@ -217,6 +236,10 @@ module ren_history #(
     generate
         for (i = 0; i < 6; i = i + 1) begin : slot
             wire [RECORD_W-1:0] record = {
+                history_delta_after_parity[i],
+                history_delta_before_parity[i],
+                history_old_parity[i],
+                history_new_parity[i],
                 history_delta_after[10*i +: 10],
                 history_delta_before[10*i +: 10],
                 history_sync[i],
@@ -228,11 +251,10 @@ module ren_history #(
                 history_dst_valid[i]
             };
             wire [62:0] record_bits = {{(63 - RECORD_W){1'b0}}, record};
-            // the tags come last out of S2, so their parities are formed there beside them and join last
-            wire        fields_parity = ^{history_delta_after[10*i +: 10], history_delta_before[10*i +: 10], history_sync[i],
-                                          history_elim[i], history_dst_index[5*i +: 5], history_dst_file[i],
+            // the tags and deltas come last out of S2, so each is stored with its own parity bit, formed beside
+            // its select, and bit 63 covers only the early fields. no xor tree then follows a late field
+            wire        record_parity = ^{history_sync[i], history_elim[i], history_dst_index[5*i +: 5], history_dst_file[i],
                                           history_dst_valid[i], parity_inject};
-            wire        record_parity = fields_parity ^ (history_old_parity[i] ^ history_new_parity[i]);
             wire [63:0] read_word;
             wire [63:0] cleared_word = {^read_word[62:1] ^ parity_inject, read_word[62:1], 1'b0};
             wire        write_enable = rewrite_want ? (rewrite & rewrite_mask[i] & read_word[0]) : history_write;
