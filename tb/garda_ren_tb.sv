@@ -1959,6 +1959,83 @@ module garda_ren_tb;
     drain();
   endtask
 
+  // the start moves past the last lane taken and keeps its place through cycles without a take, so groups of two
+  // offered one at a time take the integer shares in turn. one round of six fewer than the smallest share holds
+  // after a reset leaves a tag in every share, and a group of six must then rename without waiting
+  task automatic lanes_taken_in_turn();
+    micro_op uops[$];
+    micro_op u;
+    int base[6];
+    int least;
+    int groups;
+    int left;
+    int age;
+    bit ok;
+    renamed_group g;
+    traffic_defaults();
+    quiet_generator();
+    north_mode = 0;
+    ret_enable = 0;
+    core_reset_pulse();
+    cycles(12);
+
+    // integer shares after the reset
+    least = NUM_PREGS;
+    for (int l = 0; l < 6; l++) begin
+      base[l] = 0;
+      for (int t = 32; t < NUM_PREGS; t++)
+        if (t % 6 == l)
+          base[l]++;
+      if (base[l] < least)
+        least = base[l];
+    end
+    groups = 3 * (least - 1);
+    left = NUM_PREGS - 32 - 2 * groups;
+
+    // groups of two destinations, one at a time
+    north_mode = 1;
+    north_paced = 1;
+    for (int n = 0; n < groups; n++) begin
+      uops.delete();
+      for (int i = 0; i < 2; i++) begin
+        u = new_uop();
+        set_destination(u, 0);
+        uops.push_back(u);
+      end
+      script_group(uops);
+      wait_delivered(30, ok);
+      if (!ok) begin
+        fail($sformatf("lanes in turn: group %0d of two destinations not delivered within 30 cycles", n));
+        break;
+      end
+    end
+    if (model.free_count(0) != left)
+      fail($sformatf("lanes in turn: model holds %0d free integer tags, expected %0d", model.free_count(0), left));
+
+    // a group of six
+    uops.delete();
+    for (int i = 0; i < 6; i++) begin
+      u = new_uop();
+      set_destination(u, 0);
+      uops.push_back(u);
+    end
+    script_group(uops);
+    wait_delivered(30, ok);
+    if (!ok || model.inflight.size() == 0)
+      fail($sformatf("lanes in turn: a group of six integer destinations waited with %0d tags left, %s", left,
+                     "at least one in every share"));
+    else begin
+      g = model.inflight[model.inflight.size() - 1];
+      age = int'(g.visible_cycle - uops[0].accept_cycle);
+      $display("resources: group of six renamed %0d cycles after its transfer with %0d integer tags left", age, left);
+      if (age != 3)
+        fail($sformatf("lanes in turn: a group of six integer destinations reached the south pins after %0d cycles",
+                       age));
+    end
+    traffic_defaults();
+    drain();
+  endtask
+
   task automatic run_resources();
     bit ok;
     bit taken;
@@ -1969,6 +2046,7 @@ module garda_ren_tb;
     int releases_before;
 
     ranks_around_dry_lanes();
+    lanes_taken_in_turn();
 
     // free lists
     traffic_defaults();

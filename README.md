@@ -101,9 +101,10 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification leaves free);
   `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than the table holds
   references while an add is pending); and `int_above[5]` of slot 3 in `ren_depend.v` (slot 3 has at most three
-  earlier candidates). One more has no test yet: `ren_freelist.v:227` (`take_count != 0` stuck at 0, in a
-  control draw of the trial RTL's run r13). It may change only which free tag a lane takes, which the model checks
-  only through tag conservation, and it has not been analysed.
+  earlier candidates). A fourth, `ren_freelist.v:227` (`take_count != 0` stuck at 0, in a control draw of the
+  trial RTL's run r13), is now caught by the resources run. It sends the lane start back to lane 0 after each
+  cycle without a take, so groups offered one at a time drain the low shares first, and a group of six then waits
+  with eight integer tags free where the lanes in turn leave one in every share.
 - The whole mutation check has not been run on main's current commit; it ran on the trial RTL of r13 with the
   current bench.
 
