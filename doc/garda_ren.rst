@@ -307,8 +307,9 @@ cuts the snapshot ring after ``rdr_snap``, and an exception empties it at its he
      - first new group on the south pins, first walked entry released
 
 The test whether the redirect names a group in flight is made once, in cycle 0 from the pins, against the
-groups in flight at the start of that cycle. It decides whether the output register, the skid and ``dec_ready``
-are acted on, so that they stay plain register outputs, and its registered copy starts cycle 1. A redirect that
+groups in flight at the start of that cycle, and only its registered copy acts. That copy starts cycle 1. It
+raises ``dec_ready`` for the first new-path group, hides the output register and the skid from ``ren_valid`` in
+cycle 1 and clears them at the end of it, so the pins' check ends in one flop. A redirect that
 names no group in flight is counted and changes no state. The groups in flight are held as a 128-bit mask in
 flops beside the ring pointers, updated with them on every rename, retire and cut, so ``rdr_group`` only selects
 one bit of it.

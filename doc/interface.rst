@@ -632,7 +632,8 @@ The cycles below hold while ``ren_ready`` stays high and no redirect or wait int
 The figures in brackets apply when a redirect that is ignored arrives in cycle 2 while the walk has groups to
 reclaim, because it takes the history read port from the walk for that cycle.
 
-``dec_ready`` comes from a register. A group is accepted only when the window that alignment takes from the
+``dec_ready`` is the OR of two registers, the look-ahead ready and the recovery's cycle-1 flag, gated by the
+reset. A group is accepted only when the window that alignment takes from the
 queue in that cycle leaves fewer than six micro-ops in it, which bounds the backlog ahead of any group to three
 windows. A group refused by this rule still leaves a full window for the next cycle. Beyond this rule the formula
 of ``dec_ready`` is not part of the interface. With a group offered every cycle, ``ren_ready`` always high,

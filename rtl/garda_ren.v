@@ -264,7 +264,6 @@ module garda_ren #(
         .dec_payload           (dec_payload),
         .mode_elim_int         (mode_elim_int),
         .mode_elim_vec         (mode_elim_vec),
-        .redirect_take         (redirect_take),
         .recover_flush         (recover_flush),
         .window_offset         (window_offset),
         .window_explicit       (window_explicit),
@@ -512,7 +511,7 @@ module garda_ren #(
         .group_valid (group_advance),
         .group_data  (group_out),
         .skid_full   (skid_full),
-        .drop        (redirect_take),
+        .drop        (recover_flush),
         .ren_valid   (ren_valid),
         .ren_ready   (ren_ready),
         .ren_data    (ren_out_data)

@@ -21,7 +21,6 @@ module ren_align (
 
     input  wire          mode_elim_int,
     input  wire          mode_elim_vec,
-    input  wire          redirect_take,
     input  wire          recover_flush,
 
     output wire [29:0]   window_offset,
@@ -169,7 +168,9 @@ module ren_align (
     endfunction
 
     // north link
-    assign dec_ready = ready_flop & reset_n;
+    // the recovery's cycle-1 flag opens the link for the first new-path group, so the redirect check at the
+    // pins ends in that flag alone
+    assign dec_ready = (ready_flop | recover_flush) & reset_n;
     assign accept = dec_valid & dec_ready;
     assign accept_count = accept ? {2'b00, dec_uop_valid[0]} + {2'b00, dec_uop_valid[1]} + {2'b00, dec_uop_valid[2]}
                                  + {2'b00, dec_uop_valid[3]} + {2'b00, dec_uop_valid[4]} + {2'b00, dec_uop_valid[5]}
@@ -526,7 +527,7 @@ module ren_align (
             far_control <= 36'd0;
         end else begin
             count <= count_next;
-            ready_flop <= redirect_take | ready_next;
+            ready_flop <= ready_next;
             window_control <= control_next;
             far_control <= far_next;
 

@@ -67,7 +67,8 @@ module ren_out #(
     end
 
     assign skid_full = skid_valid;
-    assign ren_valid = out_valid & reset_n;
+    // groups loaded in the redirect cycle are hidden in cycle 1 and dropped at its end
+    assign ren_valid = out_valid & ~drop & reset_n;
     assign ren_data = out_data;
 
 endmodule
