@@ -125,8 +125,8 @@ result with ``NUM_PREGS`` at 256.
        estimates.
      - placed, clock-tree and routed timing at SS, runs r07 and r10
      - open: with the scan flops placed, setup WNS at SS is -65 ps against -59 ps at placement and -61 ps after
-       the clock tree in run r07, and signoff gives -251 ps on its routed database; the current RTL places at
-       -132 ps and reaches -61 ps after the tree (run r10)
+       the clock tree in run r07, and signoff gives -251 ps on its routed database; RTL 8402982 places at
+       -132 ps and reaches -61 ps after the tree (run r10), and the current RTL places at -109 ps (run r16)
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
 ranked and needs no fix, because the history ring and the reorder buffer still bound it.

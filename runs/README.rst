@@ -161,6 +161,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not recorded
      - 2,415,480 at 30% of the first pass
      - not recorded
+   * - r16
+     - a5504bb
+     - detailed placement
+     - 256
+     - 95,561
+     - -109
+     - -16.86
+     - not timed
+     - not recorded
+     - not routed
+     - 16,674 (placed)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -178,4 +189,4 @@ the clock gates split by location (not taken), r13 a trial RTL for the pin paths
 repair on r07's routed database (stopped).
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
-``r07_first_full_pass.rst``, ``r10_second_pass.rst``.
+``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r16_placement.rst``.

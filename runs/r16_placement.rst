@@ -1,0 +1,76 @@
+==========================================
+r16: placement of the restructured S1 and S2
+==========================================
+
+Run r16 places the RTL of commit a5504bb with the flow of main at 4 threads (synthesis, floorplan with the grid of
+dae84fc, scan, placement). It tests three RTL changes aimed at the worst path families of r10's placement, each
+with its reason in its commit message:
+
+* e1a8ccb keeps a 128-bit in-flight mask beside the history ring, so ``rdr_group`` selects one bit where synthesis
+  had folded the ring compare into six MAJx2 carry cells.
+* a5504bb ends that check in the recovery's cycle-1 flag. ``dec_ready`` is the look-ahead ready ORed with it, and
+  the output register and skid are hidden from ``ren_valid`` in cycle 1 and cleared at its end.
+* c38fa78 registers the six window entries' displacement, payload and stack-base flag unshifted in S1, with 15
+  pick flops, and moves their sync-shift select into S2. The late S1 picks drove about 300 bits before.
+* b3243d7 stores the parities of the history record's late fields (old and new tag, both deltas) in bits of their
+  own, so bit 63 is formed from early fields only and no XOR tree follows the tag selects.
+
+Synthesis gave 95,561 cells with the macros (r10: 94,529), and the placer reports 16,674 um2 at 49% utilization.
+The SLVT share is 11.4%, and ``check_floorplan.py`` and ``scan_shift.py`` pass on the placed database.
+
+Result
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - setup at SS, detailed placement
+     - r10 (8402982)
+     - r16 (a5504bb)
+   * - WNS
+     - -132 ps
+     - -109 ps
+   * - TNS
+     - -8.88 ns
+     - -16.86 ns
+   * - endpoints below 0
+     - 264
+     - 496
+   * - endpoints below -59 ps
+     - 65
+     - 65
+   * - ``rdr_group`` to ``ready_flop``, ``skid_valid``, ``redirect_error``
+     - -132, -118, -72 ps
+     - none below 0
+   * - ``window_control`` to ``group_disp``, ``group_payload``, ``group_stack_base``
+     - -96, -93, -93 ps
+     - none below 0
+   * - history write data
+     - -84 ps (bit 63)
+     - -109 ps (bit 46, the old tag's parity)
+   * - map update from ``group_src_index``
+     - about -50 ps
+     - -97 ps (423 endpoints below 0)
+
+The three families that were aimed at are gone. What is left is the map update loop and the history write data,
+both from the S1 register ``group_src_index`` through the dependence compare. Their paths now hold two or three
+long wires of 80 to 93 ps each::
+
+   align.group_src_index[17]  QN         88 ps
+   BUFx6f, BUFx6f, BUFx2 (20 fF)        250 ps
+   dependence compare and select        602 ps
+   BUFx10 (24 fF), wire 130 ps slew     678 ps
+   XNOR2 x3, NAND2, OA21, AND2, AO21    994 ps
+   OA211, BUFx10 (24 fF), wire          1140 ps
+   AO21 (rewrite mux)                   1199 ps
+   history.slot[2] wdata_in[46]         -109.19 slack (VIOLATED)
+
+The placer put the map tables against the north edge (mean y 322 um), the queue west of them (mean y 291 um), the
+S1 register at y 212 um and the free lists at y 88 to 125 um, where r10 had the queue against the north edge and
+the maps at y 288 um. The free lists' lane tags and the S1 register both feed the map update, so the loop now
+spans about 200 um of the strip.
+
+Not done: the placement target of -59 ps is still missed. The next steps are a write stage for the history record
+after S2, which takes the macro's write data off the rename path, and a placement guide that keeps the map tables,
+the free lists and the dependence logic in one band of the strip. Neither was tried here.

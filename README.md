@@ -26,7 +26,7 @@ of hold, but not through detailed routing. Every figure names its run (see `runs
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in ir, slack, clocks and electrical (below); 24 checks passed, and the run wrote `runs/signoff.csv` | r07, 55d950b, configuration of 1f33059 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (frozen RTL); -132 ps, TNS -8.88 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982 |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (frozen RTL); -132 ps, TNS -8.88 ns (r10); -109 ps, TNS -16.86 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982; r16, a5504bb |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (10 endpoints), hold +14 ps at FF with 4,094 hold buffers (frozen RTL); setup -61 ps, hold +14 ps with 4,894 hold buffers (current RTL); placement parasitics | r07, 55d950b; r10, 8402982 |
 | clock, global route | as above | setup -9.35 ps, TNS -24.7 ps at SS, hold -1.05 ps at FF, no slew violation, 0 overflow at 41.4% (current RTL, repair at global route) | r10, 8402982 |
 | clock, routed | as above | signoff: setup -251 ps at SS (2,074 endpoints), +81 ps at TT, +158 ps at FF; hold -45 ps at FF (259 endpoints), -23 ps at TT, -8 ps at SS; **missed** | r07, 55d950b |
@@ -37,10 +37,10 @@ of hold, but not through detailed routing. Every figure names its run (see `runs
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: 0 routing violations, no open or short, 1.305 m of wire; DRC passed (76 of 380 windows); LVS passed as a trace of metal and vias | r07, 55d950b |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, 187264d |
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, 187264d |
-| cells | about 50,000 | 95,420 at NUM_PREGS 256 (frozen RTL), 94,529 (current RTL) | r07, 55d950b; r10, 8402982 |
+| cells | about 50,000 | 95,420 at NUM_PREGS 256 (frozen RTL), 94,529 (r10), 95,561 (current RTL) | r07, 55d950b; r10, 8402982; r16, a5504bb |
 | utilization | 47% at the floorplan | 46.9% at the floorplan, 48.3% placed, 50.5% in the final database | r07, 55d950b |
 | SLVT share | at most 28% of instances | 13.1% of the final database's instances | r07, 55d950b |
-| mutants | 26 of 30, 14 of 20 in control | passes: 27 of 30 and 19 of 20 on a trial RTL with this bench; 26 of 30 and 19 of 20 at 6ccc2c2 | r13; signoff mutants, 6ccc2c2 |
+| mutants | 26 of 30, 14 of 20 in control | passes: 27 of 30 and 20 of 20 in control | signoff mutants, a5504bb |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 6ccc2c2 and r07 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the final database except the reset-synchronizer count, which that RTL predates; chains 0 to 5 of 951, 6 of 946 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the final database | r07, 55d950b |
 
@@ -87,12 +87,13 @@ half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- Placement missed by 73 ps in run r10. Its worst paths were the redirect pin's magnitude compare into the
-  look-ahead of `dec_ready` and `out.skid_valid`, and the history write data's parity bit. The compare is now
-  replaced by an in-flight mask kept in flops. Placed together with another change in run r13 (branch
-  `rtl-pins`), the mask took those two paths to -116 and -99 ps and left the parity bit as the worst path at
-  -151 ps. The history record now keeps the parities of the tags and deltas in bits of their own, so bit 63 no
-  longer waits for them. The RTL has not been placed since.
+- Placement misses by 50 ps in run r16 (commit a5504bb). The three path families that r10 missed by (the
+  redirect pins into `dec_ready` and the output register, the window select into the S1 displacement and payload,
+  and the parity tree of the history record) are gone. What is left is the map update loop and the history write
+  data, both from the S1 register `group_src_index` through the dependence compare, with two or three wires of 80
+  to 93 ps each across the strip (`runs/r16_placement.rst`). A write stage for the history record after S2 and a
+  placement guide that keeps the maps, free lists and dependence logic together are the next steps; neither has
+  been tried.
 - The clock gates sit on a short tree of their own, about 100 to 300 ps ahead of the registers behind them, and
   on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
   input delay. Splitting the gates by location (run r12) made setup worse and was not taken.
@@ -107,8 +108,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   trial RTL's run r13), is now caught by the resources run. It sends the lane start back to lane 0 after each
   cycle without a take, so groups offered one at a time drain the low shares first, and a group of six then waits
   with eight integer tags free where the lanes in turn leave one in every share.
-- The whole mutation check has not been run on main's current commit; it ran on the trial RTL of r13 with the
-  current bench.
+- The whole mutation check passes on a5504bb (27 of 30, 20 of 20 in control, the three argued survivors above),
+  run with `signoff run --only mutants` before that commit landed.
 
 ## Tools
 
