@@ -107,15 +107,15 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
 
    * - r10
      - 8402982
-     - clock tree, then global routing
+     - routed, whole signoff
      - 256
      - 94,529
-     - -132 placed, -61 after the tree
-     - -8.88 placed, -1.0 after the tree (43 endpoints before hold repair)
-     - +14 ps at FF after the tree, 4,894 hold buffers
-     - not routed
-     - not routed
-     - not recorded
+     - -132 placed, -61 after the tree, -9.35 at global route, -77.9 routed (signoff)
+     - -8.88 placed, -22.9 routed (signoff)
+     - -12.8 ps at FF routed (signoff), 4,894 hold buffers at the tree
+     - none at global route (41.4%)
+     - 0 after 15 router passes; signoff drc passes
+     - 13,328 (final)
    * - r11
      - dae84fc
      - grid trials on r07's placed database
@@ -163,12 +163,12 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not recorded
    * - r16
      - a5504bb
-     - detailed placement
+     - clock tree
      - 256
      - 95,561
-     - -109
-     - -16.86
-     - not timed
+     - -109 placed, -91 after the tree
+     - -16.86 placed
+     - +14.6 ps at FF after the tree, 3,139 hold buffers
      - not recorded
      - not routed
      - 16,674 (placed)

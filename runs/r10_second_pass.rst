@@ -65,8 +65,71 @@ resizing, short of its 15 ps margin (RSZ-0064). The stage's own report on global
    Design area 17480 um^2 52% utilization.
 
 The worst setup path runs from ``align.window_control[11]`` into ``align.ready_flop``. The whole stage took 1 hour
-53 minutes, nearly all of it in the two repairs. With no overflow and setup within 10 ps this database is ready for
-detailed routing, which has not been started: on r07 it took 2 hours 14 minutes at 8 threads.
+53 minutes, nearly all of it in the two repairs. With no overflow and setup within 10 ps this database was taken to
+detailed routing.
+
+r10: detailed routing and signoff
+=================================
+
+Detailed routing of r10's global-route database at 8 threads took 2 hours 16 minutes and 15 passes, from 65,349
+violations after the first to none::
+
+   65349 21564 20170 1407 441 168 94 65 53 27 15 10 5 5 0
+
+Fill, the final report and the GDS followed with the flow of commit 8402982. The flow's final report gave setup
+-77.88 ps at SS (TNS -22.4 ns) and hold -14.28 ps at FF, where global routing had estimated -9.35 ps and -1.05 ps.
+Routing lost about 70 ps on the map update loop, the path family that global routing had left nearest to zero.
+
+A whole ``signoff run`` (signoff 1.6d, 8 cores, ``--record``, 66 minutes) judged the final database with the
+configuration of main at eed6795, which differs from 8402982 only in the grid script, the bench and the pending
+list. 23 checks passed, and ``lock`` read not applicable because the run's worktree sat outside the project's
+folder, so that check was not made. Open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - r07 (55d950b)
+     - r10 (8402982)
+   * - setup, SS
+     - -251 ps, 2,074 endpoints
+     - -77.9 ps, 756 endpoints (22.9 ns in all)
+   * - setup, TT and FF
+     - +81 ps, +158 ps
+     - pass
+   * - hold, FF
+     - -45 ps, 259 endpoints
+     - -12.8 ps, 73 endpoints
+   * - hold, TT and SS
+     - -23 ps, -8 ps
+     - pass
+   * - port skew (limit 58.8 ps)
+     - 75 ps at SS
+     - 66, 69 and 68 ps at SS, TT and FF
+   * - clock slew at TT (limit 60 ps)
+     - 172 ps, 159 pins
+     - 150 ps, 39 pins
+   * - slew over 320 ps at SS
+     - 155 pins, up to 464 ps
+     - 131 pins, up to 369 ps
+   * - IR drop, VDD and VSS
+     - 2.75%, 3.23%
+     - 2.58%, 3.06%
+   * - power at TT
+     - 126.1 mW
+     - 125.6 mW
+
+The worst setup path runs from ``align.group_src_index[1]`` into ``int_map.entry[11].speculative[3]``, the map
+update loop. Hold at FF is left because nothing repairs it after routing; the five paths the report shows end on
+scan-in pins of S1 and retire registers. Port skew and clock slew come from one leaf of retire record registers
+(``retire.record_dst_index[9]``, 150 ps of clock slew at TT, 66 ps later than the port registers' mean at SS).
+The slew misses end at ``align.group_disp``, the end of the window select's long wires, which commit c38fa78
+moved to S2. The drop is at the east column's register file ``ckpt.word[6]``, with the grid before dae84fc.
+
+The project's scripts on the final database: ``scan_shift.py`` passes (chains 0 to 5 of 956 flops, 6 of 951, 7 of
+33), ``clock_report.py`` passes (registers 539 to 666 ps at SS, skew 126; register files 602 to 651 ps),
+``slvt_share.py`` gives 12.1% of 108,454 cells, and ``check_floorplan.py`` passes every check.
 
 r11: power grid trials
 ======================

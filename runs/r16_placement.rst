@@ -71,6 +71,22 @@ S1 register at y 212 um and the free lists at y 88 to 125 um, where r10 had the 
 the maps at y 288 um. The free lists' lane tags and the S1 register both feed the map update, so the loop now
 spans about 200 um of the strip.
 
+Clock tree
+==========
+
+The clock stage of main (register files on buffers of their own, the constraints read again against the tree)
+took 1 hour 16 minutes at 4 threads, 54 minutes of it in repair. Before repair setup was -321 ps and hold -89 ps
+(r10: -218 ps and -137 ps). After it::
+
+   final |  22 removed | 1405 resized | 154 inserted | 8 cloned | WNS -89.963 | 19 endpoints | align.entry[1].gate.gate/ENA
+   [INFO RSZ-0032] Inserted 3139 hold buffers.
+   worst slack max -90.82
+   worst slack min 14.55
+
+The worst endpoints are now the queue-entry clock-gate enables, which take ``dec_uop_valid`` after its 470 ps
+input delay and are checked against a gated clock that runs ahead of the registers. r10 had -61 ps with 43
+endpoints and 4,894 hold buffers here.
+
 Not done: the placement target of -59 ps is still missed. The next steps are a write stage for the history record
 after S2, which takes the macro's write data off the rename path, and a placement guide that keeps the map tables,
 the free lists and the dependence logic in one band of the strip. Neither was tried here.

@@ -15,74 +15,59 @@ The picture of the placed design of run r05 is `doc/layout_place.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL froze at commit 55d950b (95,420 synthesized cells with the 16 macros,
-12,284 um2 of placed standard cells, die 96.336 x 371.52 um, core 2.16 to 94.176 x 2.16 to 369.36 um at 47%
-utilization), and its first full pass is run r07 with the flow of commit 1f33059, judged by a whole `signoff` run
-in both modes at SS, TT and FF. The RTL changed after the freeze for the queue acceptance rule and the register-port
-reset of the second review, and for the timing fixes of 6ccc2c2, each with its reason in the commit message. That
-RTL (commit 8402982) has been through the clock tree and global routing (run r10), within 10 ps of setup and 2 ps
-of hold, but not through detailed routing. Every figure names its run (see `runs/`) and commit.
+The design is **not signed off**. The best routed database is run r10: the RTL of commit 8402982 (94,529
+synthesized cells with the 16 macros, die 96.336 x 371.52 um, core at 47% utilization), placed, clocked and routed
+with the flow of that commit, and judged by a whole `signoff` run in both modes at SS, TT and FF with the
+configuration of eed6795. Since then the RTL has changed for timing (commit a5504bb, placed as run r16 and clocked,
+not yet routed) and the grid has changed (dae84fc, not yet routed). Every figure names its run (see `runs/`) and
+commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | open in ir, slack, clocks and electrical (below); 24 checks passed, and the run wrote `runs/signoff.csv` | r07, 55d950b, configuration of 1f33059 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (frozen RTL); -132 ps, TNS -8.88 ns (r10); -109 ps, TNS -16.86 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982; r16, a5504bb |
-| clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (10 endpoints), hold +14 ps at FF with 4,094 hold buffers (frozen RTL); setup -61 ps, hold +14 ps with 4,894 hold buffers (current RTL); placement parasitics | r07, 55d950b; r10, 8402982 |
-| clock, global route | as above | setup -9.35 ps, TNS -24.7 ps at SS, hold -1.05 ps at FF, no slew violation, 0 overflow at 41.4% (current RTL, repair at global route) | r10, 8402982 |
-| clock, routed | as above | signoff: setup -251 ps at SS (2,074 endpoints), +81 ps at TT, +158 ps at FF; hold -45 ps at FF (259 endpoints), -23 ps at TT, -8 ps at SS; **missed** | r07, 55d950b |
-| clock tree | skew and slew per signoff, skew and insertion reported per corner | current RTL after the tree, placement parasitics: registers 478 to 619 ps at SS (skew 141), 342 to 453 at TT, 264 to 362 at FF, register files 579 to 622 at SS (r10, 8402982); frozen RTL routed, signoff: port skew 75 ps at SS against 58.8, clock slew 172 ps at TT against 60; `scripts/clock_report.py` on the final database: registers 488 to 660 ps at SS (skew 171), 341 to 490 at TT, 257 to 391 at FF; register files 592 to 656 at SS; **missed** | r07, 55d950b |
-| slew | 320 ps | signoff: 155 pins over at SS, up to 464 ps; **missed** | r07, 55d950b |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: 2.75% on VDD, 3.23% on VSS, with each register file at 5.7 to 6.1 mW (see below); **missed** | r07, 55d950b |
-| power | from the bench's workload | 126.1 mW at TT, of which 93.7 mW in the register files | r07, 55d950b |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: 0 routing violations, no open or short, 1.305 m of wire; DRC passed (76 of 380 windows); LVS passed as a trace of metal and vias | r07, 55d950b |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, 187264d |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, 187264d |
-| cells | about 50,000 | 95,420 at NUM_PREGS 256 (frozen RTL), 94,529 (r10), 95,561 (current RTL) | r07, 55d950b; r10, 8402982; r16, a5504bb |
-| utilization | 47% at the floorplan | 46.9% at the floorplan, 48.3% placed, 50.5% in the final database | r07, 55d950b |
-| SLVT share | at most 28% of instances | 13.1% of the final database's instances | r07, 55d950b |
+| signoff, whole run | SIGNOFF PASS | open in ir, slack, clocks and electrical (below); 23 checks passed, `lock` not made (the run's worktree sat outside the project's folder); the run wrote `runs/signoff.csv` | r10, 8402982, configuration of eed6795 |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (r07); -132 ps, TNS -8.88 ns (r10); -109 ps, TNS -16.86 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982; r16, a5504bb |
+| clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (43 endpoints), hold +14 ps at FF with 4,894 hold buffers (r10); setup -90 ps (19 endpoints, the queue-entry clock-gate enables), hold +14.6 ps with 3,139 hold buffers (current RTL); placement parasitics | r10, 8402982; r16, a5504bb |
+| clock, global route | as above | setup -9.35 ps, TNS -24.7 ps at SS, hold -1.05 ps at FF, no slew violation, 0 overflow at 41.4% | r10, 8402982 |
+| clock, routed | as above | signoff: setup -77.9 ps at SS (756 endpoints, 22.9 ns), TT and FF pass; hold -12.8 ps at FF (73 endpoints), TT and SS pass; **missed** | r10, 8402982 |
+| clock tree | skew and slew per signoff, skew and insertion reported per corner | signoff: port skew 66, 69 and 68 ps at SS, TT and FF against 58.8, clock slew 150 ps at TT against 60 (39 pins, one leaf of retire registers); `scripts/clock_report.py` on the final database: registers 539 to 666 ps at SS (skew 126), 376 to 497 at TT, 282 to 398 at FF, register files 602 to 651 at SS; **missed** | r10, 8402982 |
+| slew | 320 ps | signoff: 131 pins over at SS, up to 369 ps; **missed** | r10, 8402982 |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: 2.58% on VDD, 3.06% on VSS, grid before dae84fc, each register file at 5.7 to 6.1 mW (see below); **missed** | r10, 8402982 |
+| power | from the bench's workload | 125.6 mW at TT | r10, 8402982 |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.175 m of wire; the router ended with no marker after 15 passes | r10, 8402982 |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, a5504bb |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, a5504bb |
+| cells | about 50,000 | 95,420 at NUM_PREGS 256 (r07), 94,529 (r10), 95,561 (current RTL) | r07, 55d950b; r10, 8402982; r16, a5504bb |
+| utilization | 47% at the floorplan | 49% placed (r10 and r16) | r10, 8402982; r16, a5504bb |
+| SLVT share | at most 28% of instances | 12.1% of the final database's 108,454 instances (r10); 11.4% placed (r16) | r10, 8402982; r16, a5504bb |
 | mutants | 26 of 30, 14 of 20 in control | passes: 27 of 30 and 20 of 20 in control | signoff mutants, a5504bb |
-| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 6ccc2c2 and r07 |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the final database except the reset-synchronizer count, which that RTL predates; chains 0 to 5 of 951, 6 of 946 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the final database | r07, 55d950b |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, a5504bb |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the final database; chains 0 to 5 of 956, 6 of 951 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the final database | r10, 8402982 |
 
-### First full pass
+### Best routed database
 
-Run r07 took the frozen RTL through synthesis, floorplan, scan, placement, the clock tree, and global and detailed
-routing with `make final` at 8 threads. Detailed routing ended with no marker after ten passes (65,907 after the
-first), and the GDS holds every macro and cell. A whole `signoff run` (signoff 1.6d, 4 cores, 78 minutes) judged
-its final database with the configuration of commit 1f33059. Every check ran, and apart from rows of that
-commit's pending list that had nothing left to cover, it missed only these:
+Run r10 was routed at 8 threads in 2 hours 16 minutes and 15 router passes, to no marker. Against r07, the first
+full pass of the frozen RTL (55d950b), the whole signoff run gives (`runs/r10_second_pass.rst`):
 
-- slack: setup -251 ps at SS from a flop whose clock leaf also drives two register files (188 ps of clock slew),
-  and hold at FF, TT and SS, since nothing repaired hold after routing.
-- clocks: port skew 75 ps against 58.8 at SS and clock slew 172 ps against 60 at TT, from the same register-file
-  clock pins on register leaves.
-- electrical: 155 pins over the slew limit at SS on long nets, which the repair at global route would have buffered;
-  it was left out of r07 for time.
-- ir: 2.75% on VDD and 3.23% on VSS at the centre of an east-column register file. signoff adds the locked 1.0 or
-  1.4 mW to each register file's own Liberty power of 4.7 mW, so each draws 5.7 to 6.1 mW where the specification
-  takes 1.0 and 1.4 mW. That limit is listed as pending, and the grid is changed anyway (see below).
-- record: `runs/signoff.csv` is written only by a whole run with `--record`. A second whole run of r07 with it
-  (the pending list of 0c8f5c3 in place of that commit's) gave the same figures and wrote the file.
+- slack: setup at SS -77.9 ps where r07 had -251 ps, in the map update loop from `align.group_src_index`; global
+  routing had estimated -9.35 ps there. Hold at FF -12.8 ps where r07 had -45 ps, since nothing repairs hold after
+  routing yet. TT and FF setup and TT and SS hold pass.
+- clocks: port skew 66 to 69 ps against 58.8, and clock slew 150 ps against 60 at TT, on one leaf of retire
+  record registers. r07 had 75 ps and 172 ps from register files on register leaves, which now have clock
+  buffers of their own.
+- electrical: 131 pins over the slew limit at SS, the worst at `align.group_disp`, whose select moved to S2 in
+  a5504bb.
+- ir: 2.58% on VDD and 3.06% on VSS at an east-column register file, with the old grid. signoff adds the locked
+  1.0 or 1.4 mW to each register file's own Liberty power of 4.7 mW, so each draws 5.7 to 6.1 mW where the
+  specification takes 1.0 and 1.4 mW. That limit is listed as pending, and the grid is changed anyway (dae84fc;
+  run r11 took the flow's own drop estimate from 2.77% to 2.03% on VDD and from 3.27% to 1.96% on VSS).
 
-The project's scripts on the same final database: the scan shift passes on every chain, the clock report passes
-(figures above), the SLVT share is 13.1%, and `scripts/check_floorplan.py` passes every check except the count of
-asynchronous-reset flops, because that RTL predates the register-port reset's synchronizer.
-
-Changes since r07, each judged on a trial or on r10 and not yet by a whole signoff run:
-
-- each register file gets a clock buffer of its own fed from the net above its nearest leaf (8402982);
-- the repair on global-route parasitics is back on (8402982); on r10 it took setup from -88 to -9 ps with no slew
-  violation left;
-- the grid has a VDD and VSS pair on M7 and on M9 over each register-file column (dae84fc; run r11 took the
-  flow's own drop estimate from 2.77% to 2.03% on VDD and from 3.27% to 1.96% on VSS);
-- a repair stage on the routed database (run r14, branch `flow-eco`) was tried on r07's routed block. Hold repair
-  reached +15 ps at FF on the resizer's estimate with 1,547 buffers and setup went from -251 to -214 ps, but the
-  router's first pass over the 6,955 touched nets reported 2.4 million violations at 30% and was stopped. The
-  stage is not in the flow, and hold after routing is still open.
+The project's scripts on the same final database pass: scan shift, clock report, SLVT share and
+`scripts/check_floorplan.py`. A repair stage on the routed database (run r14, branch `flow-eco`) was tried on
+r07's routed block and stopped when the router's first pass reported 2.4 million violations; it is not in the flow.
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The routed layout of run r07, drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
+The routed layout of run r10, drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
 half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
