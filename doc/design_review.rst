@@ -80,7 +80,8 @@ result with ``NUM_PREGS`` at 256.
      - open: the delta loop meets with +74 ps at SS at placement in run r07 (+70 ps in r05), but signoff's worst
        routed path in r07 is the queue head into the window select (``align.head_row`` to
        ``align.group_src_index``, -251 ps), launched from a clock leaf that also drove two register files. The
-       register files have clock buffers of their own since 8402982, which has not been routed yet
+       register files have clock buffers of their own since 8402982, and signoff on its routed run r10 gives
+       -77.9 ps, with the worst path in the map update loop rather than the delta loop
    * - R8
      - medium
      - With a two-flop synchronous reset synchronizer, ``dec_ready`` stays high for up to three cycles after
@@ -125,7 +126,7 @@ result with ``NUM_PREGS`` at 256.
        estimates.
      - placed, clock-tree and routed timing at SS, runs r07 and r10
      - open: with the scan flops placed, setup WNS at SS is -65 ps against -59 ps at placement and -61 ps after
-       the clock tree in run r07, and signoff gives -251 ps on its routed database; RTL 8402982 places at
+       the clock tree in run r07, and signoff gives -251 ps on its routed database (-77.9 ps for run r10); RTL 8402982 places at
        -132 ps and reaches -61 ps after the tree (run r10), and the current RTL places at -109 ps (run r16)
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
