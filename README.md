@@ -81,7 +81,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   been tried.
 - The clock gates sit on a short tree of their own, about 100 to 300 ps ahead of the registers behind them, and
   on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
-  input delay. Splitting the gates by location (run r12) made setup worse and was not taken.
+  input delay. Splitting the gates by location (run r12) made setup worse and was not taken. After r16's clock
+  tree these enables are the worst endpoints (-90 ps, 19 endpoints).
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 90 minutes in CI on commit 84ae8fc, against an aim of 20; placement is most of it.
