@@ -163,15 +163,15 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not recorded
    * - r16
      - a5504bb
-     - clock tree
+     - global routing
      - 256
      - 95,561
-     - -109 placed, -91 after the tree
-     - -16.86 placed
-     - +14.6 ps at FF after the tree, 3,139 hold buffers
-     - not recorded
+     - -109 placed, -91 after the tree, -93 at global route (19 clock-gate enables)
+     - -16.86 placed, -2.93 at global route
+     - +14.6 ps at FF after the tree, 3,139 hold buffers, 57 more at global route
+     - none (46.5%)
      - not routed
-     - 16,674 (placed)
+     - 16,674 (placed), 17,431 (global route)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.

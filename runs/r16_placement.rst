@@ -87,6 +87,28 @@ The worst endpoints are now the queue-entry clock-gate enables, which take ``dec
 input delay and are checked against a gated clock that runs ahead of the registers. r10 had -61 ps with 43
 endpoints and 4,894 hold buffers here.
 
+Global routing
+==============
+
+Global routing at 6 threads, with the repair on global-route parasitics, took 1 hour 5 minutes. It found no
+overflow at 46.5% of the resources (M3 67.7%, M5 60.7%; r10: 41.4%). Setup repair left 19 endpoints, and hold
+repair needed 57 buffers::
+
+   final |  28 removed | 749 resized | 179 inserted | 7 cloned | WNS -92.615 | 19 endpoints | align.entry[13].gate.gate/ENA
+   global route report_wns        wns max -93.44
+   global route report_tns        tns max -2933.69
+   max slew violation count 0
+   Design area 17431 um^2 51% utilization.
+
+Every endpoint left is a queue-entry clock gate. Its enable comes from ``dec_uop_valid`` 470 ps after the mean
+register clock, and only about 400 ps of logic follows, but the gate's own clock pin is reached at 309 ps where
+the registers behind it, like the port registers around them, are clocked near the mean of 588 ps. The tree
+builder put the gates right below a leaf and the balancing delay below them, so the enable loses about 280 ps to
+the gate's early clock. Repair cannot change that, which is why the figure stayed at -93 ps from the clock tree on.
+The database was not taken to detailed routing. The cure is either an enable that comes from flops only (the
+entries the tail can reach this cycle, with the pins choosing each entry's data through a hold mux), or a tree
+whose delay for these gates stands above them rather than below.
+
 Not done: the placement target of -59 ps is still missed. The next steps are a write stage for the history record
 after S2, which takes the macro's write data off the rename path, and a placement guide that keeps the map tables,
 the free lists and the dependence logic in one band of the strip. Neither was tried here.

@@ -27,7 +27,7 @@ commit.
 | signoff, whole run | SIGNOFF PASS | open in ir, slack, clocks and electrical (below); 23 checks passed, `lock` not made (the run's worktree sat outside the project's folder); the run wrote `runs/signoff.csv` | r10, 8402982, configuration of eed6795 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (r07); -132 ps, TNS -8.88 ns (r10); -109 ps, TNS -16.86 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982; r16, a5504bb |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (43 endpoints), hold +14 ps at FF with 4,894 hold buffers (r10); setup -90 ps (19 endpoints, the queue-entry clock-gate enables), hold +14.6 ps with 3,139 hold buffers (current RTL); placement parasitics | r10, 8402982; r16, a5504bb |
-| clock, global route | as above | setup -9.35 ps, TNS -24.7 ps at SS, hold -1.05 ps at FF, no slew violation, 0 overflow at 41.4% | r10, 8402982 |
+| clock, global route | as above | setup -9.35 ps, TNS -24.7 ps at SS, hold -1.05 ps at FF, no slew violation, 0 overflow at 41.4% (r10); setup -93.4 ps, TNS -2.93 ns, all 19 endpoints queue-entry clock-gate enables, no slew violation, 0 overflow at 46.5% (current RTL) | r10, 8402982; r16, a5504bb |
 | clock, routed | as above | signoff: setup -77.9 ps at SS (756 endpoints, 22.9 ns), TT and FF pass; hold -12.8 ps at FF (73 endpoints), TT and SS pass; **missed** | r10, 8402982 |
 | clock tree | skew and slew per signoff, skew and insertion reported per corner | signoff: port skew 66, 69 and 68 ps at SS, TT and FF against 58.8, clock slew 150 ps at TT against 60 (39 pins, one leaf of retire registers); `scripts/clock_report.py` on the final database: registers 539 to 666 ps at SS (skew 126), 376 to 497 at TT, 282 to 398 at FF, register files 602 to 651 at SS; **missed** | r10, 8402982 |
 | slew | 320 ps | signoff: 131 pins over at SS, up to 369 ps; **missed** | r10, 8402982 |
@@ -82,7 +82,10 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The clock gates sit on a short tree of their own, about 100 to 300 ps ahead of the registers behind them, and
   on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
   input delay. Splitting the gates by location (run r12) made setup worse and was not taken. After r16's clock
-  tree these enables are the worst endpoints (-90 ps, 19 endpoints).
+  tree and global routing these enables are the only endpoints left (-93 ps, 19 endpoints). The gate's clock pin
+  is reached at 309 ps against a register mean of 588 ps, because the tree builder puts the balancing delay below
+  the gates. An enable from flops only (the entries the tail can reach, the pins choosing the data through a hold
+  mux) or a tree with that delay above the gates is the next step (`runs/r16_placement.rst`).
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 90 minutes in CI on commit 84ae8fc, against an aim of 20; placement is most of it.
