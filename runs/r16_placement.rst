@@ -101,10 +101,9 @@ repair needed 57 buffers::
    Design area 17431 um^2 51% utilization.
 
 Every endpoint left is a queue-entry clock gate. Its enable comes from ``dec_uop_valid`` 470 ps after the mean
-register clock, and only about 400 ps of logic follows, but the gate's own clock pin is reached at 309 ps where
-the registers behind it, like the port registers around them, are clocked near the mean of 588 ps. The tree
-builder put the gates right below a leaf and the balancing delay below them, so the enable loses about 280 ps to
-the gate's early clock. Repair cannot change that, which is why the figure stayed at -93 ps from the clock tree on.
+register clock, and only about 400 ps of logic follows, but the gate's own clock pin is reached at 309 ps (late-derated capture edge) where
+the registers behind it are clocked at about 525 ps and the mean is 588 ps. The tree builder put the gates right
+below a leaf and about 140 ps of buffers below them, so the enable loses over 200 ps to the gate's early clock. Repair cannot change that, which is why the figure stayed at -93 ps from the clock tree on.
 The database was not taken to detailed routing. The cure is either an enable that comes from flops only (the
 entries the tail can reach this cycle, with the pins choosing each entry's data through a hold mux), or a tree
 whose delay for these gates stands above them rather than below.

@@ -83,8 +83,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
   input delay. Splitting the gates by location (run r12) made setup worse and was not taken. After r16's clock
   tree and global routing these enables are the only endpoints left (-93 ps, 19 endpoints). The gate's clock pin
-  is reached at 309 ps against a register mean of 588 ps, because the tree builder puts the balancing delay below
-  the gates. An enable from flops only (the entries the tail can reach, the pins choosing the data through a hold
+  is reached at 309 ps, while the registers behind it are clocked at about 525 ps and the mean is 588 ps, because
+  the tree builder puts the balancing delay below the gates. An enable from flops only (the entries the tail can reach, the pins choosing the data through a hold
   mux) or a tree with that delay above the gates is the next step (`runs/r16_placement.rst`).
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
