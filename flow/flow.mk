@@ -75,11 +75,17 @@ flow_cts_run = $(flow_orfs) do-cts
 flow_route_inputs = $(flow_stamps)/cts.key $(flow_dir)/route.mk
 flow_route_run = $(flow_orfs) do-route
 
+# repair on the extracted routed block
+# The routed input stays as 5_3_fillcell.odb, and the repaired block replaces 5_route.odb for the final stage.
+flow_eco_inputs = $(flow_stamps)/route.key $(flow_dir)/eco.tcl
+flow_eco_run = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	cp $(flow_results)/5_4_eco.odb $(flow_results)/5_route.odb
+
 # fill, final views and GDS
-flow_final_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, final.mk layer_rc.tcl)
+flow_final_inputs = $(flow_stamps)/eco.key $(addprefix $(flow_dir)/, final.mk layer_rc.tcl)
 flow_final_run = $(flow_orfs) do-finish; $(flow_orfs) do-gds
 
-.PHONY: flow-setup synth floorplan place cts route final place-targets place-images final-images flow-cases
+.PHONY: flow-setup synth floorplan place cts route eco final place-targets place-images final-images flow-cases
 
 flow-setup: $(FLOW_WORK)/setup.mk
 
@@ -100,7 +106,10 @@ cts: place
 route: cts
 	$(call flow_stage,route,$(flow_route_inputs),$(flow_route_run),$(flow_results)/5_route.odb)
 
-final: route
+eco: route
+	$(call flow_stage,eco,$(flow_eco_inputs),$(flow_eco_run),$(flow_results)/5_4_eco.odb)
+
+final: eco
 	$(call flow_stage,final,$(flow_final_inputs),$(flow_final_run),$(flow_results)/6_final.gds)
 
 # floorplan, scan and Vt targets on the placed block
