@@ -2,42 +2,40 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
 set block [ord::get_db_block]
-set setup_corner slow
-set hold_corner fast
 
-# Both corners get the one extraction, because the platform has a single set of rules.
-define_process_corner -ext_model_index 0 X
-proc extract_and_report {stem} {
-  global setup_corner hold_corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+# routing shapes of a master, which its Vt flavours share
+set footprints [dict create]
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {[dict exists $footprints $name]} {
+    return [dict get $footprints $name]
   }
-
-  # The timer keeps its own copy, and the database is written without extracted values.
-  foreach net [[ord::get_db_block] getNets] {
-    $net destroyParasitics
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
   }
-
-  report_checks -path_delay max -scenes $setup_corner -fields {slew capacitance fanout} \
-    > $::env(REPORTS_DIR)/$stem.rpt
-  report_checks -path_delay min -scenes $hold_corner -fields {slew capacitance fanout} \
-    >> $::env(REPORTS_DIR)/$stem.rpt
-  # sta::max_fanout_violation_count crashes on this database (signal 11), so fanout is left out.
-  puts [format "%s: setup %s wns %.2f tns %.2f, hold %s wns %.2f tns %.2f, slew %d cap %d" \
-    $stem $setup_corner \
-    [sta::worst_slack -max -corner $setup_corner] \
-    [sta::total_negative_slack -max -corner $setup_corner] \
-    $hold_corner \
-    [sta::worst_slack -min -corner $hold_corner] \
-    [sta::total_negative_slack -min -corner $hold_corner] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list {} [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict set footprints $name [lsort $shapes]
+  return [dict get $footprints $name]
 }
 
-# pins, masters and places on every signal net, to find the nets the repair touched
+proc place {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]
+}
+
+# cells and pins of each signal net
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -47,8 +45,7 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [place $inst]]
     }
     foreach bterm [$net getBTerms] {
       lappend terms [$bterm getName]
@@ -58,105 +55,119 @@ proc net_pins {block} {
   return $pins
 }
 
-# timing before
-log_cmd extract_and_report 5_4_eco_before
+# parasitics
+# Extraction rewrites the wires in an order that the router then reads as open pins, so the routed block is
+# extracted in a session of its own (extract.tcl) and only the SPEF is read here. Nets that the repair changes
+# get placement estimates: with global-route estimates the resizer routes the nets of every swapped cell again
+# and removes their wires.
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+log_cmd estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # repair
-remove_fillers
 set before [net_pins $block]
+set places [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
+  dict set places [$inst getName] [place $inst]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-log_cmd global_route -start_incremental
 repair_design_helper
-repair_timing_helper -hold
 # Setup repair follows the worst endpoint only, without the last pass over the other endpoints.
 # On the 2,009 failing endpoints of r07 either took more than 3 s a move, hours in all.
 repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
+# Hold is repaired last, so that faster cells from the setup repair are covered.
+repair_timing_helper -hold
 
-# Cells that kept their master are locked, so that only new and resized cells move.
+# Cells with their old place and routing shapes are locked, so that only new and resized cells move. A Vt swap
+# keeps the shapes and stays put.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
+set free 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $places $name] && [dict get $places $name] eq [place $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    incr free
   }
 }
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $places]}] new cells, $free cells to legalize"
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# wires of touched nets
+# wires of changed nets
 set after [net_pins $block]
-set touched 0
+set changed 0
+set held {}
 dict for {name terms} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
     continue
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$wire eq "NULL"} {
+    continue
   }
-  incr touched
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      lappend held $net $wire
+      break
+    }
+  }
 }
-puts "eco: $touched nets to route again"
+puts "eco: $changed of [dict size $after] nets changed"
+
+# Global routing removes the wire of every net it routes again, and a Vt swap marks each net of the cell. Nets
+# with unchanged pins on a swapped cell keep their wire and guides by being detached while it runs.
+set guides {}
+foreach {net wire} $held {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $wire detach
+}
 log_cmd global_route -end_incremental
+foreach {net wire} $held {
+  $net clearGuides
+}
+foreach record $guides {
+  lassign $record net layer via_layer x_min y_min x_max y_max congested jumper term
+  set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+foreach {net wire} $held {
+  $wire attach $net
+}
 
-# detailed routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can stop on a pin without access point on a net that was not touched (DRT-1231).
-# The wire of that net is removed and routing starts again.
-proc route_eco {block route_args} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {log_cmd detailed_route {*}$route_args} message]} {
-      return
-    }
-    if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
-      error $message
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: no access point on $inst_name/$pin_name, routing [$net getName] again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# nets for the router
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
   }
 }
-route_eco $block $route_args
+puts "eco: [expr {[llength $held] / 2}] nets on swapped cells kept, $open nets to route"
 
-if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
-    repair_antennas
-    route_eco $block $route_args
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  error "eco: the router left $violations violations, see 5_4_eco_drc.rpt"
-}
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-# fill
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-# timing after
-log_cmd extract_and_report 5_4_eco
-file delete $::env(RESULTS_DIR)/5_4_eco_before.spef
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb

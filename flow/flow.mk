@@ -77,8 +77,15 @@ flow_route_run = $(flow_orfs) do-route
 
 # repair on the extracted routed block
 # The routed input stays as 5_3_fillcell.odb, and the repaired block replaces 5_route.odb for the final stage.
-flow_eco_inputs = $(flow_stamps)/route.key $(flow_dir)/eco.tcl
-flow_eco_run = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+# Extraction and routing run in sessions of their own: extraction rewrites the wires, and the router needs the
+# memory that timing holds.
+flow_eco_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, extract.tcl eco.tcl eco_route.tcl)
+flow_extract = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/extract.tcl
+flow_eco_run = $(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_before FLOW_EXTRACT_DB=5_3_fillcell.odb \
+	  FLOW_EXTRACT_STEM=5_4_eco_before; \
+	$(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair; \
+	$(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
+	$(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_after FLOW_EXTRACT_DB=5_4_eco.odb FLOW_EXTRACT_STEM=5_4_eco; \
 	cp $(flow_results)/5_4_eco.odb $(flow_results)/5_route.odb
 
 # fill, final views and GDS

@@ -1,0 +1,75 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_repair.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# wires kept from the routed block
+proc wire_lengths {block} {
+  set lengths [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set lengths [$net getName] [list [$wire count] [$wire length]]
+    }
+  }
+  return $lengths
+}
+set kept [wire_lengths $block]
+
+# detailed routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The router can stop on a pin without access point on a net that was not touched (DRT-1231).
+# The wire of that net is removed and routing starts again.
+proc route_eco {block route_args} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: no access point on $inst_name/$pin_name, routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+route_eco $block $route_args
+
+if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
+    repair_antennas
+    route_eco $block $route_args
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: the router left $violations violations, see 5_4_eco_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+set rerouted 0
+dict for {name length} $kept {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [list [$wire count] [$wire length]] ne $length} {
+    incr rerouted
+  }
+}
+puts "eco: the router also changed the wires of $rerouted kept nets"
+
+# fill
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
