@@ -161,6 +161,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not recorded
      - 2,415,480 at 30% of the first pass
      - not recorded
+   * - r15
+     - branch flow-eco2, e47def6, on r07
+     - repair on the routed database, routed again
+     - 256
+     - 95,420
+     - -251 before, -189 routed and extracted
+     - -155 before, -94.9 after
+     - -45 ps at FF before, +10.4 ps after, 1,462 hold buffers
+     - not recorded
+     - 0 router markers after five passes (5,907 after the first)
+     - +0.6% on the resizer's count
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -175,7 +186,8 @@ Run r07 was also judged by two whole ``signoff`` runs, recorded in ``r07_first_f
 ``--record``, wrote ``signoff.csv``, which is signoff's record of the main figures and is committed as written. Runs r10 to r14 are
 recorded in ``r10_second_pass.rst``: r10 is the current RTL through the clock tree, r11 the power grid trials, r12
 the clock gates split by location (not taken), r13 a trial RTL for the pin paths (not merged) and r14 the
-repair on r07's routed database (stopped).
+repair on r07's routed database (stopped). Run r15, the same stage with r14's faults fixed and run again on
+r07's routed database, is recorded in ``r15_eco.rst``.
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
-``r07_first_full_pass.rst``, ``r10_second_pass.rst``.
+``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r15_eco.rst``.

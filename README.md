@@ -75,10 +75,12 @@ Changes since r07, each judged on a trial or on r10 and not yet by a whole signo
   violation left;
 - the grid has a VDD and VSS pair on M7 and on M9 over each register-file column (dae84fc; run r11 took the
   flow's own drop estimate from 2.77% to 2.03% on VDD and from 3.27% to 1.96% on VSS);
-- a repair stage on the routed database (run r14, branch `flow-eco`) was tried on r07's routed block. Hold repair
-  reached +15 ps at FF on the resizer's estimate with 1,547 buffers and setup went from -251 to -214 ps, but the
-  router's first pass over the 6,955 touched nets reported 2.4 million violations at 30% and was stopped. The
-  stage is not in the flow, and hold after routing is still open.
+- a repair stage on the routed database, `make eco` between `make route` and `make final` (run r15, branch
+  `flow-eco2`). On r07's routed block it took hold at FF from -45 to +10 ps with 1,462 hold buffers, setup at SS
+  from -251 to -189 ps (worst endpoint only) and slew misses from 157 to 16 pins, and the router left no
+  violation on the 2,868 nets it routed again after five passes. The stage took 91 minutes at 4 threads and 18 GB.
+  r14's attempt had extracted the block in the session that routed it, and the router read the rewritten wires as
+  open.
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
@@ -120,7 +122,7 @@ Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state run, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan, SLVT and scan shift checks and the bad-input checks |
 | `make bench` | `signoff` lock, design and bench checks |
 | `make place` | synthesis, floorplan and placement in `build/flow/`; a stage reruns only when its inputs' content changes |
-| `make cts`, `make route`, `make final` | the clock tree, routing, and fill, final views and GDS, in `build/flow/` |
+| `make cts`, `make route`, `make eco`, `make final` | the clock tree, routing, the repair of the extracted routed block, and fill, final views and GDS, in `build/flow/` |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the project's own scripts on the final database |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which calls `make ci`.
