@@ -121,7 +121,7 @@ folder, so that check was not made. Open:
      - 125.6 mW
 
 The worst setup path runs from ``align.group_src_index[1]`` into ``int_map.entry[11].speculative[3]``, the map
-update loop. Hold at FF is left because nothing repairs it after routing; the five paths the report shows end on
+update loop. Hold at FF is left because r10 was not put through the repair stage on the routed database (run r15); the five paths the report shows end on
 scan-in pins of S1 and retire registers. Port skew and clock slew come from one leaf of retire record registers
 (``retire.record_dst_index[9]``, 150 ps of clock slew at TT, 66 ps later than the port registers' mean at SS).
 The slew misses end at ``align.group_disp``, the end of the window select's long wires, which commit c38fa78

@@ -1,0 +1,173 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# routing shapes of a master, which its Vt flavours share
+set footprints [dict create]
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {[dict exists $footprints $name]} {
+    return [dict get $footprints $name]
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list {} [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict set footprints $name [lsort $shapes]
+  return [dict get $footprints $name]
+}
+
+proc place {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]
+}
+
+# cells and pins of each signal net
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [place $inst]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# parasitics
+# Extraction rewrites the wires in an order that the router then reads as open pins, so the routed block is
+# extracted in a session of its own (extract.tcl) and only the SPEF is read here. Nets that the repair changes
+# get placement estimates: with global-route estimates the resizer routes the nets of every swapped cell again
+# and removes their wires.
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+log_cmd estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# repair
+set before [net_pins $block]
+set places [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [place $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design_helper
+# Setup repair follows the worst endpoint only, without the last pass over the other endpoints.
+# On the 2,009 failing endpoints of r07 either took more than 3 s a move, hours in all.
+repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
+# Hold is repaired last, so that faster cells from the setup repair are covered.
+repair_timing_helper -hold
+
+# Cells with their old place and routing shapes are locked, so that only new and resized cells move. A Vt swap
+# keeps the shapes and stays put.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+set free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $places $name] && [dict get $places $name] eq [place $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr free
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $places]}] new cells, $free cells to legalize"
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+set after [net_pins $block]
+set changed 0
+set held {}
+dict for {name terms} $after {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+    continue
+  }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      lappend held $net $wire
+      break
+    }
+  }
+}
+puts "eco: $changed of [dict size $after] nets changed"
+
+# Global routing removes the wire of every net it routes again, and a Vt swap marks each net of the cell. Nets
+# with unchanged pins on a swapped cell keep their wire and guides by being detached while it runs.
+set guides {}
+foreach {net wire} $held {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $wire detach
+}
+log_cmd global_route -end_incremental
+foreach {net wire} $held {
+  $net clearGuides
+}
+foreach record $guides {
+  lassign $record net layer via_layer x_min y_min x_max y_max congested jumper term
+  set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+foreach {net wire} $held {
+  $wire attach $net
+}
+
+# nets for the router
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+puts "eco: [expr {[llength $held] / 2}] nets on swapped cells kept, $open nets to route"
+
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb

@@ -49,8 +49,8 @@ Run r10 was routed at 8 threads in 2 hours 16 minutes and 15 router passes, to n
 full pass of the frozen RTL (55d950b), the whole signoff run gives (`runs/r10_second_pass.rst`):
 
 - slack: setup at SS -77.9 ps where r07 had -251 ps, in the map update loop from `align.group_src_index`; global
-  routing had estimated -9.35 ps there. Hold at FF -12.8 ps where r07 had -45 ps, since nothing repairs hold after
-  routing yet. TT and FF setup and TT and SS hold pass.
+  routing had estimated -9.35 ps there. Hold at FF -12.8 ps where r07 had -45 ps, since r10 was not
+  put through the repair stage on the routed database. TT and FF setup and TT and SS hold pass.
 - clocks: port skew 66 to 69 ps against 58.8, and clock slew 150 ps against 60 at TT, on one leaf of retire
   record registers. r07 had 75 ps and 172 ps from register files on register leaves, which now have clock
   buffers of their own.
@@ -62,8 +62,12 @@ full pass of the frozen RTL (55d950b), the whole signoff run gives (`runs/r10_se
   run r11 took the flow's own drop estimate from 2.77% to 2.03% on VDD and from 3.27% to 1.96% on VSS).
 
 The project's scripts on the same final database pass: scan shift, clock report, SLVT share and
-`scripts/check_floorplan.py`. A repair stage on the routed database (run r14, branch `flow-eco`) was tried on
-r07's routed block and stopped when the router's first pass reported 2.4 million violations; it is not in the flow.
+`scripts/check_floorplan.py`. A repair stage on the routed database, `make eco` between `make route` and `make
+final` (run r15), took r07's routed block from -45 to +10 ps of hold at FF with 1,462 hold buffers, setup at SS
+from -251 to -189 ps (worst endpoint only) and slew misses from 157 to 16 pins, and the router left no violation
+on the 2,868 nets it routed again after five passes. The stage took 91 minutes at 4 threads and 18 GB. r14's
+attempt had extracted the block in the session that routed it, and the router read the rewritten wires as open.
+r10 has not been through it, so its hold is still unrepaired after routing.
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
@@ -113,7 +117,7 @@ Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state run, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan, SLVT and scan shift checks and the bad-input checks |
 | `make bench` | `signoff` lock, design and bench checks |
 | `make place` | synthesis, floorplan and placement in `build/flow/`; a stage reruns only when its inputs' content changes |
-| `make cts`, `make route`, `make final` | the clock tree, routing, and fill, final views and GDS, in `build/flow/` |
+| `make cts`, `make route`, `make eco`, `make final` | the clock tree, routing, the repair of the extracted routed block, and fill, final views and GDS, in `build/flow/` |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the project's own scripts on the final database |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which calls `make ci`.
