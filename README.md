@@ -89,7 +89,9 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   tree and global routing these enables are the only endpoints left (-93 ps, 19 endpoints). The gate's clock pin
   is reached at 309 ps, while the registers behind it are clocked at about 525 ps and the mean is 588 ps, because
   the tree builder puts the balancing delay below the gates. An enable from flops only (the entries the tail can reach, the pins choosing the data through a hold
-  mux) or a tree with that delay above the gates is the next step (`runs/r16_placement.rst`).
+  mux) is on branch `rtl-entry-gate` (9fcdfdd: bench, four-state run and mutants pass; about 1,600 more cells in
+  the aligner; not placed and not merged), and a tree with that delay above the gates is the other way
+  (`runs/r16_placement.rst`).
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 90 minutes in CI on commit 84ae8fc, against an aim of 20; placement is most of it.
