@@ -12,9 +12,10 @@ final := $(flow_results)/6_final.odb
 final_spef := $(flow_results)/6_final.spef
 chains := $(FLOW_WORK)/reports/asap7/garda_ren/base/scan_chains.txt
 cases := build/cases
+signoff_out ?= build/signoff/full
 
 .PHONY: bench function mutants coverage xprop early check-floorplan check-slvt check-scan clock-report \
-	check-cases ci signoff
+	check-cases ci signoff correlation correlation-cases
 
 # function
 bench:
@@ -77,16 +78,35 @@ check-cases: place
 	! scripts/clock_report.py $(cases)/clock_open_macro.odb --ideal --work-home $(FLOW_WORK) \
 	    --corners slow --out $(cases)/clock_open_macro > $(cases)/clock_open_macro.log
 	grep "rclk (macros) is reached by no clock" $(cases)/clock_open_macro.log
+	! scripts/stage_margins --work-home tests/cases/stage_margins_far/flow \
+	    --signoff tests/cases/stage_margins_far/signoff > $(cases)/stage_margins_far.log
+	grep "^FAIL global route: WNS 40.00 ps lies 118.00 ps from signoff's -78.00 ps" $(cases)/stage_margins_far.log
 	$(MAKE) flow-cases
+
+# The correlation's bad input needs the routed block and its signoff SPEF, and takes about 5 minutes at
+# 3 threads, so it stays out of CI.
+correlation-cases:
+	@mkdir -p $(cases)
+	! scripts/correlate_rc --work-home $(FLOW_WORK) --spef $(signoff_out)/parasitics/SS.spef \
+	    --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --rc tests/cases/correlate_rc_low_cap.tcl \
+	    --out $(cases)/correlate_low_cap > $(cases)/correlate_low_cap.log
+	grep "^FAIL M3: the estimate is 30.0% below the extraction" $(cases)/correlate_low_cap.log
+	grep "^FAIL slack: " $(cases)/correlate_low_cap.log
 
 ci:
 	scripts/ci.sh
 
 # the routed block: the whole signoff run and the project's own scripts on the final database
 signoff: final
-	signoff run $(config) --out build/signoff/full
+	signoff run $(config) --out $(signoff_out)
 	scripts/scan_shift.py $(final) --record $(chains) --out build/scan_shift_final
 	scripts/clock_report.py $(final) --spef $(final_spef) --work-home $(FLOW_WORK) --out build/clock_report_final
 	scripts/run_xprop.sh
 	openroad -python scripts/slvt_share.py $(final)
 	openroad -python scripts/check_floorplan.py $(final) --floorplan $(floorplanned)
+	$(MAKE) correlation
+
+# pre-route estimates against the signoff run's extraction, and each stage's WNS against signoff's
+correlation:
+	scripts/stage_margins --work-home $(FLOW_WORK) --signoff $(signoff_out)
+	scripts/correlate_rc --work-home $(FLOW_WORK) --spef $(signoff_out)/parasitics/SS.spef

@@ -188,5 +188,7 @@ recorded in ``r10_second_pass.rst``: r10 is the current RTL through the clock tr
 the clock gates split by location (not taken), r13 a trial RTL for the pin paths (not merged) and r14 the
 repair on r07's routed database (stopped).
 
+The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
+
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
-``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r16_placement.rst``.
+``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r16_placement.rst``.

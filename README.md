@@ -41,6 +41,8 @@ commit.
 | SLVT share | at most 28% of instances | 12.1% of the final database's 108,454 instances (r10); 11.4% placed (r16) | r10, 8402982; r16, a5504bb |
 | mutants | 26 of 30, 14 of 20 in control | passes: 27 of 30 and 20 of 20 in control | signoff mutants, a5504bb |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, a5504bb |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: M2 to M7 7.6 to 26.1% under the extraction, 18.5% of the endpoints within 30 ps (estimated WNS -21.9 ps against -77.9 ps); **missed**. The extracted values in `flow/estimate_rc.tcl`, which the flow does not read yet, give 94.4% (`runs/r10_correlation.rst`) | r10, 8402982 |
+| stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement -54 ps from signoff (margin 190), clock tree +16 (190), global route +69 (100); passes, but the margins are the largest distances of r07 and r10, so r10 passes by construction | r10, 8402982 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the final database; chains 0 to 5 of 956, 6 of 951 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the final database | r10, 8402982 |
 
 ### Best routed database
@@ -112,6 +114,7 @@ Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 | `make place` | synthesis, floorplan and placement in `build/flow/`; a stage reruns only when its inputs' content changes |
 | `make cts`, `make route`, `make final` | the clock tree, routing, and fill, final views and GDS, in `build/flow/` |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the project's own scripts on the final database |
+| `make correlation` | the estimate RC against the signoff run's extraction, and each stage's setup WNS against signoff's (`scripts/correlate_rc`, `scripts/stage_margins`) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which calls `make ci`.
 
