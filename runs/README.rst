@@ -200,5 +200,8 @@ the clock gates split by location (not taken), r13 a trial RTL for the pin paths
 repair on r07's routed database (stopped). Run r15, the same stage with r14's faults fixed and run again on
 r07's routed database, is recorded in ``r15_eco.rst``.
 
+The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
+
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
-``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r15_eco.rst``, ``r16_placement.rst``.
+``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
+``r16_placement.rst``.
