@@ -18,8 +18,9 @@ The picture of the placed design of run r05 is `doc/layout_place.png`.
 The design is **not signed off**. The best routed database is run r10: the RTL of commit 8402982 (94,529
 synthesized cells with the 16 macros, die 96.336 x 371.52 um, core at 47% utilization), placed, clocked and routed
 with the flow of that commit, and judged by a whole `signoff` run in both modes at SS, TT and FF with the
-configuration of eed6795. Since then the RTL has changed for timing (commit a5504bb, placed as run r16 and clocked,
-not yet routed) and the grid has changed (dae84fc, not yet routed). Every figure names its run (see `runs/`) and
+configuration of eed6795. Since then the RTL has changed for timing (commit a5504bb, placed, clocked and globally
+routed as run r16, not yet routed), the grid has changed (dae84fc, in r16) and the flow has a repair stage on the
+routed database (`make eco`, run r15 on r07's block). Every figure names its run (see `runs/`) and
 commit.
 
 | target | specification | measured | run, commit |
