@@ -19,7 +19,7 @@ The design is **not signed off**. The best routed database is run r10: the RTL o
 synthesized cells with the 16 macros, die 96.336 x 371.52 um, core at 47% utilization), placed, clocked and routed
 with the flow of that commit, and judged by a whole `signoff` run in both modes at SS, TT and FF with the
 configuration of eed6795. Since then the RTL has changed for timing (commit a5504bb, placed, clocked and globally
-routed as run r16, not yet routed), the grid has changed (dae84fc, in r16) and the flow has a repair stage on the
+routed as run r16, not yet through detailed routing), the grid has changed (dae84fc, in r16) and the flow has a repair stage on the
 routed database (`make eco`, run r15 on r07's block). Every figure names its run (see `runs/`) and
 commit.
 
