@@ -97,7 +97,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   (`runs/r16_placement.rst`).
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
-- `make ci` took 90 minutes in CI on commit 84ae8fc, against an aim of 20; placement is most of it.
+- `make ci` took 99 minutes in CI on commit eed6795 (90 on 84ae8fc), against an aim of 20; placement is most of it.
 - Mutant survivors. Three are argued: the register-port reset synchronizer's second stage on the falling edge (the
   first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification leaves free);
   `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than the table holds
@@ -108,6 +108,13 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   with eight integer tags free where the lanes in turn leave one in every share.
 - The whole mutation check passes on a5504bb (27 of 30, 20 of 20 in control, the three argued survivors above),
   run with `signoff run --only mutants` before that commit landed.
+- The bench never sends a redirect in cycle 1 of an exception's recovery. The in-flight mask (e1a8ccb) was
+  checked there only by a k-induction proof of `ren_history` alone, which is not part of the repository.
+- The repair stage on the routed database left 16 pins over the slew limit on r07, 11 of them on one net that its
+  slew repair did not touch, and signoff has not judged its result. Its stops on router violations and unrouted
+  nets were seen failing on a small block only.
+- The flow's global-route report of r10 read -9.35 ps where a session of its own on the same database, with the
+  same estimate, reads -21.9 ps; the 12.6 ps between them is not traced (`runs/r10_correlation.rst`).
 
 ## Tools
 
