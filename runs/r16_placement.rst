@@ -111,3 +111,6 @@ whose delay for these gates stands above them rather than below.
 Not done: the placement target of -59 ps is still missed. The next steps are a write stage for the history record
 after S2, which takes the macro's write data off the rename path, and a placement guide that keeps the map tables,
 the free lists and the dependence logic in one band of the strip. Neither was tried here.
+
+The placed layout, drawn by ``flow/image.tcl`` from ``3_place.odb`` and scaled to half size, is
+``doc/layout_place.png``.

@@ -11,7 +11,7 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 
 The picture shows run r07 (commit 55d950b) after the clock tree: two macro columns, checkpoints above history, with
 the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving south.
-The picture of the placed design of run r05 is `doc/layout_place.png`.
+The placed design of the current RTL (run r16, commit a5504bb) is `doc/layout_place.png`, drawn the same way.
 
 ## Status
 
