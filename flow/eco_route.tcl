@@ -23,20 +23,35 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router can stop on a pin without access point on a net that was not touched (DRT-1231).
-# The wire of that net is removed and routing starts again.
+# The router can stop on a pin without access point on a net that was not touched (DRT-1231). The error's text
+# names the pin only in the log, so the router's output is kept; the wires of every net on that pin's cell are
+# removed and routing starts again.
 proc route_eco {block route_args} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
+    if {$attempt == 6
+        || (![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]
+            && ![regexp {No access point for (\S+)/([^/\s]+)} $output -> inst_name pin_name])} {
       error $message
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: no access point on $inst_name/$pin_name, routing [$net getName] again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $inst_name for the pin without access point"
+    }
+    puts "eco: no access point on $inst_name/$pin_name, routing the nets of [$inst getName] again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }
