@@ -132,6 +132,11 @@ module garda_ren #(
 
     wire [24*TAG_W-1:0]  int_read_tag;
     wire [24*TAG_W-1:0]  vec_read_tag;
+    wire [23:0]          int_read_parity;
+    wire [23:0]          vec_read_parity;
+    wire [6*TAG_W-1:0]   lane_tag;
+    wire [5:0]           source_bypass_valid;
+    wire [6*TAG_W-1:0]   source_bypass_tag;
     wire [32*TAG_W-1:0]  int_map_state;
     wire [32*TAG_W-1:0]  vec_map_state;
     wire [TAG_W-1:0]     int_readback_tag;
@@ -346,11 +351,15 @@ module garda_ren #(
         .scan_en            (scan_en),
         .read_index         (group_read_index),
         .read_tag           (int_read_tag),
+        .read_parity        (int_read_parity),
         .map_state          (int_map_state),
         .write_enable       (group_advance),
         .write_valid        (group_dst_valid & ~group_dst_file),
         .write_index        (group_dst_index),
-        .write_tag          (new_tag),
+        .write_elim         (group_elim),
+        .write_bypass_valid (source_bypass_valid),
+        .write_bypass_tag   (source_bypass_tag),
+        .write_lane_tag     (lane_tag),
         .restore_valid      (restore_valid),
         .restore_committed  (restore_committed),
         .restore_base       (read_map_int),
@@ -373,11 +382,15 @@ module garda_ren #(
         .scan_en            (scan_en),
         .read_index         (group_read_index),
         .read_tag           (vec_read_tag),
+        .read_parity        (vec_read_parity),
         .map_state          (vec_map_state),
         .write_enable       (group_advance),
         .write_valid        (group_dst_valid & group_dst_file),
         .write_index        (group_dst_index),
-        .write_tag          (new_tag),
+        .write_elim         (group_elim),
+        .write_bypass_valid (source_bypass_valid),
+        .write_bypass_tag   (source_bypass_tag),
+        .write_lane_tag     (lane_tag),
         .restore_valid      (restore_valid),
         .restore_committed  (restore_committed),
         .restore_base       (read_map_vec),
@@ -474,6 +487,8 @@ module garda_ren #(
         .read_index      (group_read_index),
         .int_read_tag    (int_read_tag),
         .vec_read_tag    (vec_read_tag),
+        .int_read_parity (int_read_parity),
+        .vec_read_parity (vec_read_parity),
         .int_ready_tag   (int_ready_tag),
         .vec_ready_tag   (vec_ready_tag),
         .src_tag         (src_tag),
@@ -481,6 +496,9 @@ module garda_ren #(
         .new_tag         (new_tag),
         .old_parity      (old_parity),
         .new_parity      (new_parity),
+        .lane_tag        (lane_tag),
+        .source_bypass_valid (source_bypass_valid),
+        .source_bypass_tag   (source_bypass_tag),
         .lanes_int       (group_lanes_int),
         .lanes_vec       (group_lanes_vec)
     );

@@ -20,6 +20,8 @@ module ren_depend #(
     output wire [119:0]          read_index,
     input  wire [24*TAG_W-1:0]   int_read_tag,
     input  wire [24*TAG_W-1:0]   vec_read_tag,
+    input  wire [23:0]           int_read_parity,
+    input  wire [23:0]           vec_read_parity,
     input  wire [6*TAG_W-1:0]    int_ready_tag,
     input  wire [6*TAG_W-1:0]    vec_ready_tag,
 
@@ -28,6 +30,9 @@ module ren_depend #(
     output wire [6*TAG_W-1:0]    new_tag,
     output wire [5:0]            old_parity,
     output wire [5:0]            new_parity,
+    output wire [6*TAG_W-1:0]    lane_tag,
+    output wire [5:0]            source_bypass_valid,
+    output wire [6*TAG_W-1:0]    source_bypass_tag,
     output wire [2:0]            lanes_int,
     output wire [2:0]            lanes_vec
 );
@@ -37,7 +42,6 @@ module ren_depend #(
     wire [23:0]          read_file;
     wire [143:0]         writer;
     wire [23:0]          writer_any;
-    wire [6*TAG_W-1:0]   lane_tag;
     wire [5:0]           lane_parity;
     wire [5:0]           int_ready_parity;
     wire [5:0]           vec_ready_parity;
@@ -130,6 +134,7 @@ module ren_depend #(
 
                 wire [5:0]       hit;
                 wire [TAG_W-1:0] mapped;
+                wire             mapped_parity;
                 wire [TAG_W-1:0] bypass;
 
                 if (r < 3) begin : source
@@ -158,13 +163,20 @@ module ren_depend #(
                 assign mapped = read_file[P] ? vec_read_tag[P*TAG_W +: TAG_W] : int_read_tag[P*TAG_W +: TAG_W];
                 // the writer is of the read's file, so its lane tag is the one to pass on
                 assign bypass = pick(writer[P*6 +: 6], lane_tag);
+                assign mapped_parity = read_file[P] ? vec_read_parity[P] : int_read_parity[P];
                 assign base_tag[P*TAG_W +: TAG_W] = writer_any[P] ? bypass : mapped;
 
                 // only source 0 and the old destination reach the history record
                 if (r == 0 || r == 3) begin : parity
-                    assign base_parity[P] = writer_any[P] ? |(writer[P*6 +: 6] & lane_parity) : ^mapped;
+                    assign base_parity[P] = writer_any[P] ? |(writer[P*6 +: 6] & lane_parity) : mapped_parity;
                 end else begin : no_parity
                     assign base_parity[P] = 1'b0;
+                end
+
+                // the maps choose their own write tags from source 0's read and this bypass
+                if (r == 0) begin : source_bypass
+                    assign source_bypass_valid[i] = writer_any[P];
+                    assign source_bypass_tag[i*TAG_W +: TAG_W] = bypass;
                 end
             end
         end

@@ -8,12 +8,18 @@ module ren_map #(
 
     input  wire [24*5-1:0]       read_index,
     output wire [24*TAG_W-1:0]   read_tag,
+    output wire [23:0]           read_parity,
     output wire [32*TAG_W-1:0]   map_state,
 
+    // the write tag of each slot is chosen here, from this map's own read of the slot's source 0, so the map
+    // loop (read, bypass, eliminated-move select, write) does not leave the map's cells
     input  wire                  write_enable,
     input  wire [5:0]            write_valid,
     input  wire [29:0]           write_index,
-    input  wire [6*TAG_W-1:0]    write_tag,
+    input  wire [5:0]            write_elim,
+    input  wire [5:0]            write_bypass_valid,
+    input  wire [6*TAG_W-1:0]    write_bypass_tag,
+    input  wire [6*TAG_W-1:0]    write_lane_tag,
 
     input  wire                  restore_valid,
     input  wire                  restore_committed,
@@ -32,6 +38,8 @@ module ren_map #(
 );
 
     wire [32*TAG_W-1:0] committed_state;
+    wire [31:0]         entry_parity;
+    wire [6*TAG_W-1:0]  write_tag;
     wire [5:0]          lane_valid;
     wire [29:0]         lane_index;
     wire [6*TAG_W-1:0]  lane_tag;
@@ -43,6 +51,20 @@ module ren_map #(
     always @(posedge clock) begin
         reset_load <= ~reset_n;
     end
+
+    // an eliminated move of this file has its source 0 in this file too, so its tag is this map's read of
+    // source 0 (read port 4 * slot) unless an earlier slot of the group writes that register
+    genvar s;
+
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : write_select
+            wire [TAG_W-1:0] source_tag;
+
+            assign source_tag = write_bypass_valid[s] ? write_bypass_tag[s*TAG_W +: TAG_W]
+                                                      : read_tag[(4*s)*TAG_W +: TAG_W];
+            assign write_tag[s*TAG_W +: TAG_W] = write_elim[s] ? source_tag : write_lane_tag[s*TAG_W +: TAG_W];
+        end
+    endgenerate
 
     // the restore overlay shares the slot write lanes, which are idle in a recovery cycle
     // the slot lanes carry the group's destinations and the late write enable only gates the entry update
@@ -127,16 +149,21 @@ module ren_map #(
             end
 
             assign map_state[e*TAG_W +: TAG_W] = speculative;
+            assign entry_parity[e] = ^speculative;
             assign committed_state[e*TAG_W +: TAG_W] = committed;
         end
     endgenerate
 
     // source and old destination reads, a decoded select into an and-or tree
+    // each entry's parity is formed from its flops while the select decodes and is read beside the tag, so no
+    // parity tree follows the read
     generate
         for (p = 0; p < 24; p = p + 1) begin : read_port
             wire [31:0]         select;
             wire [32*TAG_W-1:0] masked;
             genvar              n;
+
+            assign read_parity[p] = |(select & entry_parity);
 
             for (n = 0; n < 32; n = n + 1) begin : term
                 assign select[n] = read_index[p*5 +: 5] == n;
