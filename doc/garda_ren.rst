@@ -114,9 +114,10 @@ shown for 8-bit tags. With 9-bit tags the fields above the new tag move up.
 
 A record written correctly has even parity over all 64 bits, so a single flipped bit anywhere in it is counted when
 the record is read. The tags and deltas are the last fields to settle in S2. Each is stored with its own parity
-bit, which is formed from the ready tags, the map reads and the delta sums and taken through the same selects as
-the field, while bit 63 covers only the fields that settle early. No parity tree then lies between a late field and
-the macro. PARITY_INJECT inverts bit 63.
+bit, which is formed from the ready tags, the map entries and the delta sums and taken through the same selects as
+the field, while bit 63 covers only the fields that settle early. Each map entry's parity is formed from its flops
+while the read select decodes, and each read port returns it beside the tag. No parity tree then lies between a
+late field and the macro. PARITY_INJECT inverts bit 63.
 
 Pipeline
 ========
@@ -165,7 +166,10 @@ Two loops must close in one cycle, and they are the critical paths of the block.
 
 * The map loop runs from the map flops through the 32:1 read multiplexer, the in-group bypass and the
   eliminated-move select to the write priority multiplexer of each entry. Every entry fans out to 24 read ports
-  across the strip.
+  across the strip. Each map chooses its own write tags: an eliminated move of a file has its source in the same
+  file, so its tag is that map's read of source 0, or the bypass tag from ``ren_depend`` when an earlier slot
+  writes the register. The loop's data then stays among the map's cells, and only the compares' selects come
+  from outside.
 * The delta loop runs from the delta and the queue head through the window select, the prefix sum of offsets and
   the sync decisions back to the delta, the head pointer and the queue count. The window select is taken off the
   loop by preparing the next window for each possible consumed count and choosing one at the end of the cycle.
@@ -192,7 +196,8 @@ Units
    * - ``ren_depend``
      - in-group compares and bypass selects, lane ranks, elimination decision
    * - ``ren_map`` (x2)
-     - speculative and committed map of one file, 24 read ports, six write ports, restore, readback port
+     - speculative and committed map of one file, 24 read ports with entry parity, the write tag select, six
+       write ports, restore, readback port
    * - ``ren_freelist`` (x2)
      - free bit vector, six lanes with a ready tag each, six releases a cycle
    * - ``ren_elim`` (x2)
