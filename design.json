@@ -4,6 +4,7 @@
     "rtl/ren_reset_sync.v",
     "rtl/ren_sync_bit.v",
     "rtl/ren_clock_gate.v",
+    "rtl/ren_flop_copy.v",
     "rtl/ren_sram_64x64.v",
     "rtl/ren_sram_128x64.v",
     "rtl/ren_align.v",

@@ -198,7 +198,7 @@ module garda_ren #(
     wire [5:0]           cut_clear_mask;
     wire                 recover_flush;
     wire                 restore_valid;
-    wire                 restore_committed;
+    wire [7:0]           restore_committed_copy;
     wire [5:0]           restore_lane_valid;
     wire [5:0]           restore_lane_file;
     wire [29:0]          restore_lane_index;
@@ -361,7 +361,7 @@ module garda_ren #(
         .write_bypass_tag   (source_bypass_tag),
         .write_lane_tag     (lane_tag),
         .restore_valid      (restore_valid),
-        .restore_committed  (restore_committed),
+        .restore_committed  (restore_committed_copy[3:0]),
         .restore_base       (read_map_int),
         .restore_lane_valid (restore_lane_valid & ~restore_lane_file),
         .restore_lane_index (restore_lane_index),
@@ -392,7 +392,7 @@ module garda_ren #(
         .write_bypass_tag   (source_bypass_tag),
         .write_lane_tag     (lane_tag),
         .restore_valid      (restore_valid),
-        .restore_committed  (restore_committed),
+        .restore_committed  (restore_committed_copy[7:4]),
         .restore_base       (read_map_vec),
         .restore_lane_valid (restore_lane_valid & restore_lane_file),
         .restore_lane_index (restore_lane_index),
@@ -644,7 +644,7 @@ module garda_ren #(
         .redirect_take          (redirect_take),
         .recover_flush          (recover_flush),
         .restore_valid          (restore_valid),
-        .restore_committed      (restore_committed),
+        .restore_committed_copy (restore_committed_copy),
         .restore_lane_valid     (restore_lane_valid),
         .restore_lane_file      (restore_lane_file),
         .restore_lane_index     (restore_lane_index),

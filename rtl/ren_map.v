@@ -22,7 +22,7 @@ module ren_map #(
     input  wire [6*TAG_W-1:0]    write_lane_tag,
 
     input  wire                  restore_valid,
-    input  wire                  restore_committed,
+    input  wire [3:0]            restore_committed,
     input  wire [32*TAG_W-1:0]   restore_base,
     input  wire [5:0]            restore_lane_valid,
     input  wire [29:0]           restore_lane_index,
@@ -118,7 +118,7 @@ module ren_map #(
             end
 
             // speculative entry
-            assign restore_source = restore_committed ? committed : restore_base[e*TAG_W +: TAG_W];
+            assign restore_source = restore_committed[e/8] ? committed : restore_base[e*TAG_W +: TAG_W];
 
             always @(posedge clock) begin
                 if (!reset_n) begin

@@ -37,7 +37,7 @@ module ren_recover #(
     output wire                  redirect_take,
     output wire                  recover_flush,
     output wire                  restore_valid,
-    output wire                  restore_committed,
+    output wire [7:0]            restore_committed_copy,
     output wire [5:0]            restore_lane_valid,
     output wire [5:0]            restore_lane_file,
     output wire [29:0]           restore_lane_index,
@@ -122,6 +122,20 @@ module ren_recover #(
         redirect_snap <= rdr_snap;
     end
 
+    // copies of the redirect kind for the maps' restore selects, one for each eighth of the 512 entry bits, so
+    // that each copy sits among its loads and no long buffer chain spans both maps
+    genvar c;
+
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : kind_copy
+            ren_flop_copy copy (
+                .clock (redirect_clock),
+                .d     (rdr_kind),
+                .q     (restore_committed_copy[c])
+            );
+        end
+    endgenerate
+
     always @(posedge clock) begin
         if (!reset_n) begin
             redirect_valid <= 1'b0;
@@ -157,7 +171,6 @@ module ren_recover #(
     // map and delta restore
     assign recover_flush = cut_valid;
     assign restore_valid = cut_valid;
-    assign restore_committed = redirect_kind;
     assign restore_lane_valid = read_dst_valid & kept & {6{cut_valid}};
     assign restore_lane_file = read_dst_file;
     assign restore_lane_index = read_dst_index;
