@@ -92,7 +92,7 @@ module ren_align (
     wire                 accept;
 
     reg  [6*ENTRY_W-1:0] bank_in;
-    reg  [17:0]          write_enable;
+    reg  [17:0]          entry_enable;
     wire [18*ENTRY_W-1:0] queue;
 
     reg  [6*ENTRY_W-1:0] window;
@@ -202,6 +202,10 @@ module ren_align (
     end
 
     // queue write, one bank per column so each bank takes one slot
+    // the six entries from the tail are clocked whenever the link is ready, all from flops, and take the pins'
+    // slots whether or not the group is accepted. the queue holds at most 11 micro-ops at the start of a cycle,
+    // so these six entries are always free, and one that takes a slot not accepted stays beyond the tail. the
+    // north pins then reach only entry D pins, whose clock comes later than their gates'
     always @(*) begin : queue_write
         reg  [2:0] slot;
         reg  [1:0] row;
@@ -217,7 +221,7 @@ module ren_align (
             end
             bank_in[b*ENTRY_W +: ENTRY_W] = incoming[slot*ENTRY_W +: ENTRY_W];
             for (r = 0; r < 3; r = r + 1) begin
-                write_enable[r*6+b] = (slot < accept_count) & (row == r[1:0]);
+                entry_enable[r*6+b] = dec_ready & (row == r[1:0]);
             end
         end
     end
@@ -230,7 +234,7 @@ module ren_align (
 
             ren_clock_gate gate (
                 .clock       (clock),
-                .enable      (write_enable[e]),
+                .enable      (entry_enable[e]),
                 .scan_en     (scan_en),
                 .gated_clock (entry_clock)
             );
