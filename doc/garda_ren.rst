@@ -369,6 +369,14 @@ Register groups with a shared enable are clocked through ``ICGx1_ASAP7_75t_R`` b
 the test enable on ``scan_en``. These are the committed maps, the stage registers (queue entries, S1 register,
 output and skid registers), the macro read and data registers and the register-port registers.
 
+The enable of each queue entry's gate comes from flops alone. A gate is open while ``dec_ready`` is high and its
+entry lies within the six columns from the tail, which are the only entries that the next group can write, and
+each of these entries takes its bank's slot of the pins whether or not the group is accepted. The queue holds at
+most 11 micro-ops at the start of a cycle, so these six entries are always free, and an entry that takes a slot
+that is not accepted lies beyond the tail, where nothing reads it as valid. The north pins thus reach only the
+entries' D inputs. The clock reaches the gates about 200 ps ahead of the entry registers, so an enable from the
+pins would lose that time at the gate's check, which a register's D input does not.
+
 Floorplan
 =========
 
