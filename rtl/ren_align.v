@@ -88,14 +88,20 @@ module ren_align (
 
     reg  [6*ENTRY_W-1:0] incoming;
     reg  [35:0]          incoming_control;
-    wire [2:0]           accept_count;
     wire                 accept;
+    reg  [6:0]           arrive;
+    reg  [2:0]           tail_col_next;
+    reg  [1:0]           tail_row_next;
 
     reg  [6*ENTRY_W-1:0] bank_in;
     reg  [17:0]          entry_enable;
     wire [18*ENTRY_W-1:0] queue;
 
     reg  [6*ENTRY_W-1:0] window;
+    wire [35:0]          bank_select;
+    reg  [17:0]          row_select;
+    reg  [5:0]           head_onehot_next;
+    reg  [17:0]          row_select_next;
     wire [17:0]          window_src_valid;
     wire [17:0]          window_src_file;
     wire [89:0]          window_src_index;
@@ -172,9 +178,6 @@ module ren_align (
     // pins ends in that flag alone
     assign dec_ready = (ready_flop | recover_flush) & reset_n;
     assign accept = dec_valid & dec_ready;
-    assign accept_count = accept ? {2'b00, dec_uop_valid[0]} + {2'b00, dec_uop_valid[1]} + {2'b00, dec_uop_valid[2]}
-                                 + {2'b00, dec_uop_valid[3]} + {2'b00, dec_uop_valid[4]} + {2'b00, dec_uop_valid[5]}
-                                 : 3'd0;
 
     always @(*) begin : north
         integer i;
@@ -248,32 +251,37 @@ module ren_align (
     endgenerate
 
     // window read from the head
+    // the read selects are one-hot flops, row_select[3*b+r] for bank b reading row r and bank_select[6*j+b] for
+    // window slot j reading bank b, so the read takes no decode of the head and each select bit drives one
+    // bank or one slot
     always @(*) begin : window_read
         reg  [6*ENTRY_W-1:0] bank_out;
         reg  [35:0]          bank_beyond;
-        reg  [1:0]           row;
-        reg  [1:0]           beyond_row;
-        reg  [2:0]           bank;
-        reg  [3:0]           column;
         integer              b;
+        integer              r;
         integer              j;
 
+        bank_out = {6*ENTRY_W{1'b0}};
+        bank_beyond = 36'd0;
         for (b = 0; b < 6; b = b + 1) begin
-            if (b[2:0] < head_col) begin
-                row = (head_row == 2'd2) ? 2'd0 : head_row + 2'd1;
-            end else begin
-                row = head_row;
+            for (r = 0; r < 3; r = r + 1) begin
+                // the entry beyond the window lies one row back
+                bank_out[b*ENTRY_W +: ENTRY_W] = bank_out[b*ENTRY_W +: ENTRY_W]
+                                              | ({ENTRY_W{row_select[b*3+r]}} & queue[(r*6+b)*ENTRY_W +: ENTRY_W]);
+                bank_beyond[b*6 +: 5] = bank_beyond[b*6 +: 5]
+                                      | ({5{row_select[b*3+(r+1)%3]}} & queue[(r*6+b)*ENTRY_W+OFFSET +: 5]);
+                bank_beyond[b*6+5] = bank_beyond[b*6+5]
+                                   | (row_select[b*3+(r+1)%3] & queue[(r*6+b)*ENTRY_W+EXPLICIT]);
             end
-            beyond_row = (row == 2'd0) ? 2'd2 : row - 2'd1;
-            bank_out[b*ENTRY_W +: ENTRY_W] = queue[(row*6+b)*ENTRY_W +: ENTRY_W];
-            bank_beyond[b*6 +: 5] = queue[(beyond_row*6+b)*ENTRY_W+OFFSET +: 5];
-            bank_beyond[b*6+5] = queue[(beyond_row*6+b)*ENTRY_W+EXPLICIT];
         end
+        window = {6*ENTRY_W{1'b0}};
+        beyond_control = 36'd0;
         for (j = 0; j < 6; j = j + 1) begin
-            column = {1'b0, head_col} + j[3:0];
-            bank = (column >= 4'd6) ? column[2:0] - 3'd6 : column[2:0];
-            window[j*ENTRY_W +: ENTRY_W] = bank_out[bank*ENTRY_W +: ENTRY_W];
-            beyond_control[j*6 +: 6] = bank_beyond[bank*6 +: 6];
+            for (b = 0; b < 6; b = b + 1) begin
+                window[j*ENTRY_W +: ENTRY_W] = window[j*ENTRY_W +: ENTRY_W]
+                                            | ({ENTRY_W{bank_select[j*6+b]}} & bank_out[b*ENTRY_W +: ENTRY_W]);
+                beyond_control[j*6 +: 6] = beyond_control[j*6 +: 6] | ({6{bank_select[j*6+b]}} & bank_beyond[b*6 +: 6]);
+            end
         end
 
         count_effective = recover_flush ? 5'd0 : count;
@@ -462,7 +470,6 @@ module ren_align (
     // next count, ready and head for every consumed count, chosen at the end of the cycle
     // every sum with the incoming count is prepared from flops, and the pins only pick one by their one-hot count
     always @(*) begin : pointer_candidates
-        reg  [6:0] arrive;
         reg  [4:0] kept;
         reg  [4:0] sum;
         reg  [4:0] left;
@@ -516,6 +523,80 @@ module ren_align (
         head_row_next = load ? row_taken : head_row;
     end
 
+    // next tail for every arriving count, prepared from flops and picked by the pins' one-hot count
+    always @(*) begin : tail_candidates
+        reg  [3:0] column;
+        integer    a;
+
+        tail_col_next = 3'd0;
+        tail_row_next = 2'd0;
+        for (a = 0; a < 7; a = a + 1) begin
+            column = {1'b0, tail_col} + a[3:0];
+            if (column >= 4'd6) begin
+                tail_col_next = tail_col_next | ({3{arrive[a]}} & (column[2:0] - 3'd6));
+                tail_row_next = tail_row_next | ({2{arrive[a]}} & ((tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1));
+            end else begin
+                tail_col_next = tail_col_next | ({3{arrive[a]}} & column[2:0]);
+                tail_row_next = tail_row_next | ({2{arrive[a]}} & tail_row);
+            end
+        end
+    end
+
+    // one-hot window read selects for every consumed count, prepared from flops and picked by the late consume, as
+    // the head itself is; the head column picks the bank of slot 0, and the banks left of it read the next row
+    always @(*) begin : select_candidates
+        reg  [3:0] column;
+        reg  [2:0] col;
+        reg  [1:0] row;
+        reg  [1:0] row_wrapped;
+        integer    c;
+        integer    b;
+
+        head_onehot_next = 6'd0;
+        row_select_next = 18'd0;
+        if (!reset_n) begin
+            head_onehot_next = 6'd1;
+            row_select_next = 18'o111111;
+        end else if (recover_flush) begin
+            for (b = 0; b < 6; b = b + 1) begin
+                head_onehot_next[b] = tail_col == b[2:0];
+                row = (b[2:0] < tail_col) ? ((tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1) : tail_row;
+                row_select_next[b*3 +: 3] = 3'b001 << row;
+            end
+        end else begin
+            for (c = 0; c < 7; c = c + 1) begin
+                column = {1'b0, head_col} + c[3:0];
+                col = (column >= 4'd6) ? column[2:0] - 3'd6 : column[2:0];
+                row = (column >= 4'd6) ? ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1) : head_row;
+                row_wrapped = (row == 2'd2) ? 2'd0 : row + 2'd1;
+                for (b = 0; b < 6; b = b + 1) begin
+                    head_onehot_next[b] = head_onehot_next[b]
+                                        | ((load ? consume[c] : (c == 0)) & (col == b[2:0]));
+                    row_select_next[b*3 +: 3] = row_select_next[b*3 +: 3]
+                                              | ({3{load ? consume[c] : (c == 0)}}
+                                                 & (3'b001 << ((b[2:0] < col) ? row_wrapped : row)));
+                end
+            end
+        end
+    end
+
+    // the bank selects are six rotations of the head's one-hot column, one copy for each window slot in library
+    // flops, so that synthesis does not merge them back into one register that drives all 510 window bits
+    genvar k;
+    generate
+        for (k = 0; k < 36; k = k + 1) begin : bank_select_copy
+            ren_flop_copy copy (
+                .clock (clock),
+                .d     (head_onehot_next[((k % 6) + 6 - (k / 6)) % 6]),
+                .q     (bank_select[k])
+            );
+        end
+    endgenerate
+
+    always @(posedge clock) begin
+        row_select <= row_select_next;
+    end
+
     // queue pointers
     always @(posedge clock) begin : pointers
         reg  [3:0] column;
@@ -535,13 +616,8 @@ module ren_align (
             window_control <= control_next;
             far_control <= far_next;
 
-            column = {1'b0, tail_col} + {1'b0, accept_count};
-            if (column >= 4'd6) begin
-                tail_col <= column[2:0] - 3'd6;
-                tail_row <= (tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1;
-            end else begin
-                tail_col <= column[2:0];
-            end
+            tail_col <= tail_col_next;
+            tail_row <= tail_row_next;
 
             if (recover_flush) begin
                 head_col <= tail_col;
