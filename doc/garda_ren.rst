@@ -173,6 +173,12 @@ Two loops must close in one cycle, and they are the critical paths of the block.
 * The delta loop runs from the delta and the queue head through the window select, the prefix sum of offsets and
   the sync decisions back to the delta, the head pointer and the queue count. The window select is taken off the
   loop by preparing the next window for each possible consumed count and choosing one at the end of the cycle.
+  The rest of the window (sources, destinations, flags) is read from the queue through one-hot selects kept in
+  flops: 18 select the row of each bank and 36 the bank of each window slot. Those 36 are six rotations of the
+  head's one-hot column, kept as library flops behind ``ren_flop_copy`` with one copy for each window slot, so
+  that synthesis does not merge them into one register driving all 510 window bits. Their next values are
+  prepared for every consumed count, as the head's are. The tail is taken the same way from the pins' one-hot
+  count of arriving micro-ops.
 
 Everything else is cut by a register.
 
