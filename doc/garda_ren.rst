@@ -114,9 +114,10 @@ shown for 8-bit tags. With 9-bit tags the fields above the new tag move up.
 
 A record written correctly has even parity over all 64 bits, so a single flipped bit anywhere in it is counted when
 the record is read. The tags and deltas are the last fields to settle in S2. Each is stored with its own parity
-bit, which is formed from the ready tags, the map reads and the delta sums and taken through the same selects as
-the field, while bit 63 covers only the fields that settle early. No parity tree then lies between a late field and
-the macro. PARITY_INJECT inverts bit 63.
+bit, which is formed from the ready tags, the map entries and the delta sums and taken through the same selects as
+the field, while bit 63 covers only the fields that settle early. Each map entry's parity is formed from its flops
+while the read select decodes, and each read port returns it beside the tag. No parity tree then lies between a
+late field and the macro. PARITY_INJECT inverts bit 63.
 
 Pipeline
 ========
@@ -165,10 +166,19 @@ Two loops must close in one cycle, and they are the critical paths of the block.
 
 * The map loop runs from the map flops through the 32:1 read multiplexer, the in-group bypass and the
   eliminated-move select to the write priority multiplexer of each entry. Every entry fans out to 24 read ports
-  across the strip.
+  across the strip. Each map chooses its own write tags: an eliminated move of a file has its source in the same
+  file, so its tag is that map's read of source 0, or the bypass tag from ``ren_depend`` when an earlier slot
+  writes the register. The loop's data then stays among the map's cells, and only the compares' selects come
+  from outside.
 * The delta loop runs from the delta and the queue head through the window select, the prefix sum of offsets and
   the sync decisions back to the delta, the head pointer and the queue count. The window select is taken off the
   loop by preparing the next window for each possible consumed count and choosing one at the end of the cycle.
+  The rest of the window (sources, destinations, flags) is read from the queue through one-hot selects kept in
+  flops: 18 select the row of each bank and 36 the bank of each window slot. Those 36 are six rotations of the
+  head's one-hot column, kept as library flops behind ``ren_flop_copy`` with one copy for each window slot, so
+  that synthesis does not merge them into one register driving all 510 window bits. Their next values are
+  prepared for every consumed count, as the head's are. The tail is taken the same way from the pins' one-hot
+  count of arriving micro-ops.
 
 Everything else is cut by a register.
 
@@ -192,7 +202,8 @@ Units
    * - ``ren_depend``
      - in-group compares and bypass selects, lane ranks, elimination decision
    * - ``ren_map`` (x2)
-     - speculative and committed map of one file, 24 read ports, six write ports, restore, readback port
+     - speculative and committed map of one file, 24 read ports with entry parity, the write tag select, six
+       write ports, restore, readback port
    * - ``ren_freelist`` (x2)
      - free bit vector, six lanes with a ready tag each, six releases a cycle
    * - ``ren_elim`` (x2)
@@ -363,6 +374,14 @@ flow's scan stitching.
 Register groups with a shared enable are clocked through ``ICGx1_ASAP7_75t_R`` behind ``ren_clock_gate``, with
 the test enable on ``scan_en``. These are the committed maps, the stage registers (queue entries, S1 register,
 output and skid registers), the macro read and data registers and the register-port registers.
+
+The enable of each queue entry's gate comes from flops alone. A gate is open while ``dec_ready`` is high and its
+entry lies within the six columns from the tail, which are the only entries that the next group can write, and
+each of these entries takes its bank's slot of the pins whether or not the group is accepted. The queue holds at
+most 11 micro-ops at the start of a cycle, so these six entries are always free, and an entry that takes a slot
+that is not accepted lies beyond the tail, where nothing reads it as valid. The north pins thus reach only the
+entries' D inputs. The clock reaches the gates about 200 ps ahead of the entry registers, so an enable from the
+pins would lose that time at the gate's check, which a register's D input does not.
 
 Floorplan
 =========
