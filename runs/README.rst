@@ -174,15 +174,85 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - +0.6% on the resizer's count
    * - r16
      - a5504bb
-     - global routing
+     - GDS, whole signoff run
      - 256
      - 95,561
-     - -109 placed, -91 after the tree, -93 at global route (19 clock-gate enables)
-     - -16.86 placed, -2.93 at global route
-     - +14.6 ps at FF after the tree, 3,139 hold buffers, 57 more at global route
+     - -109 placed, -91 after the tree, -93 at global route (19 clock-gate enables), -137 routed and extracted
+     - -16.86 placed, -2.93 at global route, -42.4 routed
+     - +14.6 ps at FF after the tree, 3,139 hold buffers, 57 more at global route, -16.1 ps routed
      - none (46.5%)
-     - not routed
+     - 0 router markers after 9 passes; signoff drc passes
      - 16,674 (placed), 17,431 (global route)
+   * - r17
+     - a5504bb, r16's netlist
+     - detailed placement
+     - 95,561
+     - -112
+     - -26.48
+     - not timed
+     - none (GPL estimate not read)
+     - not routed
+     - 16,805 (placed)
+   * - r18
+     - a5504bb, r16's netlist
+     - detailed placement
+     - 95,561
+     - -65.5
+     - -3.19
+     - not timed
+     - 0 (global route of the placed database alone, 41.6%)
+     - not routed
+     - 16,516 (placed)
+   * - r19
+     - f18d614
+     - detailed placement
+     - 96,547
+     - -210
+     - -16.76
+     - not timed
+     - not run
+     - not routed
+     - 16,625 (placed)
+   * - r20
+     - f18d614 with 9fcdfdd (not merged)
+     - detailed placement
+     - 98,581
+     - -244
+     - -302.2
+     - not timed
+     - not run
+     - not routed
+     - 16,898 (placed)
+   * - r21
+     - b41f8e6
+     - detailed placement
+     - 97,780
+     - -92.7
+     - -2.14
+     - not timed
+     - not run
+     - not routed
+     - 16,538 (placed)
+   * - r22
+     - bfbf99d
+     - clock tree
+     - 97,593
+     - -73.7 placed
+     - -1.56 placed
+     - see r17_placement_closure.rst
+     - not run
+     - not routed
+     - 16,490 (placed)
+   * - r23
+     - 21cd11b
+     - clock tree
+     - 93,315
+     - -31.3 placed
+     - -0.18 placed
+     - see r17_placement_closure.rst
+     - not run
+     - not routed
+     - 16,228 (placed)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -200,8 +270,11 @@ the clock gates split by location (not taken), r13 a trial RTL for the pin paths
 repair on r07's routed database (stopped). Run r15, the same stage with r14's faults fixed and run again on
 r07's routed database, is recorded in ``r15_eco.rst``.
 
+Runs r17 to r23, the placement settings and the RTL that took placement from -109 to -31 ps, are recorded in
+``r17_placement_closure.rst``; r23 meets the placement target.
+
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
-``r16_placement.rst``.
+``r16_placement.rst``, ``r17_placement_closure.rst``.

@@ -1,6 +1,6 @@
-==========================================
-r16: placement of the restructured S1 and S2
-==========================================
+==========================================================
+r16: the restructured S1 and S2, placed, routed and judged
+==========================================================
 
 Run r16 places the RTL of commit a5504bb with the flow of main at 4 threads (synthesis, floorplan with the grid of
 dae84fc, scan, placement). It tests three RTL changes aimed at the worst path families of r10's placement, each
@@ -101,16 +101,42 @@ repair needed 57 buffers::
    Design area 17431 um^2 51% utilization.
 
 Every endpoint left is a queue-entry clock gate. Its enable comes from ``dec_uop_valid`` 470 ps after the mean
-register clock, and only about 400 ps of logic follows, but the gate's own clock pin is reached at 309 ps (late-derated capture edge) where
-the registers behind it are clocked at about 525 ps and the mean is 588 ps. The tree builder put the gates right
-below a leaf and about 140 ps of buffers below them, so the enable loses over 200 ps to the gate's early clock. Repair cannot change that, which is why the figure stayed at -93 ps from the clock tree on.
-The database was not taken to detailed routing. The cure is either an enable that comes from flops only (the
-entries the tail can reach this cycle, with the pins choosing each entry's data through a hold mux), or a tree
-whose delay for these gates stands above them rather than below.
+register clock, and only about 400 ps of logic follows, but the gate's own clock pin is reached at 309 ps
+(late-derated capture edge) where the registers behind it are clocked at about 525 ps and the mean is 588 ps. The
+tree builder put the gates right below a leaf and about 140 ps of buffers below them, so the enable loses over 200
+ps to the gate's early clock. Repair cannot change that, which is why the figure stayed at -93 ps from the clock
+tree on. The cure is either an enable that comes from flops only, or a tree whose delay for these gates stands
+above them rather than below. The first is taken in bfbf99d (runs r22 and r23, ``r17_placement_closure.rst``).
 
-Not done: the placement target of -59 ps is still missed. The next steps are a write stage for the history record
-after S2, which takes the macro's write data off the rename path, and a placement guide that keeps the map tables,
-the free lists and the dependence logic in one band of the strip. Neither was tried here.
+The placement target of -59 ps was missed here; runs r17 to r23 (``r17_placement_closure.rst``) reach it.
 
-The placed layout, drawn by ``flow/image.tcl`` from ``3_place.odb`` and scaled to half size, is
-``doc/layout_place.png``.
+Detailed routing and signoff
+============================
+
+The database was taken from ``5_1_grt.odb`` through detailed routing at 8 threads: 1 hour 56 minutes, 61,310
+violations after the first pass, 908 after the fourth and none after the ninth, at 18.9 GB. The repair stage
+(``make eco``) on the routed database was started: its repair ran, and its route stopped in the third pass with
+DRT-1231 (no access point) on the scan input of an output register, ``out.out_data[428]``, which the repair had
+not touched. The stage's retry did not fire, because the error that Tcl catches reads only ``DRT-1231``; the
+stage now searches the router's own output for the pin (0c852c8, not yet run on a routed block). The block was
+finished (fill, final views, GDS) from the detailed route without the repair, and the flow's final report reads
+setup -137.46 ps and TNS -41.8 ns at SS.
+
+The whole signoff run, from a worktree inside the project's folder at commit e93fec1 with ``-j 8 --record``, took
+63 minutes. It wrote ``runs/signoff.csv`` and gives::
+
+   SIGNOFF FAIL garda_ren (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical
+
+* ir fails only because the pending row for it no longer matches: the drop is 1.90% on VDD and 1.83% on VSS,
+  within the 2.5% limit, with the grid of dae84fc. The row is removed.
+* slack: setup -137 ps at SS, 795 of 15,315 endpoints and 42.4 ns in all, the worst from
+  ``align.group_src_index[18]`` into ``int_map.entry[11]``: the map update loop that placement had at -97 ps.
+  Hold -16.1 ps at FF, 51 endpoints, on scan-in pins (the repair stage did not run).
+* clocks: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers, the earliest a queue entry at 506 ps
+  against a mean of 573 ps), and clock slew 98 ps at TT against 60 (18 pins, ``recover.settle_file``).
+* electrical: 34 pins over the 320 ps slew limit at SS, the worst 369 ps (r10: 131 pins).
+* lock, design, bench, coverage, mutants, gatesim, equiv, structure, grid, crossings, macros, lvs, drc, routing,
+  parasitics, corners, power (126.3 mW), constrained, exceptions, sdc, placement, size, rtl and goals pass.
+
+The routed layout, drawn by ``flow/image.tcl`` from ``6_final.odb`` and scaled to half size, is
+``doc/layout_final.png``. ``doc/layout_place.png`` now shows run r23.

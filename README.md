@@ -5,114 +5,115 @@ takes a decoded group of six micro-ops, maps their architectural registers to ph
 and vector files, folds stack-pointer offsets into a running delta, eliminates register moves, and keeps map
 snapshots and a rename history so that it can recover from a mispredict or an exception. It is one flat block,
 `garda_ren`, on ASAP7 at 0.85 GHz (`core_clk`), with a register port on its own 100 MHz clock (`cfg_clk`), about
-95,000 cells and 16 register-file macros.
+93,000 cells and 16 register-file macros.
 
-<img src="doc/layout_cts.png" alt="layout after the clock tree" width="120">
+<img src="doc/layout_place.png" alt="placed layout" width="120">
 
-The picture shows run r07 (commit 55d950b) after the clock tree: two macro columns, checkpoints above history, with
-the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving south.
-The placed design of the current RTL (run r16, commit a5504bb) is `doc/layout_place.png`, drawn the same way.
+The picture shows the placed design of the current RTL (run r23, commit 21cd11b): two macro columns, checkpoints
+above history, with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed
+groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r16 is
+`doc/layout_final.png`, and `doc/layout_cts.png` shows run r07 after its clock tree.
 
 ## Status
 
-The design is **not signed off**. The best routed database is run r10: the RTL of commit 8402982 (94,529
-synthesized cells with the 16 macros, die 96.336 x 371.52 um, core at 47% utilization), placed, clocked and routed
-with the flow of that commit, and judged by a whole `signoff` run in both modes at SS, TT and FF with the
-configuration of eed6795. Since then the RTL has changed for timing (commit a5504bb, placed, clocked and globally
-routed as run r16, not yet through detailed routing), the grid has changed (dae84fc, in r16) and the flow has a repair stage on the
-routed database (`make eco`, run r15 on r07's block). Every figure names its run (see `runs/`) and
-commit.
+The design is **not signed off**. The RTL of main (merged at 0a10072, last RTL commit 21cd11b, 93,315 synthesized
+cells with the 16 macros) meets the placement target: setup at SS after placement is -31.3 ps (run r23) against
+the target of -59 ps. It has been through the clock tree (r23) but not yet routed. The latest routed and judged
+database is run r16, the previous RTL (a5504bb), routed without the repair stage and judged by a whole `signoff`
+run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | open in ir, slack, clocks and electrical (below); 23 checks passed, `lock` not made (the run's worktree sat outside the project's folder); the run wrote `runs/signoff.csv` | r10, 8402982, configuration of eed6795 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | -65 ps, TNS -0.91 ns (r07); -132 ps, TNS -8.88 ns (r10); -109 ps, TNS -16.86 ns (current RTL); **missed** | r07, 55d950b; r10, 8402982; r16, a5504bb |
-| clock, after the tree | no setup or hold violation at SS and FF | setup -61 ps (43 endpoints), hold +14 ps at FF with 4,894 hold buffers (r10); setup -90 ps (19 endpoints, the queue-entry clock-gate enables), hold +14.6 ps with 3,139 hold buffers (current RTL); placement parasitics | r10, 8402982; r16, a5504bb |
-| clock, global route | as above | setup -9.35 ps, TNS -24.7 ps at SS, hold -1.05 ps at FF, no slew violation, 0 overflow at 41.4% (r10); setup -93.4 ps, TNS -2.93 ns, all 19 endpoints queue-entry clock-gate enables, no slew violation, 0 overflow at 46.5% (current RTL) | r10, 8402982; r16, a5504bb |
-| clock, routed | as above | signoff: setup -77.9 ps at SS (756 endpoints, 22.9 ns), TT and FF pass; hold -12.8 ps at FF (73 endpoints), TT and SS pass; **missed** | r10, 8402982 |
-| clock tree | skew and slew per signoff, skew and insertion reported per corner | signoff: port skew 66, 69 and 68 ps at SS, TT and FF against 58.8, clock slew 150 ps at TT against 60 (39 pins, one leaf of retire registers); `scripts/clock_report.py` on the final database: registers 539 to 666 ps at SS (skew 126), 376 to 497 at TT, 282 to 398 at FF, register files 602 to 651 at SS; **missed** | r10, 8402982 |
-| slew | 320 ps | signoff: 131 pins over at SS, up to 369 ps; **missed** | r10, 8402982 |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: 2.58% on VDD, 3.06% on VSS, grid before dae84fc, each register file at 5.7 to 6.1 mW (see below); **missed** | r10, 8402982 |
-| power | from the bench's workload | 125.6 mW at TT | r10, 8402982 |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.175 m of wire; the router ended with no marker after 15 passes | r10, 8402982 |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, a5504bb |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, a5504bb |
-| cells | about 50,000 | 95,420 at NUM_PREGS 256 (r07), 94,529 (r10), 95,561 (current RTL) | r07, 55d950b; r10, 8402982; r16, a5504bb |
-| utilization | 47% at the floorplan | 49% placed (r10 and r16) | r10, 8402982; r16, a5504bb |
-| SLVT share | at most 28% of instances | 12.1% of the final database's 108,454 instances (r10); 11.4% placed (r16) | r10, 8402982; r16, a5504bb |
-| mutants | 26 of 30, 14 of 20 in control | passes: 27 of 30 and 20 of 20 in control | signoff mutants, a5504bb |
-| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, a5504bb |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: M2 to M7 7.6 to 26.1% under the extraction, 18.5% of the endpoints within 30 ps (estimated WNS -21.9 ps against -77.9 ps); **missed**. The extracted values in `flow/estimate_rc.tcl`, which the flow does not read yet, give 94.4% (`runs/r10_correlation.rst`) | r10, 8402982 |
-| stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement -54 ps from signoff (margin 190), clock tree +16 (190), global route +69 (100); passes, but the margins are the largest distances of r07 and r10, so r10 passes by construction | r10, 8402982 |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the final database; chains 0 to 5 of 956, 6 of 951 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` on the final database | r10, 8402982 |
+| signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | **met**: -31.3 ps, TNS -0.18 ns, 11 endpoints below 0 (r23). Before: -109 ps (r16), -132 ps (r10) | r23, 21cd11b; r16, a5504bb; r10, 8402982 |
+| clock, after the tree | no setup or hold violation at SS and FF | setup -17.7 ps, hold +12.2 ps at FF with 3,335 hold buffers (r23); setup -0.7 ps, hold +11.9 ps with 4,093 (r22, bfbf99d); placement parasitics | r23, 21cd11b; r22, bfbf99d |
+| clock, global route | as above | not yet run on the current RTL; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r16, a5504bb |
+| clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
+| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** | r16, a5504bb |
+| slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
+| power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.323 m of wire; the router ended with no marker after 9 passes | r16, a5504bb |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, 21cd11b |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, 21cd11b |
+| cells | about 50,000 | 93,315 at NUM_PREGS 256 (r23); 95,561 (r16) | r23, 21cd11b; r16, a5504bb |
+| utilization | 47% at the floorplan | 48% placed | r23, 21cd11b |
+| SLVT share | at most 28% of instances | 13.2% placed (12,541 of 95,110) | r23, 21cd11b |
+| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, 21cd11b |
+| coverage | 90% of lines and branches | passes, 100% of 883 lines and 323 branches | signoff coverage, 21cd11b |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: M2 to M7 7.6 to 26.1% under the extraction, 18.5% of the endpoints within 30 ps; **missed**. The extracted values in `flow/estimate_rc.tcl`, which the flow does not read yet, give 94.4% (`runs/r10_correlation.rst`) | r10, 8402982 |
+| stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the placed database; chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` | r23, 21cd11b |
 
-### Best routed database
+### Placement closed
 
-Run r10 was routed at 8 threads in 2 hours 16 minutes and 15 router passes, to no marker. Against r07, the first
-full pass of the frozen RTL (55d950b), the whole signoff run gives (`runs/r10_second_pass.rst`):
+Run r16 missed placement by 50 ps in the map update loop: its data ran from the S1 register north to the maps, south
+to the dependence selects and north again to the maps' write multiplexers. Runs r17 to r23 (`runs/r17_placement_closure.rst`)
+closed it in steps, each read from its paths and the units' places:
 
-- slack: setup at SS -77.9 ps where r07 had -251 ps, in the map update loop from `align.group_src_index`; global
-  routing had estimated -9.35 ps there. Hold at FF -12.8 ps where r07 had -45 ps, since r10 was not
-  put through the repair stage on the routed database. TT and FF setup and TT and SS hold pass.
-- clocks: port skew 66 to 69 ps against 58.8, and clock slew 150 ps against 60 at TT, on one leaf of retire
-  record registers. r07 had 75 ps and 172 ps from register files on register leaves, which now have clock
-  buffers of their own.
-- electrical: 131 pins over the slew limit at SS, the worst at `align.group_disp`, whose select moved to S2 in
-  a5504bb.
-- ir: 2.58% on VDD and 3.06% on VSS at an east-column register file, with the old grid. signoff adds the locked
-  1.0 or 1.4 mW to each register file's own Liberty power of 4.7 mW, so each draws 5.7 to 6.1 mW where the
-  specification takes 1.0 and 1.4 mW. That limit is listed as pending, and the grid is changed anyway (dae84fc;
-  run r11 took the flow's own drop estimate from 2.77% to 2.03% on VDD and from 3.27% to 1.96% on VSS).
+- b41f8e6: placement at a target density of the lower bound plus 0.35 without the placer's routability mode, which
+  had kept the maps at the north edge (r16 -109 ps, r18 -65.5 ps on the same netlist); a global route of r18's
+  placed database alone found no overflow at 41.6%.
+- f18d614: each map chooses its own write tags from its own read of source 0, and reads each entry's parity beside
+  the tag, so the loop stays among the map's cells and no parity tree follows the read.
+- 298be81: eight copies of the redirect kind for the maps' restore selects, where one flop had driven 512 entry
+  bits through a chain of seven buffers.
+- bfbf99d: the six queue entries from the tail are clocked on every ready cycle from flops alone and take the pins'
+  slots unconditionally, so no pin reaches a clock-gate enable. After the tree (r22) no queue-entry gate is left
+  among the failing endpoints (r16: -90.8 ps, all of them such gates).
+- 21cd11b: the window is read through one-hot selects kept in flops, one copy for each window slot, and the tail
+  is taken from the pins' one-hot count. Placement: -31.3 ps (r23).
 
-The project's scripts on the same final database pass: scan shift, clock report, SLVT share and
-`scripts/check_floorplan.py`. A repair stage on the routed database, `make eco` between `make route` and `make
-final` (run r15), took r07's routed block from -45 to +10 ps of hold at FF with 1,462 hold buffers, setup at SS
-from -251 to -189 ps (worst endpoint only) and slew misses from 157 to 16 pins, and the router left no violation
-on the 2,868 nets it routed again after five passes. The stage took 91 minutes at 4 threads and 18 GB. r14's
-attempt had extracted the block in the session that routed it, and the router read the rewritten wires as open.
-r10 has not been through it, so its hold is still unrepaired after routing.
+### Latest routed database
+
+Run r16 (RTL a5504bb) was routed at 8 threads in 1 hour 56 minutes and 9 router passes, to no marker. The repair
+stage on the routed database stopped in its route with DRT-1231 on a pin it had not touched, and its retry did not
+fire (fixed in 0c852c8, not yet run), so the block was finished from the detailed route without it. The whole
+signoff run (`runs/r16_placement.rst`):
+
+- slack: setup at SS -137 ps in the map update loop from `align.group_src_index`, the family that placement had at
+  -97 ps and that f18d614 closes; hold at FF -16.1 ps on scan-in pins, unrepaired.
+- clocks: port skew 67 ps against 58.8 at SS, and clock slew 98 ps against 60 at TT on one leaf.
+- electrical: 34 pins over the slew limit at SS.
+- ir: the drop passes at 1.90% and 1.83% with the grid of dae84fc; the check failed only because its pending row
+  no longer matched, and the row is removed. signoff adds the locked 1.0 or 1.4 mW to each register file's own
+  Liberty power of 4.7 mW, so each draws 5.7 to 6.1 mW where the specification takes 1.0 and 1.4 mW; the drop
+  passes all the same.
+
+Run r10 (RTL 8402982, old grid) stays the routed database with the best setup (-77.9 ps, `runs/r10_second_pass.rst`).
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The routed layout of run r10, drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
+The routed layout of run r16, drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
 half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- Placement misses by 50 ps in run r16 (commit a5504bb). The three path families that r10 missed by (the
-  redirect pins into `dec_ready` and the output register, the window select into the S1 displacement and payload,
-  and the parity tree of the history record) are gone. What is left is the map update loop and the history write
-  data, both from the S1 register `group_src_index` through the dependence compare, with two or three wires of 80
-  to 93 ps each across the strip (`runs/r16_placement.rst`). A write stage for the history record after S2 and a
-  placement guide that keeps the maps, free lists and dependence logic together are the next steps; neither has
-  been tried.
-- The clock gates sit on a short tree of their own, about 100 to 300 ps ahead of the registers behind them, and
-  on r09's database the queue-entry enables from `dec_uop_valid` carried about 736 ps of logic after the 470 ps
-  input delay. Splitting the gates by location (run r12) made setup worse and was not taken. After r16's clock
-  tree and global routing these enables are the only endpoints left (-93 ps, 19 endpoints). The gate's clock pin
-  is reached at 309 ps, while the registers behind it are clocked at about 525 ps and the mean is 588 ps, because
-  the tree builder puts the balancing delay below the gates. An enable from flops only (the entries the tail can reach, the pins choosing the data through a hold
-  mux) is on branch `rtl-entry-gate` (9fcdfdd: bench, four-state run and mutants pass; about 1,600 more cells in
-  the aligner; not placed and not merged), and a tree with that delay above the gates is the other way
-  (`runs/r16_placement.rst`).
+- The current RTL is placed and clocked but not routed: its global-route, routed and signoff figures do not exist
+  yet, and every routed figure above is of an earlier RTL.
+- After r23's tree the worst endpoints are the S1 register's clock gate (`align.group_gate`, whose enable is the
+  late load of S1) and the output register; the tree builder still puts clock gates ahead of the registers
+  behind them.
+- The repair stage on the routed database (`make eco`) has run to its end only on r07 (run r15, hold -45 to +10.4
+  ps at FF). On r16 its route stopped on DRT-1231; the retry that 0c852c8 adds has not been exercised.
+- The free queue entries (bfbf99d) rest on the queue holding at most 11 micro-ops at the start of a cycle. The
+  bench checks the renamed output against the model in every run, so a write into a valid entry would show as a
+  mismatch, but no assertion checks the bound itself.
+- The placement settings of b41f8e6 were judged at placement and by a global route of a placed database alone; no
+  database placed with them has been routed in full yet.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
-- `make ci` took 99 minutes in CI on commit eed6795 (90 on 84ae8fc), against an aim of 20; placement is most of it.
-- Mutant survivors. Three are argued: the register-port reset synchronizer's second stage on the falling edge (the
-  first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification leaves free);
-  `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than the table holds
-  references while an add is pending); and `int_above[5]` of slot 3 in `ren_depend.v` (slot 3 has at most three
-  earlier candidates). A fourth, `ren_freelist.v:227` (`take_count != 0` stuck at 0, in a control draw of the
-  trial RTL's run r13), is now caught by the resources run. It sends the lane start back to lane 0 after each
-  cycle without a take, so groups offered one at a time drain the low shares first, and a group of six then waits
-  with eight integer tags free where the lanes in turn leave one in every share.
-- The whole mutation check passes on a5504bb (27 of 30, 20 of 20 in control, the three argued survivors above),
-  run with `signoff run --only mutants` before that commit landed.
+- `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20; placement is most of it.
+- Mutant survivors. Two are drawn on 21cd11b and argued: the register-port reset synchronizer's second stage on
+  the falling edge (the first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification
+  leaves free), and `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than
+  the table holds references while an add is pending). `int_above[5]` of slot 3 in `ren_depend.v` (slot 3 has at
+  most three earlier candidates) survived earlier draws. `ren_freelist.v:227` (`take_count != 0` stuck at 0) is
+  caught by the resources run.
 - The bench never sends a redirect in cycle 1 of an exception's recovery. The in-flight mask (e1a8ccb) was
   checked there only by a k-induction proof of `ren_history` alone, which is not part of the repository.
-- The repair stage on the routed database left 16 pins over the slew limit on r07, 11 of them on one net that its
-  slew repair did not touch, and signoff has not judged its result. Its stops on router violations and unrouted
-  nets were seen failing on a small block only.
+- The repair stage left 16 pins over the slew limit on r07, 11 of them on one net that its slew repair did not
+  touch, and signoff has not judged its result.
 - The flow's global-route report of r10 read -9.35 ps where a session of its own on the same database, with the
   same estimate, reads -21.9 ps; the 12.6 ps between them is not traced (`runs/r10_correlation.rst`).
 
