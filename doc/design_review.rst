@@ -81,7 +81,9 @@ result with ``NUM_PREGS`` at 256.
        routed path in r07 is the queue head into the window select (``align.head_row`` to
        ``align.group_src_index``, -251 ps), launched from a clock leaf that also drove two register files. The
        register files have clock buffers of their own since 8402982, and signoff on its routed run r10 gives
-       -77.9 ps, with the worst path in the map update loop rather than the delta loop
+       -77.9 ps, with the worst path in the map update loop rather than the delta loop. In run r23 (21cd11b,
+       whose window read takes one-hot selects from flops) the delta loop is the worst placed family at
+       -31.3 ps, from the ``dec_src_valid`` pins into the next window control
    * - R8
      - medium
      - With a two-flop synchronous reset synchronizer, ``dec_ready`` stays high for up to three cycles after
@@ -125,9 +127,10 @@ result with ``NUM_PREGS`` at 256.
      - About 940 ps of logic per cycle and 820 ps after a macro read, with the macro figures marked as
        estimates.
      - placed, clock-tree and routed timing at SS, runs r07 and r10
-     - open: with the scan flops placed, setup WNS at SS is -65 ps against -59 ps at placement and -61 ps after
-       the clock tree in run r07, and signoff gives -251 ps on its routed database (-77.9 ps for run r10); RTL 8402982 places at
-       -132 ps and reaches -61 ps after the tree (run r10), and the current RTL places at -109 ps (run r16)
+     - open: the current RTL (21cd11b) places at -31.3 ps against -59 ps and reaches -17.7 ps after the clock
+       tree (run r23), with the scan flops and clock gates in; it is not yet routed. The routed databases judged
+       by signoff so far miss: -77.9 ps (run r10, RTL 8402982) and -137 ps (run r16, RTL a5504bb, in the map
+       update loop that 21cd11b's RTL takes into the maps)
 
 A chain of nested redirects can keep a walk, and with it retire, going for more than 128 cycles. This was not
 ranked and needs no fix, because the history ring and the reorder buffer still bound it.
