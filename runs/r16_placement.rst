@@ -135,6 +135,10 @@ The whole signoff run, from a worktree inside the project's folder at commit e93
 * clocks: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers, the earliest a queue entry at 506 ps
   against a mean of 573 ps), and clock slew 98 ps at TT against 60 (18 pins, ``recover.settle_file``).
 * electrical: 34 pins over the 320 ps slew limit at SS, the worst 369 ps (r10: 131 pins).
+* ``make correlation`` on the same run: the stage margins pass (placement +28 ps from signoff, clock tree +47,
+  global route +44), and the platform's estimate RC is 6.8 to 28.5% under the extraction on M2 to M5 and M7
+  (M6 4.4%), with 22.9% of the 1,000 worst setup endpoints within 30 ps of their extracted slack (estimated WNS
+  -92.9 ps against -137.5 ps), so ``correlate_rc`` fails as on r10.
 * lock, design, bench, coverage, mutants, gatesim, equiv, structure, grid, crossings, macros, lvs, drc, routing,
   parasitics, corners, power (126.3 mW), constrained, exceptions, sdc, placement, size, rtl and goals pass.
 

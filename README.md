@@ -41,7 +41,7 @@ run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/
 | SLVT share | at most 28% of instances | 13.2% placed (12,541 of 95,110) | r23, 21cd11b |
 | mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, 21cd11b |
 | coverage | 90% of lines and branches | passes, 100% of 883 lines and 323 branches | signoff coverage, 21cd11b |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: M2 to M7 7.6 to 26.1% under the extraction, 18.5% of the endpoints within 30 ps; **missed**. The extracted values in `flow/estimate_rc.tcl`, which the flow does not read yet, give 94.4% (`runs/r10_correlation.rst`) | r10, 8402982 |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 in `flow/estimate_rc.tcl`, which the flow does not read yet, gave 94.4% there (`runs/r10_correlation.rst`) | r16, a5504bb; r10, 8402982 |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the placed database; chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` | r23, 21cd11b |
 
