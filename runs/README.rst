@@ -237,9 +237,9 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - bfbf99d
      - clock tree
      - 97,593
-     - -73.7 placed
+     - -73.7 placed, -0.7 after the tree
      - -1.56 placed
-     - see r17_placement_closure.rst
+     - +11.9 ps at FF after the tree, 4,093 hold buffers
      - not run
      - not routed
      - 16,490 (placed)
@@ -247,9 +247,9 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 21cd11b
      - clock tree
      - 93,315
-     - -31.3 placed
-     - -0.18 placed
-     - see r17_placement_closure.rst
+     - -31.3 placed, -17.7 after the tree
+     - -0.18 placed, -0.018 after the tree
+     - +12.2 ps at FF after the tree, 3,335 hold buffers
      - not run
      - not routed
      - 16,228 (placed)
