@@ -190,7 +190,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - -112
      - -26.48
      - not timed
-     - none (GPL estimate not read)
+     - not run
      - not routed
      - 16,805 (placed)
    * - r18
