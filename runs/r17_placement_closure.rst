@@ -70,9 +70,9 @@ Each of these runs synthesizes again, so its netlist differs from r16's in more 
 * r20 (flow of r16): f18d614 merged with the queue-entry gates of 9fcdfdd (a branch that main does not hold),
   whose entries keep their value through a hold multiplexer unless their bank takes a slot.
 * bfbf99d (r22): the six queue entries from the tail are clocked on every ready cycle from flops alone and take
-  the pins' slots whether or not the group is accepted, with no hold multiplexer. The queue holds at most 11
-  micro-ops at the start of a cycle, so these entries are always free, and one that takes a slot not accepted
-  lies beyond the tail.
+  the pins' slots whether or not the group is accepted, with no hold multiplexer. This rested on the queue holding
+  at most 11 micro-ops at the start of a cycle, which does not hold after a window held by a stalled S1 (see the
+  last section); 5ac86b9 adds the missing condition.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,17 @@ Before repair setup was -143 ps and hold -132 ps (a checkpoint macro's read enab
 One endpoint is left, the S1 register's clock gate, whose enable is the late load of S1 (the skid, the lane and
 snapshot counts and the recovery flag decide whether S2 advances), checked against a gate clock that arrives ahead
 of the registers behind it. No queue-entry gate appears in either repair's log.
+
+The queue bound and run r24
+===========================
+
+A white-box probe of the bench (the queue count sampled at every clock outside reset, which signoff's design
+check refuses to keep in the bench because the bench must not reach inside the design) found the count above 11
+in five of the twelve runs: up to 17 in the backpressure, mispredict, exception, resources and register-port
+runs, mostly while ``dec_ready`` was low after S1 had held its window, and in three samples at 12, 14 and 15
+while ``dec_ready`` was high, which were not settled as flush cycles or not. The model compare found no error in
+any run. The specification's statement that the queue holds at most 11 micro-ops at the start of a cycle is true
+only while S1 takes a window every cycle, so the free-entry clocking of bfbf99d could in principle overwrite a
+held micro-op. 5ac86b9 opens an entry's gate only while the entry holds no micro-op (its place from the tail plus
+the count, taken as zero in a flush cycle, below 18), from flops only. ``make bench`` (16 of 16) and ``make
+xprop`` pass on it.
