@@ -208,3 +208,19 @@ only while S1 takes a window every cycle, so the free-entry clocking of bfbf99d 
 held micro-op. 5ac86b9 opens an entry's gate only while the entry holds no micro-op (its place from the tail plus
 the count, taken as zero in a flush cycle, below 18), from flops only. ``make bench`` (16 of 16) and ``make
 xprop`` pass on it.
+
+Global routing of r22
+=====================
+
+r22's clock-tree database was globally routed at 4 threads (54 minutes). The router's 30 extra iterations left
+19 overflows, one track over on each edge, in two tiles of M4 to M7 at x = 45.6 um, y = 240.5 to 242.8 um, beside
+the maps and the S1 register, and the stage stopped there with GRT-0116 before its timing repair::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4              853208        296804           34.79%             1 /  0 /  7
+   M5              864359        404753           46.83%             0 /  1 /  6
+   Total          4908535       1970618           40.15%             2 /  2 / 19
+
+r18's placed database alone had routed with no overflow, so the 4,093 hold buffers and the clock tree added
+there tipped two tiles over. The placement settings of b41f8e6 therefore still need the densest tiles thinned
+(cell padding or a partial blockage there) before a full route; r23's global route was still running at the stop.
