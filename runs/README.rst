@@ -235,12 +235,12 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 16,538 (placed)
    * - r22
      - bfbf99d
-     - clock tree
+     - global routing, stopped on overflow
      - 97,593
      - -73.7 placed, -0.7 after the tree
      - -1.56 placed
      - +11.9 ps at FF after the tree, 4,093 hold buffers
-     - not run
+     - 19 at global route after the tree (stopped, GRT-0116)
      - not routed
      - 16,490 (placed)
    * - r23

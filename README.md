@@ -27,7 +27,7 @@ run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | **met**: -31.3 ps, TNS -0.18 ns, 11 endpoints below 0 (r23). Before: -109 ps (r16), -132 ps (r10) | r23, 21cd11b; r16, a5504bb; r10, 8402982 |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -17.7 ps, hold +12.2 ps at FF with 3,335 hold buffers (r23); setup -0.7 ps, hold +11.9 ps with 4,093 (r22, bfbf99d); placement parasitics | r23, 21cd11b; r22, bfbf99d |
-| clock, global route | as above | not yet run on the current RTL; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r16, a5504bb |
+| clock, global route | as above | not reached on the current RTL: r22's global route after the tree stopped on 19 overflows in two tiles beside the maps (GRT-0116), so it has no timing; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r22, bfbf99d; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
 | clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** | r16, a5504bb |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
@@ -96,11 +96,14 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   behind them.
 - The repair stage on the routed database (`make eco`) has run to its end only on r07 (run r15, hold -45 to +10.4
   ps at FF). On r16 its route stopped on DRT-1231; the retry that 0c852c8 adds has not been exercised.
-- The free queue entries (bfbf99d) rest on the queue holding at most 11 micro-ops at the start of a cycle. The
-  bench checks the renamed output against the model in every run, so a write into a valid entry would show as a
-  mismatch, but no assertion checks the bound itself.
-- The placement settings of b41f8e6 were judged at placement and by a global route of a placed database alone; no
-  database placed with them has been routed in full yet.
+- The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
+  white-box probe of the bench found up to 17 after S1 had held its window, and three samples above 12 while
+  `dec_ready` was high that were not settled as flush cycles. 5ac86b9 opens an entry's gate only while it holds no
+  micro-op. The probe itself cannot stay in the bench (signoff's design check refuses a bench that reaches inside
+  the design), so no check of the bound runs in CI.
+- The placement settings of b41f8e6 route globally without overflow on a placed database alone (r18), but after
+  the clock tree and 4,093 hold buffers r22's global route stopped on 19 overflows in two tiles at x = 45.6 um,
+  y = 240 to 243 um. Those tiles need thinning before a full route.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20; placement is most of it.
