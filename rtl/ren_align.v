@@ -205,10 +205,9 @@ module ren_align (
     end
 
     // queue write, one bank per column so each bank takes one slot
-    // the six entries from the tail are clocked whenever the link is ready, all from flops, and take the pins'
-    // slots whether or not the group is accepted. the queue holds at most 11 micro-ops at the start of a cycle,
-    // so these six entries are always free, and one that takes a slot not accepted stays beyond the tail. the
-    // north pins then reach only entry D pins, whose clock comes later than their gates'
+    // the entries from the tail that hold no micro-op are clocked whenever the link is ready, all from flops, and
+    // take the pins' slots whether or not the group is accepted. one that takes a slot not accepted stays beyond
+    // the tail. the north pins then reach only entry D pins, whose clock comes later than their gates'
     always @(*) begin : queue_write
         reg  [2:0] slot;
         reg  [1:0] row;
@@ -224,7 +223,7 @@ module ren_align (
             end
             bank_in[b*ENTRY_W +: ENTRY_W] = incoming[slot*ENTRY_W +: ENTRY_W];
             for (r = 0; r < 3; r = r + 1) begin
-                entry_enable[r*6+b] = dec_ready & (row == r[1:0]);
+                entry_enable[r*6+b] = dec_ready & (row == r[1:0]) & ({2'b00, slot} + count_effective < 5'd18);
             end
         end
     end
