@@ -160,7 +160,8 @@ window has been taken, so its last micro-op is at most 11 places from the head. 
 micro-ops, because a window holds at most two syncs when pushes alternate with explicit RSP reads, so the group
 leaves S1 within the next three windows and reaches the south pins within five cycles in any stream. A fixed
 threshold on the queue count cannot give both, because the window taken in the cycle carries four to six
-micro-ops. The queue holds at most 11 micro-ops at the start of a cycle.
+micro-ops. While S1 takes a window every cycle the queue holds at most 11 micro-ops at the start of a cycle. A
+window held by a stalled S1 leaves more behind, and the bench has seen up to 17.
 
 Two loops must close in one cycle, and they are the critical paths of the block.
 
@@ -375,12 +376,12 @@ Register groups with a shared enable are clocked through ``ICGx1_ASAP7_75t_R`` b
 the test enable on ``scan_en``. These are the committed maps, the stage registers (queue entries, S1 register,
 output and skid registers), the macro read and data registers and the register-port registers.
 
-The enable of each queue entry's gate comes from flops alone. A gate is open while ``dec_ready`` is high and its
+The enable of each queue entry's gate comes from flops alone. A gate is open while ``dec_ready`` is high, its
 entry lies within the six columns from the tail, which are the only entries that the next group can write, and
-each of these entries takes its bank's slot of the pins whether or not the group is accepted. The queue holds at
-most 11 micro-ops at the start of a cycle, so these six entries are always free, and an entry that takes a slot
-that is not accepted lies beyond the tail, where nothing reads it as valid. The north pins thus reach only the
-entries' D inputs. The clock reaches the gates about 200 ps ahead of the entry registers, so an enable from the
+the entry holds no micro-op (its place from the tail plus the queue count, taken as zero in a flush cycle, is
+below 18). Each open entry takes its bank's slot of the pins whether or not the group is accepted, and one that
+takes a slot that is not accepted lies beyond the tail, where nothing reads it as valid. The north pins thus
+reach only the entries' D inputs. The clock reaches the gates about 200 ps ahead of the entry registers, so an enable from the
 pins would lose that time at the gate's check, which a register's D input does not.
 
 Floorplan
