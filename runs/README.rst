@@ -245,14 +245,24 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 16,490 (placed)
    * - r23
      - 21cd11b
-     - clock tree
+     - global routing, stopped on overflow
      - 93,315
      - -31.3 placed, -17.7 after the tree
      - -0.18 placed, -0.018 after the tree
      - +12.2 ps at FF after the tree, 3,335 hold buffers
-     - not run
+     - 70 at global route after the tree (stopped, GRT-0116)
      - not routed
      - 16,228 (placed)
+   * - r24
+     - 5ac86b9
+     - detailed placement
+     - 94,093
+     - -50.2
+     - -0.79
+     - not timed
+     - not run
+     - not routed
+     - 16,459 (placed)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -270,8 +280,8 @@ the clock gates split by location (not taken), r13 a trial RTL for the pin paths
 repair on r07's routed database (stopped). Run r15, the same stage with r14's faults fixed and run again on
 r07's routed database, is recorded in ``r15_eco.rst``.
 
-Runs r17 to r23, the placement settings and the RTL that took placement from -109 to -31 ps, are recorded in
-``r17_placement_closure.rst``; r23 meets the placement target.
+Runs r17 to r24, the placement settings and the RTL that took placement from -109 to -31 ps, are recorded in
+``r17_placement_closure.rst``; r23 and r24 (the RTL of main) meet the placement target.
 
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 

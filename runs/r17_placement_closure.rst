@@ -1,5 +1,5 @@
 =======================================================
-r17 to r23: placement density, the map loop, the window
+r17 to r24: placement density, the map loop, the window
 =======================================================
 
 Runs r17 to r23 place at 4 threads from the flow of main, each with the changes named below against run r16
@@ -224,3 +224,8 @@ the maps and the S1 register, and the stage stopped there with GRT-0116 before i
 r18's placed database alone had routed with no overflow, so the 4,093 hold buffers and the clock tree added
 there tipped two tiles over. The placement settings of b41f8e6 therefore still need the densest tiles thinned
 (cell padding or a partial blockage there) before a full route; r23's global route was still running at the stop.
+
+r24 places 5ac86b9, the RTL of main, with r18's settings: 94,093 cells, 16,459 um2 at 49% utilization, setup
+-50.2 ps and TNS -0.79 ns at SS after detailed placement, within the target of -59 ps but 19 ps behind r23. Its
+SLVT share is 11.2%. r23's global route after its clock tree ran at the same time and stopped like r22's, on 70
+overflows (44.2% of the resources, M4 25 and M5 17 of them).

@@ -9,38 +9,40 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 
 <img src="doc/layout_place.png" alt="placed layout" width="120">
 
-The picture shows the placed design of the current RTL (run r23, commit 21cd11b): two macro columns, checkpoints
+The picture shows the placed design of run r23 (commit 21cd11b, the current RTL but for the queue-entry guard of
+5ac86b9): two macro columns, checkpoints
 above history, with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed
 groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r16 is
 `doc/layout_final.png`, and `doc/layout_cts.png` shows run r07 after its clock tree.
 
 ## Status
 
-The design is **not signed off**. The RTL of main (merged at 0a10072, last RTL commit 21cd11b, 93,315 synthesized
-cells with the 16 macros) meets the placement target: setup at SS after placement is -31.3 ps (run r23) against
-the target of -59 ps. It has been through the clock tree (r23) but not yet routed. The latest routed and judged
+The design is **not signed off**. The RTL of main (merged at 6073b56, last RTL commit 5ac86b9, 94,093 synthesized
+cells with the 16 macros) meets the placement target: setup at SS after placement is -50.2 ps (run r24) against
+the target of -59 ps; its parent 21cd11b placed at -31.3 ps (r23) and went through the clock tree. Neither is
+routed. The latest routed and judged
 database is run r16, the previous RTL (a5504bb), routed without the repair stage and judged by a whole `signoff`
 run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | **met**: -31.3 ps, TNS -0.18 ns, 11 endpoints below 0 (r23). Before: -109 ps (r16), -132 ps (r10) | r23, 21cd11b; r16, a5504bb; r10, 8402982 |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | **met**: -50.2 ps, TNS -0.79 ns (r24, the current RTL); -31.3 ps, TNS -0.18 ns (r23). Before: -109 ps (r16), -132 ps (r10) | r24, 5ac86b9; r23, 21cd11b; r16, a5504bb; r10, 8402982 |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -17.7 ps, hold +12.2 ps at FF with 3,335 hold buffers (r23); setup -0.7 ps, hold +11.9 ps with 4,093 (r22, bfbf99d); placement parasitics | r23, 21cd11b; r22, bfbf99d |
-| clock, global route | as above | not reached on the current RTL: r22's global route after the tree stopped on 19 overflows in two tiles beside the maps (GRT-0116), so it has no timing; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r22, bfbf99d; r16, a5504bb |
+| clock, global route | as above | not reached on the current RTL: after the tree, r22's global route stopped on 19 overflows in two tiles beside the maps and r23's on 70 (GRT-0116), so neither has timing; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r22, bfbf99d; r23, 21cd11b; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
 | clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** | r16, a5504bb |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
 | power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.323 m of wire; the router ended with no marker after 9 passes | r16, a5504bb |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, 21cd11b |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, 21cd11b |
-| cells | about 50,000 | 93,315 at NUM_PREGS 256 (r23); 95,561 (r16) | r23, 21cd11b; r16, a5504bb |
-| utilization | 47% at the floorplan | 48% placed | r23, 21cd11b |
-| SLVT share | at most 28% of instances | 13.2% placed (12,541 of 95,110) | r23, 21cd11b |
-| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, 21cd11b |
-| coverage | 90% of lines and branches | passes, 100% of 883 lines and 323 branches | signoff coverage, 21cd11b |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, 5ac86b9 |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, 5ac86b9 |
+| cells | about 50,000 | 94,093 at NUM_PREGS 256 (r24); 93,315 (r23); 95,561 (r16) | r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
+| utilization | 47% at the floorplan | 49% placed (r24), 48% (r23) | r24, 5ac86b9; r23, 21cd11b |
+| SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
+| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, 5ac86b9 (and 21cd11b) |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 5ac86b9 (and 21cd11b) |
 | estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 in `flow/estimate_rc.tcl`, which the flow does not read yet, gave 94.4% there (`runs/r10_correlation.rst`) | r16, a5504bb; r10, 8402982 |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the placed database; chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` | r23, 21cd11b |
@@ -63,6 +65,8 @@ closed it in steps, each read from its paths and the units' places:
   among the failing endpoints (r16: -90.8 ps, all of them such gates).
 - 21cd11b: the window is read through one-hot selects kept in flops, one copy for each window slot, and the tail
   is taken from the pins' one-hot count. Placement: -31.3 ps (r23).
+- 5ac86b9: a queue entry is clocked only while it holds no micro-op, since the queue can hold more than 11 after
+  a held window. Placement: -50.2 ps (r24).
 
 ### Latest routed database
 
@@ -91,7 +95,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 
 - The current RTL is placed and clocked but not routed: its global-route, routed and signoff figures do not exist
   yet, and every routed figure above is of an earlier RTL.
-- After r23's tree the worst endpoints are the S1 register's clock gate (`align.group_gate`, whose enable is the
+- After r23's tree (21cd11b) the worst endpoints are the S1 register's clock gate (`align.group_gate`, whose enable is the
   late load of S1) and the output register; the tree builder still puts clock gates ahead of the registers
   behind them.
 - The repair stage on the routed database (`make eco`) has run to its end only on r07 (run r15, hold -45 to +10.4
@@ -103,7 +107,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   the design), so no check of the bound runs in CI.
 - The placement settings of b41f8e6 route globally without overflow on a placed database alone (r18), but after
   the clock tree and 4,093 hold buffers r22's global route stopped on 19 overflows in two tiles at x = 45.6 um,
-  y = 240 to 243 um. Those tiles need thinning before a full route.
+  y = 240 to 243 um, and r23's on 70 (44.2% of the resources). The densest tiles need thinning before a full
+  route.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20; placement is most of it.
