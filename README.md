@@ -45,7 +45,7 @@ run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 5ac86b9 (and 21cd11b) |
 | estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 in `flow/estimate_rc.tcl`, which the flow does not read yet, gave 94.4% there (`runs/r10_correlation.rst`) | r16, a5504bb; r10, 8402982 |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the placed database; chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched in `scripts/scan_shift.py` | r23, 21cd11b |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` and `scripts/scan_shift.py` pass on the placed databases of r24 and r23 (r23: chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched) | r24, 5ac86b9; r23, 21cd11b |
 
 ### Placement closed
 
