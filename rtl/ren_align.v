@@ -165,6 +165,25 @@ module ren_align (
     reg  [143:0]         group_window_disp;
     reg  [143:0]         group_window_payload;
 
+    function automatic [1:0] next_row;
+        input [1:0] row;
+        begin
+            next_row = (row == 2'd2) ? 2'd0 : row + 2'd1;
+        end
+    endfunction
+
+    // row and column of the place a number of columns on from a given place
+    function automatic [4:0] advance;
+        input [2:0] col;
+        input [1:0] row;
+        input [2:0] steps;
+        reg   [3:0] column;
+        begin
+            column = {1'b0, col} + {1'b0, steps};
+            advance = (column >= 4'd6) ? {next_row(row), column[2:0] - 3'd6} : {row, column[2:0]};
+        end
+    endfunction
+
     function [2:0] ones;
         input [5:0] bits;
         begin
@@ -216,11 +235,7 @@ module ren_align (
 
         for (b = 0; b < 6; b = b + 1) begin
             slot = (b[2:0] >= tail_col) ? b[2:0] - tail_col : b[2:0] + 3'd6 - tail_col;
-            if (b[2:0] < tail_col) begin
-                row = (tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1;
-            end else begin
-                row = tail_row;
-            end
+            row = (b[2:0] < tail_col) ? next_row(tail_row) : tail_row;
             bank_in[b*ENTRY_W +: ENTRY_W] = incoming[slot*ENTRY_W +: ENTRY_W];
             for (r = 0; r < 3; r = r + 1) begin
                 entry_enable[r*6+b] = dec_ready & (row == r[1:0]) & ({2'b00, slot} + count_effective < 5'd18);
@@ -473,7 +488,7 @@ module ren_align (
         reg  [4:0] sum;
         reg  [4:0] left;
         reg  [4:0] count_kept;
-        reg  [3:0] column;
+        reg  [4:0] place;
         reg  [4:0] count_taken;
         reg  [2:0] col_taken;
         reg  [1:0] row_taken;
@@ -507,15 +522,10 @@ module ren_align (
             if (c == 0) begin
                 count_kept = left;
             end
-            column = {1'b0, head_col} + c[3:0];
+            place = advance(head_col, head_row, c[2:0]);
             count_taken = count_taken | ({5{consume[c]}} & left);
-            if (column >= 4'd6) begin
-                col_taken = col_taken | ({3{consume[c]}} & (column[2:0] - 3'd6));
-                row_taken = row_taken | ({2{consume[c]}} & ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1));
-            end else begin
-                col_taken = col_taken | ({3{consume[c]}} & column[2:0]);
-                row_taken = row_taken | ({2{consume[c]}} & head_row);
-            end
+            col_taken = col_taken | ({3{consume[c]}} & place[2:0]);
+            row_taken = row_taken | ({2{consume[c]}} & place[4:3]);
         end
         count_next = load ? count_taken : count_kept;
         head_col_next = load ? col_taken : head_col;
@@ -524,27 +534,21 @@ module ren_align (
 
     // next tail for every arriving count, prepared from flops and picked by the pins' one-hot count
     always @(*) begin : tail_candidates
-        reg  [3:0] column;
+        reg  [4:0] place;
         integer    a;
 
         tail_col_next = 3'd0;
         tail_row_next = 2'd0;
         for (a = 0; a < 7; a = a + 1) begin
-            column = {1'b0, tail_col} + a[3:0];
-            if (column >= 4'd6) begin
-                tail_col_next = tail_col_next | ({3{arrive[a]}} & (column[2:0] - 3'd6));
-                tail_row_next = tail_row_next | ({2{arrive[a]}} & ((tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1));
-            end else begin
-                tail_col_next = tail_col_next | ({3{arrive[a]}} & column[2:0]);
-                tail_row_next = tail_row_next | ({2{arrive[a]}} & tail_row);
-            end
+            place = advance(tail_col, tail_row, a[2:0]);
+            tail_col_next = tail_col_next | ({3{arrive[a]}} & place[2:0]);
+            tail_row_next = tail_row_next | ({2{arrive[a]}} & place[4:3]);
         end
     end
 
     // one-hot window read selects for every consumed count, prepared from flops and picked by the late consume, as
     // the head itself is; the head column picks the bank of slot 0, and the banks left of it read the next row
     always @(*) begin : select_candidates
-        reg  [3:0] column;
         reg  [2:0] col;
         reg  [1:0] row;
         reg  [1:0] row_wrapped;
@@ -559,15 +563,13 @@ module ren_align (
         end else if (recover_flush) begin
             for (b = 0; b < 6; b = b + 1) begin
                 head_onehot_next[b] = tail_col == b[2:0];
-                row = (b[2:0] < tail_col) ? ((tail_row == 2'd2) ? 2'd0 : tail_row + 2'd1) : tail_row;
+                row = (b[2:0] < tail_col) ? next_row(tail_row) : tail_row;
                 row_select_next[b*3 +: 3] = 3'b001 << row;
             end
         end else begin
             for (c = 0; c < 7; c = c + 1) begin
-                column = {1'b0, head_col} + c[3:0];
-                col = (column >= 4'd6) ? column[2:0] - 3'd6 : column[2:0];
-                row = (column >= 4'd6) ? ((head_row == 2'd2) ? 2'd0 : head_row + 2'd1) : head_row;
-                row_wrapped = (row == 2'd2) ? 2'd0 : row + 2'd1;
+                {row, col} = advance(head_col, head_row, c[2:0]);
+                row_wrapped = next_row(row);
                 for (b = 0; b < 6; b = b + 1) begin
                     head_onehot_next[b] = head_onehot_next[b]
                                         | ((load ? consume[c] : (c == 0)) & (col == b[2:0]));
@@ -598,8 +600,6 @@ module ren_align (
 
     // queue pointers
     always @(posedge clock) begin : pointers
-        reg  [3:0] column;
-
         if (!reset_n) begin
             head_row <= 2'd0;
             head_col <= 3'd0;
