@@ -17,8 +17,9 @@ groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; t
 
 ## Status
 
-The design is **not signed off**. The RTL of main (merged at 6073b56, last RTL commit 5ac86b9, 94,093 synthesized
-cells with the 16 macros) meets the placement target: setup at SS after placement is -50.2 ps (run r24) against
+The design is **not signed off**. The RTL of main (last change 3926751, which restates the queue pointer steps of
+5ac86b9 as shared functions, proven equivalent; 94,093 synthesized cells with the 16 macros at 5ac86b9) meets the
+placement target: setup at SS after placement is -50.2 ps (run r24) against
 the target of -59 ps; its parent 21cd11b placed at -31.3 ps (r23) and went through the clock tree. Neither is
 routed. The latest routed and judged
 database is run r16, the previous RTL (a5504bb), routed without the repair stage and judged by a whole `signoff`
