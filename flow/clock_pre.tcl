@@ -1,6 +1,3 @@
-# The platform's clock wire estimate is 51 ohm/um; the tree is routed on M5 and above.
-set_wire_rc -clock -layer M5
-
 # scan enable tree
 # Functional mode holds scan_en by case analysis, so repair skips its net. Lift it for this repair only.
 unset_case_analysis [get_ports scan_en]

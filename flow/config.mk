@@ -22,6 +22,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+# pre-route RC, fitted to this block's extraction by scripts/correlate_rc
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_parasitics.tcl
+
 # corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -56,14 +56,14 @@ flow_synth_run = $(flow_orfs) do-yosys-canonicalize do-yosys do-1_synth
 # The core size script reads CORE_UTILIZATION, which ORFS must not see next to DIE_AREA.
 flow_floorplan_inputs = $(flow_results)/1_2_yosys.v $(flow_sdc) $(flow_dir)/config.mk \
 	$(flow_dir)/floorplan.mk $(FLOW_WORK)/setup.mk $(addprefix $(flow_dir)/, \
-	core_size.tcl scan_swap.tcl macros.tcl pdn.tcl checks.tcl)
+	core_size.tcl scan_swap.tcl macros.tcl pdn.tcl checks.tcl layer_parasitics.tcl estimate_rc.tcl)
 flow_floorplan_run = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size; \
 	$(flow_orfs) CORE_UTILIZATION= do-floorplan; \
 	$(flow_check) RUN_LOG_NAME_STEM=2_5_checks FLOW_CHECK_DB=2_floorplan.odb
 
 # placement
 flow_place_inputs = $(flow_stamps)/floorplan.key $(flow_dir)/place.mk \
-	$(addprefix $(flow_dir)/, pins.tcl scan_stitch.tcl connect_supplies.tcl checks.tcl)
+	$(addprefix $(flow_dir)/, pins.tcl scan_stitch.tcl place_post.tcl checks.tcl)
 flow_place_run = $(flow_orfs) do-place; \
 	$(flow_check) RUN_LOG_NAME_STEM=3_6_checks FLOW_CHECK_DB=3_place.odb
 

@@ -13,4 +13,4 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # detailed placement
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl

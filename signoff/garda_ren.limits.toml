@@ -69,3 +69,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_slots_per_cycle"
 min = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 36000
