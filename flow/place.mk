@@ -14,3 +14,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # detailed placement
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+
+# slew repair, here and in every later stage
+# Run r16 had 34 pins up to 369 ps on its extraction against the 320 ps limit, 15% over, where the estimate had
+# met it. Repair aims 15% under the limit.
+export SLEW_MARGIN = 15
