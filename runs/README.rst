@@ -186,6 +186,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r17
      - a5504bb, r16's netlist
      - detailed placement
+     - 256
      - 95,561
      - -112
      - -26.48
@@ -196,6 +197,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r18
      - a5504bb, r16's netlist
      - detailed placement
+     - 256
      - 95,561
      - -65.5
      - -3.19
@@ -206,6 +208,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r19
      - f18d614
      - detailed placement
+     - 256
      - 96,547
      - -210
      - -16.76
@@ -216,6 +219,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r20
      - f18d614 with 9fcdfdd (not merged)
      - detailed placement
+     - 256
      - 98,581
      - -244
      - -302.2
@@ -226,6 +230,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r21
      - b41f8e6
      - detailed placement
+     - 256
      - 97,780
      - -92.7
      - -2.14
@@ -236,6 +241,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r22
      - bfbf99d
      - global routing, stopped on overflow
+     - 256
      - 97,593
      - -73.7 placed, -0.7 after the tree
      - -1.56 placed
@@ -246,6 +252,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r23
      - 21cd11b
      - global routing, stopped on overflow
+     - 256
      - 93,315
      - -31.3 placed, -17.7 after the tree
      - -0.18 placed, -0.018 after the tree
@@ -256,6 +263,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
    * - r24
      - 5ac86b9
      - detailed placement
+     - 256
      - 94,093
      - -50.2
      - -0.79

@@ -14,9 +14,8 @@ if {$::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     puts "parasitics [file tail $::env(CLOCK_SPEF)]"
 } else {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    # the flow's own estimate for the tree's wires
-    set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+    # the flow's own estimate
+    source $::env(FLOW_DIR)/layer_parasitics.tcl
     estimate_parasitics -placement
     puts "parasitics placement"
 }

@@ -62,7 +62,6 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "fast", "typical"])
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/garda_ren_func.sdc"))
     parser.add_argument("--work-home", default=os.path.join(ROOT, "build/flow"), help="the flow's work folder")
-    parser.add_argument("--clock-layer", default="M5", help="layer of the tree's wires for the placement estimate")
     parser.add_argument("--ideal", action="store_true", help="allow a database without a tree, reading ideal clocks")
     parser.add_argument("--max-skew", type=float, help="limit in ps on the skew at the register clock pins")
     parser.add_argument("--max-macro-skew", type=float, help="limit in ps on the skew at the macro clock pins")
@@ -87,7 +86,8 @@ def main():
     for corner in args.corners:
         env = dict(os.environ, FLOW_HOME=FLOW_HOME, CLOCK_DB=database, CLOCK_LIBS=" ".join(lists[corner]),
                    CLOCK_SDC=os.path.abspath(args.sdc), CLOCK_SPEF=os.path.abspath(args.spef) if args.spef else "",
-                   CLOCK_LAYER=args.clock_layer, CLOCK_IDEAL="1" if args.ideal else "0")
+                   PLATFORM_DIR=os.path.join(FLOW_HOME, "platforms/asap7"), FLOW_DIR=os.path.join(ROOT, "flow"),
+                   CLOCK_IDEAL="1" if args.ideal else "0")
         log = open(os.path.join(out, f"{corner}.log"), "w")
         sessions[corner] = (subprocess.Popen(["openroad", "-exit", "-no_init", "-threads", "1",
                                               os.path.join(ROOT, "scripts/clock_arrivals.tcl")],
