@@ -1,7 +1,3 @@
-# Port delays follow the tree's mean arrival, so the constraints are read again against the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-
 # leaves of the core_clk register tree
 set block [ord::get_db_block]
 set leaves {}
@@ -19,30 +15,12 @@ if {[llength $leaves] == 0} {
   error "clock_post: no leaf net of core_clk found"
 }
 
-# nets from the one above a leaf up to the root
-proc feeds_above {net} {
-  set feeds {}
-  while {1} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-      return $feeds
-    }
-    set net [[$driver findITerm A] getNet]
-    lappend feeds $net
-  }
-}
-
 # register file clock pins
-# Each clock pin gets a buffer of its own beside it, fed from above the nearest leaf. In run r16 one BUFx8 drove
-# both clock pins of a register file, and these pins had clock slews up to 98 ps at TT against the limit of 60.
+# Each clock pin gets a buffer of its own beside it, fed from the net above the nearest leaf, so that it sits at
+# the level of the flops there. In run r16 one BUFx8 drove both clock pins of a register file, and these pins had
+# clock slews up to 98 ps at TT against the limit of 60.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
-set clock_pins {}
 foreach iterm $::macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -55,8 +33,13 @@ foreach iterm $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  set feeds [feeds_above $best]
-  if {[llength $feeds] == 0} {
+  set parent {}
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set parent [[[$leaf_iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq {}} {
     error "clock_post: no net above [$best getName]"
   }
 
@@ -69,87 +52,18 @@ foreach iterm $::macro_clock_pins {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $feeds 0]
+  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  # the data inputs that this clock pin times: r* on rclk, w* on wclk
-  set inputs {}
-  foreach data [$inst getITerms] {
-    set data_name [[$data getMTerm] getName]
-    if {[$data isInputSignal] && $data_name ne $pin && [string index $data_name 0] eq [string index $pin 0]
-        && [$data getNet] ne "NULL"} {
-      lappend inputs "[$inst getName]/$data_name"
-    }
-  }
-  lappend clock_pins [dict create name [$inst getName]/$pin buffer $buffer feeds $feeds level 0 inputs $inputs \
-    distance $best_distance]
+  puts "clock_post: [$inst getName]/$pin on [$buffer getName], fed from [$parent getName],\
+        [format %.1f [expr {$best_distance / 1000.0}]] um from the nearest leaf"
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
 
-proc input_slacks {inputs} {
-  set hold inf
-  set setup inf
-  foreach name $inputs {
-    set pin [get_pins $name]
-    set hold [expr {min($hold, [get_property $pin slack_min])}]
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-  }
-  return [list $hold $setup]
-}
-
-# useful skew at the register files
-# The register files need 50 ps of hold at every corner, which in run r23 had its worst hold miss (-132 ps) at a checkpoint read enable.
-# A clock pin moves up its tree one buffer level a round while its inputs miss hold and keep at least 100 ps of
-# setup slack. A move that leaves setup below zero is taken back.
-set level_cost 100
-for {set round 1} {$round <= 4} {incr round} {
-  set moved {}
-  for {set index 0} {$index < [llength $clock_pins]} {incr index} {
-    set clock_pin [lindex $clock_pins $index]
-    lassign [input_slacks [dict get $clock_pin inputs]] hold setup
-    set level [dict get $clock_pin level]
-    if {$hold < $::env(HOLD_SLACK_MARGIN) && $setup > $level_cost && $level + 1 < [llength [dict get $clock_pin feeds]]} {
-      incr level
-      set input [[dict get $clock_pin buffer] findITerm A]
-      $input disconnect
-      $input connect [lindex [dict get $clock_pin feeds] $level]
-      dict set clock_pin level $level
-      lset clock_pins $index $clock_pin
-      lappend moved $index
-    }
-  }
-  if {[llength $moved] == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  foreach index $moved {
-    set clock_pin [lindex $clock_pins $index]
-    lassign [input_slacks [dict get $clock_pin inputs]] hold setup
-    if {$setup < 0} {
-      set level [expr {[dict get $clock_pin level] - 1}]
-      set input [[dict get $clock_pin buffer] findITerm A]
-      $input disconnect
-      $input connect [lindex [dict get $clock_pin feeds] $level]
-      dict set clock_pin level $level
-      dict set clock_pin feeds [lrange [dict get $clock_pin feeds] 0 $level]
-      lset clock_pins $index $clock_pin
-    }
-  }
-  estimate_parasitics -placement
-  puts "clock_post: round $round moved [llength $moved] register file clock pins up the tree"
-}
-
-puts [format "%-44s %6s %10s %10s %10s" "register file clock pin" level "leaf um" "hold ps" "setup ps"]
-foreach clock_pin $clock_pins {
-  lassign [input_slacks [dict get $clock_pin inputs]] hold setup
-  puts [format "%-44s %6d %10.1f %10.1f %10.1f" [dict get $clock_pin name] [dict get $clock_pin level] \
-    [expr {[dict get $clock_pin distance] / 1000.0}] $hold $setup]
-}
-
-# The mean arrival moves with the register files, so the constraints are read once more before repair.
+# Port delays follow the tree's mean arrival, so the constraints are read again before repair.
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew
