@@ -105,8 +105,59 @@ signoff: final
 	openroad -python scripts/slvt_share.py $(final)
 	openroad -python scripts/check_floorplan.py $(final) --floorplan $(floorplanned)
 	$(MAKE) correlation
+	$(MAKE) handoff
 
 # pre-route estimates against the signoff run's extraction, and each stage's WNS against signoff's
 correlation:
 	scripts/stage_margins --work-home $(FLOW_WORK) --signoff $(signoff_out)
 	scripts/correlate_rc --work-home $(FLOW_WORK) --spef $(signoff_out)/parasitics/SS.spef
+
+# views for chip integration, from the final database and the signoff run's extraction
+handoff_dir := $(CURDIR)/build/handoff
+handoff_corners := SS TT FF
+flow_handoff = $(flow_orfs) NUM_CORES=1 run HANDOFF_DIR=$(1) HANDOFF_DB=$(final)
+
+.PHONY: handoff handoff-cases
+
+handoff: final
+	@for corner in $(handoff_corners); do \
+	  test -s $(signoff_out)/parasitics/$$corner.spef || \
+	    { echo "handoff: $(signoff_out) holds no $$corner extraction, run make signoff"; exit 1; }; \
+	done
+	rm -rf $(handoff_dir)
+	mkdir -p $(handoff_dir)/work
+	cp $(flow_results)/6_final.gds $(handoff_dir)/garda_ren.gds
+	cp constraints/garda_ren_func.sdc constraints/garda_ren_scan_shift.sdc $(handoff_dir)
+	for corner in $(handoff_corners); do \
+	  cp $(signoff_out)/parasitics/$$corner.spef $(handoff_dir)/garda_ren_$$corner.spef; \
+	done
+	$(call flow_handoff,$(handoff_dir)) RUN_SCRIPT=$(flow_dir)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	for corner in $(handoff_corners); do \
+	  slews=$(handoff_dir)/work/garda_ren_$${corner}_slews.tcl; \
+	  $(call flow_handoff,$(handoff_dir)) RUN_SCRIPT=$(flow_dir)/handoff_slews.tcl RUN_LOG_NAME_STEM=handoff_slews_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(handoff_dir)/garda_ren_$$corner.spef \
+	    HANDOFF_COMMITTED_SDC=$(CURDIR)/constraints/garda_ren_func.sdc HANDOFF_SLEWS=$$slews || exit 1; \
+	  sed "s|^set_driving_cell .*|source $$slews|" constraints/garda_ren_func.sdc \
+	    > $(handoff_dir)/work/garda_ren_func_$$corner.sdc; \
+	  $(call flow_handoff,$(handoff_dir)) RUN_SCRIPT=$(flow_dir)/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(handoff_dir)/garda_ren_$$corner.spef \
+	    HANDOFF_SDC=$(handoff_dir)/work/garda_ren_func_$$corner.sdc || exit 1; \
+	done
+	scripts/check_handoff --views $(handoff_dir) --out build/check_handoff
+
+# A slow view written with the port drivers of the committed SDC must fail the comparison with flat timing. It
+# needs the views of make handoff, so it stays out of CI.
+handoff_case := $(CURDIR)/$(cases)/handoff_driving_cell
+handoff-cases:
+	@test -s $(handoff_dir)/garda_ren_SS.lib || { echo "handoff-cases: run make handoff first"; exit 1; }
+	rm -rf $(handoff_case)
+	mkdir -p $(handoff_case)/work
+	for view in $(handoff_dir)/garda_ren*; do \
+	  case $$view in *.lib) ;; *) ln -s $$view $(handoff_case)/;; esac; \
+	done
+	$(call flow_handoff,$(handoff_case)) RUN_SCRIPT=$(flow_dir)/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_case_SS \
+	  HANDOFF_CORNER=SS HANDOFF_SPEF=$(handoff_case)/garda_ren_SS.spef \
+	  HANDOFF_SDC=$(CURDIR)/tests/cases/handoff_driving_cell.sdc
+	! scripts/check_handoff --views $(handoff_case) --corners SS --out $(handoff_case)/check \
+	  > $(handoff_case).log
+	grep -E "^FAIL SS (setup|hold) from .* ps apart" $(handoff_case).log
