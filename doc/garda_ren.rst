@@ -460,10 +460,54 @@ The power grid has M1 rails, M5 and M6 straps with a macro grid on M5 that reach
 and M8 and M9 straps, with the block's supply pins on M9. The grid is sized for static IR drop of at most 2.5%
 per rail with the macros taking 10 x 1.0 + 6 x 1.4 = 18.4 mW.
 
-``core_clk`` enters at the middle of the west edge and feeds a trunk along the strip, from which the register
-tree branches. The 32 clock pins of the macros (``rclk`` and ``wclk`` of each) are hung on the register tree
-after it is built. Their latency can then be set against the registers they exchange data with, because the
-macros need 50 ps of hold at every corner.
+``core_clk`` enters at the middle of the west edge. The clock tree is described below.
+
+Clock tree
+==========
+
+The tree of ``core_clk`` is built by the flow's tree builder on the placed block, routed on M4 to M7 and
+estimated on M5 before routing. ``cfg_clk`` drives only the register port and gets a small tree of its own. The
+targets follow from the period and from the hold of a scan chain, which has no logic between neighbouring flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - target
+     - value
+     - derivation
+   * - skew between neighbouring registers, FF
+     - 24 ps
+     - an ``SDFHx1`` gives 35.8 ps from clock to ``QN`` into 1 fF and needs 1.8 ps of hold at FF, so a chain
+       link holds up to (35.8 x 0.95 - 1.8 - 8) ps of skew without a hold buffer
+   * - skew over all registers, SS
+     - 50 ps
+     - the port registers must lie within 58.8 ps (5% of the period) of each other, and they spread over the whole
+       strip
+   * - clock slew at every sink, TT
+     - 60 ps
+     - signoff's limit
+   * - insertion delay, SS
+     - as built
+     - integration counts the port budgets from the registers' mean arrival, which signoff measures
+
+Clock gates (``ICGx1``) are sinks of a tree of their own, and each gate is clocked ahead of its registers by
+the delay of its own subtree, so a gate's enable has less than a period. On run r25's placement (trial r26c) the
+registers behind gates were clocked between 571 and 619 ps at SS (10th to 90th percentile, mean 594 ps), the
+others between 597 and 638 ps (mean 617 ps), and the 92 gates between 82 and 535 ps. Splitting the larger gates by location so that each drives at
+most one leaf made the gates' own tree deeper and setup worse in both trials (runs r12 and r26a), so the gates
+stay as synthesized and their enables are timed as they are.
+
+The 32 clock pins of the register files (``rclk`` and ``wclk`` of each) are taken off the clock net before the
+tree is built, because the builder would give them a macro tree of their own, clocked far from the flops. After
+the tree is built, each pin gets a ``BUFx12`` beside it, fed from the net above the nearest leaf of the register
+tree, so that it is clocked with the flops around it. Feeding the read and write clocks from higher in the tree,
+to gain hold at the register files' inputs, was tried (run r26b) and slowed the upper nets for every register
+below them.
+
+The flow repairs hold with 15 ps of margin on top of the 8 ps of uncertainty, because hold at FF moved by about
+30 ps from the tree's estimate to the extraction in run r16 (+14.6 ps to -16.1 ps). The repair on the extracted
+routed block (``make eco``) takes the endpoints that the margin leaves.
 
 Budgets
 =======
