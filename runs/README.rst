@@ -271,6 +271,28 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not run
      - not routed
      - 16,459 (placed)
+   * - r25
+     - 746315e (RTL 3926751)
+     - detailed placement, fitted RC
+     - 256
+     - 93,568
+     - -113
+     - -9.35
+     - not timed
+     - see ``r25_fitted_rc.rst``
+     - not routed
+     - 16,521 (placed)
+   * - r26a to r26c
+     - a0f83c9, 3b0bddf
+     - clock tree trials on r25's placed database, before repair
+     - 256
+     - 93,568
+     - -820, -289, -241
+     - -168.8, -123.6, not recorded
+     - -129, -146, -106 ps at FF
+     - not routed
+     - not routed
+     - not recorded
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -291,8 +313,11 @@ r07's routed database, is recorded in ``r15_eco.rst``.
 Runs r17 to r24, the placement settings and the RTL that took placement from -109 to -31 ps, are recorded in
 ``r17_placement_closure.rst``; r23 and r24 (the RTL of main) meet the placement target.
 
+Run r25 places main's RTL with every pre-route stage on the fitted layer RC, and runs r26a to r26c try the
+clock tree on it: both are recorded in ``r25_fitted_rc.rst``.
+
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
-``r16_placement.rst``, ``r17_placement_closure.rst``.
+``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``.

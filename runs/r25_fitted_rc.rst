@@ -1,0 +1,95 @@
+====================================================
+r25 and r26: main's RTL on the fitted RC, clock tree
+====================================================
+
+Run r25 builds main's RTL (last RTL change 3926751) from synthesis with the flow of 746315e at 8 threads. It is
+the first run in which every pre-route stage reads this block's fitted layer RC (``flow/layer_parasitics.tcl``,
+from the values in ``flow/estimate_rc.tcl``), and in which repair aims at slews 15% under the 320 ps limit. Runs
+r26a to r26c build the clock tree alone, without timing repair, on r25's placed database, each in a session of
+its own at 4 threads.
+
+Placement on the fitted RC
+==========================
+
+Synthesis gave 93,568 cells (15,208 um2 of cells), and the core sized from it is 96.336 by 371.52 um
+(35,790 um2, under the outline goal of 36,000 um2). The placer reports 16,521 um2 at 49% utilization. The
+placement report, written again on the fitted RC after the detailed placement step, reads::
+
+   worst slack max -113.23
+   tns max -9352.88
+
+r24 placed the same RTL at -50.2 ps on the platform's RC. The fitted values add 14% to the signal wire
+capacitance of the placement estimate (0.198 against 0.173 fF/um), and the placer, timing-driven on them, gave a
+different placement, so the two figures differ by more than the RC alone. The placement target of -59 ps is not
+met. The failing endpoints fall into these families (setup at SS, ideal clocks)::
+
+   count  worst ps  start -> end
+       1    -113.2  rdr_group -> recover.redirect_error/D
+      26     -97.1  history.reclaim -> history.slot.memory/raddr_in
+      36     -62.0  history.history_tail -> align.bank_select_copy/D
+      32     -61.8  history.history_tail -> vec_map.entry.speculative/D
+       6     -63.4  rdr_valid -> history.slot.memory/wen_in
+       5     -54.9  dec_src_index -> align.window_control/D
+      55     -34.0  history.history_tail -> int_map.entry.speculative/D
+
+The ``rdr_group`` path selects one bit of the 128-bit in-flight mask by the pins, which synthesis maps to a chain
+of nine two-level cells after the 590 ps input delay. ``history_tail`` selects the reclaim mark of the ring's
+tail (``history_can_alloc``) through a similar 128-to-1 chain of about 360 ps, after which the stall reaches the
+S1 register, the maps and the free lists across the strip. The reclaim walk's address is a priority encode of
+128 marks behind a 128-bit OR. These are RTL causes, and the fixes belong there.
+
+Clock tree trials
+=================
+
+Each trial runs ``flow/clock_pre.tcl``, the tree builder with the flow's ``CTS_ARGS``, a detailed placement and
+the register-file clock hook-up of ``flow/clock_post.tcl``, then reads the constraints against the tree and
+reports before any repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - before repair, SS setup and FF hold
+     - r26a: gates split
+     - r26b: register-file clocks moved up
+     - r26c: as taken
+   * - clock gates
+     - 335 (245 copies)
+     - 90
+     - 90
+   * - setup WNS / TNS
+     - -820 ps / -168.8 ns
+     - -289 ps / -123.6 ns
+     - -241 ps
+   * - setup endpoints below 0
+     - 2,617
+     - 2,261
+     - 1,713
+   * - hold WNS / TNS
+     - -129 ps / -10.4 ns
+     - -146 ps / -11.0 ns
+     - -106 ps
+   * - hold endpoints below 0
+     - 646
+     - 538
+     - 514
+
+r26a copied every clock gate with more than 20 registers, each copy clocking one group of nearby registers, to
+clock the S1 register's gate (``align.group_gate``) later. The builder put the 335 gates on a tree five levels
+deep, where the 90 gates of r26b and r26c had three, and the gates' enables lost more than they gained. Run r12
+had found the same on r09's placement (-428 against -377 ps), so the split is not taken.
+
+r26b moved each register file's read and write clock buffer up the register tree, one level a round, while the
+pin's inputs missed hold and kept 100 ps of setup slack. It moved the ten checkpoint read clocks up one to four
+levels. Each move hangs a ``BUFx12`` input on an upper tree net, which slows that net for every register below it,
+and setup and hold both came out worse than without the moves (r26c). The moves are not taken.
+
+In r26c the registers behind gates were clocked between 571 and 619 ps at SS (10th to 90th percentile, mean
+594 ps), the others between 597 and 638 ps (mean 617 ps), and the 92 gates between 82 and 535 ps. The worst
+setup endpoints after the tree are the placement's families above, 30 to 60 ps worse, and the S1 register's gate
+enable at -241 ps.
+
+Not run
+=======
+
+r26a to r26c had no timing repair, so their hold figures give no hold-buffer count.
