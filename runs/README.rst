@@ -283,7 +283,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - 16,521 (placed)
    * - r26a to r26c
-     - a0f83c9, 3b0bddf
+     - b648620 (r26a with an uncommitted gate split), 3b0bddf (r26c)
      - clock tree trials on r25's placed database, before repair
      - 256
      - 93,568
