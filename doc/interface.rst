@@ -586,13 +586,22 @@ retired, so the retire link sends no record for it. All snapshots are freed, the
 snapshot ring rolls back to its head, so the next snapshot number is the oldest one not yet freed by
 ``ret_snap_free``.
 
+An exception leaves no group in flight until the first new group, which is renamed in cycle 3 at the earliest
+and is in flight from cycle 4. A redirect in cycles 1 to 3 of an exception's recovery therefore names no group
+in flight, whatever its kind, group and slot, the faulting group included. Such a redirect is legal. It can come,
+for example, from a unit that reports late the mispredict of a micro-op that the exception squashed. It is
+ignored as described below, and it changes neither the settlement of the faulting group nor the records of the
+groups renamed after it.
+
 The walk visits the squashed groups one per cycle from cycle 2 and releases their new tags from cycle 4. STATUS
 bit 1 is set from cycle 1 until the walk's last release. A second redirect may come in any cycle, during cycle 1
 of a recovery or during a walk included. Each redirect is judged and acted on in its turn. No tag is released
 twice or lost. A redirect that names a group squashed by an earlier one is not in flight.
 
-A redirect that names no group in flight is counted in ERR_GROUP and changes no state. Its only other traces are
-``ret_ready`` low in its cycle 1 and a pause of one cycle in a running walk.
+A redirect that names no group in flight is counted in ERR_GROUP and changes no state, however many such
+redirects come in a row. Its only other traces are ``ret_ready`` low in its cycle 1 and a pause of one cycle in
+a running walk. The walk does not read in cycle 1 of a recovery, so a redirect that is ignored there delays
+nothing.
 
 Timing
 ======
@@ -630,7 +639,8 @@ The cycles below hold while ``ren_ready`` stays high and no redirect or wait int
      - from 1 to 2, or to the cycle before the last walk release
 
 The figures in brackets apply when a redirect that is ignored arrives in cycle 2 while the walk has groups to
-reclaim, because it takes the history read port from the walk for that cycle.
+reclaim, because it takes the history read port from the walk for that cycle. Each further ignored redirect in
+the cycles right after it delays them by one more cycle.
 
 ``dec_ready`` is the OR of two registers, the look-ahead ready and the recovery's cycle-1 flag, gated by the
 reset. A group is accepted only when the window that alignment takes from the
@@ -704,10 +714,12 @@ Requests that meet
    * - a redirect in cycle 1 of a recovery or during a walk
      - The later redirect is judged against the state left by the earlier one and acted on in turn. Map, delta,
        next index and next snapshot follow the later one. The walk covers the groups squashed by either, and no
-       tag is released twice or lost.
+       tag is released twice or lost. In cycles 1 to 3 of an exception's recovery no group is in flight, so the
+       later redirect is ignored and counted in ERR_GROUP.
    * - a redirect in cycle 1 naming the group being settled
-     - The tags of the slots squashed by the first redirect are released once only. The second cut takes effect
-       as for any redirect.
+     - The tags of the slots squashed by the first redirect are released once only. After a mispredict the second
+       cut takes effect as for any redirect. After an exception the faulting group is not in flight, so the
+       second redirect is ignored, and the settlement and the records of later groups are as without it.
    * - a MAP read while the map changes
      - The read returns the entry as it stood at the end of some ``core_clk`` cycle between the rise of
        ``cfg_req`` and the rise of ``cfg_ack``.
@@ -740,9 +752,11 @@ Obligations of the neighbouring units
 * The retire link offers groups in order, oldest first, each group once, with the tags that the south link showed
   for its slots still in flight. ``ret_snap_free`` is set exactly for groups that took a snapshot.
 * A redirect names a group that the south link has delivered and a slot of it that holds a micro-op still in
-  flight. A mispredict names a branch slot and the group's own snapshot, and never a group whose retire the
-  link has taken, in the same cycle or before. An exception names a slot of the oldest group in flight, comes at
-  least one cycle after the retire link accepted the group before it, and the faulting group is never retired.
+  flight, except in cycles 1 to 3 of an exception's recovery, when no group is in flight and a redirect may
+  still be sent and is ignored. A mispredict names a branch slot and the group's own snapshot, and never a group
+  whose retire the link has taken, in the same cycle or before. An exception names a slot of the oldest group in
+  flight, comes at least one cycle after the retire link accepted the group before it, and the faulting group is
+  never retired.
 * No redirect is sent during a core reset.
 * The register port follows the four-phase handshake.
 
