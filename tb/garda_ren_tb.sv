@@ -172,6 +172,7 @@ module garda_ren_tb;
   int p_exception;
   int p_follow;
   int follow_mode;
+  int p_stale;
   bit manual_pending;
   bit manual_kind;
   int manual_group;
@@ -188,6 +189,9 @@ module garda_ren_tb;
   renamed_group ret_target;
   longint follow_cycle;
   int follow_depth;
+  longint stale_cycle;
+  int stale_cut;
+  int stale_squashed;
   renamed_group shown;
 
   // measurements
@@ -207,6 +211,8 @@ module garda_ren_tb;
   int nested_cycle1_count;
   int nested_walk_count;
   int nested_after_walk_count;
+  int stale_count;
+  int stale_cut_count;
   int watched_file;
   int watched_entry;
   int watched_tag;
@@ -764,6 +770,22 @@ module garda_ren_tb;
       manual_pending = 0;
       return;
     end
+    // a late redirect in cycle 1 of an exception's recovery, which can only name a group not in flight
+    if (stale_cycle == now) begin
+      stale_cycle = 0;
+      fire = 1;
+      fire_kind = 1'(pick(2));
+      case (pick(4))
+        0: fire_group = stale_cut;
+        1: fire_group = (stale_cut + 1 + pick(stale_squashed + 1)) % GROUPS;
+        2: fire_group = (stale_cut + GROUPS - 1 - pick(8)) % GROUPS;
+        default: fire_group = pick(GROUPS);
+      endcase
+      fire_slot = pick(6);
+      fire_snap = pick(SNAPSHOTS);
+      fire_source = 4;
+      return;
+    end
     if (exception_after_accepts == 0 && model.inflight.size() > 0 && last_ret_accept < now) begin
       g = model.inflight[0];
       s = fault_slot(g, pick(6));
@@ -881,10 +903,23 @@ module garda_ren_tb;
       manual_done = 1;
     end
     offer.delete();
+    if (fire_source == 4) begin
+      stale_count++;
+      if (fire_group == stale_cut)
+        stale_cut_count++;
+      if (taken)
+        fail($sformatf("bench: the model took a redirect to group %0d in cycle 1 of an exception's recovery",
+                       fire_group));
+    end
     if (!taken)
       return;
     if (fire_source == 3)
       r11_count++;
+    if (fire_kind == 1 && p_stale > 0 && chance(p_stale)) begin
+      stale_cycle = now + 1;
+      stale_cut = fire_group;
+      stale_squashed = squashed - 4;
+    end
     if (fire_source == 2) begin
       if (now == follow_origin + 1)
         nested_cycle1_count++;
@@ -939,6 +974,7 @@ module garda_ren_tb;
       backlog_delivered.delete();
       ret_offer = 0;
       follow_cycle = 0;
+      stale_cycle = 0;
       drive_north();
       dec_valid = 1;
       dec_uop_valid = 6'b000001;
@@ -1387,6 +1423,7 @@ module garda_ren_tb;
     p_exception = 0;
     p_follow = 0;
     follow_mode = 0;
+    p_stale = 0;
     stream_measure = 0;
     bubble_check = 0;
     stack_first_after_redirect = 0;
@@ -1590,14 +1627,19 @@ module garda_ren_tb;
     ret_delay_min = 16;
     ret_delay_span = 24;
     p_exception = 60;
+    p_stale = 700;
     cycles(2500);
     $display("exception: %0d %0d %0d %0d %0d %0d exceptions at slots 0 to 5", exception_slot_count[0],
              exception_slot_count[1], exception_slot_count[2], exception_slot_count[3], exception_slot_count[4],
              exception_slot_count[5]);
     for (int s = 0; s < 6; s++)
       require(exception_slot_count[s] >= 3, $sformatf("exception at slot %0d", s));
+    $display("exception: %0d redirects in cycle 1 of a recovery, %0d of them naming the faulting group", stale_count,
+             stale_cut_count);
+    require(stale_count >= 15 && stale_cut_count >= 3, "redirect in cycle 1 of an exception's recovery");
     // exception right after a walk with retire records held
     p_exception = 0;
+    p_stale = 0;
     p_branch = 200;
     for (int round = 0; round < 6; round++) begin
       ret_enable = 0;
@@ -1621,8 +1663,142 @@ module garda_ren_tb;
     require(r11_count >= 4, "exception right after a walk with retire records held (R11)");
     require(retire_held_cycles >= 20, "retire records held during a walk");
     exceptions_beyond_rings();
+    redirects_after_exception();
     count_free_tags();
     check_counters(1);
+  endtask
+
+  // an exception leaves no group in flight, so a redirect in cycle 1 of its recovery, and in the two cycles
+  // after, is ignored and counted. each round renames a faulting group alone or with three groups behind it,
+  // sends one to three such redirects in a row, naming the faulting group or the groups after it, and offers a
+  // new group in cycle 1. a mispredict at that group's branch then reads back its history records
+  task automatic redirects_after_exception();
+    micro_op uops[$];
+    micro_op u;
+    renamed_group fault;
+    renamed_group first;
+    renamed_group g;
+    bit taken;
+    bit ok;
+    bit on_fault;
+    int behind;
+    int in_row;
+    int target;
+    int done;
+    int errors_before;
+    longint fault_cycle;
+    done = 0;
+    for (int round = 0; round < 12; round++) begin
+      behind = (round % 2) * 3;
+      in_row = 1 + (round / 2) % 3;
+      on_fault = round < 6;
+      errors_before = errors + model.errors;
+      drain();
+      cfg_write_word(ADDR_ERR_GROUP, 0);
+      cfg_write_word(ADDR_ERR_FREE, 0);
+      model.expected_error_group = 0;
+      model.expected_error_free = 0;
+      traffic_defaults();
+      quiet_generator();
+      north_mode = 1;
+      north_paced = 1;
+      ret_enable = 0;
+
+      // the faulting group and the groups behind it
+      uops.delete();
+      for (int i = 0; i < 3; i++) begin
+        u = new_uop();
+        u.dst_valid = 1;
+        u.dst_file = 1'(i == 1);
+        u.dst_index = 5'(1 + 2 * i);
+        uops.push_back(u);
+      end
+      deliver(uops, fault);
+      for (int b = 0; b < behind && fault != null; b++) begin
+        uops.delete();
+        uops.push_back(branch_write());
+        u = new_uop();
+        set_destination(u, 0);
+        uops.push_back(u);
+        deliver(uops, g);
+      end
+      if (fault == null || model.inflight.size() != behind + 1) begin
+        fail($sformatf("late redirects: round %0d did not start with %0d groups in flight", round, behind + 1));
+        north_mode = 0;
+        continue;
+      end
+
+      // the exception, then the new group in cycle 1 and the late redirects in cycles 1 to in_row
+      north_mode = 0;
+      redirect_now(1, fault.group, 1 + round % 2, pick(SNAPSHOTS), taken);
+      if (!taken) begin
+        fail($sformatf("late redirects: the exception at group %0d was not taken", fault.group));
+        continue;
+      end
+      fault_cycle = now;
+      uops.delete();
+      u = new_uop();
+      u.branch = 1;
+      add_source(u, 0, 0);
+      uops.push_back(u);
+      for (int i = 0; i < 3; i++) begin
+        u = new_uop();
+        u.dst_valid = 1;
+        u.dst_file = 1'(i == 1);
+        u.dst_index = 5'(5 + i);
+        uops.push_back(u);
+      end
+      script_group(uops);
+      north_mode = 1;
+      for (int c = 1; c <= in_row; c++) begin
+        target = on_fault ? fault.group : (fault.group + c) % GROUPS;
+        redirect_now(1'(pick(2)), target, pick(6), pick(SNAPSHOTS), taken);
+        if (taken)
+          fail($sformatf("late redirects: the model took a redirect to group %0d in cycle %0d of an exception's recovery",
+                         target, c));
+        else if (now != redirect_taken_cycle + c)
+          fail($sformatf("late redirects: a redirect came in cycle %0d of the recovery, planned %0d",
+                         now - redirect_taken_cycle, c));
+        // with a walk to run, each ignored redirect from cycle 2 on takes the history read port from it
+        if (c >= 2 && behind > 0)
+          foreach (model.pending[k])
+            if (model.pending[k].first_after_redirect)
+              model.pending[k].latency_limit++;
+      end
+      wait_delivered(40, ok);
+      if (!ok || model.inflight.size() != 1) begin
+        fail($sformatf("late redirects: the group accepted in cycle 1 was not renamed (round %0d)", round));
+        north_mode = 0;
+        continue;
+      end
+      first = model.inflight[0];
+      if (first.count != 4 || !first.snap_valid) begin
+        fail($sformatf("late redirects: group %0d not renamed as offered", first.group));
+        continue;
+      end
+
+      // its records must be those written when it was renamed
+      north_mode = 0;
+      redirect_now(0, first.group, 0, first.snap, taken);
+      if (!taken)
+        fail($sformatf("late redirects: the mispredict at group %0d was not taken", first.group));
+      cycles(12);
+      read_maps(5, 7);
+      read_maps(37, 39);
+      ret_enable = 1;
+      drain();
+      check_counters(1);
+      if (errors + model.errors > errors_before)
+        $display("late redirects: round %0d failed: exception at group %0d in cycle %0d with %0d groups behind it, then %0d redirects in a row naming %0s",
+                 round, fault.group, fault_cycle, behind, in_row, on_fault ? "the faulting group" : "the groups after it");
+      done++;
+    end
+    north_paced = 0;
+    traffic_defaults();
+    drain();
+    read_maps(0, 63);
+    $display("exception: %0d rounds of late redirects in cycles 1 to 3 of a recovery", done);
+    require(done == 12, "late redirects in cycles 1 to 3 of an exception's recovery");
   endtask
 
   // more exceptions than either ring has entries, each on a group that took a snapshot, must leave both rings
@@ -1803,6 +1979,7 @@ module garda_ren_tb;
     p_mispredict = 200;
     mispredict_delay = 40;
     p_exception = 15;
+    p_stale = 300;
     p_follow = 700;
     follow_mode = 1;
     cycles(1200);
@@ -1810,6 +1987,7 @@ module garda_ren_tb;
     cycles(1200);
     follow_mode = 0;
     cycles(1200);
+    $display("nested: %0d redirects in cycle 1 of an exception's recovery", stale_count);
     require(nested_cycle1_count >= 5, "second redirect in recovery cycle 1");
     require(nested_walk_count >= 5, "second redirect during a walk");
     settled_group_redirects();
@@ -3209,6 +3387,11 @@ module garda_ren_tb;
     fault_rotor = 0;
     follow_cycle = 0;
     follow_depth = 0;
+    stale_cycle = 0;
+    stale_cut = 0;
+    stale_squashed = 0;
+    stale_count = 0;
+    stale_cut_count = 0;
     window_open = 0;
     south_transfers = 0;
     sync_slots = 0;
