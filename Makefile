@@ -110,3 +110,17 @@ signoff: final
 correlation:
 	scripts/stage_margins --work-home $(FLOW_WORK) --signoff $(signoff_out)
 	scripts/correlate_rc --work-home $(FLOW_WORK) --spef $(signoff_out)/parasitics/SS.spef
+
+# ren_history's in-flight mask by k-induction, then the same proof on a copy of the RTL with the planted fault,
+# which must end on a counterexample to the mask
+.PHONY: proof
+proof:
+	@mkdir -p build/proof
+	sby -f -d build/proof/prove formal/ren_history.sby prove
+	rm -rf build/proof/planted
+	mkdir -p build/proof/planted
+	cp -r rtl build/proof/planted/
+	patch -s -p1 -d build/proof/planted < tests/cases/proof_exception_mask.patch
+	! sby -f -d build/proof/planted_run formal/ren_history.sby planted > build/proof/planted.log
+	grep "DONE (FAIL" build/proof/planted.log
+	grep "failed assertion ren_history_check.in_flight .* step" build/proof/planted.log
