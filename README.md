@@ -119,8 +119,15 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   the table holds references while an add is pending). `int_above[5]` of slot 3 in `ren_depend.v` (slot 3 has at
   most three earlier candidates) survived earlier draws. `ren_freelist.v:227` (`take_count != 0` stuck at 0) is
   caught by the resources run.
-- The bench never sends a redirect in cycle 1 of an exception's recovery. The in-flight mask (e1a8ccb) was
-  checked there only by a k-induction proof of `ren_history` alone, which is not part of the repository.
+- A redirect in cycles 1 to 3 of an exception's recovery names no group in flight, and the specification makes
+  it legal and ignored (Garda-REN interface, Redirects). The bench sends one in cycle 1 at random and runs of one
+  to three in a directed sequence, and `make proof` proves the in-flight mask of `ren_history` by k-induction
+  (about 15 s, not in CI yet). The bench's run `exception` fails on the RTL: two such redirects in a row naming
+  the faulting group, with no group behind it, hold the rewrite of its records over to cycle 3, where it takes
+  the history write port from the first new group, whose records are then never written. In seed 1 the
+  exception at group 112 comes in cycle 8061, and in cycle 8064 `history.rewrite_pending` and `history_write`
+  are both high with `write_address` 112 and `history_tail` 113. A mispredict of group 113 then restores and
+  releases stale records.
 - The repair stage left 16 pins over the slew limit on r07, 11 of them on one net that its slew repair did not
   touch, and signoff has not judged its result.
 - The flow's global-route report of r10 read -9.35 ps where a session of its own on the same database, with the
