@@ -1785,7 +1785,6 @@ module garda_ren_tb;
       cycles(12);
       read_maps(5, 7);
       read_maps(37, 39);
-      ret_enable = 1;
       drain();
       check_counters(1);
       if (errors + model.errors > errors_before)
