@@ -1671,7 +1671,8 @@ module garda_ren_tb;
   // an exception leaves no group in flight, so a redirect in cycle 1 of its recovery, and in the two cycles
   // after, is ignored and counted. each round renames a faulting group alone or with three groups behind it,
   // sends one to three such redirects in a row, naming the faulting group or the groups after it, and offers a
-  // new group in cycle 1. a mispredict at that group's branch then reads back its history records
+  // new group in cycle 1. without groups behind, the redirects name that new group's index, which it takes when
+  // it is renamed in cycle 3. a mispredict at its branch then reads back its history records
   task automatic redirects_after_exception();
     micro_op uops[$];
     micro_op u;
@@ -1751,7 +1752,7 @@ module garda_ren_tb;
       script_group(uops);
       north_mode = 1;
       for (int c = 1; c <= in_row; c++) begin
-        target = on_fault ? fault.group : (fault.group + c) % GROUPS;
+        target = on_fault ? fault.group : (fault.group + (behind > 0 ? c : 1)) % GROUPS;
         redirect_now(1'(pick(2)), target, pick(6), pick(SNAPSHOTS), taken);
         if (taken)
           fail($sformatf("late redirects: the model took a redirect to group %0d in cycle %0d of an exception's recovery",
