@@ -161,3 +161,17 @@ handoff-cases:
 	! scripts/check_handoff --views $(handoff_case) --corners SS --out $(handoff_case)/check \
 	  > $(handoff_case).log
 	grep -E "^FAIL SS (setup|hold) from .* ps apart" $(handoff_case).log
+
+# ren_history's in-flight mask by k-induction, then the same proof on a copy of the RTL with the planted fault,
+# which must end on a counterexample to the mask
+.PHONY: proof
+proof:
+	@mkdir -p build/proof
+	sby -f -d build/proof/prove formal/ren_history.sby prove
+	rm -rf build/proof/planted
+	mkdir -p build/proof/planted
+	cp -r rtl build/proof/planted/
+	patch -s -p1 -d build/proof/planted < tests/cases/proof_exception_mask.patch
+	! sby -f -d build/proof/planted_run formal/ren_history.sby planted > build/proof/planted.log
+	grep "DONE (FAIL" build/proof/planted.log
+	grep "failed assertion ren_history_check.in_flight .* step" build/proof/planted.log
