@@ -9,6 +9,12 @@ set core [$block getCoreArea]
 set failures {}
 set sdc_file $::env(SDC_FILE)
 
+# Cells that global placement adds meet the supplies only when the rules run again after detailed
+# placement, so on a global placement the rules run here, ahead of any bad input.
+if {[info exists ::env(FLOW_CHECK_GLOBAL)]} {
+    global_connect
+}
+
 # A bad input from tests/cases either replaces the SDC or edits the database.
 if {[info exists ::env(FLOW_CHECK_CASE)]} {
     if {[file extension $::env(FLOW_CHECK_CASE)] eq ".sdc"} {
@@ -115,8 +121,11 @@ if {[llength $macros] != 16} {
 }
 
 # cells against macros and rows, once placed
+# Global placement leaves cells off the rows and on their neighbours, so only a detailed placement
+# is held to the rows, and the supply check then takes the grid alone.
 set placed [expr {[llength [lsearch -all -inline -not [lmap inst [$block getInsts] {$inst isPlaced}] 1]] == 0}]
-if {$placed && [catch {check_placement -verbose} message]} {
+set legal [expr {$placed && ![info exists ::env(FLOW_CHECK_GLOBAL)]}]
+if {$legal && [catch {check_placement -verbose} message]} {
     lappend failures "illegal placement: $message"
 }
 
@@ -131,7 +140,7 @@ foreach inst [$block getInsts] {
 }
 foreach net {VDD VSS} {
     set arguments [list -net $net]
-    if {!$placed} {
+    if {!$legal} {
         lappend arguments -floorplanning
     }
     if {[catch {check_power_grid {*}$arguments} message]} {

@@ -92,7 +92,7 @@ flow_eco_run = $(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_before FLOW_EXTRACT_DB=
 flow_final_inputs = $(flow_stamps)/eco.key $(addprefix $(flow_dir)/, final.mk layer_rc.tcl)
 flow_final_run = $(flow_orfs) do-finish; $(flow_orfs) do-gds
 
-.PHONY: flow-setup synth floorplan place cts route eco final place-targets place-images final-images flow-cases
+.PHONY: flow-setup synth floorplan place cts route eco final place-targets place-images final-images
 
 flow-setup: $(FLOW_WORK)/setup.mk
 
@@ -131,13 +131,30 @@ place-images: place
 final-images: final
 	$(call flow_images,6_final.odb,garda_ren_final)
 
+# global placement alone, where CI stops
+# Resizing, detailed placement and everything later stay with make place. The checks run in a session of their
+# own, so the bad inputs and the other checks on this database can run beside them.
+flow_global_inputs = $(flow_stamps)/floorplan.key $(flow_dir)/place.mk \
+	$(addprefix $(flow_dir)/, pins.tcl scan_stitch.tcl)
+flow_global_run = $(flow_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+flow_global_check = $(flow_check) FLOW_CHECK_DB=3_3_place_gp.odb FLOW_CHECK_GLOBAL=1
+flow_logs = $(FLOW_WORK)/logs/asap7/garda_ren/base
+flow_cases = $(notdir $(sort $(wildcard $(FLOW_ROOT)/tests/cases/flow_*)))
+
+.PHONY: global-place global-place-checks flow-cases $(addprefix flow-case-,$(flow_cases))
+
+global-place: floorplan
+	$(call flow_stage,global_place,$(flow_global_inputs),$(flow_global_run),$(flow_results)/3_3_place_gp.odb)
+
+global-place-checks: global-place
+	$(flow_global_check) RUN_LOG_NAME_STEM=3_3_checks
+
 # each bad input must stop the checks
-flow-cases: place
-	@for case in $(sort $(wildcard $(FLOW_ROOT)/tests/cases/flow_*)); do \
-	  name=$$(basename $$case); \
-	  if $(flow_check) RUN_LOG_NAME_STEM=case_$$name FLOW_CHECK_DB=3_place.odb \
-	      FLOW_CHECK_CASE=$$case >/dev/null 2>&1; then \
-	    echo "$$name: not caught"; exit 1; \
-	  fi; \
-	  echo "$$name: caught"; \
-	done
+flow-cases: $(addprefix flow-case-,$(flow_cases))
+
+$(addprefix flow-case-,$(flow_cases)): flow-case-%: global-place
+	@if $(flow_global_check) RUN_LOG_NAME_STEM=case_$* FLOW_CHECK_CASE=$(FLOW_ROOT)/tests/cases/$* > /dev/null 2>&1; then \
+	  echo "$*: not caught"; exit 1; \
+	fi; \
+	grep "^FLOW CHECK FAILED" $(flow_logs)/case_$*.log; \
+	echo "$*: caught"
