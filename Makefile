@@ -5,14 +5,16 @@ FLOW_ROOT := $(CURDIR)
 include flow/flow.mk
 
 config := signoff/garda_ren.toml
-placed := $(flow_results)/3_place.odb
 floorplanned := $(flow_results)/2_1_floorplan.odb
+global_placed := $(flow_results)/3_3_place_gp.odb
 clocked := $(flow_results)/4_cts.odb
 final := $(flow_results)/6_final.odb
 final_spef := $(flow_results)/6_final.spef
 chains := $(FLOW_WORK)/reports/asap7/garda_ren/base/scan_chains.txt
 cases := build/cases
 signoff_out ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+SCAN_THREADS ?= 4
 
 .PHONY: bench function mutants coverage xprop early check-floorplan check-slvt check-scan clock-report \
 	check-cases ci signoff correlation correlation-cases
@@ -22,66 +24,108 @@ bench:
 	signoff run $(config) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(config) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(config) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 mutants:
-	signoff run $(config) --only mutants -j 8 --out build/signoff/mutants
+	signoff run $(config) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
 coverage:
-	signoff run $(config) --only coverage -j 8 --out build/signoff/coverage
+	signoff run $(config) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
 
 xprop:
 	scripts/run_xprop.sh
 
-# placed design
-early: place
-	signoff run $(config) --early $(placed) --out build/signoff/early
+# globally placed design, as CI leaves it
+early: global-place
+	signoff run $(config) --early $(global_placed) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-check-floorplan: place
-	openroad -python scripts/check_floorplan.py $(placed) --floorplan $(floorplanned)
+check-floorplan: global-place
+	openroad -python scripts/check_floorplan.py $(global_placed) --floorplan $(floorplanned)
 
-check-slvt: place
-	openroad -python scripts/slvt_share.py $(placed)
+check-slvt: global-place
+	openroad -python scripts/slvt_share.py $(global_placed)
 
 # scan chains and clock tree
-check-scan: place
-	scripts/scan_shift.py $(placed) --record $(chains)
+check-scan: global-place
+	scripts/scan_shift.py $(global_placed) --record $(chains) --threads $(SCAN_THREADS)
 
 clock-report: cts
 	scripts/clock_report.py $(clocked) --work-home $(FLOW_WORK)
 
-# Every project check must fail on its bad input.
-check-cases: place
+# Every project check must fail on its bad input. Each case writes files of its own, so they can run side by
+# side, and scripts/ci.sh runs each as a step of its own.
+source_cases := case-slvt case-floorplan-def case-xprop case-stage-margins
+placed_cases := case-floorplan-settings case-chain-on-sync case-scan-inverted case-scan-cut case-clock-no-tree \
+	case-clock-open-macro
+check_cases := $(source_cases) $(placed_cases)
+.PHONY: $(check_cases)
+
+check-cases: $(check_cases) flow-cases
+
+case-slvt:
 	@mkdir -p $(cases)
-	! python3 scripts/slvt_share.py tests/cases/slvt_share_over.v
-	! openroad -python scripts/check_floorplan.py tests/cases/floorplan_bad.def
-	! openroad -python scripts/check_floorplan.py $(placed) --floorplan $(floorplanned) \
-	    --settings tests/cases/floorplan_bad_config.mk
-	CASE_IN=$(placed) CASE_OUT=$(cases)/chain_on_sync.odb \
+	! python3 scripts/slvt_share.py tests/cases/slvt_share_over.v > $(cases)/slvt_over.log
+	grep -x FAIL $(cases)/slvt_over.log
+
+case-floorplan-def:
+	@mkdir -p $(cases)
+	! openroad -python scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(cases)/floorplan_def.log
+	grep "^FAIL macros/orientation" $(cases)/floorplan_def.log
+
+# run_xprop.sh builds in build/xprop, so this case must not run beside make xprop
+case-xprop:
+	@mkdir -p $(cases)
+	! scripts/run_xprop.sh tests/cases/xprop_unknown_flags.patch > $(cases)/xprop_unknown_flags.log
+	grep "cycles with an unknown control output" $(cases)/xprop_unknown_flags.log
+
+case-stage-margins:
+	@mkdir -p $(cases)
+	! scripts/stage_margins --work-home tests/cases/stage_margins_far/flow \
+	    --signoff tests/cases/stage_margins_far/signoff > $(cases)/stage_margins_far.log
+	grep "^FAIL global route: WNS 40.00 ps lies 118.00 ps from signoff's -78.00 ps" $(cases)/stage_margins_far.log
+
+case-floorplan-settings: global-place
+	@mkdir -p $(cases)
+	! openroad -python scripts/check_floorplan.py $(global_placed) --floorplan $(floorplanned) \
+	    --settings tests/cases/floorplan_bad_config.mk > $(cases)/floorplan_settings.log
+	grep "^FAIL settings/CORE_UTILIZATION" $(cases)/floorplan_settings.log
+
+case-chain-on-sync: global-place
+	@mkdir -p $(cases)
+	CASE_IN=$(global_placed) CASE_OUT=$(cases)/chain_on_sync.odb \
 	    openroad -exit -no_init tests/cases/floorplan_chain_on_sync.tcl
-	! openroad -python scripts/check_floorplan.py $(cases)/chain_on_sync.odb --floorplan $(floorplanned)
-	! scripts/run_xprop.sh tests/cases/xprop_unknown_flags.patch
-	CASE_IN=$(placed) CASE_OUT=$(cases)/scan_inverted.odb \
+	! openroad -python scripts/check_floorplan.py $(cases)/chain_on_sync.odb --floorplan $(floorplanned) \
+	    > $(cases)/chain_on_sync.log
+	grep "^FAIL scan/chains: .*ends on synchronizer first stage" $(cases)/chain_on_sync.log
+
+case-scan-inverted: global-place
+	@mkdir -p $(cases)
+	CASE_IN=$(global_placed) CASE_OUT=$(cases)/scan_inverted.odb \
 	    openroad -exit -no_init tests/cases/scan_shift_inverted.tcl
 	! scripts/scan_shift.py $(cases)/scan_inverted.odb --record $(chains) --out $(cases)/scan_inverted \
-	    > $(cases)/scan_inverted.log
+	    --threads $(SCAN_THREADS) > $(cases)/scan_inverted.log
 	grep "^FAIL chain 3 has 1 inverter on" $(cases)/scan_inverted.log
-	CASE_IN=$(placed) CASE_OUT=$(cases)/scan_cut.odb openroad -exit -no_init tests/cases/scan_shift_cut.tcl
+
+case-scan-cut: global-place
+	@mkdir -p $(cases)
+	CASE_IN=$(global_placed) CASE_OUT=$(cases)/scan_cut.odb openroad -exit -no_init tests/cases/scan_shift_cut.tcl
 	! scripts/scan_shift.py $(cases)/scan_cut.odb --record $(chains) --out $(cases)/scan_cut \
-	    > $(cases)/scan_cut.log
+	    --threads $(SCAN_THREADS) > $(cases)/scan_cut.log
 	grep "^FAIL chain 5: scan_out\[5\] never repeats" $(cases)/scan_cut.log
-	! scripts/clock_report.py $(placed) --work-home $(FLOW_WORK) --corners slow --out $(cases)/clock_no_tree \
+
+case-clock-no-tree: global-place
+	@mkdir -p $(cases)
+	! scripts/clock_report.py $(global_placed) --work-home $(FLOW_WORK) --corners slow --out $(cases)/clock_no_tree \
 	    > $(cases)/clock_no_tree.log
 	grep "^FAIL slow: no clock tree on core_clk" $(cases)/clock_no_tree.log
-	CASE_IN=$(placed) CASE_OUT=$(cases)/clock_open_macro.odb \
+
+case-clock-open-macro: global-place
+	@mkdir -p $(cases)
+	CASE_IN=$(global_placed) CASE_OUT=$(cases)/clock_open_macro.odb \
 	    openroad -exit -no_init tests/cases/clock_report_open_macro.tcl
 	! scripts/clock_report.py $(cases)/clock_open_macro.odb --ideal --work-home $(FLOW_WORK) \
 	    --corners slow --out $(cases)/clock_open_macro > $(cases)/clock_open_macro.log
 	grep "rclk (macros) is reached by no clock" $(cases)/clock_open_macro.log
-	! scripts/stage_margins --work-home tests/cases/stage_margins_far/flow \
-	    --signoff tests/cases/stage_margins_far/signoff > $(cases)/stage_margins_far.log
-	grep "^FAIL global route: WNS 40.00 ps lies 118.00 ps from signoff's -78.00 ps" $(cases)/stage_margins_far.log
-	$(MAKE) flow-cases
 
 # The correlation's bad input needs the routed block and its signoff SPEF, and takes about 5 minutes at
 # 3 threads, so it stays out of CI.
