@@ -10,7 +10,7 @@ mkdir -p "$logs"
 # threads on the 15 cores of the CI machine
 # The function run overlaps the flow while synthesis and the floorplan hold one thread. Once the block is
 # placed, its checks run side by side on one thread each, beside the early run's sessions, up to
-# check_threads in all.
+# check_threads in all. The CI_ variables lower these on a shared machine.
 flow_cores=${CI_FLOW_CORES:-8}
 signoff_cores=${CI_SIGNOFF_CORES:-6}
 early_cores=${CI_EARLY_CORES:-4}
