@@ -130,6 +130,6 @@ Open
   need a shorter synthesis (600 s of it in one ABC run) or global placement without timing: ``3_3_place_gp`` alone
   took 4 minutes 6 seconds at 4 threads with ``GPL_TIMING_DRIVEN=0``, against 12 minutes with it and without
   reports. Neither was taken, because CI would then check a netlist or placement that ``make place`` never makes.
-- The lock check found no ``../shared/lock`` beside the worktree and was not applicable in both runs, so it was not
-  compared here.
+- The lock check found no locked copies beside this checkout and was not applicable in either run, so the limits
+  were not compared with them here.
 - The time on 15 cores is an estimate from the steps above, since only 4 threads were used.
