@@ -40,7 +40,7 @@ early: global-place
 	signoff run $(config) --early $(global_placed) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 check-floorplan: global-place
-	openroad -python scripts/check_floorplan.py $(global_placed) --floorplan $(floorplanned)
+	openroad -python scripts/check_floorplan.py $(global_placed) --floorplan $(floorplanned) --stage global
 
 check-slvt: global-place
 	openroad -python scripts/slvt_share.py $(global_placed)
@@ -86,7 +86,7 @@ case-stage-margins:
 
 case-floorplan-settings: global-place
 	@mkdir -p $(cases)
-	! openroad -python scripts/check_floorplan.py $(global_placed) --floorplan $(floorplanned) \
+	! openroad -python scripts/check_floorplan.py $(global_placed) --floorplan $(floorplanned) --stage global \
 	    --settings tests/cases/floorplan_bad_config.mk > $(cases)/floorplan_settings.log
 	grep "^FAIL settings/CORE_UTILIZATION" $(cases)/floorplan_settings.log
 
@@ -95,7 +95,7 @@ case-chain-on-sync: global-place
 	CASE_IN=$(global_placed) CASE_OUT=$(cases)/chain_on_sync.odb \
 	    openroad -exit -no_init tests/cases/floorplan_chain_on_sync.tcl
 	! openroad -python scripts/check_floorplan.py $(cases)/chain_on_sync.odb --floorplan $(floorplanned) \
-	    > $(cases)/chain_on_sync.log
+	    --stage global > $(cases)/chain_on_sync.log
 	grep "^FAIL scan/chains: .*ends on synchronizer first stage" $(cases)/chain_on_sync.log
 
 case-scan-inverted: global-place

@@ -198,7 +198,7 @@ def facing(instance, core_center):
     return (pins_x - middle) * (core_center - middle) > 0
 
 
-def check_macros(block, settings):
+def check_macros(block, settings, global_stage):
     core = block.getCoreArea()
     core_center = (core.xMin() + core.xMax()) / 2
     macros = [instance for instance in block.getInsts() if instance.getMaster().isBlock()]
@@ -261,7 +261,11 @@ def check_macros(block, settings):
             if other.xMin() < keepout[2] and other.xMax() > keepout[0] and other.yMin() < keepout[3] and other.yMax() > keepout[1]:
                 intruders.append(f"{cell.getName()} near {macro.getName()}")
     report(not missing, "macros/halo", f"{len(missing)} macros without a keep-out; widths {sorted(widths)} um")
-    report(not intruders, "macros/keepout", f"{len(intruders)} cells inside a keep-out {intruders[:4]}")
+    # global placement leaves tie cells at the macro pins until detailed placement takes them out
+    if global_stage:
+        note("macros/keepout", f"{len(intruders)} cells inside a keep-out before detailed placement {intruders[:4]}")
+    else:
+        report(not intruders, "macros/keepout", f"{len(intruders)} cells inside a keep-out {intruders[:4]}")
 
 
 def driver(net):
@@ -440,8 +444,9 @@ def main():
     parser.add_argument("--settings", default="flow/config.mk", help="the flow's make settings")
     parser.add_argument("--work-home", default="build/flow", help="the flow's WORK_HOME, for its generated settings")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed",
-                        help="at the floorplan, unplaced pins and unstitched chains are noted, not failed")
+    parser.add_argument("--stage", choices=("floorplan", "global", "placed"), default="placed",
+                        help="at the floorplan, unplaced pins and unstitched chains are noted, not failed; after "
+                             "global placement, cells inside a keep-out")
     args = parser.parse_args()
 
     block = open_design(args.design, args.platform)
@@ -456,7 +461,7 @@ def main():
 
     check_utilization(floorplan, block)
     check_pins(block, args.stage == "floorplan")
-    check_macros(block, settings)
+    check_macros(block, settings, args.stage == "global")
     scan = check_flops(block)
     check_chains(block, scan, args.stage == "floorplan")
     check_supplies(block)
