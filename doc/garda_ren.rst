@@ -339,9 +339,11 @@ is marked. A redirect at the pins takes the history read port in its cycle, so t
 When a redirect that is ignored arrives in cycle 2 of a recovery with a walk, the group after the cut is read a
 cycle late and the first new group is renamed in cycle 4. A second redirect during a walk, in any cycle including
 cycle 1 of a recovery, only moves the start and extends the marks, because entries already walked are no longer
-marked. When a second redirect in cycle 1 names the group being settled, its history read would meet the
-rewrite at one address and return the old word. The rewrite then waits one cycle and the settled slots' valid bits
-are masked in the read data, so their tags are not released twice.
+marked. When a second redirect in cycle 1 of a mispredict's recovery names the group being settled, its history
+read would meet the rewrite at one address and return the old word. The rewrite then waits one cycle and the
+settled slots' valid bits are masked in the read data, so their tags are not released twice. After an exception
+the rewrite never waits, because the faulting group leaves flight in the cut cycle and no redirect in cycles 1 to
+3 can be acted on. A wait there could last into cycle 3, where renaming resumes and needs the write port.
 
 The block therefore does not read and write one macro address in one cycle on data that it uses. S2 writes at the
 history and snapshot tails, which no redirect or walk reads, and the walk runs ahead of the tail. Reads whose data

@@ -204,11 +204,13 @@ module ren_history #(
     // cut group rewrite
     // a redirect that reads the cut group in the cycle of its rewrite would get the old word, so the rewrite
     // waits a cycle and the valid bits of that read are masked. renaming is stalled or empty while a rewrite is
-    // due, so the rewrite owns the write port then and only the write enable depends on the pins
+    // due, so the rewrite owns the write port then and only the write enable depends on the pins.
+    // an exception takes its group out of flight in the cut cycle, so no redirect can then be acted on and the
+    // rewrite never waits: a wait could reach cycle 3, where renaming resumes and needs the write port
     wire       rewrite_want = cut_valid | rewrite_pending;
     wire [6:0] rewrite_group = cut_valid ? cut_group : rewrite_pending_group;
     wire [5:0] rewrite_mask = (cut_valid ? cut_clear_mask : 6'd0) | (rewrite_pending ? rewrite_pending_mask : 6'd0);
-    wire       rewrite_blocked = rdr_valid & (rdr_group == rewrite_group);
+    wire       rewrite_blocked = rdr_valid & (rdr_group == rewrite_group) & ~(cut_valid & cut_exception);
     wire       rewrite = rewrite_want & ~rewrite_blocked;
 
     always @(posedge clock) begin
