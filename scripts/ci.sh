@@ -44,6 +44,7 @@ step setup flow-setup
 step function function SIGNOFF_CORES=$signoff_cores &
 (step xprop xprop; step case-xprop case-xprop) &
 (step case-slvt case-slvt; step case-floorplan-def case-floorplan-def; step case-stage-margins case-stage-margins) &
+step proof proof &
 
 # flow through global placement
 # No check reads the stages' timing reports, which take about 6 minutes of the floorplan and placement.
