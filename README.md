@@ -17,19 +17,21 @@ groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; t
 
 ## Status
 
-The design is **not signed off**. The RTL of main (last change 3926751, which restates the queue pointer steps of
-5ac86b9 as shared functions, proven equivalent; 94,093 synthesized cells with the 16 macros at 5ac86b9) meets the
-placement target: setup at SS after placement is -50.2 ps (run r24) against
-the target of -59 ps; its parent 21cd11b placed at -31.3 ps (r23) and went through the clock tree. Neither is
-routed. The latest routed and judged
-database is run r16, the previous RTL (a5504bb), routed without the repair stage and judged by a whole `signoff`
-run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
+The design is **not signed off**. The RTL of main last changed at 1da8a88, which stops a history rewrite from
+waiting after an exception (a fault that the bench's new late-redirect runs found); its placement and clock tree
+figures below come from run r25, which built the RTL before that change (3926751) with the flow of 746315e. r25
+is the first run in which every pre-route stage reads this block's fitted layer RC, and on it placement misses
+its target: -113 ps at SS against -59 ps, where r24 read -50.2 ps on the platform's RC. The worst paths are RTL
+selects of 128 entries after the `rdr_group` pins and from the history ring's tail, listed in
+`runs/r25_fitted_rc.rst`. No run of the current RTL is routed. The latest routed and judged database is run r16
+(RTL a5504bb), routed without the repair stage and judged by a whole `signoff` run (commit e93fec1,
+`runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns) | **met**: -50.2 ps, TNS -0.79 ns (r24, the current RTL); -31.3 ps, TNS -0.18 ns (r23). Before: -109 ps (r16), -132 ps (r10) | r24, 5ac86b9; r23, 21cd11b; r16, a5504bb; r10, 8402982 |
-| clock, after the tree | no setup or hold violation at SS and FF | setup -17.7 ps, hold +12.2 ps at FF with 3,335 hold buffers (r23); setup -0.7 ps, hold +11.9 ps with 4,093 (r22, bfbf99d); placement parasitics | r23, 21cd11b; r22, bfbf99d |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed**: -113 ps, TNS -9.35 ns on the fitted RC (r25). On the platform's RC: -50.2 ps (r24), -31.3 ps (r23), -109 ps (r16) | r25, RTL 3926751, flow 746315e; r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
+| clock, after the tree | no setup or hold violation at SS and FF | before repair: setup -241 ps (1,713 endpoints), hold -106 ps at FF (514 endpoints), on r25's placement (trial r26c); after repair: not yet recorded. Earlier RTL: setup -17.7 ps, hold +12.2 ps with 3,335 hold buffers (r23, platform RC) | r26c, 3b0bddf; r23, 21cd11b |
 | clock, global route | as above | not reached on the current RTL: after the tree, r22's global route stopped on 19 overflows in two tiles beside the maps and r23's on 70 (GRT-0116), so neither has timing; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r22, bfbf99d; r23, 21cd11b; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
 | clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** | r16, a5504bb |
@@ -44,15 +46,15 @@ run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/
 | SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
 | mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, 5ac86b9 (and 21cd11b) |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 5ac86b9 (and 21cd11b) |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 in `flow/estimate_rc.tcl`, which the flow does not read yet, gave 94.4% there (`runs/r10_correlation.rst`) | r16, a5504bb; r10, 8402982 |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 (`flow/estimate_rc.tcl`) gave 94.4% there (`runs/r10_correlation.rst`), and every pre-route stage reads them from a53d457 on (r25), which is not routed yet | r16, a5504bb; r10, 8402982; r25, 746315e |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` and `scripts/scan_shift.py` pass on the placed databases of r24 and r23 (r23: chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched) | r24, 5ac86b9; r23, 21cd11b |
 
-### Placement closed
+### Placement
 
-Run r16 missed placement by 50 ps in the map update loop: its data ran from the S1 register north to the maps, south
-to the dependence selects and north again to the maps' write multiplexers. Runs r17 to r23 (`runs/r17_placement_closure.rst`)
-closed it in steps, each read from its paths and the units' places:
+On the platform's RC, run r16 missed placement by 50 ps in the map update loop: its data ran from the S1 register
+north to the maps, south to the dependence selects and north again to the maps' write multiplexers. Runs r17 to
+r23 (`runs/r17_placement_closure.rst`) closed it in steps, each read from its paths and the units' places:
 
 - b41f8e6: placement at a target density of the lower bound plus 0.35 without the placer's routability mode, which
   had kept the maps at the north edge (r16 -109 ps, r18 -65.5 ps on the same netlist); a global route of r18's
@@ -68,6 +70,12 @@ closed it in steps, each read from its paths and the units' places:
   is taken from the pins' one-hot count. Placement: -31.3 ps (r23).
 - 5ac86b9: a queue entry is clocked only while it holds no micro-op, since the queue can hold more than 11 after
   a held window. Placement: -50.2 ps (r24).
+
+On the fitted RC (run r25, `runs/r25_fitted_rc.rst`), which adds 14% to the placement estimate's wire
+capacitance, the same RTL places at -113 ps. The failing families are the selection of one of 128 in-flight bits
+by the `rdr_group` pins (-113 ps), the reclaim walk's address into the history macros (-97 ps), and the history
+tail's reclaim mark, whose 128-to-1 select feeds the stall of S1, the maps and the free lists (-62 ps). Each is a
+select that synthesis maps to a chain of about seven two-level cells, and its fix belongs in the RTL.
 
 ### Latest routed database
 
@@ -94,11 +102,11 @@ half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- The current RTL is placed and clocked but not routed: its global-route, routed and signoff figures do not exist
-  yet, and every routed figure above is of an earlier RTL.
-- After r23's tree (21cd11b) the worst endpoints are the S1 register's clock gate (`align.group_gate`, whose enable is the
-  late load of S1) and the output register; the tree builder still puts clock gates ahead of the registers
-  behind them.
+- The current RTL is not routed: its global-route, routed and signoff figures do not exist yet, and every routed
+  figure above is of an earlier RTL. On the fitted RC it also misses the placement target (r25).
+- The tree builder clocks each clock gate ahead of its registers by the gate's own subtree. On r25's placement
+  the worst endpoint after the tree is the S1 register's gate enable (`align.group_gate`, -241 ps before repair,
+  trial r26c), fed from the history tail's stall. Splitting the gates by location made this worse (r12, r26a).
 - The repair stage on the routed database (`make eco`) has run to its end only on r07 (run r15, hold -45 to +10.4
   ps at FF). On r16 its route stopped on DRT-1231; the retry that 0c852c8 adds has not been exercised.
 - The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
@@ -112,7 +120,12 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   route.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
-- `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20; placement is most of it.
+- `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
+  placement and runs its steps side by side; one full run took 55.6 minutes at 4 flow threads on a loaded
+  machine (`runs/ci_time.rst`, d1bc8b5), still well over the aim, because synthesis (one single-threaded pass of
+  about 10 minutes), the floorplan and the timing-driven global placement take about 35 minutes before any check
+  can start. After global placement the keep-out check only notes cells inside a macro keep-out (405 of 486 are
+  tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
 - Mutant survivors. Two are drawn on 21cd11b and argued: the register-port reset synchronizer's second stage on
   the falling edge (the first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification
   leaves free), and `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than
@@ -122,12 +135,12 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - A redirect in cycles 1 to 3 of an exception's recovery names no group in flight, and the specification makes
   it legal and ignored (Garda-REN interface, Redirects). The bench sends one in cycle 1 at random and runs of one
   to three in a directed sequence, and `make proof` proves the in-flight mask of `ren_history` by k-induction
-  (about 15 s, not in CI yet). The bench's run `exception` fails on the RTL: two such redirects in a row naming
-  the faulting group, with no group behind it, hold the rewrite of its records over to cycle 3, where it takes
-  the history write port from the first new group, whose records are then never written. In seed 1 the
-  exception at group 112 comes in cycle 8061, and in cycle 8064 `history.rewrite_pending` and `history_write`
-  are both high with `write_address` 112 and `history_tail` 113. A mispredict of group 113 then restores and
-  releases stale records.
+  (about 15 s, run in CI with its planted fault). The bench's run `exception` found a fault: two such redirects
+  in a row naming the faulting group held the rewrite of its records over to cycle 3, where it took the history
+  write port from the first new group, whose records were then never written. 1da8a88 lets the rewrite after an
+  exception go ahead in its cycle, and the bench passes 16 of 16. The random mix sends only single redirects in
+  cycle 1 after an exception; runs of two or three, and late redirects after a mispredict, come only from the
+  directed sequence.
 - The repair stage left 16 pins over the slew limit on r07, 11 of them on one net that its slew repair did not
   touch, and signoff has not judged its result.
 - The flow's global-route report of r10 read -9.35 ps where a session of its own on the same database, with the
@@ -143,11 +156,13 @@ Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state run, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan, SLVT and scan shift checks and the bad-input checks |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state run, the proof, the flow through global placement with its checks, `signoff --early` on that database, and the floorplan, SLVT and scan shift checks and the bad-input checks, side by side |
 | `make bench` | `signoff` lock, design and bench checks |
 | `make place` | synthesis, floorplan and placement in `build/flow/`; a stage reruns only when its inputs' content changes |
 | `make cts`, `make route`, `make eco`, `make final` | the clock tree, routing, the repair of the extracted routed block, and fill, final views and GDS, in `build/flow/` |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the project's own scripts on the final database |
+| `make proof` | the k-induction proof of the history ring's in-flight mask, and the same proof failing on a planted fault |
+| `make handoff` | the views for chip integration from the final database and the signoff run's extraction, each read back in its own tool (`doc/integration.rst`) |
 | `make correlation` | the estimate RC against the signoff run's extraction, and each stage's setup WNS against signoff's (`scripts/correlate_rc`, `scripts/stage_margins`) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which calls `make ci`.
@@ -159,6 +174,7 @@ Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 | `rtl/` | the RTL, one module per file, macros, clock gates and synchronizers behind wrappers |
 | `models/` | models of the register-file macros, written from their LEF pins |
 | `tb/` | the reference model, the self-checking testbench and the four-state run |
+| `formal/` | the proof of the history ring's in-flight mask |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
 | `flow/` | the ORFS design configuration and this block's Tcl library |
 | `scripts/` | project checks and the CI driver |
