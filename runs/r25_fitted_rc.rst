@@ -38,6 +38,27 @@ tail (``history_can_alloc``) through a similar 128-to-1 chain of about 360 ps, a
 S1 register, the maps and the free lists across the strip. The reclaim walk's address is a priority encode of
 128 marks behind a 128-bit OR. These are RTL causes, and the fixes belong there.
 
+Global route of the placed database
+===================================
+
+A global route of ``3_place.odb`` alone, in a session of its own at 4 threads with the flow's layer adjustment of
+0.25 and 30 congestion iterations, stopped with GRT-0116 after about two hours::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              841985        336027           39.91%             2 /  0 /  7
+   M3             1101391        700226           63.58%             0 /  1 /  1
+   M4              840886        291428           34.66%             1 /  0 / 10
+   M6              583904        139364           23.87%             2 /  0 /  5
+   Total          4827657       2155057           44.64%             5 /  1 / 23
+
+The first report (iteration 5) had 643 overflows in 514 tiles, most of them in a band from y = 240 to 260 um at
+x = 50 and 85 um, and the 21 tiles left at the end all lie in one column of tiles at x = 50.7 um, from y = 235 to
+263 um, with horizontal overflow. The nets there are mostly the placer's repair buffers and the integer map's
+snapshot bus to the west checkpoint macros (``ckpt.snapshot_map_int``). This is the hotspot that r22 and r23 met
+after the tree (x = 45.6 um, y = 240 um), now present before it. r18's placed database had routed with no
+overflow at 41.6% on the platform's RC. The RTL fixes of the families above shorten the stall nets that those
+buffers carry; what remains is for the placement (a lower density over that band) and is not yet tried.
+
 Clock tree trials
 =================
 
