@@ -279,7 +279,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - -113
      - -9.35
      - not timed
-     - see ``r25_fitted_rc.rst``
+     - 23 at global route of the placed database alone (stopped, GRT-0116)
      - not routed
      - 16,521 (placed)
    * - r26a to r26c

@@ -116,8 +116,9 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   the design), so no check of the bound runs in CI.
 - The placement settings of b41f8e6 route globally without overflow on a placed database alone (r18), but after
   the clock tree and 4,093 hold buffers r22's global route stopped on 19 overflows in two tiles at x = 45.6 um,
-  y = 240 to 243 um, and r23's on 70 (44.2% of the resources). The densest tiles need thinning before a full
-  route.
+  y = 240 to 243 um, and r23's on 70 (44.2% of the resources). On the fitted RC the placed database alone already
+  stops on 23 overflows (r25, 44.6%), all in one column of tiles at x = 50.7 um, y = 235 to 263 um, among repair
+  buffers and the integer map's snapshot bus. The densest tiles need thinning before a full route.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
