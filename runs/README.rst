@@ -272,16 +272,16 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - 16,459 (placed)
    * - r25
-     - 746315e (RTL 3926751)
-     - detailed placement, fitted RC
+     - 746315e (RTL 3926751), clock tree 3b0bddf
+     - clock tree, fitted RC
      - 256
      - 93,568
-     - -113
-     - -9.35
-     - not timed
+     - -113 placed, -14.6 after the tree
+     - -9.35 placed, -0.014 after the tree
+     - +14.7 ps at FF after the tree, 937 hold buffers
      - 23 at global route of the placed database alone (stopped, GRT-0116)
      - not routed
-     - 16,521 (placed)
+     - 16,521 (placed), 16,927 (after the tree)
    * - r26a to r26c
      - b648620 (r26a with an uncommitted gate split), 3b0bddf (r26c)
      - clock tree trials on r25's placed database, before repair

@@ -110,7 +110,76 @@ In r26c the registers behind gates were clocked between 571 and 619 ps at SS (10
 setup endpoints after the tree are the placement's families above, 30 to 60 ps worse, and the S1 register's gate
 enable at -241 ps.
 
+Clock tree of r25
+=================
+
+r25's clock stage (``make cts`` with the flow of 3b0bddf, 8 threads) builds the tree of r26c, then repairs on the
+fitted RC: setup first, then hold with 15 ps of margin. The repair took 5,127 s::
+
+   final |      15 |    1221 |      256 |      8 |    61 |    +0.2% |  -13.548 | ... |      1 | align.group_gate.gate/ENA
+   [INFO RSZ-0032] Inserted 937 hold buffers.
+   worst slack max -14.56
+   worst slack min 14.67
+
+One endpoint fails setup, the S1 register's gate enable, and hold is met at FF. The design area is 16,927 um2 at
+50% utilization. ``scripts/clock_report.py`` on ``4_cts.odb`` (placement estimate, no derating) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - registers (ps)
+     - register skew
+     - register files (ps)
+     - their skew
+   * - SS
+     - 515.0 to 618.1
+     - 103.1
+     - 561.8 to 627.1
+     - 65.3
+   * - TT
+     - 365.2 to 449.0
+     - 83.8
+     - 390.7 to 441.1
+     - 50.4
+   * - FF
+     - 279.4 to 353.5
+     - 74.1
+     - 293.5 to 335.8
+     - 42.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - after the tree
+     - r22 (bfbf99d)
+     - r23 (21cd11b)
+     - r25 (RTL 3926751)
+   * - RC
+     - platform
+     - platform
+     - fitted
+   * - setup WNS at SS
+     - -0.7 ps
+     - -17.7 ps
+     - -14.6 ps
+   * - hold WNS at FF
+     - +11.9 ps
+     - +12.2 ps
+     - +14.7 ps
+   * - hold buffers
+     - 4,093
+     - 3,335
+     - 937
+
+The register skew of 103 ps at SS is twice the plan's 50 ps. The hold buffers fell to about a quarter of r23's.
+r25 differs from r23 in its RTL (the queue-entry guard and the shared pointer steps), its RC and the register
+files' clock buffers, so the fall is not traced to one of them.
+
 Not run
 =======
 
-r26a to r26c had no timing repair, so their hold figures give no hold-buffer count.
+r26a to r26c had no timing repair, so their hold figures give no hold-buffer count. The clock slew at TT was not
+measured on r25: the flow times SS and FF only, and signoff has not run on it.
