@@ -333,15 +333,16 @@ slots also commit. This writes the committed map and releases their old tags. Ea
 pending-reclaim bit set.
 
 The walk starts at the group after the cut in cycle 2 and reads one marked entry a cycle, up to the farthest tail
-that any redirect left. It clears the entry's bit as it reads it, and two cycles later, once the read data has
-been registered, releases the new tags of the entry's valid destinations. Renaming waits whenever the tail entry
-is marked. A redirect at the pins takes the history read port in its cycle, so the walk pauses for one cycle.
-When a redirect that is ignored arrives in cycle 2 of a recovery with a walk, the group after the cut is read a
-cycle late and the first new group is renamed in cycle 4. A second redirect during a walk, in any cycle including
-cycle 1 of a recovery, only moves the start and extends the marks, because entries already walked are no longer
-marked. When a second redirect in cycle 1 names the group being settled, its history read would meet the
-rewrite at one address and return the old word. The rewrite then waits one cycle and the settled slots' valid bits
-are masked in the read data, so their tags are not released twice.
+that any redirect left. It clears the entry's bit as it reads it, and two cycles later, once the read data has been
+registered, releases the new tags of the entry's valid destinations. Renaming waits whenever the tail entry is
+marked. That mark is selected a cycle ahead, for the tail as it stays, moves on or is cut, and held in a flop, so
+the stall of S2 starts from a register. A redirect at the pins takes the history read port in its cycle, so the
+walk pauses for one cycle. When a redirect that is ignored arrives in cycle 2 of a recovery with a walk, the group
+after the cut is read a cycle late and the first new group is renamed in cycle 4. A second redirect during a walk,
+in any cycle including cycle 1 of a recovery, only moves the start and extends the marks, because entries already
+walked are no longer marked. When a second redirect in cycle 1 names the group being settled, its history read
+would meet the rewrite at one address and return the old word. The rewrite then waits one cycle and the settled
+slots' valid bits are masked in the read data, so their tags are not released twice.
 
 The block therefore does not read and write one macro address in one cycle on data that it uses. S2 writes at the
 history and snapshot tails, which no redirect or walk reads, and the walk runs ahead of the tail. Reads whose data

@@ -62,6 +62,7 @@ module ren_history #(
 
     reg  [127:0] reclaim;
     reg  [127:0] walk_mask;
+    reg          tail_marked;
     reg          rewrite_pending;
     reg  [6:0]   rewrite_pending_group;
     reg  [5:0]   rewrite_pending_mask;
@@ -123,7 +124,7 @@ module ren_history #(
         end
     endfunction
 
-    assign history_can_alloc = ~history_count[7] & ~reclaim[history_tail];
+    assign history_can_alloc = ~history_count[7] & ~tail_marked;
 
     // ring pointers
     // flight_head and flight_count describe the ring after this cycle's retire and cut but without its rename
@@ -161,6 +162,26 @@ module ren_history #(
     wire         walk_read = reset_n & reclaim_busy & ~rdr_valid & ~cut_valid;
     wire [127:0] walk_clear = {128{walk_read}} & walk_pick & ~walk_later;
     wire [127:0] reclaim_update = (reclaim & ~walk_clear) | (cut_valid ? mark_range : 128'd0);
+
+    // tail mark for the next cycle
+    // renaming stalls on the mark of the tail entry, so the mark is selected a cycle early, for the tail as it
+    // stays, moves on or is cut, and the stall starts from a flop
+    wire [127:0] reclaim_after = {reclaim[0], reclaim[127:1]};
+    wire [6:0]   tail_after = history_tail + 7'd1;
+    wire         tail_cleared = walk_read & (walk_address == history_tail);
+    wire         after_cleared = walk_read & (walk_address == tail_after);
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            tail_marked <= 1'b0;
+        end else if (cut_valid) begin
+            tail_marked <= reclaim_after[cut_group] | (mark_start != history_tail);
+        end else if (history_write) begin
+            tail_marked <= reclaim_after[history_tail] & ~after_cleared;
+        end else begin
+            tail_marked <= reclaim[history_tail] & ~tail_cleared;
+        end
+    end
 
     // groups in flight, one bit per ring entry, for the redirect check at the pins
     // the mask is kept in flops beside the pointers, so the pins only select a bit and no compare with the
