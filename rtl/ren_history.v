@@ -67,8 +67,8 @@ module ren_history #(
     reg  [6:0]   rewrite_pending_group;
     reg  [5:0]   rewrite_pending_mask;
 
-    // lowest set bit, as a tree
-    function [6:0] first_set;
+    // lowest set bit as a tree, with bit 7 set when any bit is set
+    function [7:0] first_set;
         input [127:0] bits;
         reg   [63:0]  any1;
         reg   [63:0]  index1;
@@ -106,21 +106,8 @@ module ren_history #(
             for (b = 0; b < 2; b = b + 1) begin
                 index6[6*b +: 6] = any5[2*b] ? {1'b0, index5[10*b +: 5]} : {1'b1, index5[10*b+5 +: 5]};
             end
-            first_set = (any5[0] | any5[1]) ? {1'b0, index6[5:0]} : {1'b1, index6[11:6]};
-        end
-    endfunction
-
-    // bit i set when any bit below i is set
-    function [127:0] set_below;
-        input [127:0] bits;
-        reg   [127:0] spread;
-        integer       step;
-        begin
-            spread = bits;
-            for (step = 1; step < 128; step = step * 2) begin
-                spread = spread | (spread << step);
-            end
-            set_below = spread << 1;
+            first_set[7] = |any5;
+            first_set[6:0] = (any5[0] | any5[1]) ? {1'b0, index6[5:0]} : {1'b1, index6[11:6]};
         end
     endfunction
 
@@ -153,14 +140,15 @@ module ren_history #(
     wire [127:0] before_tail = ~({128{1'b1}} << history_tail);
     wire [127:0] mark_range = (mark_start > history_tail) ? (from_start | before_tail) : (from_start & before_tail);
 
-    // the walk mask holds the entries after the last one visited, and the visited entry is cleared as a one-hot
-    // taken straight from the marks rather than decoded from its index
+    // the walk mask holds the entries after the last one visited. the marks ahead of it and all the marks are
+    // encoded side by side, so only the 7-bit index waits for the test whether any mark lies ahead
     wire [127:0] ahead = reclaim & walk_mask;
-    wire [127:0] walk_pick = (ahead != 128'd0) ? ahead : reclaim;
-    wire [127:0] walk_later = set_below(walk_pick);
-    wire [6:0]   walk_address = first_set(walk_pick);
+    wire [7:0]   ahead_first = first_set(ahead);
+    wire [7:0]   reclaim_first = first_set(reclaim);
+    wire [6:0]   walk_address = ahead_first[7] ? ahead_first[6:0] : reclaim_first[6:0];
     wire         walk_read = reset_n & reclaim_busy & ~rdr_valid & ~cut_valid;
-    wire [127:0] walk_clear = {128{walk_read}} & walk_pick & ~walk_later;
+    wire [127:0] walk_clear = {127'd0, walk_read} << walk_address;
+    wire [127:0] walk_later = {{127{1'b1}}, 1'b0} << walk_address;
     wire [127:0] reclaim_update = (reclaim & ~walk_clear) | (cut_valid ? mark_range : 128'd0);
 
     // tail mark for the next cycle
@@ -201,7 +189,7 @@ module ren_history #(
         end
     end
 
-    assign reclaim_busy = reclaim != 128'd0;
+    assign reclaim_busy = reclaim_first[7];
     assign reclaim_next = reclaim_update != 128'd0;
 
     always @(posedge clock) begin
