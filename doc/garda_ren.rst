@@ -324,7 +324,8 @@ raises ``dec_ready`` for the first new-path group, hides the output register and
 cycle 1 and clears them at the end of it, so the pins' check ends in one flop. A redirect that
 names no group in flight is counted and changes no state. The groups in flight are held as a 128-bit mask in
 flops beside the ring pointers, updated with them on every rename, retire and cut, so ``rdr_group`` only selects
-one bit of it.
+one bit of it. The selected bit goes straight into a flop, and cycle 1 forms the redirect and the count of a miss
+from it and a registered copy of ``rdr_valid``.
 
 The cut group is settled during the recovery. Its squashed slots release their new tags, and their records are
 rewritten in cycle 1 through the idle write port with the destination valid bit cleared and bit 63 set to the new

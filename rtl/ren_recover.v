@@ -65,8 +65,8 @@ module ren_recover #(
     output wire [15:0]           error_parity
 );
 
-    reg                redirect_valid;
-    reg                redirect_error;
+    reg                redirect_seen;
+    reg                redirect_in_flight;
     reg                redirect_kind;
     reg  [6:0]         redirect_group;
     reg  [2:0]         redirect_slot;
@@ -136,15 +136,21 @@ module ren_recover #(
         end
     endgenerate
 
+    // the pins' select ends in a flop of its own, without a reset gate, and the redirect and its error are
+    // formed from it in cycle 1
     always @(posedge clock) begin
         if (!reset_n) begin
-            redirect_valid <= 1'b0;
-            redirect_error <= 1'b0;
+            redirect_seen <= 1'b0;
         end else begin
-            redirect_valid <= redirect_take;
-            redirect_error <= rdr_valid & ~in_flight;
+            redirect_seen <= rdr_valid;
         end
     end
+
+    always @(posedge clock) begin
+        redirect_in_flight <= in_flight;
+    end
+
+    wire redirect_valid = redirect_seen & redirect_in_flight;
 
     // cycle 1: cut
     wire [5:0] kept;
@@ -162,7 +168,7 @@ module ren_recover #(
     assign cut_exception = redirect_kind;
     assign cut_group = redirect_group;
     assign cut_clear_mask = ~kept;
-    assign error_group = redirect_error;
+    assign error_group = redirect_seen & ~redirect_in_flight;
 
     assign snapshot_restore = cut_valid & ~redirect_kind;
     assign snapshot_restore_index = redirect_snap;
