@@ -62,12 +62,13 @@ module ren_history #(
 
     reg  [127:0] reclaim;
     reg  [127:0] walk_mask;
+    reg          tail_marked;
     reg          rewrite_pending;
     reg  [6:0]   rewrite_pending_group;
     reg  [5:0]   rewrite_pending_mask;
 
-    // lowest set bit, as a tree
-    function [6:0] first_set;
+    // lowest set bit as a tree, with bit 7 set when any bit is set
+    function [7:0] first_set;
         input [127:0] bits;
         reg   [63:0]  any1;
         reg   [63:0]  index1;
@@ -105,25 +106,12 @@ module ren_history #(
             for (b = 0; b < 2; b = b + 1) begin
                 index6[6*b +: 6] = any5[2*b] ? {1'b0, index5[10*b +: 5]} : {1'b1, index5[10*b+5 +: 5]};
             end
-            first_set = (any5[0] | any5[1]) ? {1'b0, index6[5:0]} : {1'b1, index6[11:6]};
+            first_set[7] = |any5;
+            first_set[6:0] = (any5[0] | any5[1]) ? {1'b0, index6[5:0]} : {1'b1, index6[11:6]};
         end
     endfunction
 
-    // bit i set when any bit below i is set
-    function [127:0] set_below;
-        input [127:0] bits;
-        reg   [127:0] spread;
-        integer       step;
-        begin
-            spread = bits;
-            for (step = 1; step < 128; step = step * 2) begin
-                spread = spread | (spread << step);
-            end
-            set_below = spread << 1;
-        end
-    endfunction
-
-    assign history_can_alloc = ~history_count[7] & ~reclaim[history_tail];
+    assign history_can_alloc = ~history_count[7] & ~tail_marked;
 
     // ring pointers
     // flight_head and flight_count describe the ring after this cycle's retire and cut but without its rename
@@ -152,15 +140,36 @@ module ren_history #(
     wire [127:0] before_tail = ~({128{1'b1}} << history_tail);
     wire [127:0] mark_range = (mark_start > history_tail) ? (from_start | before_tail) : (from_start & before_tail);
 
-    // the walk mask holds the entries after the last one visited, and the visited entry is cleared as a one-hot
-    // taken straight from the marks rather than decoded from its index
+    // the walk mask holds the entries after the last one visited. the marks ahead of it and all the marks are
+    // encoded side by side, so only the 7-bit index waits for the test whether any mark lies ahead
     wire [127:0] ahead = reclaim & walk_mask;
-    wire [127:0] walk_pick = (ahead != 128'd0) ? ahead : reclaim;
-    wire [127:0] walk_later = set_below(walk_pick);
-    wire [6:0]   walk_address = first_set(walk_pick);
+    wire [7:0]   ahead_first = first_set(ahead);
+    wire [7:0]   reclaim_first = first_set(reclaim);
+    wire [6:0]   walk_address = ahead_first[7] ? ahead_first[6:0] : reclaim_first[6:0];
     wire         walk_read = reset_n & reclaim_busy & ~rdr_valid & ~cut_valid;
-    wire [127:0] walk_clear = {128{walk_read}} & walk_pick & ~walk_later;
+    wire [127:0] walk_clear = {127'd0, walk_read} << walk_address;
+    wire [127:0] walk_later = {{127{1'b1}}, 1'b0} << walk_address;
     wire [127:0] reclaim_update = (reclaim & ~walk_clear) | (cut_valid ? mark_range : 128'd0);
+
+    // tail mark for the next cycle
+    // renaming stalls on the mark of the tail entry, so the mark is selected a cycle early, for the tail as it
+    // stays, moves on or is cut, and the stall starts from a flop
+    wire [127:0] reclaim_after = {reclaim[0], reclaim[127:1]};
+    wire [6:0]   tail_after = history_tail + 7'd1;
+    wire         tail_cleared = walk_read & (walk_address == history_tail);
+    wire         after_cleared = walk_read & (walk_address == tail_after);
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            tail_marked <= 1'b0;
+        end else if (cut_valid) begin
+            tail_marked <= reclaim_after[cut_group] | (mark_start != history_tail);
+        end else if (history_write) begin
+            tail_marked <= reclaim_after[history_tail] & ~after_cleared;
+        end else begin
+            tail_marked <= reclaim[history_tail] & ~tail_cleared;
+        end
+    end
 
     // groups in flight, one bit per ring entry, for the redirect check at the pins
     // the mask is kept in flops beside the pointers, so the pins only select a bit and no compare with the
@@ -180,7 +189,7 @@ module ren_history #(
         end
     end
 
-    assign reclaim_busy = reclaim != 128'd0;
+    assign reclaim_busy = reclaim_first[7];
     assign reclaim_next = reclaim_update != 128'd0;
 
     always @(posedge clock) begin
