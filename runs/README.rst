@@ -293,6 +293,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - not routed
      - not recorded
+   * - r27
+     - cd714c2
+     - detailed placement, fitted RC
+     - 256
+     - 93,903
+     - -67.5
+     - -1.98
+     - not timed
+     - not run
+     - not routed
+     - 16,455 (placed)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -314,7 +325,8 @@ Runs r17 to r24, the placement settings and the RTL that took placement from -10
 ``r17_placement_closure.rst``; r23 and r24 (the RTL of main) meet the placement target.
 
 Run r25 places main's RTL with every pre-route stage on the fitted layer RC, and runs r26a to r26c try the
-clock tree on it: both are recorded in ``r25_fitted_rc.rst``.
+clock tree on it: both are recorded in ``r25_fitted_rc.rst``. Run r27 places the RTL fixes for r25's families at 4
+threads with the same flow; it is recorded there too.
 
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 

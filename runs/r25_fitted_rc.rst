@@ -38,6 +38,33 @@ tail (``history_can_alloc``) through a similar 128-to-1 chain of about 360 ps, a
 S1 register, the maps and the free lists across the strip. The reclaim walk's address is a priority encode of
 128 marks behind a 128-bit OR. These are RTL causes, and the fixes belong there.
 
+RTL fixes and run r27
+=====================
+
+Three RTL changes take the families above at their cause (commits 76a29cd, 4afd66a, cd714c2, merged at 33fb75f):
+
+* The history tail's reclaim mark is selected a cycle ahead, for the tail as it stays, moves on or is cut, and
+  held in a flop, so the stall of S2 starts from a register.
+* The reclaim walk encodes the marks ahead of the walk and all marks side by side, and decodes the visited entry
+  from its address, in place of the 128-bit OR and priority encode in series.
+* The redirect's in-flight select ends in a flop of its own, and the redirect and its error are formed in cycle 1.
+
+Run r27 placed cd714c2 at 4 threads with the flow of r25 (synthesis 93,903 cells, 16,455 um2 at 49%). On the
+fitted RC its placement report reads -67.49 ps, TNS -1.98 ns. Every family of r25 is gone, and the worst left
+are these::
+
+   count  worst ps  start -> end
+      24     -67.5  align.group_dst_file -> history.slot.memory/wdata_in
+      18     -44.0  align.group_dst_file -> out.out_data/D
+      25     -24.4  align.group_dst_file -> int_map.entry.speculative/D
+      19     -22.8  recover.redirect_kind -> int_map.entry.speculative/D
+      17     -22.1  align.group_dst_file -> vec_map.entry.speculative/D
+       4     -26.1  dec_dst_valid -> align.window_control/D
+
+The target of -59 ps is missed by 8.5 ps, now from the S1 register's destination file bits, which select the
+integer or vector free list's tag for the history record, the output and the maps. r27 is not clocked. Its RTL
+lacks 1da8a88 (the exception rewrite), which main holds beside it.
+
 Global route of the placed database
 ===================================
 

@@ -17,20 +17,19 @@ groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; t
 
 ## Status
 
-The design is **not signed off**. The RTL of main last changed at 1da8a88, which stops a history rewrite from
-waiting after an exception (a fault that the bench's new late-redirect runs found); its placement and clock tree
-figures below come from run r25, which built the RTL before that change (3926751) with the flow of 746315e. r25
-is the first run in which every pre-route stage reads this block's fitted layer RC, and on it placement misses
-its target: -113 ps at SS against -59 ps, where r24 read -50.2 ps on the platform's RC. The worst paths are RTL
-selects of 128 entries after the `rdr_group` pins and from the history ring's tail, listed in
-`runs/r25_fitted_rc.rst`. No run of the current RTL is routed. The latest routed and judged database is run r16
+The design is **not signed off**. The RTL of main last changed at the merge 33fb75f: three fixes for the placed
+families of run r25 (76a29cd, 4afd66a, cd714c2) and a fix that stops a history rewrite from waiting after an
+exception (1da8a88, a fault that the bench's new late-redirect runs found). Run r25, the first in which every
+pre-route stage reads this block's fitted layer RC, placed the RTL before these changes (3926751) at -113 ps at
+SS, against the target of -59 ps (r24 read -50.2 ps for it on the platform's RC), and took it through the clock
+tree. Run r27 placed cd714c2 at -67.5 ps, still 8.5 ps short. No run of the current RTL is routed. The latest routed and judged database is run r16
 (RTL a5504bb), routed without the repair stage and judged by a whole `signoff` run (commit e93fec1,
 `runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed**: -113 ps, TNS -9.35 ns on the fitted RC (r25). On the platform's RC: -50.2 ps (r24), -31.3 ps (r23), -109 ps (r16) | r25, RTL 3926751, flow 746315e; r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed**: -67.5 ps, TNS -1.98 ns (r27, the RTL fixes); -113 ps, TNS -9.35 ns (r25). On the platform's RC: -50.2 ps (r24), -31.3 ps (r23), -109 ps (r16) | r27, cd714c2; r25, RTL 3926751, flow 746315e; r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -14.6 ps at one endpoint (the S1 register's gate enable, TNS -0.014 ns), hold +14.7 ps at FF with 937 hold buffers, placement parasitics on the fitted RC (r25). Earlier RTL: -17.7 ps and +12.2 ps with 3,335 hold buffers (r23, platform RC) | r25, RTL 3926751, clock flow 3b0bddf; r23, 21cd11b |
 | clock, global route | as above | not reached on the current RTL: after the tree, r22's global route stopped on 19 overflows in two tiles beside the maps and r23's on 70 (GRT-0116), so neither has timing; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r22, bfbf99d; r23, 21cd11b; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
