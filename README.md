@@ -74,7 +74,10 @@ On the fitted RC (run r25, `runs/r25_fitted_rc.rst`), which adds 14% to the plac
 capacitance, the same RTL places at -113 ps. The failing families are the selection of one of 128 in-flight bits
 by the `rdr_group` pins (-113 ps), the reclaim walk's address into the history macros (-97 ps), and the history
 tail's reclaim mark, whose 128-to-1 select feeds the stall of S1, the maps and the free lists (-62 ps). Each is a
-select that synthesis maps to a chain of about seven two-level cells, and its fix belongs in the RTL.
+select that synthesis maps to a chain of about seven two-level cells. 76a29cd, 4afd66a and cd714c2 hold the
+tail's mark in a flop, encode the walk's marks side by side and end the redirect's select in a flop, and r27
+places them at -67.5 ps with none of those families left; the worst paths now start at the S1 register's
+destination file bits.
 
 ### Latest routed database
 
