@@ -168,5 +168,5 @@ synthesized cells::
 The look-ahead lengthened the logic behind the redirect's in-flight compare, and the placement moved the
 elimination path into the map entries onto the worst list. These paths need RTL work before the next full pass.
 
-``doc/layout_cts.png`` is the layout picture that ``flow/image.tcl`` draws of r07's clock-tree database, scaled to
-half size with ImageMagick.
+``doc/layout_cts.png`` held the layout picture that ``flow/image.tcl`` draws of r07's clock-tree database, scaled
+to half size with ImageMagick, until run r25's replaced it.

@@ -205,8 +205,14 @@ The register skew of 103 ps at SS is twice the plan's 50 ps. The hold buffers fe
 r25 differs from r23 in its RTL (the queue-entry guard and the shared pointer steps), its RC and the register
 files' clock buffers, so the fall is not traced to one of them.
 
+``doc/layout_cts.png`` and ``doc/congestion_cts.png`` are the pictures that ``flow/image.tcl`` draws of r25's
+``4_cts.odb``, scaled to half size with ImageMagick. The placer's congestion estimate (RUDY) is highest east of
+the middle from y = 230 to 300 um, between the two maps, where the global route overflowed, and again from
+y = 100 to 130 um beside the free lists, with a narrower band along x = 25 to 30 um.
+
 Not run
 =======
 
 r26a to r26c had no timing repair, so their hold figures give no hold-buffer count. The clock slew at TT was not
-measured on r25: the flow times SS and FF only, and signoff has not run on it.
+measured on r25: the flow times SS and FF only, and signoff has not run on it. A global route of r25's clock
+tree database was started and had not ended when these figures were recorded.
