@@ -126,7 +126,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
   placement and runs its steps side by side; one full run took 55.6 minutes at 4 flow threads on a loaded
-  machine (`runs/ci_time.rst`, d1bc8b5), still well over the aim, because synthesis (one single-threaded pass of
+  machine (`runs/ci_time.rst`, d1bc8b5), and `.ci/run` on a clean clone of 33fb75f with an empty `HOME` passed
+  24 of 24 steps in 40.4 minutes at 6 flow threads beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
   about 10 minutes), the floorplan and the timing-driven global placement take about 35 minutes before any check
   can start. After global placement the keep-out check only notes cells inside a macro keep-out (405 of 486 are
   tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
