@@ -273,13 +273,13 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 16,459 (placed)
    * - r25
      - 746315e (RTL 3926751), clock tree 3b0bddf
-     - clock tree, fitted RC
+     - global routing after the tree, stopped on overflow
      - 256
      - 93,568
      - -113 placed, -14.6 after the tree
      - -9.35 placed, -0.014 after the tree
      - +14.7 ps at FF after the tree, 937 hold buffers
-     - 23 at global route of the placed database alone (stopped, GRT-0116)
+     - 23 at global route of the placed database alone, 79 after the tree (both stopped, GRT-0116)
      - not routed
      - 16,521 (placed), 16,927 (after the tree)
    * - r26a to r26c

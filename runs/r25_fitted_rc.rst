@@ -205,6 +205,13 @@ The register skew of 103 ps at SS is twice the plan's 50 ps. The hold buffers fe
 r25 differs from r23 in its RTL (the queue-entry guard and the shared pointer steps), its RC and the register
 files' clock buffers, so the fall is not traced to one of them.
 
+A global route of ``4_cts.odb``, in a session of its own at 6 threads with the settings of the placed database's
+route above, stopped with GRT-0116 on 79 overflows at 45.8% of the resources (M2 11, M3 1, M4 30, M5 13, M6 10,
+M7 14). Its first report had 1,047 overflows in 830 tiles, and the 49 tiles left at the end lie between x = 24 and
+62 um and y = 232 and 270 um, 41 of them in the column at x = 50 um. The tree and its 937 hold buffers added 56
+overflows to the placed database's 23 in the same band, so the band must be thinned at placement before the
+block can be routed.
+
 ``doc/layout_cts.png`` and ``doc/congestion_cts.png`` are the pictures that ``flow/image.tcl`` draws of r25's
 ``4_cts.odb``, scaled to half size with ImageMagick. The placer's congestion estimate (RUDY) is highest east of
 the middle from y = 230 to 300 um, between the two maps, where the global route overflowed, and again from
@@ -214,5 +221,4 @@ Not run
 =======
 
 r26a to r26c had no timing repair, so their hold figures give no hold-buffer count. The clock slew at TT was not
-measured on r25: the flow times SS and FF only, and signoff has not run on it. A global route of r25's clock
-tree database was started and had not ended when these figures were recorded.
+measured on r25: the flow times SS and FF only, and signoff has not run on it.

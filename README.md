@@ -32,7 +32,7 @@ tree. Run r27 placed cd714c2 at -67.5 ps, still 8.5 ps short. No run of the curr
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed**: -67.5 ps, TNS -1.98 ns (r27, the RTL fixes); -113 ps, TNS -9.35 ns (r25). On the platform's RC: -50.2 ps (r24), -31.3 ps (r23), -109 ps (r16) | r27, cd714c2; r25, RTL 3926751, flow 746315e; r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -14.6 ps at one endpoint (the S1 register's gate enable, TNS -0.014 ns), hold +14.7 ps at FF with 937 hold buffers, placement parasitics on the fitted RC (r25). Earlier RTL: -17.7 ps and +12.2 ps with 3,335 hold buffers (r23, platform RC) | r25, RTL 3926751, clock flow 3b0bddf; r23, 21cd11b |
-| clock, global route | as above | not reached on the current RTL: after the tree, r22's global route stopped on 19 overflows in two tiles beside the maps and r23's on 70 (GRT-0116), so neither has timing; -93.4 ps on r16 (all queue-entry clock-gate enables, which the current RTL drives from flops) | r22, bfbf99d; r23, 21cd11b; r16, a5504bb |
+| clock, global route | as above | not reached on the current RTL: global route after the tree stopped on overflow in r25 (79, GRT-0116), r23 (70) and r22 (19), so none has timing; -93.4 ps on r16 | r25, 3b0bddf; r23, 21cd11b; r22, bfbf99d; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
 | clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). After r25's tree the registers arrive between 515 and 618 ps at SS (103 ps apart, against the plan's 50), the register files between 562 and 627 ps; not judged by signoff | r16, a5504bb; r25, 3b0bddf |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
@@ -121,7 +121,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   the clock tree and 4,093 hold buffers r22's global route stopped on 19 overflows in two tiles at x = 45.6 um,
   y = 240 to 243 um, and r23's on 70 (44.2% of the resources). On the fitted RC the placed database alone already
   stops on 23 overflows (r25, 44.6%), all in one column of tiles at x = 50.7 um, y = 235 to 263 um, among repair
-  buffers and the integer map's snapshot bus. The densest tiles need thinning before a full route.
+  buffers and the integer map's snapshot bus, and after r25's tree on 79 (45.8%) in the same band, between the
+  two maps. The band needs thinning at placement before a full route.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
