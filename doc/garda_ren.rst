@@ -116,8 +116,9 @@ A record written correctly has even parity over all 64 bits, so a single flipped
 the record is read. The tags and deltas are the last fields to settle in S2. Each is stored with its own parity
 bit, which is formed from the ready tags, the map entries and the delta sums and taken through the same selects as
 the field, while bit 63 covers only the fields that settle early. Each map entry's parity is formed from its flops
-while the read select decodes, and each read port returns it beside the tag. No parity tree then lies between a
-late field and the macro. PARITY_INJECT inverts bit 63.
+while the read select decodes, and each read port returns it beside the tag. No parity tree and no select then lie
+between a late field and the macro, because a rewrite of the record (see Checkpoints and recovery) writes bits 0
+and 63 only and bits 1 to 62 of the write data always carry the record from S2. PARITY_INJECT inverts bit 63.
 
 Pipeline
 ========

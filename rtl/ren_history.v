@@ -265,8 +265,13 @@ module ren_history #(
             wire        record_parity = ^{history_sync[i], history_elim[i], history_dst_index[5*i +: 5], history_dst_file[i],
                                           history_dst_valid[i], parity_inject};
             wire [63:0] read_word;
-            wire [63:0] cleared_word = {^read_word[62:1] ^ parity_inject, read_word[62:1], 1'b0};
+            wire        cleared_parity = ^read_word[62:1] ^ parity_inject;
             wire        write_enable = rewrite_want ? (rewrite & rewrite_mask[i] & read_word[0]) : history_write;
+
+            // a rewrite writes bits 0 and 63 only, so bits 1 to 62 always carry the record and the late tag and
+            // delta fields reach the macro without a select
+            wire [63:0] write_word = {rewrite_want ? cleared_parity : record_parity, record_bits[62:1],
+                                      ~rewrite_want & record_bits[0]};
 
             ren_sram_128x64 memory (
                 .clock         (clock),
@@ -275,7 +280,7 @@ module ren_history #(
                 .read_data     (read_word),
                 .write_enable  (write_enable),
                 .write_address (write_address),
-                .write_data    (rewrite_want ? cleared_word : {record_parity, record_bits}),
+                .write_data    (write_word),
                 .write_mask    (rewrite_want ? {1'b1, 62'd0, 1'b1} : {64{1'b1}})
             );
 
