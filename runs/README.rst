@@ -304,6 +304,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not run
      - not routed
      - 16,455 (placed)
+   * - r28
+     - a180797
+     - detailed placement, fitted RC
+     - 256
+     - 93,234
+     - -59.7
+     - -0.43
+     - not timed
+     - not run
+     - not routed
+     - 16,388 (placed)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -325,8 +336,8 @@ Runs r17 to r24, the placement settings and the RTL that took placement from -10
 ``r17_placement_closure.rst``; r23 and r24 (the RTL of main) meet the placement target.
 
 Run r25 places main's RTL with every pre-route stage on the fitted layer RC, and runs r26a to r26c try the
-clock tree on it: both are recorded in ``r25_fitted_rc.rst``. Run r27 places the RTL fixes for r25's families at 4
-threads with the same flow; it is recorded there too.
+clock tree on it: both are recorded in ``r25_fitted_rc.rst``. Runs r27 and r28 place the RTL fixes for r25's and r27's families at 4
+threads with the same flow; they are recorded there too.
 
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 

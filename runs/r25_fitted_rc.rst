@@ -65,6 +65,23 @@ The target of -59 ps is missed by 8.5 ps, now from the S1 register's destination
 integer or vector free list's tag for the history record, the output and the maps. r27 is not clocked. Its RTL
 lacks 1da8a88 (the exception rewrite), which main holds beside it.
 
+The history record's late fields reached the macro's write data through the select between the record and the
+rewritten word. A rewrite writes bits 0 and 63 only, so a180797 takes bits 1 to 62 straight from the record.
+Run r28 placed a180797 the same way (93,234 cells, 16,388 um2 at 49%)::
+
+   worst slack max -59.74
+   tns max -428.03
+
+   count  worst ps  start -> end
+       2     -59.7  dec_src_valid -> align.window_control/D
+       4     -47.4  dec_src_index -> align.window_control/D
+       4     -34.8  dec_src_index -> align.far_control/D
+       1     -25.7  vec_elim.room -> vec_elim.room/D
+      10     -19.5  recover.redirect_kind -> vec_map.entry.speculative/D
+
+The destination-file family is gone, and the target is missed by 0.74 ps on two paths from the north pins into
+the window control, after their 470 ps input delay. r28 is not clocked.
+
 Global route of the placed database
 ===================================
 

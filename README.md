@@ -18,19 +18,20 @@ with the placer's congestion estimate (RUDY) in the second.
 
 ## Status
 
-The design is **not signed off**. The RTL of main last changed at the merge 33fb75f: three fixes for the placed
-families of run r25 (76a29cd, 4afd66a, cd714c2) and a fix that stops a history rewrite from waiting after an
-exception (1da8a88, a fault that the bench's new late-redirect runs found). Run r25, the first in which every
+The design is **not signed off**. The RTL of main last changed at the merge abdd557. It holds four fixes for the
+placed families of runs r25 and r27 (76a29cd, 4afd66a, cd714c2, a180797) and a fix that stops a history rewrite
+from waiting after an exception (1da8a88, a fault that the bench's new late-redirect runs found). Run r25, the first in which every
 pre-route stage reads this block's fitted layer RC, placed the RTL before these changes (3926751) at -113 ps at
 SS, against the target of -59 ps (r24 read -50.2 ps for it on the platform's RC), and took it through the clock
-tree. Run r27 placed cd714c2 at -67.5 ps, still 8.5 ps short. No run of the current RTL is routed. The latest routed and judged database is run r16
+tree. Run r27 placed cd714c2 at -67.5 ps, and run r28 placed a180797 at -59.7 ps, 0.74 ps short on two paths
+from the north pins. No run of the current RTL is routed. The latest routed and judged database is run r16
 (RTL a5504bb), routed without the repair stage and judged by a whole `signoff` run (commit e93fec1,
 `runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed**: -67.5 ps, TNS -1.98 ns (r27, the RTL fixes); -113 ps, TNS -9.35 ns (r25). On the platform's RC: -50.2 ps (r24), -31.3 ps (r23), -109 ps (r16) | r27, cd714c2; r25, RTL 3926751, flow 746315e; r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** by 0.74 ps: -59.7 ps, TNS -0.43 ns (r28, the RTL fixes); -67.5 ps, TNS -1.98 ns (r27); -113 ps, TNS -9.35 ns (r25). On the platform's RC: -50.2 ps (r24), -31.3 ps (r23), -109 ps (r16) | r28, a180797; r27, cd714c2; r25, RTL 3926751, flow 746315e; r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -14.6 ps at one endpoint (the S1 register's gate enable, TNS -0.014 ns), hold +14.7 ps at FF with 937 hold buffers, placement parasitics on the fitted RC (r25). Earlier RTL: -17.7 ps and +12.2 ps with 3,335 hold buffers (r23, platform RC) | r25, RTL 3926751, clock flow 3b0bddf; r23, 21cd11b |
 | clock, global route | as above | not reached on the current RTL: global route after the tree stopped on overflow in r25 (79, GRT-0116), r23 (70) and r22 (19), so none has timing; -93.4 ps on r16 | r25, 3b0bddf; r23, 21cd11b; r22, bfbf99d; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
@@ -77,8 +78,8 @@ by the `rdr_group` pins (-113 ps), the reclaim walk's address into the history m
 tail's reclaim mark, whose 128-to-1 select feeds the stall of S1, the maps and the free lists (-62 ps). Each is a
 select that synthesis maps to a chain of about seven two-level cells. 76a29cd, 4afd66a and cd714c2 hold the
 tail's mark in a flop, encode the walk's marks side by side and end the redirect's select in a flop, and r27
-places them at -67.5 ps with none of those families left; the worst paths now start at the S1 register's
-destination file bits.
+places them at -67.5 ps with none of those families left. The worst paths then started at the S1 register's
+destination file bits, which a180797 takes off the history write data; r28 places that at -59.7 ps.
 
 ### Latest routed database
 
@@ -127,8 +128,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
   placement and runs its steps side by side; one full run took 55.6 minutes at 4 flow threads on a loaded
-  machine (`runs/ci_time.rst`, d1bc8b5), and `.ci/run` on a clean clone of 33fb75f with an empty `HOME` passed
-  24 of 24 steps in 40.4 minutes at 6 flow threads beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
+  machine (`runs/ci_time.rst`, d1bc8b5), and `.ci/run` on clean clones with an empty `HOME` passed 24 of 24 steps
+  in 40.4 minutes on 33fb75f at 6 flow threads and in 31.6 minutes on abdd557 at 8, beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
   about 10 minutes), the floorplan and the timing-driven global placement take about 35 minutes before any check
   can start. After global placement the keep-out check only notes cells inside a macro keep-out (405 of 486 are
   tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
