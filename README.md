@@ -40,13 +40,14 @@ from the north pins. No run of the current RTL is routed. The latest routed and 
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
 | power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.323 m of wire; the router ended with no marker after 9 passes | r16, a5504bb |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, 5ac86b9 |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, 5ac86b9 |
-| cells | about 50,000 | 94,093 at NUM_PREGS 256 (r24); 93,315 (r23); 95,561 (r16) | r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
-| utilization | 47% at the floorplan | 49% placed (r24), 48% (r23) | r24, 5ac86b9; r23, 21cd11b |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench in `.ci/run`, abdd557 |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench in `.ci/run`, abdd557 |
+| cells | about 50,000 | 93,234 at NUM_PREGS 256 (r28); 93,568 (r25); 94,093 (r24); 95,561 (r16) | r28, a180797; r25, 3926751; r24, 5ac86b9; r16, a5504bb |
+| outline | die area at most 36,000 um2 (the locked goal) | 35,790 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r25, 3926751; r28, a180797 |
+| utilization | 47% at the floorplan | 49% placed (r28, r25), 50% after r25's tree | r28, a180797; r25, 3926751 |
 | SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
-| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, 5ac86b9 (and 21cd11b) |
-| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 5ac86b9 (and 21cd11b) |
+| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in `.ci/run`, abdd557 |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, 1da8a88 |
 | estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 (`flow/estimate_rc.tcl`) gave 94.4% there (`runs/r10_correlation.rst`), and every pre-route stage reads them from a53d457 on (r25), which is not routed yet | r16, a5504bb; r10, 8402982; r25, 746315e |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` and `scripts/scan_shift.py` pass on the placed databases of r24 and r23 (r23: chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched) | r24, 5ac86b9; r23, 21cd11b |
