@@ -24,7 +24,10 @@ from waiting after an exception (1da8a88, a fault that the bench's new late-redi
 pre-route stage reads this block's fitted layer RC, placed the RTL before these changes (3926751) at -113 ps at
 SS, against the target of -59 ps (r24 read -50.2 ps for it on the platform's RC), and took it through the clock
 tree. Run r27 placed cd714c2 at -67.5 ps, and run r28 placed a180797 at -59.7 ps, 0.74 ps short on two paths
-from the north pins. No run of the current RTL is routed. The latest routed and judged database is run r16
+from the north pins. A further fix of those paths, ff29706 (each arriving slot's window place picked beside the
+pins' decode), placed at -38.1 ps, TNS -0.553 ns in a run of its own at 4 threads, and passed bench, coverage and
+mutants there; it is held on the branch `rtl-timing` and not merged, because CI had not run on it. No run of the
+current RTL is routed. The latest routed and judged database is run r16
 (RTL a5504bb), routed without the repair stage and judged by a whole `signoff` run (commit e93fec1,
 `runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
 
