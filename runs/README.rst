@@ -315,6 +315,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not run
      - not routed
      - 16,388 (placed)
+   * - r29
+     - ff29706 (branch rtl-timing, not merged)
+     - detailed placement, fitted RC
+     - 256
+     - 93,333
+     - -38.1
+     - -0.553
+     - not timed
+     - not run
+     - not routed
+     - 16,498 (placed)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -337,7 +348,9 @@ Runs r17 to r24, the placement settings and the RTL that took placement from -10
 
 Run r25 places main's RTL with every pre-route stage on the fitted layer RC, and runs r26a to r26c try the
 clock tree on it: both are recorded in ``r25_fitted_rc.rst``. Runs r27 and r28 place the RTL fixes for r25's and r27's families at 4
-threads with the same flow; they are recorded there too.
+threads with the same flow; they are recorded there too. Run r29 places ff29706, a fix of r28's north-pin paths
+that stays on the branch ``rtl-timing`` because CI has not run on it; its worst family starts at
+``vec_freelist.rank_select`` (-38.1 ps, 23 endpoints into the integer map).
 
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 
