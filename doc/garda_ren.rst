@@ -180,7 +180,9 @@ Two loops must close in one cycle, and they are the critical paths of the block.
   head's one-hot column, kept as library flops behind ``ren_flop_copy`` with one copy for each window slot, so
   that synthesis does not merge them into one register driving all 510 window bits. Their next values are
   prepared for every consumed count, as the head's are. The tail is taken the same way from the pins' one-hot
-  count of arriving micro-ops.
+  count of arriving micro-ops. Each slot arriving from the pins, with its offset and its flag of an explicit RSP
+  access, reaches the window control through one and-or, whose select for each window place is formed from the
+  counts, the consumed count and the load while the pins are decoded.
 
 Everything else is cut by a register.
 

@@ -115,7 +115,7 @@ module ren_align (
     wire [143:0]         window_payload;
     reg  [35:0]          far_control;
     reg  [35:0]          beyond_control;
-    reg  [107:0]         extended_control;
+    reg  [107:0]         kept_control;
     reg  [35:0]          control_next;
     reg  [35:0]          far_next;
     reg  [4:0]           count_effective;
@@ -366,12 +366,15 @@ module ren_align (
 
     // window control for every consumed count, chosen at the end of the cycle
     // consume holds the count taken if the window loads, and the late load only picks between taken and kept
-    // the incoming slots pass one and-or with selects decoded from the count, since the pins arrive late
+    // each incoming slot gets one pick per window place, formed from the counts, consume and load while the pins
+    // decode, so the pins pass a single and-or
     // the six positions after the window are kept in flops as well, for the look-ahead of dec_ready
     always @(*) begin : control
         reg  [5:0]  queued;
-        reg  [5:0]  arriving;
-        reg  [71:0] taken;
+        reg  [5:0]  taken;
+        reg  [71:0] next;
+        reg         moved;
+        reg         pick;
         integer     m;
         integer     n;
         integer     j;
@@ -381,21 +384,27 @@ module ren_align (
             queued = (m < 6) ? window_control[(m%6)*6 +: 6]
                    : (m < 12) ? far_control[(m%6)*6 +: 6]
                    : beyond_control[(m%6)*6 +: 6];
-            arriving = 6'd0;
-            for (n = 0; n < 6; n = n + 1) begin
-                arriving = arriving | ({6{count_effective + n[4:0] == m[4:0]}} & incoming_control[n*6 +: 6]);
-            end
-            extended_control[m*6 +: 6] = ({6{m[4:0] < count_effective}} & queued) | arriving;
+            kept_control[m*6 +: 6] = {6{m[4:0] < count_effective}} & queued;
         end
 
         for (j = 0; j < 12; j = j + 1) begin
-            taken[j*6 +: 6] = 6'd0;
+            taken = 6'd0;
             for (c = 0; c < 7; c = c + 1) begin
-                taken[j*6 +: 6] = taken[j*6 +: 6] | ({6{consume[c]}} & extended_control[(j+c)*6 +: 6]);
+                taken = taken | ({6{consume[c]}} & kept_control[(j+c)*6 +: 6]);
+            end
+            next[j*6 +: 6] = load ? taken : kept_control[j*6 +: 6];
+
+            for (n = 0; n < 6; n = n + 1) begin
+                moved = 1'b0;
+                for (c = 0; c < 7; c = c + 1) begin
+                    moved = moved | (consume[c] & (count_effective + n[4:0] == j[4:0] + c[4:0]));
+                end
+                pick = load ? moved : (count_effective + n[4:0] == j[4:0]);
+                next[j*6 +: 6] = next[j*6 +: 6] | ({6{pick}} & incoming_control[n*6 +: 6]);
             end
         end
-        control_next = load ? taken[35:0] : extended_control[35:0];
-        far_next = load ? taken[71:36] : extended_control[71:36];
+        control_next = next[35:0];
+        far_next = next[71:36];
     end
 
     // room after the next window for kept micro-ops and 0 to 6 arriving ones, bits 6 and 7 for six arriving whose
