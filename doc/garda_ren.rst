@@ -506,6 +506,17 @@ others between 597 and 638 ps (mean 617 ps), and the 92 gates between 82 and 535
 most one leaf made the gates' own tree deeper and setup worse in both trials (runs r12 and r26a), so the gates
 stay as synthesized and their enables are timed as they are.
 
+Port delays count from the mean clock arrival, so every register on a path from or to a ``core_clk`` port
+must be clocked within 5% of the period (58.8 ps) of the port registers' mean arrival at every corner. Clocks,
+resets, scan ports and the ``cfg_`` ports of ``cfg_clk`` are left out of the count. The flow aims at 40 ps, to
+leave room for the routed extraction. The builder clocks some gated branches early, mostly the north half of the
+output register's tree (``out.out_gate``) and the retire record's tree (``retire.record_gate``), whose registers
+came 25 to 51 ps before the mean at SS on run r29's placement. Once the register files are hung on the tree, each
+leaf whose port registers arrive on average more than 25 ps before their mean at SS gets one buffer of the leaf's
+own size. The buffer is placed at the centre of the leaf's registers and drives only them, which adds about
+31 ps at SS, 22 ps at TT and 16 ps at FF. The mean rises with the buffered leaves, so it is taken again and the
+leaves that are left early get a buffer in a second round.
+
 The 32 clock pins of the register files (``rclk`` and ``wclk`` of each) are taken off the clock net before the
 tree is built, because the builder would give them a macro tree of their own, clocked far from the flops. After
 the tree is built, each pin gets a ``BUFx12`` beside it, fed from the net above the nearest leaf of the register

@@ -59,6 +59,95 @@ foreach iterm $::macro_clock_pins {
   puts "clock_post: [$inst getName]/$pin on [$buffer getName], fed from [$parent getName],\
         [format %.1f [expr {$best_distance / 1000.0}]] um from the nearest leaf"
 }
+
+# port register skew
+# Port delays count from the mean clock arrival, and signoff holds every register on a port path within 5% of the
+# period of that mean at every corner. Below a clock gate the tree builder balances coarsely, so whole branches of
+# a gated tree can arrive early. Each leaf whose port registers arrive more than 25 ps before their mean at SS gets
+# one buffer of the leaf's own size ahead of its registers, which delays them by about one stage. The mean moves
+# with them, so it is taken again and the leaves left early are buffered in a further round.
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(core_clk$|core_rst_n$|scan_|cfg_)} [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^(scan_|cfg_)} [get_full_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+               [get_fanin -to $port_outputs -startpoints_only -flat]] {
+  if {![get_property $pin is_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+set_propagated_clock [all_clocks]
+set port_lead_limit 25
+set port_buffers 0
+set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set leaf_pins {}
+  set leaf_arrivals {}
+  set port_arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [get_full_name [get_property $pin clocks]] ne "core_clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    dict lappend leaf_pins $net $pin
+    if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend leaf_arrivals $net $arrival
+      lappend port_arrivals $arrival
+    }
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  puts "clock_post: round $round, port registers' mean clock arrival [format %.1f $port_mean] ps"
+
+  set inserted 0
+  dict for {net arrivals} $leaf_arrivals {
+    set lead [expr {$port_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$lead <= $port_lead_limit || $driver eq {} || ![string match BUF* [[$driver getMaster] getName]]
+        || [string match clkbuf_port_* [$driver getName]]} {
+      continue
+    }
+    set pins [dict get $leaf_pins $net]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $pins] / $scale}] \
+                    [expr {double($sum_y) / [llength $pins] / $scale}]]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell [[$driver getMaster] getName] -location $location \
+                  -buffer_name clkbuf_port_ -net_name clknet_port_]
+    set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    $output setSigType CLOCK
+    incr inserted
+    puts "clock_post: [llength $pins] registers of [$net getName], [format %.1f $lead] ps early, on [$output getName]"
+  }
+  incr port_buffers $inserted
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "clock_post: $port_buffers buffers for early port registers"
+
 global_connect
 detailed_placement
 
