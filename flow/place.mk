@@ -1,4 +1,5 @@
 # scan chains stitched on the first placement, before the pins
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_skip_io.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # pins
@@ -8,9 +9,9 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.08
 
 # global placement
-# The target density is 0.57 against a lower bound of 0.46. At 0.66 the placer packed the middle of the strip
-# between the two maps and left the corners empty, and the global route overflowed there (run r25).
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The target density is 0.51 against a lower bound of 0.46. At 0.57 and 0.66 the placer packed the middle of
+# the strip between the two maps and left the corners empty, and the global route overflowed there.
+export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
