@@ -352,8 +352,11 @@ threads with the same flow; they are recorded there too. Run r29 places ff29706,
 that stays on the branch ``rtl-timing`` because CI has not run on it; its worst family starts at
 ``vec_freelist.rank_select`` (-38.1 ps, 23 endpoints into the integer map).
 
+Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
+step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
+
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
-``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``.
+``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``.
