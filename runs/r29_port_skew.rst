@@ -86,7 +86,8 @@ Not run or not checked
 No trial was repaired, routed or extracted, so the hold buffers that the step costs and the skew after routing
 are not known, and signoff has not run on either database. The register files' read clocks stay up to 35 ps late
 at SS, and it is not checked whether signoff counts them among the port registers. The worst clock-pin slews
-at TT come from causes that the step does not touch. Four ``recover.walk_gate`` flops hang on a placement
-repair buffer (``wire39753``) that the tree builder took as a sink (171.5 ps), and one flop of the retire record
+at TT come from causes that the step does not touch. Four ``recover.walk_gate`` flops hang on a buffer
+(``wire39753``) that is not in the placed database and drives them from the gated clock net, so that the tree
+builder took it as a sink (171.5 ps), and one flop of the retire record
 hangs on a long leaf (138.8 ps). Both are over signoff's 60 ps. Delaying the S1 register's leaves beside the
 output register, which would keep those scan links together, was not tried.
