@@ -326,6 +326,61 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not run
      - not routed
      - 16,498 (placed)
+   * - r30a
+     - ff29706, target density 0.52
+     - global route of the placed database
+     - 256
+     - 93,333
+     - -74.3
+     - -5.94
+     - not timed
+     - 0 (45.6%)
+     - not routed
+     - 16,609 (placed)
+   * - r30b
+     - ff29706, target density 0.47
+     - global route of the placed database
+     - 256
+     - 93,333
+     - -139.1
+     - -5.76
+     - not timed
+     - 4 (48.7%)
+     - not routed
+     - 16,671 (placed)
+   * - r30c
+     - ff29706, target density 0.58, routability mode
+     - global route of the placed database
+     - 256
+     - 93,333
+     - -21.6
+     - -0.51
+     - not timed
+     - 49 (47.7%)
+     - not routed
+     - 16,615 (placed)
+   * - r31a
+     - 71b4876
+     - global route of the placed database
+     - 256
+     - 92,998
+     - -27.7
+     - -1.13
+     - not timed
+     - 468 (45.7%)
+     - not routed
+     - 16,503 (placed)
+   * - r31
+     - 5b9f10c
+     - detailed placement, fitted RC
+     - 256
+     - 92,998
+     - -75.9
+     - -7.17
+     - not timed
+     - not run
+     - not routed
+     - 16,562 (placed)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -352,6 +407,11 @@ threads with the same flow; they are recorded there too. Run r29 places ff29706,
 that stays on the branch ``rtl-timing`` because CI has not run on it; its worst family starts at
 ``vec_freelist.rank_select`` (-38.1 ps, 23 endpoints into the integer map).
 
+Runs r30a to r30c place r29's netlist from its floorplan at three densities and judge each by a global route of
+the placed database alone. Run r31a places the merged RTL at the density of r30c without the routability mode,
+and run r31 places it at the density of r30a, which alone routed without overflow, and goes on to the clock tree
+and the route. They are recorded in ``r30_density.rst``.
+
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
 
@@ -359,4 +419,4 @@ The estimate RC and the stage setup margins are compared with r10's signoff run 
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
-``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``.
+``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r30_density.rst``.

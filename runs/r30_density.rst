@@ -1,0 +1,101 @@
+=============================================
+r30 and r31: placement density and the route
+=============================================
+
+Run r25's global route overflowed in the middle of the strip between the two maps (``r25_fitted_rc.rst``). Its
+placement had packed that band at the timing-driven density of about 0.70 and left the corners above and below
+the macro columns nearly empty, so the wires of the maps, the S1 register and the history write data all crossed
+a few tiles at x = 45 to 60 um. Runs r30a to r30c test the placer's target density on the netlist and floorplan
+of run r29 (ff29706), each at 3 threads from r29's floorplan database, and judge each placed database by a global
+route of its own with 10 congestion iterations (``-allow_congestion``, so that the route ends and reports).
+Run r31a places the merged RTL (591b40b) at the density of r30c without the routability mode, and r31 is the run
+that goes on to the clock tree and routing.
+
+Placement density
+=================
+
+The target density is the lower bound (0.46) plus ``PLACE_DENSITY_LB_ADDON`` times the rest. Slack is the
+placement report on the fitted RC, setup at SS with ideal clocks. The overflow columns count the congested tiles
+in the router's reports after 5 and 10 iterations and the overflow left at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 10 16 12 12 14 16
+
+   * - run
+     - netlist
+     - target
+     - routability mode
+     - WNS / TNS placed
+     - tiles at 5, 10
+     - overflow, usage
+     - WNS / TNS on global-route RC
+   * - r29
+     - ff29706
+     - 0.659
+     - off
+     - -38.1 ps / -0.55 ns
+     - not routed
+     - not routed
+     - not routed
+   * - r30a
+     - ff29706
+     - 0.524
+     - off
+     - -74.3 ps / -5.94 ns
+     - 14, none
+     - 0, 45.6%
+     - -221.9 ps / -75.2 ns
+   * - r30b
+     - ff29706
+     - 0.470
+     - off
+     - -139.1 ps / -5.76 ns
+     - 57, 2
+     - 4, 48.7%
+     - -303.6 ps / -93.2 ns
+   * - r30c
+     - ff29706
+     - 0.578
+     - on
+     - -21.6 ps / -0.51 ns
+     - 421, 83
+     - 49, 47.7%
+     - -136.5 ps / -20.4 ns
+   * - r31a
+     - 591b40b
+     - 0.578
+     - off
+     - -27.7 ps / -1.13 ns
+     - 1,468, 504
+     - 468, 45.7%
+     - -123.9 ps / -52.3 ns
+
+Only r30a routed with no overflow, and it did so in six iterations. Spreading further (r30b) made the wires
+longer and the route busier again (48.7% against 45.6%), and the routability mode (r30c) inflated the cells by
+only 1% before it reverted to its least congested snapshot. The flow therefore places at the density of r30a
+(5b9f10c). Its placed slack is worse than r29's, and the tree stage's repair takes the difference.
+
+The placement without pins, which only orders the scan chains and places the pins, diverged at that density on
+the merged netlist at 8 threads (GPL-0305 after 2,900 iterations, 13 minutes). It keeps the density of 0.60 at
+which it converged, set in ``flow/place_skip_io.tcl``.
+
+Every placed database reads 100 to 180 ps worse on global-route parasitics than on the placement estimate. The
+worst path of r31a on the global route runs from ``vec_elim.room`` to ``vec_map.entry.speculative`` with three
+nets of 25 to 28 fF whose wire alone adds 40 to 57 ps each. The route stage repairs such nets on global-route
+parasitics before the detailed route.
+
+Run r31
+=======
+
+Run r31 builds the merged RTL (92,998 cells after synthesis) from synthesis with the flow of 5b9f10c at
+8 threads. Its placement report on the fitted RC reads::
+
+   worst slack max -75.94
+   tns max -7172.39
+
+at 16,562 um2 (49%). This misses the placement target of -59 ps, as r30a did at the same density (-74.3 ps),
+while r29 and r31a at the denser targets met it. The two goals of the placement pull apart at this outline: the
+density that keeps the strip between the maps routable lengthens the paths between the maps and the S1 register.
+The tree stage repairs setup and hold on the placed database, and its figures decide whether the block goes on to
+the route.
