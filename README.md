@@ -18,39 +18,41 @@ with the placer's congestion estimate (RUDY) in the second.
 
 ## Status
 
-The design is **not signed off**. The RTL of main last changed at the merge abdd557. It holds four fixes for the
-placed families of runs r25 and r27 (76a29cd, 4afd66a, cd714c2, a180797) and a fix that stops a history rewrite
-from waiting after an exception (1da8a88, a fault that the bench's new late-redirect runs found). Run r25, the first in which every
-pre-route stage reads this block's fitted layer RC, placed the RTL before these changes (3926751) at -113 ps at
-SS, against the target of -59 ps (r24 read -50.2 ps for it on the platform's RC), and took it through the clock
-tree. Run r27 placed cd714c2 at -67.5 ps, and run r28 placed a180797 at -59.7 ps, 0.74 ps short on two paths
-from the north pins. A further fix of those paths, ff29706 (each arriving slot's window place picked beside the
-pins' decode), placed at -38.1 ps, TNS -0.553 ns in a run of its own at 4 threads, and passed bench, coverage and
-mutants there; it is held on the branch `rtl-timing` and not merged, because CI had not run on it. No run of the
-current RTL is routed. The latest routed and judged database is run r16
-(RTL a5504bb), routed without the repair stage and judged by a whole `signoff` run (commit e93fec1,
-`runs/signoff.csv`). Every figure names its run (see `runs/`) and commit.
+The design is **not signed off**. The RTL of main last changed at the merge 591b40b, which brings in ff29706
+(each arriving slot's window place picked beside the pins' decode) on top of the fixes for the placed families of
+runs r25 and r27 (76a29cd, 4afd66a, cd714c2, a180797) and the exception rewrite fix 1da8a88. Bench, coverage,
+mutants, the four-state run and the proof pass on the merge.
+
+The flow now places at a target density of 0.52 (5b9f10c). At the denser targets that met the placement slack
+target, the strip between the two maps was packed and the global route overflowed there (r25: 79 after the tree;
+r31a: 468 on the placed database alone). At 0.52 a placed database routed globally with no overflow (r30a), but
+the merged RTL places at -75.9 ps (r31) against the target of -59 ps, so the placement target is missed again
+(`runs/r30_density.rst`). The tree step now also delays the leaves whose port registers are clocked early
+(d8dbe2f, `runs/r29_port_skew.rst`). Run r31 is being taken through the tree and the route. No run of the current
+RTL is routed yet. The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage
+and judged by a whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
+and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** by 0.74 ps: -59.7 ps, TNS -0.43 ns (r28, the RTL fixes); -67.5 ps, TNS -1.98 ns (r27); -113 ps, TNS -9.35 ns (r25). On the platform's RC: -50.2 ps (r24), -31.3 ps (r23), -109 ps (r16) | r28, a180797; r27, cd714c2; r25, RTL 3926751, flow 746315e; r24, 5ac86b9; r23, 21cd11b; r16, a5504bb |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -75.9 ps, TNS -7.17 ns (r31, merged RTL); -74.3 ps (r30a, ff29706). At denser targets, which overflow the global route: -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28), -113 ps (r25) | r31, 5b9f10c; r30a, ff29706; r31a, 71b4876; r29, ff29706; r28, a180797; r25, RTL 3926751 |
 | clock, after the tree | no setup or hold violation at SS and FF | setup -14.6 ps at one endpoint (the S1 register's gate enable, TNS -0.014 ns), hold +14.7 ps at FF with 937 hold buffers, placement parasitics on the fitted RC (r25). Earlier RTL: -17.7 ps and +12.2 ps with 3,335 hold buffers (r23, platform RC) | r25, RTL 3926751, clock flow 3b0bddf; r23, 21cd11b |
-| clock, global route | as above | not reached on the current RTL: global route after the tree stopped on overflow in r25 (79, GRT-0116), r23 (70) and r22 (19), so none has timing; -93.4 ps on r16 | r25, 3b0bddf; r23, 21cd11b; r22, bfbf99d; r16, a5504bb |
+| clock, global route | as above | not reached on the current RTL after the tree. Placed databases alone: no overflow at the target density of 0.52 (r30a, 45.6% of the resources), 468 overflows at 0.58 (r31a); their slack on global-route parasitics reads -222 and -124 ps before any repair. After the tree, earlier RTL stopped on overflow: r25 (79), r23 (70), r22 (19); -93.4 ps on r16 | r30a, ff29706; r31a, 71b4876; r25, 3b0bddf; r23, 21cd11b; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
-| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). After r25's tree the registers arrive between 515 and 618 ps at SS (103 ps apart, against the plan's 50), the register files between 562 and 627 ps; not judged by signoff | r16, a5504bb; r25, 3b0bddf |
+| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). Tree trial on r29's placement with the port register step: every port register within 27.2 ps (SS), 33.1 (TT) and 36.5 (FF) of the mean, estimate, not judged by signoff; clock slew up to 171.5 ps at TT (19 pins over 60), **open** | r16, a5504bb; r29 trial B, d8dbe2f |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
 | power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.323 m of wire; the router ended with no marker after 9 passes | r16, a5504bb |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench in `.ci/run`, abdd557 |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench in `.ci/run`, abdd557 |
-| cells | about 50,000 | 93,234 at NUM_PREGS 256 (r28); 93,568 (r25); 94,093 (r24); 95,561 (r16) | r28, a180797; r25, 3926751; r24, 5ac86b9; r16, a5504bb |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
+| cells | about 50,000 | 92,998 at NUM_PREGS 256 (r31); 93,234 (r28); 93,568 (r25); 95,561 (r16) | r31, 591b40b; r28, a180797; r25, 3926751; r16, a5504bb |
 | outline | die area at most 36,000 um2 (the locked goal) | 35,790 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r25, 3926751; r28, a180797 |
-| utilization | 47% at the floorplan | 49% placed (r28, r25), 50% after r25's tree | r28, a180797; r25, 3926751 |
+| utilization | 47% at the floorplan | 49% placed (r31, r28, r25), 50% after r25's tree | r31, 591b40b; r28, a180797; r25, 3926751 |
 | SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
-| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in `.ci/run`, abdd557 |
-| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage in `.ci/run`, abdd557 |
+| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, merge 591b40b and `.ci/run` on 5b9f10c |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, merge 591b40b and `.ci/run` on 5b9f10c |
 | estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 (`flow/estimate_rc.tcl`) gave 94.4% there (`runs/r10_correlation.rst`), and every pre-route stage reads them from a53d457 on (r25), which is not routed yet | r16, a5504bb; r10, 8402982; r25, 746315e |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` and `scripts/scan_shift.py` pass on the placed databases of r24 and r23 (r23: chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched) | r24, 5ac86b9; r23, 21cd11b |
@@ -122,18 +124,24 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   `dec_ready` was high that were not settled as flush cycles. 5ac86b9 opens an entry's gate only while it holds no
   micro-op. The probe itself cannot stay in the bench (signoff's design check refuses a bench that reaches inside
   the design), so no check of the bound runs in CI.
-- The placement settings of b41f8e6 route globally without overflow on a placed database alone (r18), but after
-  the clock tree and 4,093 hold buffers r22's global route stopped on 19 overflows in two tiles at x = 45.6 um,
-  y = 240 to 243 um, and r23's on 70 (44.2% of the resources). On the fitted RC the placed database alone already
-  stops on 23 overflows (r25, 44.6%), all in one column of tiles at x = 50.7 um, y = 235 to 263 um, among repair
-  buffers and the integer map's snapshot bus, and after r25's tree on 79 (45.8%) in the same band, between the
-  two maps. The band needs thinning at placement before a full route.
+- Congestion and placement slack pull apart at this outline. At the target density of b41f8e6 (0.66) and at
+  0.58 the placer packs the strip between the two maps and leaves the corners empty, and the global route
+  overflows there (r25 after its tree: 79; r31a on the placed database alone: 468). At 0.52 the placed database
+  routes with no overflow (r30a), but the paths between the maps and the S1 register lengthen and placement misses
+  its target by 17 ps (r31). Whether the tree's hold buffers push the spread placement into overflow again is not
+  yet known.
+- Every placed database reads 100 to 180 ps worse on global-route parasitics than on the placement estimate
+  before any repair (`runs/r30_density.rst`), on nets of 25 to 28 fF whose wire delay the estimate undercounts.
+  The route stage repairs on global-route parasitics; how much of the gap it takes back is not yet known.
+- Clock slew at TT: in the tree trial on r29's placement four flops behind `recover.walk_gate` hang on a buffer
+  that is not in the placed database and drives them from the gated clock net (171.5 ps), and 18 other clock pins
+  are over 60 ps (`runs/r29_port_skew.rst`). Nothing in the flow repairs them yet.
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
   placement and runs its steps side by side; one full run took 55.6 minutes at 4 flow threads on a loaded
   machine (`runs/ci_time.rst`, d1bc8b5), and `.ci/run` on clean clones with an empty `HOME` passed 24 of 24 steps
-  in 40.4 minutes on 33fb75f at 6 flow threads and in 31.6 minutes on abdd557 at 8, beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
+  in 40.4 minutes on 33fb75f at 6 flow threads, in 31.6 minutes on abdd557 at 8 and in 43.8 minutes on 5b9f10c at 6, beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
   about 10 minutes), the floorplan and the timing-driven global placement take about 35 minutes before any check
   can start. After global placement the keep-out check only notes cells inside a macro keep-out (405 of 486 are
   tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
