@@ -468,6 +468,14 @@ The power grid has M1 rails, M5 and M6 straps with a macro grid on M5 that reach
 and M8 and M9 straps, with the block's supply pins on M9. The grid is sized for static IR drop of at most 2.5%
 per rail with the macros taking 10 x 1.0 + 6 x 1.4 = 18.4 mW.
 
+The logic between the columns is placed at a target density of 0.52, just above the lower bound of 0.46 that
+the cells alone set. At 0.58 and 0.66 the timing-driven placer packed the middle of the strip between the two
+maps, where the snapshot buses, the fanout of the S1 register and the history write data cross, and left the ends
+of the strip nearly empty. The global route then overflowed in that band. At 0.52 the cells spread over the whole
+strip and a placed database routes globally with no overflow, at the cost of longer paths between the maps and
+the S1 register (runs r30a and r31). The placement without pins, which only orders the scan chains and places the
+pins, runs at 0.60, because it diverged at 0.52.
+
 ``core_clk`` enters at the middle of the west edge. The clock tree is described below.
 
 Clock tree
