@@ -99,3 +99,29 @@ while r29 and r31a at the denser targets met it. The two goals of the placement 
 density that keeps the strip between the maps routable lengthens the paths between the maps and the S1 register.
 The tree stage repairs setup and hold on the placed database, and its figures decide whether the block goes on to
 the route.
+
+Clock tree of r31
+-----------------
+
+The tree stage (flow of 129f244, 8 threads) took 1 hour 20 minutes, 62 minutes of it in repair. The port
+register step buffered three leaves of the output register's tree (25.3 to 27.3 ps early). Before repair setup
+was -282.9 ps at SS over 1,212 endpoints, the worst at the S1 register's gate enable (``align.group_gate``), and
+hold -129.6 ps. Setup repair reached -32.0 ps at that gate enable, and hold repair then inserted 4,024 hold
+buffers, against 937 in r25. The stage ends at::
+
+   worst slack max -89.09
+   worst slack min 13.54
+
+with 16,968 um2 of cells (50%). Hold at FF is 1.5 ps inside the flow's 15 ps margin. The hold buffers cost setup
+on the S1 register's own loop, whose worst paths now run from ``align.window_control`` and ``align.row_select``
+to the S1 register (-89.1 ps, TNS -16.2 ns, read in a session of its own on the same estimate). The clock report
+on the placement estimate gives::
+
+   corner   clock     sinks      pins  earliest ps  latest ps  skew ps
+   slow     core_clk  registers  6899  455.6        641.0      185.4
+   slow     core_clk  macros     32    598.3        645.2      46.9
+   fast     core_clk  registers  6899  268.1        349.5      81.4
+   typical  core_clk  registers  6899  337.7        448.8      111.1
+
+The register skew at SS is 185 ps, against 103 ps in r25 and the plan's 50 ps. Which registers the builder
+clocks that early on the spread placement is not yet read from the tree.
