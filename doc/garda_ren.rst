@@ -524,6 +524,19 @@ tree, so that it is clocked with the flops around it. Feeding the read and write
 to gain hold at the register files' inputs, was tried (run r26b) and slowed the upper nets for every register
 below them.
 
+Below a clock gate the builder drives the registers from its last branching buffers, which can sit 60 um from
+them, and a register placed far from the rest of its gate's group hangs on a branch up to 170 um long. The flow
+repairs the tree only against the Liberty limit of 320 ps at SS and FF, so nothing holds these pins to the
+clock slew target at TT. After the register files are hung on the tree, every register more than 55 um from the
+driver of its clock net moves to the nearest leaf of the same gate within 55 um. Where there is none, the far
+registers of the leaf are grouped by location and each group gets a ``BUFx12`` at its centre, driven from the
+leaf. This is done before the port register step, because a leaf that loses a long branch clocks its other
+registers earlier. The flow aims at 50 ps at TT on the placement estimate, to leave room for the routed
+extraction. On run r29's placement the step moved one register and added seven buffers, and took the worst
+clock-pin slew at TT from 171.5 to 41.5 ps. The four ``recover.walk_release_file`` registers that sit 165 um from
+the nearest leaf of the walk gate's tree keep their long wire ahead of the new buffer, and arrive 51 ps later at TT
+(477 ps), which sets the skew over all registers.
+
 The flow repairs hold with 15 ps of margin on top of the 8 ps of uncertainty, because hold at FF moved by about
 30 ps from the tree's estimate to the extraction in run r16 (+14.6 ps to -16.1 ps). The repair on the extracted
 routed block (``make eco``) takes the endpoints that the margin leaves.

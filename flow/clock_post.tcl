@@ -60,6 +60,114 @@ foreach iterm $::macro_clock_pins {
         [format %.1f [expr {$best_distance / 1000.0}]] um from the nearest leaf"
 }
 
+# far registers
+# Below a clock gate the builder drives the registers from its last branching buffers, which can sit 60 um away,
+# and hangs outlying registers on a branch up to 170 um long. Their clock slew then reaches 70 to 170 ps at TT
+# against signoff's 60, which no repair sees, because the flow times SS and FF against the Liberty limit of
+# 320 ps. A register more than 55 um from the driver of its clock net moves to the nearest leaf of the same gate
+# within that distance. The others are grouped by location, and each group gets a buffer at its centre. This
+# runs before the port register step, which must see the leaves as they stay.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc clock_gate {net} {
+  set driver [clock_driver $net]
+  while {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [clock_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
+set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+set far_reach [expr {55 * $scale}]
+set leaf_iterms {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend leaf_iterms [$iterm getNet] $iterm
+  }
+}
+set clock_leaves {}
+dict for {net iterms} $leaf_iterms {
+  set driver [clock_driver $net]
+  if {$driver ne {}} {
+    lappend clock_leaves [list $net [clock_gate $net] {*}[$driver getLocation]]
+  }
+}
+
+set far_moved 0
+set far_buffers 0
+foreach leaf $clock_leaves {
+  lassign $leaf net gate driver_x driver_y
+  set far {}
+  foreach iterm [dict get $leaf_iterms $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $far_reach} {
+      continue
+    }
+    set best {}
+    set best_distance $far_reach
+    foreach other $clock_leaves {
+      lassign $other other_net other_gate other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_gate eq $gate && $other_distance <= $best_distance} {
+        set best $other_net
+        set best_distance $other_distance
+      }
+    }
+    if {$best ne {}} {
+      $iterm disconnect
+      $iterm connect $best
+      incr far_moved
+      puts "clock_post: [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+    } else {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+
+  set far [lsort -real -decreasing -index 3 $far]
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_reach} {
+        lappend group $iterm
+        incr sum_x $x
+        incr sum_y $y
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_far_$far_buffers]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block clknet_far_$far_buffers]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    incr far_buffers
+    puts "clock_post: [llength $group] registers of [$net getName] on [$buffer getName]"
+  }
+}
+puts "clock_post: $far_moved far registers moved to a nearer leaf, $far_buffers buffers for the others"
+
 # port register skew
 # Port delays count from the mean clock arrival, and signoff holds every register on a port path within 5% of the
 # period of that mean at every corner. Below a clock gate the tree builder balances coarsely, so whole branches of
@@ -89,7 +197,6 @@ foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
 set_propagated_clock [all_clocks]
 set port_lead_limit 25
 set port_buffers 0
-set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set leaf_pins {}
