@@ -415,8 +415,12 @@ and the route. They are recorded in ``r30_density.rst``.
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
 
+The clock-pin slew at TT on the same tree, and the far register step of ``flow/clock_post.tcl`` that holds it, are
+recorded in ``r29_clock_slew.rst``.
+
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
-``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r30_density.rst``.
+``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r29_clock_slew.rst``,
+``r30_density.rst``.
