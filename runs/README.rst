@@ -371,16 +371,16 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - 16,503 (placed)
    * - r31
-     - 5b9f10c
-     - detailed placement, fitted RC
+     - 5b9f10c, tree and route 129f244
+     - global route after the tree, stopped on overflow
      - 256
      - 92,998
-     - -75.9
-     - -7.17
-     - not timed
-     - not run
+     - -75.9 placed, -89.1 after the tree
+     - -7.17, -16.2
+     - +13.5 (FF, tree)
+     - 21 (47.6%)
      - not routed
-     - 16,562 (placed)
+     - 16,968 (tree)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.

@@ -125,3 +125,26 @@ on the placement estimate gives::
 
 The register skew at SS is 185 ps, against 103 ps in r25 and the plan's 50 ps. Which registers the builder
 clocks that early on the spread placement is not yet read from the tree.
+
+Global route of r31
+-------------------
+
+The route stage (129f244, 14 threads) ran the global route with resistance-aware layer assignment and 30
+congestion iterations. It took 54 minutes and stopped with GRT-0116::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              841771        366441           43.53%             2 /  0 /  5
+   M4              840886        284122           33.79%             3 /  0 /  9
+   M6              583904        129416           22.16%             1 /  0 /  6
+   M7              611439        246102           40.25%             0 /  1 /  1
+   Total          4827443       2298947           47.62%             6 /  1 / 21
+
+The congested tiles fell from 98 after 5 iterations to 40, 31, 25 and 17 at the end, mostly horizontal. All the
+last 17 lie at x = 50 to 60 um and y = 220 to 260 um. The nets there are bits of the speculative map entries
+(``int_map.entry.speculative`` west of x = 52 um, ``vec_map.entry.speculative`` east of x = 57 um), each with a
+fanout of 10 to 16, and the read multiplexer cells between the two maps that they drive. The two maps are placed
+side by side at the same height, so all their read ports meet in that band. The plan puts the integer map above
+the vector map, and keeping them apart would need a region or padding for each map, which is not yet tried.
+
+The route goes on from the global route's state (``-allow_congestion``, 6b0ef36), so that the detailed router
+takes the last 21 overflows. That second attempt starts from the same tree database in a build folder of its own.

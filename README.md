@@ -28,7 +28,10 @@ target, the strip between the two maps was packed and the global route overflowe
 r31a: 468 on the placed database alone). At 0.52 a placed database routed globally with no overflow (r30a), but
 the merged RTL places at -75.9 ps (r31) against the target of -59 ps, so the placement target is missed again
 (`runs/r30_density.rst`). The tree step now also delays the leaves whose port registers are clocked early
-(d8dbe2f, `runs/r29_port_skew.rst`). Run r31 is being taken through the tree and the route. No run of the current
+(d8dbe2f, `runs/r29_port_skew.rst`), and registers far from their leaf get a nearer leaf or a buffer of their
+own, so that no clock pin is slow (d108101, `runs/r29_clock_slew.rst`, not yet in a full run). Run r31 went
+through the tree (setup -89.1 ps, hold +13.5 ps, 4,024 hold buffers) and its global route stopped on 21
+overflows; it is being routed on from there (`runs/r30_density.rst`). No run of the current
 RTL is routed yet. The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage
 and judged by a whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
 and commit.
@@ -37,10 +40,10 @@ and commit.
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -75.9 ps, TNS -7.17 ns (r31, merged RTL); -74.3 ps (r30a, ff29706). At denser targets, which overflow the global route: -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28), -113 ps (r25) | r31, 5b9f10c; r30a, ff29706; r31a, 71b4876; r29, ff29706; r28, a180797; r25, RTL 3926751 |
-| clock, after the tree | no setup or hold violation at SS and FF | setup -14.6 ps at one endpoint (the S1 register's gate enable, TNS -0.014 ns), hold +14.7 ps at FF with 937 hold buffers, placement parasitics on the fitted RC (r25). Earlier RTL: -17.7 ps and +12.2 ps with 3,335 hold buffers (r23, platform RC) | r25, RTL 3926751, clock flow 3b0bddf; r23, 21cd11b |
-| clock, global route | as above | not reached on the current RTL after the tree. Placed databases alone: no overflow at the target density of 0.52 (r30a, 45.6% of the resources), 468 overflows at 0.58 (r31a); their slack on global-route parasitics reads -222 and -124 ps before any repair. After the tree, earlier RTL stopped on overflow: r25 (79), r23 (70), r22 (19); -93.4 ps on r16 | r30a, ff29706; r31a, 71b4876; r25, 3b0bddf; r23, 21cd11b; r16, a5504bb |
+| clock, after the tree | no setup or hold violation at SS and FF | **missed**: setup -89.1 ps (TNS -16.2 ns, the S1 register's own loop), hold +13.5 ps at FF with 4,024 hold buffers, placement parasitics on the fitted RC (r31). r25 (older RTL, denser placement): -14.6 ps and +14.7 ps with 937 hold buffers | r31, 129f244; r25, RTL 3926751, clock flow 3b0bddf |
+| clock, global route | as above | after r31's tree the global route fell from 98 congested tiles (5 iterations) to 17 tiles and 21 overflows (30 iterations, 47.6% of the resources), all among the map read multiplexers at x = 50 to 60 um, y = 220 to 260 um, and stopped (GRT-0116); the route goes on from that state (6b0ef36). Placed databases alone: no overflow at the target density of 0.52 (r30a), 468 overflows at 0.58 (r31a). Earlier RTL stopped on overflow after the tree: r25 (79), r23 (70), r22 (19); -93.4 ps on r16 | r31, 129f244; r30a, ff29706; r31a, 71b4876; r25, 3b0bddf; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
-| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). Tree trial on r29's placement with the port register step: every port register within 27.2 ps (SS), 33.1 (TT) and 36.5 (FF) of the mean, estimate, not judged by signoff; clock slew up to 171.5 ps at TT (19 pins over 60), **open** | r16, a5504bb; r29 trial B, d8dbe2f |
+| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). r31's tree: registers from 455.6 to 641.0 ps at SS (185 ps, plan 50), estimate. Tree trials on r29's placement: with the port register step every port register within 27.2 ps (SS), 33.1 (TT) and 36.5 (FF) of the mean; with the far-register step of d108101 no clock pin over 41.5 ps at TT (was 171.5), but 176 ps of register skew at SS; neither judged by signoff | r16, a5504bb; r31, 129f244; r29 trials B and C, d8dbe2f and 6eec4b6 |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
 | power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
@@ -49,7 +52,7 @@ and commit.
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
 | cells | about 50,000 | 92,998 at NUM_PREGS 256 (r31); 93,234 (r28); 93,568 (r25); 95,561 (r16) | r31, 591b40b; r28, a180797; r25, 3926751; r16, a5504bb |
 | outline | die area at most 36,000 um2 (the locked goal) | 35,790 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r25, 3926751; r28, a180797 |
-| utilization | 47% at the floorplan | 49% placed (r31, r28, r25), 50% after r25's tree | r31, 591b40b; r28, a180797; r25, 3926751 |
+| utilization | 47% at the floorplan | 49% placed (r31, r28, r25), 50% after the tree (r31, r25) | r31, 591b40b; r28, a180797; r25, 3926751 |
 | SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
 | mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, merge 591b40b and `.ci/run` on 5b9f10c |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, merge 591b40b and `.ci/run` on 5b9f10c |
