@@ -1,8 +1,5 @@
 # routing
-# After run r31's tree the global route ended its 30 iterations on 21 overflows in 17 tiles of the map read
-# multiplexers (x = 50 to 60 um, y = 220 to 260 um), down from 98 tiles after 5. The route goes on from there, and
-# the detailed router takes the rest.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # Layer assignment by wire resistance took the spread placement of run r30a from -221.9 to -159.6 ps on
 # global-route parasitics, still with no overflow.
 export ENABLE_RESISTANCE_AWARE = 1
