@@ -372,7 +372,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 16,503 (placed)
    * - r31
      - 5b9f10c, tree and route 129f244
-     - global route after the tree, stopped on overflow
+     - global route after the tree, stopped on overflow twice
      - 256
      - 92,998
      - -75.9 placed, -89.1 after the tree

@@ -146,5 +146,14 @@ fanout of 10 to 16, and the read multiplexer cells between the two maps that the
 side by side at the same height, so all their read ports meet in that band. The plan puts the integer map above
 the vector map, and keeping them apart would need a region or padding for each map, which is not yet tried.
 
-The route goes on from the global route's state (``-allow_congestion``, 6b0ef36), so that the detailed router
-takes the last 21 overflows. That second attempt starts from the same tree database in a build folder of its own.
+A second attempt started from the same tree database in a build folder of its own, with ``-allow_congestion``
+added to the global route (6b0ef36), so that the detailed router would take the last 21 overflows. Its global route
+ended in the same state after 51 minutes. The repair on global-route parasitics then fixed 242 slew violations
+with 442 buffers on 239 nets (21 minutes), and the incremental route after it stopped with GRT-0116, because the
+flow passes the congestion flag to the first global route only. No database was written. The flag is taken out
+again (7eb5bd3), so the route stops on overflow until its cause is removed.
+
+A session of its own on r31's tree database counted the cells in the band x = 45 to 65 um, y = 210 to 270 um:
+609 um2 of cells in 1,200 um2 (51%, the block's average), 4,031 logic cells and 1,102 repair buffers, but only
+8 of the 4,024 hold buffers. The band is therefore not filled by hold buffers. Its wires are the map read
+multiplexers' own, and the hold buffers elsewhere only take the spare tracks around it.

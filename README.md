@@ -31,7 +31,8 @@ the merged RTL places at -75.9 ps (r31) against the target of -59 ps, so the pla
 (d8dbe2f, `runs/r29_port_skew.rst`), and registers far from their leaf get a nearer leaf or a buffer of their
 own, so that no clock pin is slow (d108101, `runs/r29_clock_slew.rst`, not yet in a full run). Run r31 went
 through the tree (setup -89.1 ps, hold +13.5 ps, 4,024 hold buffers) and its global route stopped on 21
-overflows; it is being routed on from there (`runs/r30_density.rst`). No run of the current
+overflows among the map read multiplexers, and a second attempt that let the route go on stopped at the
+incremental route after the repair (`runs/r30_density.rst`). No run of the current
 RTL is routed yet. The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage
 and judged by a whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
 and commit.
@@ -41,7 +42,7 @@ and commit.
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -75.9 ps, TNS -7.17 ns (r31, merged RTL); -74.3 ps (r30a, ff29706). At denser targets, which overflow the global route: -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28), -113 ps (r25) | r31, 5b9f10c; r30a, ff29706; r31a, 71b4876; r29, ff29706; r28, a180797; r25, RTL 3926751 |
 | clock, after the tree | no setup or hold violation at SS and FF | **missed**: setup -89.1 ps (TNS -16.2 ns, the S1 register's own loop), hold +13.5 ps at FF with 4,024 hold buffers, placement parasitics on the fitted RC (r31). r25 (older RTL, denser placement): -14.6 ps and +14.7 ps with 937 hold buffers | r31, 129f244; r25, RTL 3926751, clock flow 3b0bddf |
-| clock, global route | as above | after r31's tree the global route fell from 98 congested tiles (5 iterations) to 17 tiles and 21 overflows (30 iterations, 47.6% of the resources), all among the map read multiplexers at x = 50 to 60 um, y = 220 to 260 um, and stopped (GRT-0116); the route goes on from that state (6b0ef36). Placed databases alone: no overflow at the target density of 0.52 (r30a), 468 overflows at 0.58 (r31a). Earlier RTL stopped on overflow after the tree: r25 (79), r23 (70), r22 (19); -93.4 ps on r16 | r31, 129f244; r30a, ff29706; r31a, 71b4876; r25, 3b0bddf; r16, a5504bb |
+| clock, global route | as above | after r31's tree the global route fell from 98 congested tiles (5 iterations) to 17 tiles and 21 overflows (30 iterations, 47.6% of the resources), all among the map read multiplexers at x = 50 to 60 um, y = 220 to 260 um, and stopped (GRT-0116); a second attempt with the congestion allowed stopped at the incremental route after the repair (6b0ef36, taken out in 7eb5bd3). Placed databases alone: no overflow at the target density of 0.52 (r30a), 468 overflows at 0.58 (r31a). Earlier RTL stopped on overflow after the tree: r25 (79), r23 (70), r22 (19); -93.4 ps on r16 | r31, 129f244; r30a, ff29706; r31a, 71b4876; r25, 3b0bddf; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
 | clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). r31's tree: registers from 455.6 to 641.0 ps at SS (185 ps, plan 50), estimate. Tree trials on r29's placement: with the port register step every port register within 27.2 ps (SS), 33.1 (TT) and 36.5 (FF) of the mean; with the far-register step of d108101 no clock pin over 41.5 ps at TT (was 171.5), but 176 ps of register skew at SS; neither judged by signoff | r16, a5504bb; r31, 129f244; r29 trials B and C, d8dbe2f and 6eec4b6 |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
