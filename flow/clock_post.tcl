@@ -65,8 +65,10 @@ foreach iterm $::macro_clock_pins {
 # and hangs outlying registers on a branch up to 170 um long. Their clock slew then reaches 70 to 170 ps at TT
 # against signoff's 60, which no repair sees, because the flow times SS and FF against the Liberty limit of
 # 320 ps. A register more than 55 um from the driver of its clock net moves to the nearest leaf of the same gate
-# within that distance. The others are grouped by location, and each group gets a buffer at its centre. This
-# runs before the port register step, which must see the leaves as they stay.
+# within that distance. The others are grouped by location, and each group gets a buffer at its centre, fed from
+# the net above the leaf. A buffer hung below the leaf would add a stage to registers that already arrive late
+# at the end of a long wire, and on r31's placement it set the worst hold and port skew. This runs before the
+# port register step, which must see the leaves as they stay.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -156,7 +158,12 @@ foreach leaf $clock_leaves {
     $buffer setPlacementStatus PLACED
     set far_net [odb::dbNet_create $block clknet_far_$far_buffers]
     $far_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    set feed $net
+    set driver [clock_driver $net]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set feed [[$driver findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $far_net
     foreach iterm $group {
       $iterm disconnect
