@@ -532,22 +532,23 @@ tree, so that it is clocked with the flops around it. Feeding the read and write
 to gain hold at the register files' inputs, was tried (run r26b) and slowed the upper nets for every register
 below them.
 
-Below a clock gate the builder drives the registers from its last branching buffers, which can sit 60 um from
-them, and a register placed far from the rest of its gate's group hangs on a branch up to 170 um long. The flow
-repairs the tree only against the Liberty limit of 320 ps at SS and FF, so nothing holds these pins to the
-clock slew target at TT. After the register files are hung on the tree, every register more than 55 um from the
-driver of its clock net moves to the nearest leaf of the same gate within 55 um. Where there is none, the far
-registers of the leaf are grouped by location and each group gets a ``BUFx12`` at its centre, driven from the
-net above the leaf, so that the group is clocked at the level of the leaf. This is done before the port register
-step, because a leaf that loses a long branch clocks its other registers earlier. The flow aims at 50 ps at TT on the placement estimate, to leave room for the routed
-extraction. On run r29's placement the step moved one register and added seven buffers, and took the worst
-clock-pin slew at TT from 171.5 to 41.5 ps. The four ``recover.walk_release_file`` registers that sit 165 um from
-the nearest leaf of the walk gate's tree keep their long wire ahead of the new buffer, and arrive 51 ps later at TT
-(477 ps), which sets the skew over all registers. The step first drove each new buffer from the leaf itself, which
-adds a stage to registers that already sit at the end of a long wire. On run r31's placement that made the nine far
-registers of ``recover.redirect_gate`` the latest in the block (698 ps at SS) and the worst hold endpoint before
-repair, and the wire left on their leaf gave its other registers 91.5 ps of slew at TT. Driven from the net above
-the leaf, they arrive at 636 to 639 ps at SS and the worst clock-pin slew at TT is 49.4 ps.
+Below a clock gate the builder drives the registers from its last branching buffers, which can sit 60 um from them,
+and a register placed far from the rest of its gate's group hangs on a branch up to 170 um long. The flow repairs
+the tree only against the Liberty limit of 320 ps at SS and FF, so nothing holds these pins to the clock slew
+target at TT. After the register files are hung on the tree, every register more than 55 um from the driver of its
+clock net moves to the nearest leaf of the same gate within 55 um. Where there is none, the far registers of the
+leaf are grouped by location and each group gets a ``BUFx12`` at its centre, driven from the net above the leaf, so
+that the group is clocked at the level of the leaf. This is done before the port register step, because a leaf that
+loses a long branch clocks its other registers earlier. The flow aims at 50 ps at TT on the placement estimate, to
+leave room for the routed extraction. On run r29's placement the step moved one register and added seven buffers,
+and took the worst clock-pin slew at TT from 171.5 to 41.5 ps. The four ``recover.walk_release_file`` registers
+that sit 165 um from the nearest leaf of the walk gate's tree keep their long wire ahead of the new buffer, and
+arrive 51 ps later at TT (477 ps), which sets the skew over all registers. The step first drove each new buffer
+from the leaf itself, which adds a stage to registers that already sit at the end of a long wire. On run r31's
+placement that made the nine far registers of ``recover.redirect_gate`` the latest in the block (698 ps at SS) and
+the worst hold endpoint before repair, and the wire left on their leaf gave its other registers 91.5 ps of slew at
+TT. Driven from the net above the leaf, they arrive at 636 to 639 ps at SS and the worst clock-pin slew at TT is
+49.4 ps.
 
 The builder splits ``core_clk`` into a tree for the 91 clock gates and a tree for the 2,547 registers that are
 not gated, and balances the two by its own delay estimate. On run r31's placement it put six ``BUFx12`` delay
@@ -558,8 +559,13 @@ nine or ten buffers from the port against 13 or 14 for the registers that are no
 at 558 to 620 ps at SS (means 577 to 589 ps) against 571 to 641 ps (mean 616 ps). The latest registers are the map
 entries behind the longest delay chains, up to 659 ps. In run r31 setup repair then swapped the gate tree's
 buffers above these groups to SLVT, which took them a further 80 to 96 ps earlier, so the skew over all registers
-grew from 158 ps before repair to 185 ps after it. Neither the builder's options tried on r31's placement (run
-r31's tree trials) nor the step above changes this balance.
+grew from 158 ps before repair to 185 ps after it. None of the builder's options tried on r31's placement
+moves this balance. After the far register step, the flow therefore takes each gate's registers' mean arrival at
+SS, and a gate whose registers arrive more than 25 ps before the mean of the registers that are not gated gets
+one ``BUFx12`` ahead of its clock pin. The gate's enable then has the buffer's delay more of the period. On
+r31's placement this buffered 38 gates (the three large groups, 17 of the 18 ``align.entry`` gates, the settle and
+retire record gates and 16 small ones), took the earliest register from 540 to 559 ps at SS and setup before
+repair from -282.9 to -249.6 ps. The port register step then found no leaf to buffer.
 
 The flow repairs hold with 15 ps of margin on top of the 8 ps of uncertainty, because hold at FF moved by about
 30 ps from the tree's estimate to the extraction in run r16 (+14.6 ps to -16.1 ps). The repair on the extracted

@@ -175,6 +175,75 @@ foreach leaf $clock_leaves {
 }
 puts "clock_post: $far_moved far registers moved to a nearer leaf, $far_buffers buffers for the others"
 
+# clock gate balance
+# The builder balances the clock gates against the ungated registers by its own delay estimate, which left most
+# gated groups of r31's placement 25 to 52 ps ahead of the ungated registers at SS. A gate whose registers arrive
+# on average more than 25 ps before the ungated registers' mean gets one BUFx12 ahead of its clock pin. This runs
+# before the port register step, so that the port registers' mean is taken on the balanced tree.
+proc register_gate {net} {
+  set driver [clock_driver $net]
+  while {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [clock_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver ne {} && [string match ICG* [[$driver getMaster] getName]]} {
+    return $driver
+  }
+  return {}
+}
+
+set_propagated_clock [all_clocks]
+set gate_lead_limit 25
+set gate_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set gate_arrivals {}
+  set free_arrivals {}
+  set net_gates {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [get_full_name [get_property $pin clocks]] ne "core_clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $net_gates $net]} {
+      dict set net_gates $net [register_gate $net]
+    }
+    set gate [dict get $net_gates $net]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$gate eq {}} {
+      lappend free_arrivals $arrival
+    } else {
+      dict lappend gate_arrivals $gate $arrival
+    }
+  }
+  set free_mean [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
+  puts "clock_post: round $round, ungated registers' mean clock arrival [format %.1f $free_mean] ps"
+
+  set inserted 0
+  dict for {gate arrivals} $gate_arrivals {
+    set lead [expr {$free_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$lead <= $gate_lead_limit} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set clock_pin [get_pins "[$gate getName]/CLK"]
+    if {[llength $clock_pin] != 1} {
+      error "clock_post: no clock pin found on [$gate getName]"
+    }
+    set buffer [insert_buffer -load_pins $clock_pin \
+                  -buffer_cell BUFx12_ASAP7_75t_R -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
+                  -buffer_name clkbuf_gate_ -net_name clknet_gate_]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr inserted
+    puts "clock_post: [$gate getName], [llength $arrivals] registers, [format %.1f $lead] ps early"
+  }
+  incr gate_buffers $inserted
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "clock_post: $gate_buffers buffers ahead of early clock gates"
+
 # port register skew
 # Port delays count from the mean clock arrival, and signoff holds every register on a port path within 5% of the
 # period of that mean at every corner. Below a clock gate the tree builder balances coarsely, so whole branches of
