@@ -550,22 +550,23 @@ the worst hold endpoint before repair, and the wire left on their leaf gave its 
 TT. Driven from the net above the leaf, they arrive at 636 to 639 ps at SS and the worst clock-pin slew at TT is
 49.4 ps.
 
-The builder splits ``core_clk`` into a tree for the 91 clock gates and a tree for the 2,547 registers that are
-not gated, and balances the two by its own delay estimate. On run r31's placement it put six ``BUFx12`` delay
-buffers in series at the root of the register tree and chains of one to six ahead of some gates. The three large
-gated groups (``out.out_gate``, ``out.skid_gate`` and ``align.group_gate``, 638 to 644 registers each over 260 to
-280 um of the strip) hang at the third or fourth level of the gate tree with five to seven levels below the gate,
-nine or ten buffers from the port against 13 or 14 for the registers that are not gated. Before repair they arrive
-at 558 to 620 ps at SS (means 577 to 589 ps) against 571 to 641 ps (mean 616 ps). The latest registers are the map
-entries behind the longest delay chains, up to 659 ps. In run r31 setup repair then swapped the gate tree's
-buffers above these groups to SLVT, which took them a further 80 to 96 ps earlier, so the skew over all registers
-grew from 158 ps before repair to 185 ps after it. None of the builder's options tried on r31's placement
-moves this balance. After the far register step, the flow therefore takes each gate's registers' mean arrival at
-SS, and a gate whose registers arrive more than 25 ps before the mean of the registers that are not gated gets
-one ``BUFx12`` ahead of its clock pin. The gate's enable then has the buffer's delay more of the period. On
-r31's placement this buffered 38 gates (the three large groups, 17 of the 18 ``align.entry`` gates, the settle and
-retire record gates and 16 small ones), took the earliest register from 540 to 559 ps at SS and setup before
-repair from -282.9 to -249.6 ps. The port register step then found no leaf to buffer.
+The builder splits ``core_clk`` into a tree for the 91 clock gates and a tree for the 2,547 registers that are not
+gated, and balances the two by its own delay estimate. On run r31's placement it put six ``BUFx12`` delay buffers
+in series at the root of the register tree and chains of one to six ahead of some gates. The three large gated
+groups (``out.out_gate``, ``out.skid_gate`` and ``align.group_gate``, 638 to 644 registers each over 260 to 280 um
+of the strip) hang at the third or fourth level of the gate tree with five to seven levels below the gate, nine or
+ten buffers from the port against 13 or 14 for the registers that are not gated. Before repair they arrive at 558
+to 620 ps at SS (means 577 to 589 ps) against 571 to 641 ps (mean 616 ps). The latest registers are the map entries
+behind the longest delay chains, up to 659 ps. In run r31 setup repair then swapped the gate tree's buffers above
+these groups to SLVT, which took them a further 80 to 96 ps earlier, so the skew over all registers grew from 158
+ps before repair to 185 ps after it. None of the builder's options tried on r31's placement moves this balance.
+After the far register step, the flow therefore takes each gate's registers' mean arrival at SS, and a gate whose
+registers arrive more than 25 ps before the mean of the registers that are not gated gets one ``BUFx12`` ahead of
+its clock pin. The gate's enable then has the buffer's delay more of the period. On r31's placement this buffered
+38 gates (the three large groups, 17 of the 18 ``align.entry`` gates, the settle and retire record gates and 16
+small ones), took the earliest register from 540 to 559 ps at SS and setup before repair from -282.9 to -249.6 ps.
+The port register step then found no leaf to buffer. Hold repair alone on that tree added 2,799 cells, against
+2,548 without the gate step.
 
 The flow repairs hold with 15 ps of margin on top of the 8 ps of uncertainty, because hold at FF moved by about
 30 ps from the tree's estimate to the extraction in run r16 (+14.6 ps to -16.1 ps). The repair on the extracted

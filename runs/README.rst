@@ -418,9 +418,13 @@ step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
 The clock-pin slew at TT on the same tree, and the far register step of ``flow/clock_post.tcl`` that holds it, are
 recorded in ``r29_clock_slew.rst``.
 
+Tree trials without repair on r31's placed database, which trace its register skew to the builder's balance of
+the clock gates and to the far register buffers, and drive those buffers from the net above the leaf, are recorded
+in ``r31_tree_skew.rst``.
+
 The estimate RC and the stage setup margins are compared with r10's signoff run in ``r10_correlation.rst``.
 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
 ``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r29_clock_slew.rst``,
-``r30_density.rst``.
+``r30_density.rst``, ``r31_tree_skew.rst``.
