@@ -381,6 +381,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 21 (47.6%)
      - not routed
      - 16,968 (tree)
+   * - r31b
+     - 7eb5bd3, band blockage in a trial script
+     - global route of the placed database
+     - 256
+     - 92,998
+     - -81.0
+     - -5.84
+     - not timed
+     - 5 (47.5%)
+     - not routed
+     - not read
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -410,7 +421,8 @@ that stays on the branch ``rtl-timing`` because CI has not run on it; its worst 
 Runs r30a to r30c place r29's netlist from its floorplan at three densities and judge each by a global route of
 the placed database alone. Run r31a places the merged RTL at the density of r30c without the routability mode,
 and run r31 places it at the density of r30a, which alone routed without overflow, and goes on to the clock tree
-and the route. They are recorded in ``r30_density.rst``.
+and the route. Run r31b places it again with a blockage over the band where r31's route overflowed. They are
+recorded in ``r30_density.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.

@@ -157,3 +157,34 @@ A session of its own on r31's tree database counted the cells in the band x = 45
 609 um2 of cells in 1,200 um2 (51%, the block's average), 4,031 logic cells and 1,102 repair buffers, but only
 8 of the 4,024 hold buffers. The band is therefore not filled by hold buffers. Its wires are the map read
 multiplexers' own, and the hold buffers elsewhere only take the spare tracks around it.
+
+Band blockage (r31b)
+--------------------
+
+Run r31b repeats r31's global and detailed placement from its placed pins at 4 threads with a partial placement
+blockage of 35% over x = 45 to 65 um, y = 210 to 270 um during global placement only (the detailed placement
+check refuses cells under it, so it is removed after global placement). Both r31's placed database and r31b's
+were then judged by a global route of their own with 10 iterations, without resistance-aware layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - placed database
+     - WNS / TNS placed
+     - tiles at 5, 10
+     - overflow, usage, slack on global-route RC
+   * - r31
+     - -75.9 ps / -7.17 ns
+     - 73, 27
+     - 30, 46.2%, -253.3 ps
+   * - r31b, band blockage
+     - -81.0 ps / -5.84 ns
+     - 89, 10
+     - 5, 47.5%, -302.7 ps
+
+Even r31's placed database alone ended on 30 overflows, 20 of them in the band at x = 50 um, y = 240 to 260 um,
+where r30a (r29's netlist at the same density) had none. The blockage moved the hotspot north (y = 260 to
+300 um) and spread it, and left 5 overflows, but it lengthened the paths by 50 ps on the global-route estimate. It
+is not taken, and no tree was built on it. A fix at the maps themselves (regions that stack the two maps as the
+plan does, or fewer read ports to spread) is still to be tried.

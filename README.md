@@ -28,8 +28,10 @@ target, the strip between the two maps was packed and the global route overflowe
 r31a: 468 on the placed database alone). At 0.52 a placed database routed globally with no overflow (r30a), but
 the merged RTL places at -75.9 ps (r31) against the target of -59 ps, so the placement target is missed again
 (`runs/r30_density.rst`). The tree step now also delays the leaves whose port registers are clocked early
-(d8dbe2f, `runs/r29_port_skew.rst`), and registers far from their leaf get a nearer leaf or a buffer of their
-own, so that no clock pin is slow (d108101, `runs/r29_clock_slew.rst`, not yet in a full run). Run r31 went
+(d8dbe2f, `runs/r29_port_skew.rst`), registers far from their leaf get a nearer leaf or a buffer of their
+own at the leaf's level, so that no clock pin is slow (d108101 and 97f1a03, `runs/r29_clock_slew.rst`), and
+clock gates whose registers the builder clocks early get a buffer ahead of their clock pin (acca539,
+`runs/r31_tree_skew.rst`). These three steps are tried on trees without repair only, not yet in a full run. Run r31 went
 through the tree (setup -89.1 ps, hold +13.5 ps, 4,024 hold buffers) and its global route stopped on 21
 overflows among the map read multiplexers, and a second attempt that let the route go on stopped at the
 incremental route after the repair (`runs/r30_density.rst`). No run of the current
@@ -44,7 +46,7 @@ and commit.
 | clock, after the tree | no setup or hold violation at SS and FF | **missed**: setup -89.1 ps (TNS -16.2 ns, the S1 register's own loop), hold +13.5 ps at FF with 4,024 hold buffers, placement parasitics on the fitted RC (r31). r25 (older RTL, denser placement): -14.6 ps and +14.7 ps with 937 hold buffers | r31, 129f244; r25, RTL 3926751, clock flow 3b0bddf |
 | clock, global route | as above | after r31's tree the global route fell from 98 congested tiles (5 iterations) to 17 tiles and 21 overflows (30 iterations, 47.6% of the resources), all among the map read multiplexers at x = 50 to 60 um, y = 220 to 260 um, and stopped (GRT-0116); a second attempt with the congestion allowed stopped at the incremental route after the repair (6b0ef36, taken out in 7eb5bd3). Placed databases alone: no overflow at the target density of 0.52 (r30a), 468 overflows at 0.58 (r31a). Earlier RTL stopped on overflow after the tree: r25 (79), r23 (70), r22 (19); -93.4 ps on r16 | r31, 129f244; r30a, ff29706; r31a, 71b4876; r25, 3b0bddf; r16, a5504bb |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
-| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). r31's tree: registers from 455.6 to 641.0 ps at SS (185 ps, plan 50), estimate. Tree trials on r29's placement: with the port register step every port register within 27.2 ps (SS), 33.1 (TT) and 36.5 (FF) of the mean; with the far-register step of d108101 no clock pin over 41.5 ps at TT (was 171.5), but 176 ps of register skew at SS; neither judged by signoff | r16, a5504bb; r31, 129f244; r29 trials B and C, d8dbe2f and 6eec4b6 |
+| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). r31's tree: registers from 455.6 to 641.0 ps at SS after repair (185 ps, plan 50), estimate. Tree trials without repair on r31's placement with main's tree step (trial C): register skew 99.7 ps at SS (157.5 with the step of d108101 alone), port registers -21.1/+30.6 ps of their mean at SS, up to +40.4 at TT and +43.5 at FF, worst clock-pin slew 49.4 ps at TT; not routed or judged by signoff | r16, a5504bb; r31, 129f244; r31 trial C, acca539 |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
 | power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
@@ -130,10 +132,12 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   the design), so no check of the bound runs in CI.
 - Congestion and placement slack pull apart at this outline. At the target density of b41f8e6 (0.66) and at
   0.58 the placer packs the strip between the two maps and leaves the corners empty, and the global route
-  overflows there (r25 after its tree: 79; r31a on the placed database alone: 468). At 0.52 the placed database
-  routes with no overflow (r30a), but the paths between the maps and the S1 register lengthen and placement misses
-  its target by 17 ps (r31). Whether the tree's hold buffers push the spread placement into overflow again is not
-  yet known.
+  overflows there (r25 after its tree: 79; r31a on the placed database alone: 468). At 0.52 r29's netlist routes
+  with no overflow (r30a), but the merged RTL's placed database ends on 30 overflows (r31), and after its tree
+  on 21, all in the band of the map read multiplexers at x = 50 to 60 um, y = 220 to 260 um, where the two maps
+  are placed side by side. Placement at 0.52 also misses its slack target by 17 ps (r31). A partial blockage over
+  the band moved the hotspot north and cost 50 ps (r31b). The block is not routed until the band is thinned at
+  the maps themselves.
 - Every placed database reads 100 to 180 ps worse on global-route parasitics than on the placement estimate
   before any repair (`runs/r30_density.rst`), on nets of 25 to 28 fF whose wire delay the estimate undercounts.
   The route stage repairs on global-route parasitics; how much of the gap it takes back is not yet known.
