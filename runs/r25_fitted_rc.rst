@@ -229,7 +229,7 @@ M7 14). Its first report had 1,047 overflows in 830 tiles, and the 49 tiles left
 overflows to the placed database's 23 in the same band, so the band must be thinned at placement before the
 block can be routed.
 
-``doc/layout_cts.png`` and ``doc/congestion_cts.png`` are the pictures that ``flow/image.tcl`` draws of r25's
+``doc/layout_cts.png`` and ``doc/congestion_cts.png`` held the pictures that ``flow/image.tcl`` draws of r25's
 ``4_cts.odb``, scaled to half size with ImageMagick. The placer's congestion estimate (RUDY) is highest east of
 the middle from y = 230 to 300 um, between the two maps, where the global route overflowed, and again from
 y = 100 to 130 um beside the free lists, with a narrower band along x = 25 to 30 um.

@@ -188,3 +188,8 @@ where r30a (r29's netlist at the same density) had none. The blockage moved the 
 300 um) and spread it, and left 5 overflows, but it lengthened the paths by 50 ps on the global-route estimate. It
 is not taken, and no tree was built on it. A fix at the maps themselves (regions that stack the two maps as the
 plan does, or fewer read ports to spread) is still to be tried.
+
+``doc/layout_cts.png`` and ``doc/congestion_cts.png`` are the pictures that ``flow/image.tcl`` draws of r31's
+``4_cts.odb``, scaled to half size with ImageMagick (``convert -resize 50% -colors 256``). Against r25's, the cells
+fill the ends of the strip, and the placer's congestion estimate (RUDY) is still highest east of the middle
+between y = 200 and 310 um, over the band where the global route overflowed.

@@ -13,7 +13,7 @@ The picture shows the placed design of run r23 (commit 21cd11b, the current RTL 
 5ac86b9): two macro columns, checkpoints
 above history, with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed
 groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r16 is
-`doc/layout_final.png`, and `doc/layout_cts.png` and `doc/congestion_cts.png` show run r25 after its clock tree,
+`doc/layout_final.png`, and `doc/layout_cts.png` and `doc/congestion_cts.png` show run r31 after its clock tree,
 with the placer's congestion estimate (RUDY) in the second.
 
 ## Status
