@@ -149,7 +149,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
   placement and runs its steps side by side; one full run took 55.6 minutes at 4 flow threads on a loaded
   machine (`runs/ci_time.rst`, d1bc8b5), and `.ci/run` on clean clones with an empty `HOME` passed 24 of 24 steps
-  in 40.4 minutes on 33fb75f at 6 flow threads, in 31.6 minutes on abdd557 at 8 and in 43.8 minutes on 5b9f10c at 6 and in 54.4 minutes on d108101 at 4, beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
+  in 40.4 minutes on 33fb75f at 6 flow threads, in 31.6 minutes on abdd557 at 8 and in 43.8 minutes on 5b9f10c at 6, in 54.4 minutes on d108101 at 4 and in 35.1 minutes on db02308 at 8, beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
   about 10 minutes), the floorplan and the timing-driven global placement take about 35 minutes before any check
   can start. After global placement the keep-out check only notes cells inside a macro keep-out (405 of 486 are
   tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
