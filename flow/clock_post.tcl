@@ -181,10 +181,7 @@ puts "clock_post: $far_moved far registers moved to a nearer leaf, $far_buffers 
 # on average more than 25 ps before the ungated registers' mean gets one BUFx12 ahead of its clock pin. This runs
 # before the port register step, so that the port registers' mean is taken on the balanced tree.
 proc register_gate {net} {
-  set driver [clock_driver $net]
-  while {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
-    set driver [clock_driver [[$driver findITerm A] getNet]]
-  }
+  set driver [clock_gate $net]
   if {$driver ne {} && [string match ICG* [[$driver getMaster] getName]]} {
     return $driver
   }
