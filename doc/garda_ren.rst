@@ -472,8 +472,10 @@ The logic between the columns is placed at a target density of 0.52, just above 
 the cells alone set. At 0.58 and 0.66 the timing-driven placer packed the middle of the strip between the two
 maps, where the snapshot buses, the fanout of the S1 register and the history write data cross, and left the ends
 of the strip nearly empty. The global route then overflowed in that band. At 0.52 the cells spread over the whole
-strip and a placed database routes globally with no overflow, at the cost of longer paths between the maps and
-the S1 register (runs r30a and r31). The placement without pins, which only orders the scan chains and places the
+strip, at the cost of longer paths between the maps and the S1 register (runs r30a and r31), but the two maps'
+read multiplexers still met between the maps and the global route overflowed there (r31). The placer's
+routability mode, which inflates the cells under its congestion estimate, spreads those multiplexers, and the
+placed database and the clocked one then route globally with no overflow (run r32). The placement without pins, which only orders the scan chains and places the
 pins, runs at 0.60, because it diverged at 0.52.
 
 ``core_clk`` enters at the middle of the west edge. The clock tree is described below.

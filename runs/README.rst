@@ -392,6 +392,39 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 5 (47.5%)
      - not routed
      - not read
+   * - r32
+     - be767dd
+     - detailed route (running)
+     - 256
+     - 92,982
+     - -84.6 placed, -0.27 after the tree, -10.5 after global route
+     - -8.06, not read, -0.054
+     - -25.7 (FF, tree, 5,629 hold buffers), +15.0 (global route)
+     - 0 (49.4%)
+     - not yet
+     - 13,610 (global route)
+   * - r32a
+     - be767dd with a target density of 0.58, in a trial worktree
+     - global route of the placed database
+     - 256
+     - 92,982
+     - -21.5
+     - -0.61
+     - not timed
+     - 115 (47.3%)
+     - not routed
+     - not read
+   * - r32b
+     - be767dd with the global router's congestion estimate, in a trial worktree
+     - crashed in global placement (signal 8)
+     - 256
+     - 92,982
+     - none
+     - none
+     - none
+     - none
+     - not routed
+     - none
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -424,6 +457,10 @@ and run r31 places it at the density of r30a, which alone routed without overflo
 and the route. Run r31b places it again with a blockage over the band where r31's route overflowed. They are
 recorded in ``r30_density.rst``.
 
+Run r32 places main's RTL with the placer's routability mode at the density of r31, and goes on to the clock tree
+with the three tree steps of ``flow/clock_post.tcl`` and the route; r32a and r32b are its placement trials. They
+are recorded in ``r32_routability.rst``.
+
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
 
@@ -439,4 +476,4 @@ The estimate RC and the stage setup margins are compared with r10's signoff run 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
 ``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r29_clock_slew.rst``,
-``r30_density.rst``, ``r31_tree_skew.rst``.
+``r30_density.rst``, ``r31_tree_skew.rst``, ``r32_routability.rst``.

@@ -1,0 +1,116 @@
+=======================================
+r32: placement with the routability mode
+=======================================
+
+Run r32 takes main's RTL (merge 591b40b, 92,982 cells after synthesis) from synthesis through the clock tree and
+the route with the flow of be767dd. Synthesis, floorplan and the tree ran at 8 threads, placement at 5 and the
+route at 14, on a new machine whose build folder began empty. Two other placements from the same floorplan
+database, each at 5 threads in a worktree and build folder of its own, were tried beside it (r32a, r32b).
+
+Cause
+=====
+
+Run r31 placed the same RTL at a target density of 0.52 without the placer's routability mode, and the global
+route of its placed database alone ended on 30 overflows, 20 of them at x = 50 um, y = 240 to 260 um, where the
+read multiplexers of the integer map (west) and the vector map (east) meet (``r30_density.rst``). The band held
+cells at the block's average density (51%), so the fault is wire demand, not cell density, and a blockage over
+the band (r31b) only moved it north. The routability mode inflates the cells under the placer's congestion
+estimate (RUDY) and places again, which spreads exactly those cells whose wires crowd a tile.
+
+Placement
+=========
+
+Each placed database was judged by a global route of its own with 10 congestion iterations
+(``-allow_congestion``, so that it reports instead of stopping) and slack on global-route parasitics with ideal
+clocks, first without and then with the resistance-aware layer assignment that the route stage uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - placement
+     - WNS / TNS placed
+     - overflow, usage
+     - slack on global-route RC
+   * - r31: 0.52 (flow 5b9f10c)
+     - -75.9 ps / -7.17 ns
+     - 30, 46.2%
+     - -253.3 ps
+   * - r32: 0.52, routability mode
+     - -84.6 ps / -8.06 ns
+     - 0, 48.65% (48.25% resistance-aware)
+     - -176.5 ps, TNS -73.6 ns (resistance-aware)
+   * - r32a: 0.58, routability mode
+     - -21.5 ps / -0.61 ns
+     - 115, 47.31%
+     - -166.5 ps (without resistance-aware)
+   * - r32b: 0.52, routability mode on the global router's estimate (``-routability_use_grt``)
+     - crashed in global placement after 7 minutes (signal 8, ``dpl::Opendp::pointOffMacro``)
+     - none
+     - none
+
+Run r32 is the only one with no overflow, so the flow takes it (``flow/place.mk``, be767dd). It misses the
+placement target of -59 ps by 26 ps. Its worst paths on global-route parasitics run from
+``align.group_src_index`` (the S1 register) through a net of 41 fF and a ``BUFx2`` with a fanout of 10 (188 ps)
+into the output register and the integer map's entries: the S1 loop of r31, with long nets that the later
+repair stages buffer. Placement took 17 minutes at 5 threads (global placement 7.5 of them); the placed design
+holds 16,677 um2 of cells, 49% of the core.
+
+Clock tree
+==========
+
+The tree step ran on r32's placed database with main's three tree steps (far registers, clock gate balance,
+port registers) for the first time in a full run, then the repair of ``flow/clock_post.tcl``. It took 38 minutes
+(repair 29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r31 (129f244)
+     - r32 (be767dd)
+   * - setup WNS at SS before repair
+     - -282.9 ps
+     - -219.2 ps
+   * - setup WNS at SS after repair
+     - -89.1 ps
+     - -0.27 ps
+   * - hold WNS before repair, after (FF)
+     - not read, +13.5 ps
+     - -73.7 ps (4,037 endpoints), -25.7 ps (TNS -0.125 ns)
+   * - hold buffers (``hold*`` instances)
+     - 4,024
+     - 5,629
+   * - register skew SS / FF / TT
+     - 185.4 / 81.4 / 111.1 ps
+     - 100.7 / 77.8 / 83.8 ps
+   * - macro clock pins, skew at SS
+     - 46.9 ps
+     - 50.1 ps
+   * - register insertion at SS, earliest to latest
+     - 455.6 to 641.0 ps
+     - 563.3 to 664.0 ps
+
+The skew figures are those of ``scripts/clock_report.py`` on ``4_cts.odb`` (propagated clocks, placement
+estimate, no derating). The port register step buffered 39 leaves in three rounds. The hold repair stopped with
+RSZ-0064 on scan inputs of the output register (``out.out_data[8]``), whose hold fix would break setup; the route
+stage repairs hold again on global-route parasitics. The flow's tree report (``4_cts_final.rpt``) is written
+before ``flow/clock_post.tcl`` builds its steps and repairs, so its figures are not the tree's.
+
+Global route
+============
+
+The route stage of be767dd ran at 14 threads from the tree database (50 minutes in all). The global route
+(resistance-aware, 30 congestion iterations allowed) left 11 tiles with an overflow of one each after 5
+iterations, scattered from x = 16 to 90 um and y = 236 to 286 um, where r31 had 98, and ended with none after 7
+(11 minutes, 49.44% of the resources). The slew repair on global-route parasitics inserted 223 buffers on 119
+nets, and the incremental routes after it and after the timing repair found no overflow. The timing repair
+(28 minutes) took setup at SS from -61.8 ps (703 endpoints, the worst an integer map entry's commit gate
+enable) to -1.5 ps on its own estimate, with 239 buffers, 928 cells resized (687 of them to another Vt), and 166
+hold buffers. The stage's report (``5_1_grt.json``) then reads::
+
+   setup WNS -10.52 ps, TNS -0.054 ns, 17 endpoints   hold WNS +15.01 ps (the flow's hold margin)
+   112,668 standard cells, 13,610 um2 (45.7% of the core without macros), 52.2% with the macros
+
+The detailed route then started from ``5_1_grt.odb``.

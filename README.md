@@ -23,39 +23,36 @@ The design is **not signed off**. The RTL of main last changed at the merge 591b
 runs r25 and r27 (76a29cd, 4afd66a, cd714c2, a180797) and the exception rewrite fix 1da8a88. Bench, coverage,
 mutants, the four-state run and the proof pass on the merge.
 
-The flow now places at a target density of 0.52 (5b9f10c). At the denser targets that met the placement slack
-target, the strip between the two maps was packed and the global route overflowed there (r25: 79 after the tree;
-r31a: 468 on the placed database alone). At 0.52 a placed database routed globally with no overflow (r30a), but
-the merged RTL places at -75.9 ps (r31) against the target of -59 ps, so the placement target is missed again
-(`runs/r30_density.rst`). The tree step now also delays the leaves whose port registers are clocked early
-(d8dbe2f, `runs/r29_port_skew.rst`), registers far from their leaf get a nearer leaf or a buffer of their
-own at the leaf's level, so that no clock pin is slow (d108101 and 97f1a03, `runs/r29_clock_slew.rst`), and
-clock gates whose registers the builder clocks early get a buffer ahead of their clock pin (acca539,
-`runs/r31_tree_skew.rst`). These three steps are tried on trees without repair only, not yet in a full run. Run r31 went
-through the tree (setup -89.1 ps, hold +13.5 ps, 4,024 hold buffers) and its global route stopped on 21
-overflows among the map read multiplexers, and a second attempt that let the route go on stopped at the
-incremental route after the repair (`runs/r30_density.rst`). No run of the current
-RTL is routed yet. The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage
-and judged by a whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
+The flow places at a target density of 0.52 with the placer's routability mode (be767dd). At denser targets, and
+at 0.52 without that mode (r31), the map read multiplexers met between the two maps and the global route
+overflowed there. With the mode, run r32 placed main's RTL at -84.6 ps, which misses the placement target of
+-59 ps, and its placed database routed globally with no overflow (`runs/r32_routability.rst`). Its clock tree,
+the first full run with the three tree steps of `flow/clock_post.tcl` (far registers, clock gate balance, port
+registers), has a register skew of 100.7 ps at SS (r31: 185.4), and the repair left setup at -0.27 ps and hold
+at -25.7 ps with 5,629 hold buffers. The global route after the tree ended with no overflow at 49.4% of the
+resources, and its repair left setup at -10.5 ps (17 endpoints) and hold at +15.0 ps on global-route
+parasitics. The detailed route of r32 is running; until it is judged, the current RTL has no routed database.
+The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage and judged by a
+whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
 and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -75.9 ps, TNS -7.17 ns (r31, merged RTL); -74.3 ps (r30a, ff29706). At denser targets, which overflow the global route: -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28), -113 ps (r25) | r31, 5b9f10c; r30a, ff29706; r31a, 71b4876; r29, ff29706; r28, a180797; r25, RTL 3926751 |
-| clock, after the tree | no setup or hold violation at SS and FF | **missed**: setup -89.1 ps (TNS -16.2 ns, the S1 register's own loop), hold +13.5 ps at FF with 4,024 hold buffers, placement parasitics on the fitted RC (r31). r25 (older RTL, denser placement): -14.6 ps and +14.7 ps with 937 hold buffers | r31, 129f244; r25, RTL 3926751, clock flow 3b0bddf |
-| clock, global route | as above | after r31's tree the global route fell from 98 congested tiles (5 iterations) to 17 tiles and 21 overflows (30 iterations, 47.6% of the resources), all among the map read multiplexers at x = 50 to 60 um, y = 220 to 260 um, and stopped (GRT-0116); a second attempt with the congestion allowed stopped at the incremental route after the repair (6b0ef36, taken out in 7eb5bd3). Placed databases alone: no overflow at the target density of 0.52 (r30a), 468 overflows at 0.58 (r31a). Earlier RTL stopped on overflow after the tree: r25 (79), r23 (70), r22 (19); -93.4 ps on r16 | r31, 129f244; r30a, ff29706; r31a, 71b4876; r25, 3b0bddf; r16, a5504bb |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
+| clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC (r32). r31: -89.1 ps and +13.5 ps with 4,024 hold buffers | r32, be767dd; r31, 129f244 |
+| clock, global route | as above | no overflow at 49.4% of the resources after 7 congestion iterations; after the stage's repair setup -10.5 ps (17 endpoints, TNS -0.054 ns) and hold +15.0 ps on global-route parasitics; **missed** by 10.5 ps. r31 stopped on 21 overflows among the map read multiplexers | r32, be767dd; r31, 129f244 |
 | clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
-| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). r31's tree: registers from 455.6 to 641.0 ps at SS after repair (185 ps, plan 50), estimate. Tree trials without repair on r31's placement with main's tree step (trial C): register skew 99.7 ps at SS (157.5 with the step of d108101 alone), port registers -21.1/+30.6 ps of their mean at SS, up to +40.4 at TT and +43.5 at FF, worst clock-pin slew 49.4 ps at TT; not routed or judged by signoff | r16, a5504bb; r31, 129f244; r31 trial C, acca539 |
+| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8; plan 50), macro clock pins 50.1 ps apart, placement estimate; r31's: 185 ps. Tree trials without repair on r31's placement with main's tree step (trial C): register skew 99.7 ps at SS (157.5 with the step of d108101 alone), port registers -21.1/+30.6 ps of their mean at SS, up to +40.4 at TT and +43.5 at FF, worst clock-pin slew 49.4 ps at TT; not routed or judged by signoff | r16, a5504bb; r32, be767dd; r31, 129f244; r31 trial C, acca539 |
 | slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
 | power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.323 m of wire; the router ended with no marker after 9 passes | r16, a5504bb |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
-| cells | about 50,000 | 92,998 at NUM_PREGS 256 (r31); 93,234 (r28); 93,568 (r25); 95,561 (r16) | r31, 591b40b; r28, a180797; r25, 3926751; r16, a5504bb |
+| cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 112,668 after the global route's repair with 5,795 hold buffers (r32); 92,998 (r31); 93,234 (r28); 95,561 (r16) | r32, be767dd; r31, 591b40b; r28, a180797; r16, a5504bb |
 | outline | die area at most 36,000 um2 (the locked goal) | 35,790 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r25, 3926751; r28, a180797 |
-| utilization | 47% at the floorplan | 49% placed (r31, r28, r25), 50% after the tree (r31, r25) | r31, 591b40b; r28, a180797; r25, 3926751 |
+| utilization | 47% at the floorplan | 49% placed, 52.2% after the global route's repair (macros included; standard cells 45.7% of the core without macros) | r32, be767dd |
 | SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
 | mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, merge 591b40b and `.ci/run` on 5b9f10c |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, merge 591b40b and `.ci/run` on 5b9f10c |
@@ -131,13 +128,11 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   micro-op. The probe itself cannot stay in the bench (signoff's design check refuses a bench that reaches inside
   the design), so no check of the bound runs in CI.
 - Congestion and placement slack pull apart at this outline. At the target density of b41f8e6 (0.66) and at
-  0.58 the placer packs the strip between the two maps and leaves the corners empty, and the global route
-  overflows there (r25 after its tree: 79; r31a on the placed database alone: 468). At 0.52 r29's netlist routes
-  with no overflow (r30a), but the merged RTL's placed database ends on 30 overflows (r31), and after its tree
-  on 21, all in the band of the map read multiplexers at x = 50 to 60 um, y = 220 to 260 um, where the two maps
-  are placed side by side. Placement at 0.52 also misses its slack target by 17 ps (r31). A partial blockage over
-  the band moved the hotspot north and cost 50 ps (r31b). The block is not routed until the band is thinned at
-  the maps themselves.
+  0.58 the placer packs the strip between the two maps, and the global route overflows there (r25 after its tree:
+  79; r31a: 468; r32a, 0.58 with the routability mode: 115, on the placed databases alone). At 0.52 without the
+  routability mode the map read multiplexers met between the maps (r31: 30 overflows placed, 21 after the tree).
+  At 0.52 with the mode the route has no overflow (r32), but placement misses its slack target by 26 ps; the
+  repair stages after it take setup to -10.5 ps at the global route.
 - Every placed database reads 100 to 180 ps worse on global-route parasitics than on the placement estimate
   before any repair (`runs/r30_density.rst`), on nets of 25 to 28 fF whose wire delay the estimate undercounts.
   The route stage repairs on global-route parasitics; how much of the gap it takes back is not yet known.
