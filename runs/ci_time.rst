@@ -133,3 +133,20 @@ Open
 - The lock check found no locked copies beside this checkout and was not applicable in either run, so the limits
   were not compared with them here.
 - The time on 15 cores is an estimate from the steps above, since only 4 threads were used.
+
+Clean clone of be767dd
+======================
+
+``.ci/run`` on a clean clone of be767dd, with an empty ``HOME``, at 8 flow threads with ``CI_CHECK_THREADS=10``
+and ``CI_SIGNOFF_CORES=4``, on a 15-core machine that ran run r32's clock tree at the same time, passed 24 of 24
+steps in 993 s (16.6 minutes). The steps' own times, from its log::
+
+   place (synthesis, floorplan, global placement)   892 s
+   function (bench, coverage, mutants)              364 s, beside place
+   early (signoff --early on the global placement)  101 s
+   flow cases, each                                  32 s, side by side
+   scan, clock and floorplan checks and their cases  1 to 77 s each, side by side
+
+The whole run is under the 20 minutes that the specification aims at on this machine. The earlier clean clones
+(31.6 to 54.4 minutes) ran on slower machines beside other runs, so the gain is the machine's as much as the
+flow's.

@@ -142,12 +142,12 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is
   larger than the plan's estimate of 78 x 312 um.
 - `make ci` took 93 minutes in CI on commit e93fec1, against an aim of 20. It now stops the flow after global
-  placement and runs its steps side by side; one full run took 55.6 minutes at 4 flow threads on a loaded
-  machine (`runs/ci_time.rst`, d1bc8b5), and `.ci/run` on clean clones with an empty `HOME` passed 24 of 24 steps
-  in 40.4 minutes on 33fb75f at 6 flow threads, in 31.6 minutes on abdd557 at 8 and in 43.8 minutes on 5b9f10c at 6, in 54.4 minutes on d108101 at 4 and in 35.1 minutes on db02308 at 8, beside other runs. This is still well over the aim, because synthesis (one single-threaded pass of
-  about 10 minutes), the floorplan and the timing-driven global placement take about 35 minutes before any check
-  can start. After global placement the keep-out check only notes cells inside a macro keep-out (405 of 486 are
-  tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
+  placement and runs its steps side by side. `.ci/run` on a clean clone of be767dd with an empty `HOME` passed 24
+  of 24 steps in 16.6 minutes at 8 flow threads (CI_CHECK_THREADS=10, CI_SIGNOFF_CORES=4), beside a clock-tree
+  run on the same machine: synthesis, floorplan and global placement took 14.9 minutes of it, and the function
+  run (6.1 minutes) and the checks ran beside them. Earlier clean clones took 31.6 to 54.4 minutes on slower
+  machines (`runs/ci_time.rst`). After global placement the keep-out check only notes cells inside a macro
+  keep-out (405 of 486 are tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
 - Mutant survivors. Two are drawn on 21cd11b and argued: the register-port reset synchronizer's second stage on
   the falling edge (the first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification
   leaves free), and `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than
