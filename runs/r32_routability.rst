@@ -113,4 +113,26 @@ hold buffers. The stage's report (``5_1_grt.json``) then reads::
    setup WNS -10.52 ps, TNS -0.054 ns, 17 endpoints   hold WNS +15.01 ps (the flow's hold margin)
    112,668 standard cells, 13,610 um2 (45.7% of the core without macros), 52.2% with the macros
 
-The detailed route then started from ``5_1_grt.odb``.
+Detailed route
+==============
+
+The detailed route of ``5_1_grt.odb`` at 14 threads took 35.3 minutes (peak memory 21.5 GB) and ten passes to no
+violation::
+
+   pass         0       1       2      3     4    5   6   7   8   9
+   violations   67,624  23,018  23,152 1,746 246  31  9   7   7   0
+
+It laid 1.402 m of wire (M2 0.18, M3 0.44, M4 0.19, M5 0.30, M6 0.09, M7 0.21 m).
+
+Repair on the routed block and final
+====================================
+
+``make final`` at 14 threads ran the repair stage on the extracted routed block (``make eco``) and the final
+stage. On the extraction of the routed block (``5_4_eco_before``) setup at SS was -70.51 ps (TNS -8.05 ns), 60
+ps worse than the global route's estimate, and hold at FF -10.23 ps (TNS -0.044 ns). The repair inserted 70
+buffers on 65 slew-failing nets and 240 hold buffers, and changed the Vt of 1,357 cells; its setup repair worked
+on one endpoint of 411. Its detailed route ended clean after seven passes (5,600, 432, 219, 6, 1, 1, 0
+violations, 9.8 minutes), so the DRT-1231 retry did not fire. On the extraction after the repair
+(``5_4_eco_after``) the flow reads setup at SS -353.31 ps (TNS -54.4 ns), hold at FF +13.15 ps and 48 slew
+violations. The jump from -70.5 to -353.3 ps is not yet traced; the whole signoff run on ``6_final.odb`` judges
+it.

@@ -31,7 +31,11 @@ the first full run with the three tree steps of `flow/clock_post.tcl` (far regis
 registers), has a register skew of 100.7 ps at SS (r31: 185.4), and the repair left setup at -0.27 ps and hold
 at -25.7 ps with 5,629 hold buffers. The global route after the tree ended with no overflow at 49.4% of the
 resources, and its repair left setup at -10.5 ps (17 endpoints) and hold at +15.0 ps on global-route
-parasitics. The detailed route of r32 is running; until it is judged, the current RTL has no routed database.
+parasitics. r32's detailed route ended with no violation after ten passes (35 minutes at 14 threads). On its
+extraction setup was -70.5 ps at SS and hold -10.2 ps at FF; after the repair stage (`make eco`, whose route
+ended clean without the DRT-1231 retry) the flow reads hold +13.2 ps but setup -353.3 ps, a jump that is not yet
+traced. The whole signoff run of r32's final database was started on d494731's configuration; until its verdict
+is recorded here, the figures below that name r16 are the latest signoff figures.
 The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage and judged by a
 whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
 and commit.
@@ -115,8 +119,9 @@ half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- The current RTL is not routed: its global-route, routed and signoff figures do not exist yet, and every routed
-  figure above is of an earlier RTL. On the fitted RC it also misses the placement target (r25).
+- The current RTL is routed (r32) but its signoff figures are not yet recorded, and every signoff figure above is
+  of an earlier RTL. The repair stage on r32's routed block took setup from -70.5 to -353.3 ps on the flow's own
+  extraction, which is not traced. On the fitted RC it also misses the placement target (r25).
 - The tree builder clocks each clock gate ahead of its registers by the gate's own subtree. On r25's placement
   the worst endpoint after the tree is the S1 register's gate enable (`align.group_gate`, -241 ps before repair,
   trial r26c), fed from the history tail's stall. Splitting the gates by location made this worse (r12, r26a).
