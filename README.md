@@ -34,23 +34,25 @@ resources, and its repair left setup at -10.5 ps (17 endpoints) and hold at +15.
 parasitics. r32's detailed route ended with no violation after ten passes (35 minutes at 14 threads). On its
 extraction setup was -70.5 ps at SS and hold -10.2 ps at FF; after the repair stage (`make eco`, whose route
 ended clean without the DRT-1231 retry) the flow reads hold +13.2 ps but setup -353.3 ps, a jump that is not yet
-traced. The whole signoff run of r32's final database was started on d494731's configuration; until its verdict
-is recorded here, the figures below that name r16 are the latest signoff figures.
+traced. The whole signoff run of r32's final database (configuration of 5c1e387, `runs/signoff.csv`) ended
+SIGNOFF FAIL: 25 checks pass, the clock checks among them; setup misses by 353 ps at SS with 48 pins over the
+slew limit (up to 973 ps) after the repair stage, and hold passes at every corner. The clock check failed only
+on its stale pending row, which is removed.
 The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage and judged by a
 whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
 and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | open in slack, clocks and electrical (below), and ir failed only on its stale pending row (the drop passes); 24 checks passed, `lock` included | r16, a5504bb, configuration of e93fec1 |
+| signoff, whole run | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed (lock, bench, coverage, mutants, equivalence, gate simulation, crossings, LVS, DRC, routing, IR drop, power and more); slack and electrical open (below); clocks now passes, and failed only because its pending row of r16 was left in (removed since) | r32, be767dd, configuration of 5c1e387 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
 | clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC (r32). r31: -89.1 ps and +13.5 ps with 4,024 hold buffers | r32, be767dd; r31, 129f244 |
 | clock, global route | as above | no overflow at 49.4% of the resources after 7 congestion iterations; after the stage's repair setup -10.5 ps (17 endpoints, TNS -0.054 ns) and hold +15.0 ps on global-route parasitics; **missed** by 10.5 ps. r31 stopped on 21 overflows among the map read multiplexers | r32, be767dd; r31, 129f244 |
-| clock, routed | as above | signoff: setup -137 ps at SS (795 endpoints, 42.4 ns, the map update loop that f18d614 takes into the maps), TT and FF pass; hold -16.1 ps at FF (51 endpoints, no repair stage), TT and SS pass; **missed**. r10 had -77.9 and -12.8 ps | r16, a5504bb; r10, 8402982 |
-| clock tree | skew and slew per signoff | signoff: port skew 67 ps at SS against 58.8 (117 of 2,686 port registers), clock slew 98 ps at TT against 60 (18 pins); **missed** (r16). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8; plan 50), macro clock pins 50.1 ps apart, placement estimate; r31's: 185 ps. Tree trials without repair on r31's placement with main's tree step (trial C): register skew 99.7 ps at SS (157.5 with the step of d108101 alone), port registers -21.1/+30.6 ps of their mean at SS, up to +40.4 at TT and +43.5 at FF, worst clock-pin slew 49.4 ps at TT; not routed or judged by signoff | r16, a5504bb; r32, be767dd; r31, 129f244; r31 trial C, acca539 |
-| slew | 320 ps | signoff: 34 pins over at SS, up to 369 ps (r10: 131); **missed** | r16, a5504bb |
+| clock, routed | as above | signoff: setup -353 ps at SS in func (680 endpoints, 54.4 ns), -17.7 ps at TT, -50.9 ps at SS in scan_shift; hold passes at every corner (+14.4 ps); **missed**. The flow read -70.5 ps on the extraction before the repair stage; the jump comes with the repair stage's slew failures (electrical) and is not traced | r32, be767dd; r16, a5504bb |
+| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass** (r32). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8), macro clock pins 50.1 ps apart, placement estimate. r16 had failed both (port skew 67 ps against 58.8, clock slew 98 ps at TT against 60) | r32, be767dd; r16, a5504bb |
+| slew | 320 ps | signoff: 48 pins over at SS, up to 973 ps (`place39474/A`), after the repair stage on the routed block; **missed** (r16: 34 pins up to 369 ps) | r32, be767dd; r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
-| power | from the bench's workload | 126.3 mW at TT | r16, a5504bb |
+| power | from the bench's workload | 128.05 mW at TT (r16: 126.3) | r32, be767dd |
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.323 m of wire; the router ended with no marker after 9 passes | r16, a5504bb |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
