@@ -53,7 +53,7 @@ and commit.
 | slew | 320 ps | signoff: 48 pins over at SS, up to 973 ps (`place39474/A`), after the repair stage on the routed block; **missed** (r16: 34 pins up to 369 ps) | r32, be767dd; r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
 | power | from the bench's workload | 128.05 mW at TT (r16: 126.3) | r32, be767dd |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.323 m of wire; the router ended with no marker after 9 passes | r16, a5504bb |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.406 m of wire; the detailed route ended with no violation after ten passes, and the repair stage's route after seven | r32, be767dd |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
 | cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 112,668 after the global route's repair with 5,795 hold buffers (r32); 92,998 (r31); 93,234 (r28); 95,561 (r16) | r32, be767dd; r31, 591b40b; r28, a180797; r16, a5504bb |
