@@ -475,8 +475,8 @@ of the strip nearly empty. The global route then overflowed in that band. At 0.5
 strip, at the cost of longer paths between the maps and the S1 register (runs r30a and r31), but the two maps'
 read multiplexers still met between the maps and the global route overflowed there (r31). The placer's
 routability mode, which inflates the cells under its congestion estimate, spreads those multiplexers, and the
-placed database and the clocked one then route globally with no overflow (run r32). The placement without pins, which only orders the scan chains and places the
-pins, runs at 0.60, because it diverged at 0.52.
+placed database and the clocked one then route globally with no overflow (run r32). The placement without pins,
+which only orders the scan chains and places the pins, runs at 0.60, because it diverged at 0.52.
 
 ``core_clk`` enters at the middle of the west edge. The clock tree is described below.
 

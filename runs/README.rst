@@ -393,16 +393,16 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - not routed
      - not read
    * - r32
-     - be767dd
-     - detailed route (running)
+     - be767dd, signoff configuration 5c1e387
+     - whole signoff run (SIGNOFF FAIL)
      - 256
      - 92,982
-     - -84.6 placed, -0.27 after the tree, -10.5 after global route
-     - -8.06, not read, -0.054
-     - -25.7 (FF, tree, 5,629 hold buffers), +15.0 (global route)
+     - -84.6 placed, -0.27 after the tree, -10.5 after global route, -353 signoff
+     - -8.06, not read, -0.054, -54.4
+     - -25.7 (FF, tree), +15.0 (global route), +14.4 (signoff)
      - 0 (49.4%)
-     - not yet
-     - 13,610 (global route)
+     - 0 (signoff drc passes)
+     - 13,540 (signoff)
    * - r32a
      - be767dd with a target density of 0.58, in a trial worktree
      - global route of the placed database

@@ -136,3 +136,25 @@ violations, 9.8 minutes), so the DRT-1231 retry did not fire. On the extraction 
 (``5_4_eco_after``) the flow reads setup at SS -353.31 ps (TNS -54.4 ns), hold at FF +13.15 ps and 48 slew
 violations. The jump from -70.5 to -353.3 ps is not yet traced; the whole signoff run on ``6_final.odb`` judges
 it.
+
+Whole signoff run
+=================
+
+``signoff run signoff/garda_ren.toml --record -j 12`` (signoff 1.6d, configuration of 5c1e387) on r32's
+``6_final.odb`` took about 15 minutes and ended ``SIGNOFF FAIL``: 25 checks passed, clocks failed, slack and
+electrical were open. Its figures are in ``runs/signoff.csv``. Excerpts from its report::
+
+   slack       setup/func/SS  -0.35331 ns, int_map.entry[31].speculative[5] to out.out_data[75]; 680 of 15358 miss, 54.43 ns
+               setup/func/TT  -0.017731 ns; 4 endpoints      setup/scan_shift/SS  -0.050887 ns; 2 endpoints
+               hold           +0.014426 ns, every corner and mode passes
+   clocks      port_skew/func/SS/core_clk  0.032281 ns (at most 0.0588), 0 of 2695 port registers over
+               slew/func/TT                50.456 ps (at most 60), 0 of 6934 pins over
+               pending/*                   nothing fails under the pending row garda_ren:clocks: remove the row
+   electrical  slew/func/SS   48 pins over; worst place39474/A 0.9727 ns (at most 0.32)
+   ir          drop/VDD 1.9136 %, drop/VSS 1.8427 % (at most 2.5)
+   drc         deck: ran 258 rules, passes; lvs, routing pass; power 128.05 mW
+
+The clock checks pass for the first time on a routed block; the check failed only on the pending row of r16,
+which a854189 removes. The setup miss at SS (-353 ps) is 283 ps worse than the flow's reading of the
+routed block before the repair stage (-70.5 ps), and the pins with slews near 970 ps are new in that stage. Both
+are not traced; the repair stage's inputs and its routed nets are where to look first.

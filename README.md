@@ -12,7 +12,7 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 The picture shows the placed design of run r23 (commit 21cd11b, the current RTL but for the queue-entry guard of
 5ac86b9): two macro columns, checkpoints
 above history, with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed
-groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r16 is
+groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r32 (be767dd) is
 `doc/layout_final.png`, and `doc/layout_cts.png` and `doc/congestion_cts.png` show run r31 after its clock tree,
 with the placer's congestion estimate (RUDY) in the second.
 
@@ -37,10 +37,8 @@ ended clean without the DRT-1231 retry) the flow reads hold +13.2 ps but setup -
 traced. The whole signoff run of r32's final database (configuration of 5c1e387, `runs/signoff.csv`) ended
 SIGNOFF FAIL: 25 checks pass, the clock checks among them; setup misses by 353 ps at SS with 48 pins over the
 slew limit (up to 973 ps) after the repair stage, and hold passes at every corner. The clock check failed only
-on its stale pending row, which is removed.
-The latest routed and judged database is run r16 (RTL a5504bb), routed without the repair stage and judged by a
-whole `signoff` run (commit e93fec1, `runs/signoff.csv`). Every figure names its run (see `runs/`)
-and commit.
+on its stale pending row, which is removed. r32 is the latest routed and judged database; the one before it
+was run r16 (RTL a5504bb, commit e93fec1). Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -48,10 +46,10 @@ and commit.
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
 | clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC (r32). r31: -89.1 ps and +13.5 ps with 4,024 hold buffers | r32, be767dd; r31, 129f244 |
 | clock, global route | as above | no overflow at 49.4% of the resources after 7 congestion iterations; after the stage's repair setup -10.5 ps (17 endpoints, TNS -0.054 ns) and hold +15.0 ps on global-route parasitics; **missed** by 10.5 ps. r31 stopped on 21 overflows among the map read multiplexers | r32, be767dd; r31, 129f244 |
-| clock, routed | as above | signoff: setup -353 ps at SS in func (680 endpoints, 54.4 ns), -17.7 ps at TT, -50.9 ps at SS in scan_shift; hold passes at every corner (+14.4 ps); **missed**. The flow read -70.5 ps on the extraction before the repair stage; the jump comes with the repair stage's slew failures (electrical) and is not traced | r32, be767dd; r16, a5504bb |
-| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass** (r32). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8), macro clock pins 50.1 ps apart, placement estimate. r16 had failed both (port skew 67 ps against 58.8, clock slew 98 ps at TT against 60) | r32, be767dd; r16, a5504bb |
+| clock, routed | as above | signoff: setup -353 ps at SS in func (680 endpoints, 54.4 ns), -17.7 ps at TT, -50.9 ps at SS in scan_shift; hold passes at every corner (+14.4 ps); **missed**. The flow read -70.5 ps on the extraction before the repair stage and -353.3 ps after it; the slew failures (electrical) appear in the same stage, and neither is traced | r32, be767dd; r16, a5504bb |
+| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 32.3 ps at SS, 29.6 at TT, 34.2 at FF against 58.8 (0 of 2,695 port registers over), clock slew 50.5 ps at TT against 60 (r32). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8), macro clock pins 50.1 ps apart, placement estimate. r16 had failed both (port skew 67 ps against 58.8, clock slew 98 ps at TT against 60) | r32, be767dd; r16, a5504bb |
 | slew | 320 ps | signoff: 48 pins over at SS, up to 973 ps (`place39474/A`), after the repair stage on the routed block; **missed** (r16: 34 pins up to 369 ps) | r32, be767dd; r16, a5504bb |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.90% on VDD and 1.83% on VSS with the grid of dae84fc (r10, old grid: 2.58% and 3.06%) | r16, a5504bb |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r16: 1.90% and 1.83%; r10, old grid: 2.58% and 3.06%) | r32, be767dd |
 | power | from the bench's workload | 128.05 mW at TT (r16: 126.3) | r32, be767dd |
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.406 m of wire; the detailed route ended with no violation after ten passes, and the repair stage's route after seven | r32, be767dd |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
@@ -116,14 +114,14 @@ Run r10 (RTL 8402982, old grid) stays the routed database with the best setup (-
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The routed layout of run r16, drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
+The routed layout of run r32 (be767dd, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
 half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- The current RTL is routed (r32) but its signoff figures are not yet recorded, and every signoff figure above is
-  of an earlier RTL. The repair stage on r32's routed block took setup from -70.5 to -353.3 ps on the flow's own
-  extraction, which is not traced. On the fitted RC it also misses the placement target (r25).
+- The repair stage on r32's routed block took setup from -70.5 to -353.3 ps on the flow's own extraction and left
+  48 pins over the slew limit; neither is traced. The current RTL also misses the placement target on the fitted
+  RC (r25, r32).
 - The tree builder clocks each clock gate ahead of its registers by the gate's own subtree. On r25's placement
   the worst endpoint after the tree is the S1 register's gate enable (`align.group_gate`, -241 ps before repair,
   trial r26c), fed from the history tail's stall. Splitting the gates by location made this worse (r12, r26a).
@@ -154,7 +152,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   run on the same machine: synthesis, floorplan and global placement took 14.9 minutes of it, and the function
   run (6.1 minutes) and the checks ran beside them. Earlier clean clones took 31.6 to 54.4 minutes on slower
   machines (`runs/ci_time.rst`). After global placement the keep-out check only notes cells inside a macro
-  keep-out (405 of 486 are tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
+  keep-out (405 of 486 are tie cells, which the detailed placement moves out); `make place-targets` and
+  `make signoff` fail on them.
 - Mutant survivors. Two are drawn on 21cd11b and argued: the register-port reset synchronizer's second stage on
   the falling edge (the first answer after a `cfg_rst_n` reset can come a cycle sooner, which the specification
   leaves free), and `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than
