@@ -94,7 +94,7 @@ tail's mark in a flop, encode the walk's marks side by side and end the redirect
 places them at -67.5 ps with none of those families left. The worst paths then started at the S1 register's
 destination file bits, which a180797 takes off the history write data; r28 places that at -59.7 ps.
 
-### Latest routed database
+### Run r16, the routed database before r32
 
 Run r16 (RTL a5504bb) was routed at 8 threads in 1 hour 56 minutes and 9 router passes, to no marker. The repair
 stage on the routed database stopped in its route with DRT-1231 on a pin it had not touched, and its retry did not
@@ -114,8 +114,8 @@ Run r10 (RTL 8402982, old grid) stays the routed database with the best setup (-
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The routed layout of run r32 (be767dd, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to
-half size.
+The routed layout of run r32 (be767dd, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb`
+without the supply nets and scaled to half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
