@@ -5,20 +5,24 @@ Garda-REN integration notes
 Garda-REN is a hard block of one core, built with ``NUM_PREGS`` = 256 physical registers per file, so every tag on
 its ports is 8 bits wide. It sits between the decoder to the north and the schedulers to the south, with the
 retire and redirect logic to the east and the register port and scan to the west. The die is a north-south
-strip of about 4:1, whose outline the LEF gives, and holds 16 register-file macros beside 94,093 cells from
-synthesis (run r24). Its ports and behaviour are specified in *Garda-REN interface* and its design in
-*Garda-REN*. This manual gives what a chip needs to place, clock, power and test it.
+strip of 96.336 by 371.52 um (run r28, commit a180797), whose outline the LEF gives, and holds 16 register-file
+macros beside the standard cells. Its ports and behaviour are specified in *Garda-REN interface* and its design in
+*Garda-REN*. This manual gives what a chip needs to place, clock, power and test the block.
 
-The block is not signed off yet. No routed database of the current RTL exists, so every figure below names the
-run that made it, and figures that only the final run can give are left out and marked as such. Figures that
-rest on the register files' typical-only model are estimates.
+The block is not signed off. Its latest routed database is run r32 (flow commit be767dd, RTL 591b40b), which
+synthesized to 92,982 cells and whose signoff record gives a die area of 35,790.8 um2 with 13,539.9 um2 of
+standard cells. The whole signoff run of r32 (configuration of commit 5c1e387) found hold, the clock tree, IR drop,
+routing, DRC and LVS within their limits. Setup missed at SS by 353 ps in func and by 50.9 ps in scan_shift, and
+48 pins were over the 320 ps slew limit after the repair stage on the routed block. Each figure below names the
+run and commit that made it. Figures that rest on the register files' typical-only model are estimates.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff`` from the final routed database, its GDS and the
 extraction of the signoff run in ``build/signoff/full/parasitics``. ``make signoff`` ends with the same step.
-None of the views is kept in the repository.
+The views are not kept in the repository. Run r32 was judged by the signoff command alone, and no run record
+includes the views or their check yet.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +44,7 @@ None of the views is kept in the repository.
      - final netlist without fill, taps and decaps, and without supply pins
      - OpenROAD, OpenSTA
    * - ``garda_ren_physical.v``
-     - final netlist with every cell and the supply connections
+     - final netlist with all cells and the supply connections
      - OpenROAD
    * - ``garda_ren_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the signoff run's extraction at each corner
@@ -53,39 +57,38 @@ The kit has no layout for the register files (``fakeregfile_64x64`` and ``fakere
 them as empty cells, so they stand as their LEF abstracts, and a chip GDS taken from it is complete only for the
 standard cells and the wiring.
 
-Each Liberty file is written by ``write_timing_model`` in an OpenROAD session of its own, with the kit's libraries
-of that corner alone and the signoff run's SPEF of the corner. With several corners loaded, the fast view gets
-the slow corner's clock-to-output. The session reads the functional SDC without its ``set_driving_cell``, because
-``write_timing_model`` would count the clock port's driver into every arc. In its place each input gets the edge
-that the SDC's ``BUFx4_ASAP7_75t_R`` gives it at that corner (``set_input_transition``), measured in a session of
-its own with the committed SDC. ``write_timing_model`` also leaves out ``set_timing_derate``, so the session
-writes the delays as SDF, scales them by the SDC's 5% (10% on the register files) and reads them back before the
-model is written.
+Each Liberty file is written by ``write_timing_model`` in a separate OpenROAD session, with the kit's libraries
+of that corner alone and the signoff run's SPEF of the corner. With several corners loaded, the fast view would
+get the slow corner's clock-to-output. The session reads the functional SDC without its ``set_driving_cell``,
+because ``write_timing_model`` would count the clock port's driver into each arc. In its place each input gets
+the edge that the SDC's ``BUFx4_ASAP7_75t_R`` gives it at that corner (``set_input_transition``), measured in a
+separate session with the committed SDC. ``write_timing_model`` also leaves out ``set_timing_derate``, so the
+session writes the delays as SDF, scales them by the SDC's 5% (10% on the register files) and reads them back
+before the model is written.
 
 The setup and hold arcs of a port count from the clock at the block's ``core_clk`` or ``cfg_clk`` pin and hold
 the tree's delay to each register. They are single values, taken at those input edges. The clock pins carry the
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The supply ports appear as plain input
-pins of no load. Because the arcs already hold the block's derates, a chip that times with its own derates must
+pins of no load. The arcs already hold the block's derates. A chip that times with its own derates must therefore
 set ``set_timing_derate -cell_delay 1.0`` (early and late) on the block's instance, or its clock-to-output arcs
 are derated twice.
 
-The SDC files are the committed constraints. They source the sign-off command's ``sdc.tcl`` to count the port
-delays from the mean clock arrival at the registers (see `Port budgets`_). Read with the Liberty model in place
-of the netlist, that helper finds no registers, and the delays count from the clock at the pin.
+The SDC files are the committed constraints. They source the signoff command's ``sdc.tcl`` to count the port
+delays from the mean clock arrival at the port registers (see `Clocks`_). Read with the Liberty model in place of
+the netlist, that helper finds no registers, and the delays count from the clock at the pin.
 
-``scripts/check_handoff`` reads every view once in the tool that uses it and fails when a view is missing or
-does not read. It also compares the Liberty against flat timing. At each corner it takes the port of the worst
-setup path and of the worst hold path from a link input to a flop in the flat netlist with the SPEF, and times
-the same port through the Liberty in a top of its own, with the same signal at the pin. The two slacks must agree
-within 10 ps, which leaves room for the lumped load of the Liberty's clock pin against the extracted wire behind
-it. ``make handoff-cases`` writes a slow view from the SDC with its drivers and shows that the check fails on
-it.
+``scripts/check_handoff`` reads each view in the tool that uses it and fails when a view is missing or does not
+read. It also compares the Liberty against flat timing. At each corner it takes the port of the worst setup path
+and of the worst hold path from a link input to a flop in the flat netlist with the SPEF, and times the same port
+through the Liberty in a separate top, with the same signal at the pin. The two slacks must agree within 10 ps,
+which leaves room for the lumped load of the Liberty's clock pin against the extracted wire behind it.
+``make handoff-cases`` writes a slow view from the SDC with its drivers and shows that the check fails on it.
 
 Pins
 ====
 
-Each link enters at the edge that faces its neighbour. The pins lie at least two tracks apart, clear of 1.08 um at
-each corner, and their places are in the LEF.
+Each link enters at the edge that faces its neighbour. The pin placer puts the pins at least two tracks apart and
+clear of 1.08 um at each corner, and their places are in the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +115,9 @@ each corner, and their places are in the LEF.
      - 96
      - M6
 
-``core_clk`` sits at the middle of the west edge, where the block's clock trunk starts. Signals inside the block
-route on M2 to M7, and the LEF obstructs M1 to M7 over the whole extent of the block's own shapes. M8 and M9 carry
-only the supply.
+``core_clk`` sits on M6 at the middle of the west edge, where the block's clock trunk starts. Signals inside the
+block route on M2 to M7, and the LEF obstructs M1 to M7 over the whole extent of the block's shapes. M8 and M9
+carry only the supply.
 
 Clocks
 ======
@@ -132,31 +135,57 @@ Clocks
    * - both, scan shift
      - 100 MHz each, with ``scan_en`` high
 
-The block's tree starts at the ``core_clk`` pin and clocks the flops and the register files. The port budgets
-count from the mean arrival of the clock at the block's registers, not from the pin. The chip's tree must
-therefore reach the ``core_clk`` pin earlier than the neighbours' registers by the block's mean insertion delay,
-so that both sides of every link are clocked together. The budgets already spend the 35 ps and 8 ps of
-uncertainty, and chip-level skew between the neighbours' registers and the block's mean arrival must fit within
-them.
+The block's tree starts at the ``core_clk`` pin and clocks the flops and the register files. ``cfg_clk`` has a
+small tree of its own for the register port. The port budgets count from the mean arrival of ``core_clk`` at the
+block's port registers, not from the pin. The chip's tree must therefore reach the ``core_clk`` pin earlier than
+the neighbours' registers by the block's mean insertion delay, so that both sides of each link are clocked
+together. The budgets already spend the 35 ps and 8 ps of uncertainty, and the chip-level skew between the
+neighbours' registers and the block's mean arrival must fit within them. Inside the block, signoff holds each port
+register within 58.8 ps (5% of the period) of the mean at SS, TT and FF.
 
-The insertion delay of each clock at each corner is the one that the Liberty states, and
-``scripts/check_handoff`` prints it.
-Those figures come from the final run. The latest routed run, r16 (an earlier RTL, commit a5504bb), clocked its
-2,686 port registers at a mean of 573 ps after the pin at SS, the earliest at 506 ps, and its whole signoff run
-found the port registers 67 ps from their mean, against the 58.8 ps (5% of the period) that signoff allows. Run
-r10 (commit 8402982) had its registers at 539 to 666 ps and its register files at 602 to 651 ps at SS on the
-routed database. Because the Liberty's arcs hold each port register's own latency, a chip timed with it sees the
-real spread.
+The Liberty model states the insertion delay of each clock at each corner, and ``scripts/check_handoff`` prints
+it. No routed database of the current RTL has had its insertion delay measured yet. The table gives the figures
+that the runs have measured. Because the Liberty's arcs hold each port register's latency, a chip timed with it
+sees the real spread.
 
-``cfg_clk`` has its own tree. Every crossing between the two clocks ends in a two-flop synchronizer or in a
-register held stable behind one, so no phase relation between them is needed.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - figure
+     - value
+     - run, commit
+   * - port registers' greatest distance from their mean arrival, routed block (signoff)
+     - 32.3 ps at SS, 29.6 ps at TT, 34.2 ps at FF, limit 58.8 ps, none of 2,695 port registers over
+     - r32, be767dd
+   * - clock slew at the clock pins, routed block (signoff)
+     - 50.5 ps at TT, limit 60 ps, none of 6,934 pins over
+     - r32, be767dd
+   * - register insertion delay after the tree, placement estimate
+     - 563.3 to 664.0 ps at SS, a skew of 100.7 ps at SS, 83.8 ps at TT and 77.8 ps at FF
+     - r32, be767dd
+   * - register-file clock pins after the tree, placement estimate
+     - within 50.1 ps of each other at SS
+     - r32, be767dd
+   * - port register insertion delay, routed block (signoff)
+     - mean 573 ps at SS, earliest 506 ps
+     - r16, RTL a5504bb
+   * - insertion delay, routed block
+     - registers 539 to 666 ps and register files 602 to 651 ps at SS
+     - r10, RTL 8402982
+   * - ``cfg_clk`` insertion delay after the tree, placement estimate
+     - 175.3 to 195.9 ps at SS over 35 registers
+     - r07, RTL 55d950b
+
+Each crossing between the two clocks ends in a two-flop synchronizer or in a register held stable behind one, so
+no phase relation between them is needed.
 
 Port budgets
 ============
 
-The block was closed against the external delays below. They count from the mean clock arrival at the block's
-registers, and every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. Every output leaves a
-register. A valid or ready output also passes an AND gate with its domain's synchronized reset.
+The block was closed against the external delays below. They count from the mean arrival of the clock at the
+block's port registers, and each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. Each output
+leaves a register. A valid or ready output also passes an AND gate with its domain's synchronized reset.
 
 .. list-table::
    :header-rows: 1
@@ -182,22 +211,23 @@ register. A valid or ready output also passes an AND gate with its domain's sync
      - 470 ps
      - 470 ps
      - ``core_clk`` (chain 7 ``cfg_clk``), func
-   * - every port
+   * - all ports
      - 4.5 ns
      - 4.5 ns
-     - its own clock, scan shift
+     - the port's clock, scan shift
 
 A north input therefore has 1,176 - 470 - 35 = 671 ps to its first register, and an east input 551 ps.
 ``rdr_group`` and ``rdr_snap`` go straight to the register files' read addresses, which leaves them 501 ps.
 Those paths end on the register files' typical-only model, and their figures are estimates. The minimum delay of
-every port is 0, so a neighbour may change a signal right at the edge.
+each port is 0, so a neighbour may change a signal right at the edge.
 
 In a chip timed with the Liberty model, the arcs replace these delays. A setup arc gives the time that a signal
 must be at the pin before the edge at the clock pin, and a clock-to-output arc the time from that edge to the
 output, as a table of load.
 
 ``core_rst_n`` and ``cfg_rst_n`` have no external delay. Each enters only the clear and set pins of its
-synchronizers, bounded by one period of the clock it is released on.
+synchronizers, and the constraints bound the path from the pin to them to 1,176 ps for ``core_rst_n`` and 10 ns
+for ``cfg_rst_n``.
 
 Resets
 ======
@@ -216,84 +246,134 @@ running. Either can be asserted alone.
      - effect alone
    * - ``core_rst_n``
      - From the moment the pin falls, ``dec_ready``, ``ret_ready`` and ``ren_valid`` are low and ``rdr_valid``
-       is ignored. Every core-side state returns to its reset value: map entry *i* of each file holds tag *i*,
-       every other tag is free, the stack delta is 0 and both rings are empty. CTRL keeps its value. After the
+       is ignored. Each core-side state returns to its reset value. Map entry *i* of each file holds tag *i*,
+       the other tags are free, the stack delta is 0 and both rings are empty. CTRL keeps its value. After the
        pin rises, ``dec_ready`` and ``ret_ready`` go high by the fourth rising edge of ``core_clk``. A register
-       port request for core-side state waits until the core is out of reset. A request that the core served
-       before the reset is not served again, and its answer completes with the data it was raised with.
+       port request for core-side state made during the reset is answered after it. A request that the core
+       served before the reset is not served again, and its answer completes with the data it was raised with.
    * - ``cfg_rst_n``
      - From the moment the pin falls, ``cfg_ack`` is low and the request in progress is abandoned. CTRL returns
        to 0x7 at the next edge of ``cfg_clk``, and the core keeps running and takes the new modes at a group
-       boundary. An abandoned write may or may not have taken effect. A request held high through the reset is
-       served as a new one after it.
+       boundary. An abandoned write may or may not have taken effect. A request held high through the reset, or
+       raised in the first ``cfg_clk`` cycle after it, is served as a new one, and its answer may wait until the
+       core has finished the abandoned one.
 
-The neighbours must send no redirect while the core is in reset. During scan test both resets are held high,
-because the synchronizers are outside the chains and the synchronized resets follow only these pins.
+During scan test both resets are held high, because the synchronizers are outside the chains and the
+synchronized resets follow only these pins.
 
 Register port
 =============
 
 The register port is a four-phase handshake on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` stable, the block raises ``cfg_ack``, the requester drops ``cfg_req``, and the
-block drops ``cfg_ack``. A new request starts only after ``cfg_ack`` is low, and ``cfg_rdata`` is valid while
-``cfg_ack`` is high.
+block drops ``cfg_ack``. A new request starts only after ``cfg_ack`` is low. ``cfg_rdata`` holds one value while
+``cfg_ack`` is high and has no defined value in the answer to a write.
 
 CTRL and the unassigned addresses are served in the ``cfg_clk`` domain. STATUS, the error counters and the map
-readback are served by the core. Such a request crosses to ``core_clk`` as a level through a two-flop
-synchronizer, with its fields held from the start of the request until its answer. The core writes the answer
-data before it raises the answer level, which crosses back through a two-flop synchronizer. The time to
-``cfg_ack`` therefore depends on both clocks, and the requester must wait for it rather than count cycles. Each
-CTRL bit crosses to ``core_clk`` through its own synchronizer and takes effect for every group whose micro-ops
-were all accepted at least four ``core_clk`` cycles after ``cfg_ack`` rose for the write.
+readback are served by the core through the crossings below, and a request for them is not answered while the
+core is in reset. The time to ``cfg_ack`` therefore depends on both clocks, and the requester must wait for it
+rather than count cycles. A CTRL write takes effect for each group whose micro-ops were all accepted at least
+four ``core_clk`` cycles after ``cfg_ack`` rose for the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - signal
+     - direction
+     - crossing
+   * - request level
+     - ``cfg_clk`` to ``core_clk``
+     - two-flop synchronizer
+   * - request fields (write, address, write data)
+     - ``cfg_clk`` to ``core_clk``
+     - held from the start of the request until its answer, and read by the core only after the synchronized
+       request level rises
+   * - answer level
+     - ``core_clk`` to ``cfg_clk``
+     - two-flop synchronizer
+   * - answer data
+     - ``core_clk`` to ``cfg_clk``
+     - written before the answer level rises and held until the next request
+   * - CTRL bits
+     - ``cfg_clk`` to ``core_clk``
+     - one two-flop synchronizer for each bit, sampled once per output group
 
 Power
 =====
 
-The supply pins are ``VDD`` and ``VSS`` on M9 and M8. Each net has vertical straps 1.6 um wide at a pitch of
-20.6 um on M9 and horizontal straps 1.6 um wide at a pitch of 21.6 um on M8, all listed in the LEF as pins. The
-chip's grid joins the block on its M9 straps and must keep its own M8 and M9 clear of the block's straps of the
-other net. Inside the block the grid runs from M1 and M2 rails through M5 and M6 straps (with a
-macro grid on M5 over the register files) and M7 straps to M8 and M9.
+The supply pins are ``VDD`` and ``VSS``. The block's grid has its pins on M9, where each net has vertical straps
+1.6 um wide at a pitch of 20.6 um. The LEF also lists the horizontal M8 straps, 1.6 um wide at a pitch of
+21.6 um, as pins of the same nets, since they join the M9 straps. The chip's grid joins the block on its M9 straps
+and must keep its M8 and M9 clear of the block's straps of the other net. Inside the block the grid runs from M1
+and M2 rails through M5 and M6 straps (with a macro grid on M5 over the register files) and M7 straps to M8 and
+M9.
 
-The specification gives the block a static IR drop of at most 2.5% per rail, fed at its M9 pins, with 1.0 mW for
-each 64x64 register file and 1.4 mW for each 128x64 register file. The chip's own drop to the pins comes on top,
-so the chip budget must leave room for both. The whole signoff run of r16 read 1.90% on ``VDD`` and 1.83% on
-``VSS`` with the current grid (commit dae84fc), and 126.3 mW at TT over the bench's workload. Both are estimates,
-because signoff adds the specification's 1.0 or 1.4 mW to each register file's own typical-only Liberty power of
-4.7 mW. The final run's drop and power come from its own signoff run.
+The block's static IR drop is limited to 2.5% per rail, fed at its M9 pins, with each 64x64 register file drawing
+1.0 mW and each 128x64 register file 1.4 mW (*Garda-REN*, section Floorplan). The drop that the chip's grid adds
+up to these pins comes on top of the block's, so the chip's budget must hold both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 20 24
+
+   * - figure
+     - limit
+     - measured
+     - run, commit
+   * - static IR drop on ``VDD``, signoff
+     - 2.5%
+     - 1.91%
+     - r32, be767dd
+   * - static IR drop on ``VSS``, signoff
+     - 2.5%
+     - 1.84%
+     - r32, be767dd
+   * - power at TT over the bench's workload, signoff
+     - none
+     - 128.05 mW
+     - r32, be767dd
+
+The drop is worst at the register file ``ckpt.word[1]``, with the grid of commit dae84fc. Both the drop and the
+power are estimates, because signoff adds the specified 1.0 or 1.4 mW to each register file's typical-only
+Liberty power of 4.7 mW.
 
 Test
 ====
 
-Every register but the reset synchronizers is a scan flop (``SDFHx1``, with only a QN output). The chains are
+Each register but the reset synchronizers is a scan flop (``SDFHx1``, with only a QN output). The chains are
 stitched QN to SI, so each stage inverts, and a chain of an odd length shifts out the inverse of what was shifted
-in. ``scan_en`` selects the scan inputs and opens every clock gate (``ICGx1_ASAP7_75t_R``) through its test
-enable, and functional mode holds it low.
+in. ``scan_en`` selects the scan inputs and opens each clock gate (``ICGx1_ASAP7_75t_R``) through its test
+enable. Functional mode holds it low. Shift holds it high and runs both clocks at 100 MHz, with each port at
+4.5 ns. No chain ends on the first stage of a data synchronizer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 12 16 28 44
 
    * - chain
      - clock
-     - flops
+     - pins
+     - flops (r23)
    * - 0 to 6
      - ``core_clk``
-     - in bands of equal count from north to south, 985 each in chains 0 to 5 and 982 in chain 6 (r23)
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - in bands of equal count from north to south, 985 each in chains 0 to 5 and 982 in chain 6
    * - 7
      - ``cfg_clk``
-     - 33, the register port (r23)
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 33, the register port
 
-The lengths are those of the placed database of r23 (commit 21cd11b), which ``scripts/scan_shift.py`` shifted as
-stitched. The final run's lengths are in its ``scan_chains.txt`` report. Shift runs at 100 MHz on both clocks,
-with every port at 4.5 ns, and no chain ends on a synchronizer's first stage.
+The lengths are those of the placed database of run r23 (commit 21cd11b, an earlier RTL), which
+``scripts/scan_shift.py`` shifted as stitched. No chain lengths are recorded for run r32. The stitching step
+writes each run's chains to ``scan_chains.txt`` among the flow's reports.
 
 Cells
 =====
 
-The specification allows SLVT cells in at most 28% of the instances. The placed database of r24 (commit 5ac86b9,
-the RTL of main but for a later change proven equivalent) has 10,996 SLVT cells among 97,899, or 11.2%. The
-final run's share comes from ``scripts/slvt_share.py`` on its database.
+At most 28% of the instances may be SLVT cells. The placed database of run r24 (commit 5ac86b9, an earlier RTL)
+has 10,996 SLVT cells among 97,899, or 11.2%, and the routed database of run r10 (RTL 8402982) had 12.1% of
+108,454 cells. No SLVT share is recorded for run r32. ``scripts/slvt_share.py`` gives the share on a database.
 
 Obligations of the neighbours
 =============================
