@@ -61,6 +61,10 @@ proc net_pins {block} {
 # get placement estimates: with global-route estimates the resizer routes the nets of every swapped cell again
 # and removes their wires.
 log_cmd remove_fillers
+# The route stage leaves the tiles beside the maps full at its 25% track reserve, so the incremental route sent the
+# repair's new nets up to 30 um around them (run r33, with slews near 970 ps after routing). The detailed router
+# settles the few changed nets on the real tracks, so this route keeps no reserve.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 log_cmd global_route -start_incremental
 log_cmd estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
@@ -78,8 +82,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design_helper
-# Setup repair follows the worst endpoint only, without the last pass over the other endpoints.
-# On the 2,009 failing endpoints of r07 either took more than 3 s a move, hours in all.
+# Setup repair follows the worst endpoint only, without the last pass over the other endpoints. Over every
+# failing endpoint it took about 4 s a move on the 411 endpoints of r33, an hour or more in all.
 repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
 # Hold is repaired last, so that faster cells from the setup repair are covered.
 repair_timing_helper -hold
@@ -111,7 +115,7 @@ check_placement -verbose
 
 # wires of changed nets
 set after [net_pins $block]
-set changed 0
+set changed {}
 set held {}
 dict for {name terms} $after {
   set net [$block findNet $name]
@@ -120,7 +124,7 @@ dict for {name terms} $after {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed
+    lappend changed $net
     continue
   }
   if {$wire eq "NULL"} {
@@ -134,7 +138,7 @@ dict for {name terms} $after {
     }
   }
 }
-puts "eco: $changed of [dict size $after] nets changed"
+puts "eco: [llength $changed] of [dict size $after] nets changed"
 
 # Global routing removes the wire of every net it routes again, and a Vt swap marks each net of the cell. Nets
 # with unchanged pins on a swapped cell keep their wire and guides by being detached while it runs.
@@ -147,7 +151,9 @@ foreach {net wire} $held {
   }
   $wire detach
 }
-log_cmd global_route -end_incremental
+set res_aware {}
+append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
+log_cmd global_route -end_incremental {*}$res_aware
 foreach {net wire} $held {
   $net clearGuides
 }
@@ -160,6 +166,40 @@ foreach record $guides {
 foreach {net wire} $held {
   $wire attach $net
 }
+
+# detours of the changed nets: the half perimeter of the guides beyond that of the pins, in um
+proc half_perimeter {boxes} {
+  if {$boxes eq {}} {
+    return 0
+  }
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  return [expr {$x_max - $x_min + $y_max - $y_min}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set detours {}
+foreach net $changed {
+  set pins [lmap iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set guides [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  lappend detours [list [expr {([half_perimeter $guides] - [half_perimeter $pins]) / double($dbu)}] [$net getName]]
+}
+set detours [lsort -real -decreasing -index 0 $detours]
+set far 0
+foreach detour $detours {
+  if {[lindex $detour 0] >= 20} {
+    incr far
+  }
+}
+puts [format "eco: %d changed nets routed 20 um or more beyond their pins, the most %.1f um (%s)" $far \
+  [lindex $detours 0 0] [lindex $detours 0 1]]
 
 # nets for the router
 set open 0
