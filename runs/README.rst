@@ -425,6 +425,28 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - none
      - not routed
      - none
+   * - r33
+     - 5cac174 (the repair stage's route; earlier stages as be767dd)
+     - whole signoff run (SIGNOFF OPEN)
+     - 256
+     - 92,982
+     - -84.6 placed, -0.27 after the tree, -10.5 after global route, -70.5 routed before the repair stage, -27.8 signoff
+     - -8.06, not read, -0.054, -8.05, -0.737
+     - -25.7 (FF, tree), +15.0 (global route), +13.7 (signoff)
+     - 0 (49.4%)
+     - 0 (signoff drc passes)
+     - 13,540 (signoff)
+   * - r33m
+     - r33's tree with the global route's repair aimed 30 ps above zero, in a trial worktree
+     - repair stage on the routed block
+     - 256
+     - 92,982
+     - -3.2 after global route, -35.1 routed before the repair stage
+     - -0.003, -0.925
+     - +3.4 (global route), -13.3 (FF, routed before the repair stage)
+     - 0
+     - 0 (detailed route)
+     - 13,643 (global route)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -461,6 +483,10 @@ Run r32 places main's RTL with the placer's routability mode at the density of r
 with the three tree steps of ``flow/clock_post.tcl`` and the route; r32a and r32b are its placement trials. They
 are recorded in ``r32_routability.rst``.
 
+Run r33 rebuilds r32 on a new machine, repeats it to the routed block, and traces the repair stage's setup loss
+to detours of its new nets around the maps; r33m aims the global route's repair 30 ps above zero. Both are
+recorded in ``r33_eco_detour.rst``.
+
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
 
@@ -476,4 +502,4 @@ The estimate RC and the stage setup margins are compared with r10's signoff run 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
 ``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r29_clock_slew.rst``,
-``r30_density.rst``, ``r31_tree_skew.rst``, ``r32_routability.rst``.
+``r30_density.rst``, ``r31_tree_skew.rst``, ``r32_routability.rst``, ``r33_eco_detour.rst``.

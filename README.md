@@ -12,8 +12,8 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 The picture shows the placed design of run r23 (commit 21cd11b, the current RTL but for the queue-entry guard of
 5ac86b9): two macro columns, checkpoints
 above history, with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed
-groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r32 (be767dd) is
-`doc/layout_final.png`, and `doc/layout_cts.png` and `doc/congestion_cts.png` show run r31 after its clock tree,
+groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r33 (5cac174) is
+`doc/layout_final.png` (its congestion estimate, RUDY, `doc/congestion_final.png`), and `doc/layout_cts.png` and `doc/congestion_cts.png` show run r31 after its clock tree,
 with the placer's congestion estimate (RUDY) in the second.
 
 ## Status
@@ -31,27 +31,28 @@ the first full run with the three tree steps of `flow/clock_post.tcl` (far regis
 registers), has a register skew of 100.7 ps at SS (r31: 185.4), and the repair left setup at -0.27 ps and hold
 at -25.7 ps with 5,629 hold buffers. The global route after the tree ended with no overflow at 49.4% of the
 resources, and its repair left setup at -10.5 ps (17 endpoints) and hold at +15.0 ps on global-route
-parasitics. r32's detailed route ended with no violation after ten passes (35 minutes at 14 threads). On its
-extraction setup was -70.5 ps at SS and hold -10.2 ps at FF; after the repair stage (`make eco`, whose route
-ended clean without the DRT-1231 retry) the flow reads hold +13.2 ps but setup -353.3 ps, a jump that is not yet
-traced. The whole signoff run of r32's final database (configuration of 5c1e387, `runs/signoff.csv`) ended
-SIGNOFF FAIL: 25 checks pass, the clock checks among them; setup misses by 353 ps at SS with 48 pins over the
-slew limit (up to 973 ps) after the repair stage, and hold passes at every corner. The clock check failed only
-on its stale pending row, which is removed. r32 is the latest routed and judged database; the one before it
-was run r16 (RTL a5504bb, commit e93fec1). Every figure names its run (see `runs/`) and commit.
+parasitics. r32's detailed route ended with no violation after ten passes (35 minutes at 14 threads), and on
+its extraction setup was -70.5 ps at SS and hold -10.2 ps at FF. Run r33 rebuilt r32 on a new machine, repeated it
+exactly to that point, and traced r32's loss in the repair stage (-353 ps after it) to the stage's incremental
+global route, which sent the new nets beside the maps up to 30 um around them (`runs/r33_eco_detour.rst`).
+5cac174 routes them without the track reserve. The whole signoff run of r33's final database (flow 5cac174,
+`runs/signoff.csv`) ends **SIGNOFF OPEN**: 26 checks pass, among them hold at every corner (+13.7 ps), setup at
+TT and FF and in scan_shift, clocks, IR drop, DRC, LVS and routing; setup misses by 27.8 ps at SS in func on 84
+endpoints, and one pin is over the slew limit. r33 is the latest routed and judged database.
+Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed (lock, bench, coverage, mutants, equivalence, gate simulation, crossings, LVS, DRC, routing, IR drop, power and more); slack and electrical open (below); clocks now passes, and failed only because its pending row of r16 was left in (removed since) | r32, be767dd, configuration of 5c1e387 |
+| signoff, whole run | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks passed (lock, bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, LVS, DRC, routing, IR drop, power and more); slack and electrical open (below). r32: SIGNOFF FAIL | r33, 5cac174 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
 | clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC (r32). r31: -89.1 ps and +13.5 ps with 4,024 hold buffers | r32, be767dd; r31, 129f244 |
 | clock, global route | as above | no overflow at 49.4% of the resources after 7 congestion iterations; after the stage's repair setup -10.5 ps (17 endpoints, TNS -0.054 ns) and hold +15.0 ps on global-route parasitics; **missed** by 10.5 ps. r31 stopped on 21 overflows among the map read multiplexers | r32, be767dd; r31, 129f244 |
-| clock, routed | as above | signoff: setup -353 ps at SS in func (680 endpoints, 54.4 ns), -17.7 ps at TT, -50.9 ps at SS in scan_shift; hold passes at every corner (+14.4 ps); **missed**. The flow read -70.5 ps on the extraction before the repair stage and -353.3 ps after it; the slew failures (electrical) appear in the same stage, and neither is traced | r32, be767dd; r16, a5504bb |
-| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 32.3 ps at SS, 29.6 at TT, 34.2 at FF against 58.8 (0 of 2,695 port registers over), clock slew 50.5 ps at TT against 60 (r32). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8), macro clock pins 50.1 ps apart, placement estimate. r16 had failed both (port skew 67 ps against 58.8, clock slew 98 ps at TT against 60) | r32, be767dd; r16, a5504bb |
-| slew | 320 ps | signoff: 48 pins over at SS, up to 973 ps (`place39474/A`), after the repair stage on the routed block; **missed** (r16: 34 pins up to 369 ps) | r32, be767dd; r16, a5504bb |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r16: 1.90% and 1.83%; r10, old grid: 2.58% and 3.06%) | r32, be767dd |
-| power | from the bench's workload | 128.05 mW at TT (r16: 126.3) | r32, be767dd |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.406 m of wire; the detailed route ended with no violation after ten passes, and the repair stage's route after seven | r32, be767dd |
+| clock, routed | as above | signoff: setup -27.8 ps at SS in func (84 of 15,358 endpoints, 0.737 ns in all, `align.group_window_disp[25]` to `out.out_data[448]`), **missed**; setup passes at TT (+151.5 ps) and FF and in scan_shift (+78.1 ps at SS); hold passes at every corner (+13.7 ps). The flow read -70.5 ps (411 endpoints) on the extraction before the repair stage, which repairs the worst endpoint only. r32, before the repair stage's route fix: -353 ps | r33, 5cac174; r32, be767dd |
+| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 31.8 ps at SS, 29.1 at TT, 33.8 at FF against 58.8 (0 of 2,695 port registers over), clock slew 50.7 ps at TT against 60 (r33; r32: 32.3, 29.6, 34.2 and 50.5). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8), macro clock pins 50.1 ps apart, placement estimate. r16 had failed both (port skew 67 ps against 58.8, clock slew 98 ps at TT against 60) | r33, 5cac174; r32, be767dd; r16, a5504bb |
+| slew | 320 ps | signoff: 1 pin over, `clone_1_recover.walk_gate.gate/SE` at 536 ps at SS (the scan enable's branch to a copy of the walk's clock gate), which the repair stage's slew repair leaves; **missed** (r32: 48 pins up to 973 ps; r16: 34 pins up to 369 ps) | r33, 5cac174; r32, be767dd; r16, a5504bb |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r32 the same; r16: 1.90% and 1.83%; r10, old grid: 2.58% and 3.06%) | r33, 5cac174 |
+| power | from the bench's workload | 128.04 mW at TT (r32: 128.05; r16: 126.3) | r33, 5cac174 |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.402 m of wire; the detailed route ended with no violation after ten passes, and the repair stage's route after seven | r33, 5cac174 |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
 | cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 112,668 after the global route's repair with 5,795 hold buffers (r32); 92,998 (r31); 93,234 (r28); 95,561 (r16) | r32, be767dd; r31, 591b40b; r28, a180797; r16, a5504bb |
@@ -114,19 +115,23 @@ Run r10 (RTL 8402982, old grid) stays the routed database with the best setup (-
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The routed layout of run r32 (be767dd, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb`
+The routed layout of run r33 (5cac174, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb`
 without the supply nets and scaled to half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- The repair stage on r32's routed block took setup from -70.5 to -353.3 ps on the flow's own extraction and left
-  48 pins over the slew limit; neither is traced. The current RTL also misses the placement target on the fitted
-  RC (r25, r32).
+- Setup at SS misses by 27.8 ps on the routed block (r33). The route stage's repair reads -10.5 ps on global-route
+  parasitics and the extraction -70.5 ps, and the repair stage on the extraction repairs only its worst endpoint,
+  because over all 411 it takes about 4 s a move. A repair aimed 30 ps above zero at the global route (trial r33m)
+  took the extraction before the repair stage to -35.1 ps on 103 endpoints, at 88 minutes of repair instead of 34;
+  it is not yet judged by signoff. The current RTL also misses the placement target on the fitted RC (r25, r32).
+- One pin is over the slew limit after the repair stage (r33): the scan enable's branch to the clock gate copy
+  `clone_1_recover.walk_gate.gate`, which that stage's slew repair leaves at 536 ps; why is not traced.
 - The tree builder clocks each clock gate ahead of its registers by the gate's own subtree. On r25's placement
   the worst endpoint after the tree is the S1 register's gate enable (`align.group_gate`, -241 ps before repair,
   trial r26c), fed from the history tail's stall. Splitting the gates by location made this worse (r12, r26a).
-- The repair stage on the routed database (`make eco`) has run to its end only on r07 (run r15, hold -45 to +10.4
-  ps at FF). On r16 its route stopped on DRT-1231; the retry that 0c852c8 adds has not been exercised.
+- The repair stage on the routed database (`make eco`) ran to its end on r07 (run r15), r32 and r33; its route
+  ended clean each time on r32 and r33, so the DRT-1231 retry of 0c852c8 has not been exercised.
 - The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
   white-box probe of the bench found up to 17 after S1 had held its window, and three samples above 12 while
   `dec_ready` was high that were not settled as flush cycles. 5ac86b9 opens an entry's gate only while it holds no
