@@ -154,7 +154,8 @@ signoff: final
 # pre-route estimates against the signoff run's extraction, and each stage's WNS against signoff's
 correlation:
 	scripts/stage_margins --work-home $(FLOW_WORK) --signoff $(signoff_out)
-	scripts/correlate_rc --work-home $(FLOW_WORK) --spef $(signoff_out)/parasitics/SS.spef
+	scripts/correlate_rc --work-home $(FLOW_WORK) --spef $(signoff_out)/parasitics/SS.spef \
+	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --rc flow/estimate_rc.tcl
 
 # views for chip integration, from the final database and the signoff run's extraction
 handoff_dir := $(CURDIR)/build/handoff

@@ -61,8 +61,8 @@ Every figure names its run (see `runs/`) and commit.
 | SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
 | mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, merge 591b40b and `.ci/run` on 5b9f10c |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, merge 591b40b and `.ci/run` on 5b9f10c |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | platform RC: 6.8 to 28.5% under the extraction on M2 to M5 and M7 (M6 4.4%), 22.9% of the endpoints within 30 ps (r16; r10: 18.5%); **missed**. The values fitted on r10 (`flow/estimate_rc.tcl`) gave 94.4% there (`runs/r10_correlation.rst`), and every pre-route stage reads them from a53d457 on (r25), which is not routed yet | r16, a5504bb; r10, 8402982; r25, 746315e |
-| stage margins | each stage's setup WNS within its margin of signoff's on the final run | placement +28 ps from signoff (margin 190), clock tree +47 (190), global route +44 (100); passes | r16, a5504bb |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads: M2 to M6 within 5%, M7 7.8% under; 86.6% of the endpoints within 30 ps (estimated WNS -12.2 ps against -27.8 ps); **missed**, not yet refitted on r33. The platform's values: M3 16.8% and M7 31.9% under, 27.4% within 30 ps | r33, 5cac174 |
+| stage margins | each stage's setup WNS within its margin of signoff's on the final run | `scripts/stage_margins` passes: placement -56.9 ps from signoff (margin 190), clock tree +27.5 (190), global route +17.3 (100). The margins are still those set from r07 and r10, not derived on the fitted RC | r33, 5cac174 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` and `scripts/scan_shift.py` pass on the placed databases of r24 and r23 (r23: chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched) | r24, 5ac86b9; r23, 21cd11b |
 
 ### Placement
