@@ -72,7 +72,7 @@ flow_cts_inputs = $(flow_stamps)/place.key $(flow_sdc) $(addprefix $(flow_dir)/,
 flow_cts_run = $(flow_orfs) do-cts
 
 # routing
-flow_route_inputs = $(flow_stamps)/cts.key $(flow_dir)/route.mk
+flow_route_inputs = $(flow_stamps)/cts.key $(flow_dir)/route.mk $(flow_dir)/route_pre.tcl
 flow_route_run = $(flow_orfs) do-route
 
 # repair on the extracted routed block

@@ -8,3 +8,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Long nets get their slew and timing repaired again on global-route parasitics, which took setup from -154 to
 # -116 ps on the first pass's database.
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
