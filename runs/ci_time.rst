@@ -150,3 +150,12 @@ steps in 993 s (16.6 minutes). The steps' own times, from its log::
 The whole run is under the 20 minutes that the specification aims at on this machine. The earlier clean clones
 (31.6 to 54.4 minutes) ran on slower machines beside other runs, so the gain is the machine's as much as the
 flow's.
+
+Clean clone of 810b7ec
+======================
+
+``.ci/run`` on a clean clone of 810b7ec with an empty ``HOME`` and the default thread counts passed 24 of 24
+steps in 1,274 s (21.2 minutes), beside run r33m's repair stage and final stage at 7 threads, a signoff run at
+8 jobs and ``make correlation``. Synthesis, floorplan and global placement took 1,134 s of it (892 s in the
+run of be767dd beside one clock tree), the function step 316 s and ``signoff --early`` 140 s. On a loaded
+machine the run is just over the 20 minutes aimed at.
