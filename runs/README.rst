@@ -438,15 +438,15 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 13,540 (signoff)
    * - r33m
      - r33's tree with the global route's repair aimed 30 ps above zero, in a trial worktree
-     - repair stage on the routed block
+     - whole signoff run (SIGNOFF OPEN), flow 66b3e1a with 5cac174
      - 256
      - 92,982
-     - -3.2 after global route, -35.1 routed before the repair stage
-     - -0.003, -0.925
-     - +3.4 (global route), -13.3 (FF, routed before the repair stage)
+     - -3.2 after global route, -35.1 routed before the repair stage, -5.8 after it, -5.8 signoff
+     - -0.003, -0.925, -0.011, -0.011
+     - +3.4 (global route), -13.3 (FF, before the repair stage), +9.6 (after it), +14.2 (signoff)
      - 0
-     - 0 (detailed route)
-     - 13,643 (global route)
+     - 0 (signoff drc passes)
+     - 13,576 (signoff)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.

@@ -133,5 +133,34 @@ instead of 34 (the stage 1 h 55 min against 56 min):
      - 112,668, 13,610 um2
      - 112,891, 13,642.7 um2
 
-Its detailed route ended with no violation. The repair stage and signoff have not judged it, so it stays on a
-trial branch.
+Its detailed route ended with no violation, and the repair stage of 5cac174 then ran on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - repair stage (flow's extraction)
+     - r33
+     - r33m
+   * - before: setup at SS, hold at FF
+     - -70.51 ps (411 endpoints, TNS -8.05 ns), -10.23 ps
+     - -35.11 ps (103 endpoints, TNS -0.925 ns), -13.29 ps
+   * - repairs
+     - 70 slew buffers on 65 nets, 1,357 Vt swaps, 240 hold buffers
+     - 60 slew buffers on 57 nets, 494 Vt swaps, 334 hold buffers
+   * - changed nets 20 um or more beyond their pins
+     - 3
+     - 6, the most 47.8 um (``dec_stack_offset[28]``)
+   * - after: setup at SS, hold at FF, slew pins
+     - -27.77 ps (TNS -0.737 ns), +12.48 ps, 1
+     - -5.83 ps (TNS -0.011 ns), +9.61 ps, 1
+
+66b3e1a takes the margin into main's flow. The whole signoff run of r33m's final database (in its worktree, so
+the lock check was not applicable) ended ``SIGNOFF OPEN`` with 25 checks passed::
+
+   slack       setup/func/SS  -0.005833 ns, align.group_window_disp[25]$_DFF_P_/QN to out.out_data[450]$_DFF_P_/D;
+               4 of 15358 endpoints miss, by 0.0107 ns in all; 47 of 48 items pass
+   electrical  slew/func/SS  1 pins over; worst clone_1_recover.walk_gate.gate/SE 0.5145 ns (at most 0.32)
+   figures     hold_slack_ns=0.014179 power_mw=128.23 cell_area_um2=13576 wire_length_um=1.4041e+06
+
+``runs/signoff.csv`` holds this run's figures.

@@ -38,18 +38,22 @@ global route, which sent the new nets beside the maps up to 30 um around them (`
 5cac174 routes them without the track reserve. The whole signoff run of r33's final database (flow 5cac174,
 `runs/signoff.csv`) ends **SIGNOFF OPEN**: 26 checks pass, among them hold at every corner (+13.7 ps), setup at
 TT and FF and in scan_shift, clocks, IR drop, DRC, LVS and routing; setup misses by 27.8 ps at SS in func on 84
-endpoints, and one pin is over the slew limit. r33 is the latest routed and judged database.
+endpoints, and one pin is over the slew limit. 66b3e1a then aims the route stage's repair 30 ps above zero, for
+the 60 ps that r32 lost from the global route's estimate to the extraction. Trial r33m ran it from r33's tree
+database: -3.2 ps at the global route, -35.1 ps on the extraction before the repair stage (r33: -70.5) and -5.8 ps
+after it. Its whole signoff run ends **SIGNOFF OPEN** as well, with setup -5.8 ps at SS on 4 endpoints (10.7 ps
+in all) and the same slew pin. r33m, whose flow is main's, is the latest routed and judged database.
 Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks passed (lock, bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, LVS, DRC, routing, IR drop, power and more); slack and electrical open (below). r32: SIGNOFF FAIL | r33, 5cac174 |
+| signoff, whole run | SIGNOFF PASS | **SIGNOFF OPEN**: slack and electrical open (below), every other check passes (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, LVS, DRC, routing, IR drop, power and more); the lock check was not applicable in r33m's worktree and passed in r33. r32: SIGNOFF FAIL | r33m, 66b3e1a; r33, 5cac174 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
 | clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC (r32). r31: -89.1 ps and +13.5 ps with 4,024 hold buffers | r32, be767dd; r31, 129f244 |
 | clock, global route | as above | no overflow at 49.4% of the resources after 7 congestion iterations; after the stage's repair setup -10.5 ps (17 endpoints, TNS -0.054 ns) and hold +15.0 ps on global-route parasitics; **missed** by 10.5 ps. r31 stopped on 21 overflows among the map read multiplexers | r32, be767dd; r31, 129f244 |
-| clock, routed | as above | signoff: setup -27.8 ps at SS in func (84 of 15,358 endpoints, 0.737 ns in all, `align.group_window_disp[25]` to `out.out_data[448]`), **missed**; setup passes at TT (+151.5 ps) and FF and in scan_shift (+78.1 ps at SS); hold passes at every corner (+13.7 ps). The flow read -70.5 ps (411 endpoints) on the extraction before the repair stage, which repairs the worst endpoint only. r32, before the repair stage's route fix: -353 ps | r33, 5cac174; r32, be767dd |
+| clock, routed | as above | signoff: setup -5.8 ps at SS in func (4 of 15,358 endpoints, 10.7 ps in all, `align.group_window_disp[25]` to `out.out_data[450]`), **missed** (r33m). r33: setup -27.8 ps at SS in func (84 of 15,358 endpoints, 0.737 ns in all, `align.group_window_disp[25]` to `out.out_data[448]`), **missed**; setup passes at TT (+151.5 ps) and FF and in scan_shift (+78.1 ps at SS); hold passes at every corner (+13.7 ps). The flow read -70.5 ps (411 endpoints) on the extraction before the repair stage, which repairs the worst endpoint only. r32, before the repair stage's route fix: -353 ps | r33m, 66b3e1a; r33, 5cac174; r32, be767dd |
 | clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 31.8 ps at SS, 29.1 at TT, 33.8 at FF against 58.8 (0 of 2,695 port registers over), clock slew 50.7 ps at TT against 60 (r33; r32: 32.3, 29.6, 34.2 and 50.5). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8), macro clock pins 50.1 ps apart, placement estimate. r16 had failed both (port skew 67 ps against 58.8, clock slew 98 ps at TT against 60) | r33, 5cac174; r32, be767dd; r16, a5504bb |
-| slew | 320 ps | signoff: 1 pin over, `clone_1_recover.walk_gate.gate/SE` at 536 ps at SS (the scan enable's branch to a copy of the walk's clock gate), which the repair stage's slew repair leaves; **missed** (r32: 48 pins up to 973 ps; r16: 34 pins up to 369 ps) | r33, 5cac174; r32, be767dd; r16, a5504bb |
+| slew | 320 ps | signoff: 1 pin over, `clone_1_recover.walk_gate.gate/SE` at 514 ps at SS (r33m; 536 ps in r33) (the scan enable's branch to a copy of the walk's clock gate), which the repair stage's slew repair leaves; **missed** (r32: 48 pins up to 973 ps; r16: 34 pins up to 369 ps) | r33m, 66b3e1a; r33, 5cac174; r32, be767dd; r16, a5504bb |
 | IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r32 the same; r16: 1.90% and 1.83%; r10, old grid: 2.58% and 3.06%) | r33, 5cac174 |
 | power | from the bench's workload | 128.04 mW at TT (r32: 128.05; r16: 126.3) | r33, 5cac174 |
 | routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.402 m of wire; the detailed route ended with no violation after ten passes, and the repair stage's route after seven | r33, 5cac174 |
@@ -120,11 +124,10 @@ without the supply nets and scaled to half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- Setup at SS misses by 27.8 ps on the routed block (r33). The route stage's repair reads -10.5 ps on global-route
-  parasitics and the extraction -70.5 ps, and the repair stage on the extraction repairs only its worst endpoint,
-  because over all 411 it takes about 4 s a move. A repair aimed 30 ps above zero at the global route (trial r33m)
-  took the extraction before the repair stage to -35.1 ps on 103 endpoints, at 88 minutes of repair instead of 34;
-  it is not yet judged by signoff. The current RTL also misses the placement target on the fitted RC (r25, r32).
+- Setup at SS misses by 5.8 ps on 4 endpoints of the routed block (r33m). The repair stage on the extraction
+  repairs only its worst endpoint, because over all failing endpoints it takes about 4 s a move (r33: 411). The
+  route stage's margin of 66b3e1a cost 88 minutes of repair instead of 34. The current RTL also misses the
+  placement target on the fitted RC (r25, r32).
 - One pin is over the slew limit after the repair stage (r33): the scan enable's branch to the clock gate copy
   `clone_1_recover.walk_gate.gate`, which that stage's slew repair leaves at 536 ps; why is not traced.
 - The tree builder clocks each clock gate ahead of its registers by the gate's own subtree. On r25's placement
