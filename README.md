@@ -35,13 +35,12 @@ parasitics. r32's detailed route ended with no violation after ten passes (35 mi
 its extraction setup was -70.5 ps at SS and hold -10.2 ps at FF. Run r33 rebuilt r32 on a new machine, repeated it
 exactly to that point, and traced r32's loss in the repair stage (-353 ps after it) to the stage's incremental
 global route, which sent the new nets beside the maps up to 30 um around them (`runs/r33_eco_detour.rst`).
-5cac174 routes them without the track reserve. The whole signoff run of r33's final database (flow 5cac174,
-`runs/signoff.csv`) ends **SIGNOFF OPEN**: 26 checks pass, among them hold at every corner (+13.7 ps), setup at
+5cac174 routes them without the track reserve. The whole signoff run of r33's final database (flow 5cac174) ends **SIGNOFF OPEN**: 26 checks pass, among them hold at every corner (+13.7 ps), setup at
 TT and FF and in scan_shift, clocks, IR drop, DRC, LVS and routing; setup misses by 27.8 ps at SS in func on 84
 endpoints, and one pin is over the slew limit. 66b3e1a then aims the route stage's repair 30 ps above zero, for
 the 60 ps that r32 lost from the global route's estimate to the extraction. Trial r33m ran it from r33's tree
 database: -3.2 ps at the global route, -35.1 ps on the extraction before the repair stage (r33: -70.5) and -5.8 ps
-after it. Its whole signoff run ends **SIGNOFF OPEN** as well, with setup -5.8 ps at SS on 4 endpoints (10.7 ps
+after it. Its whole signoff run (`runs/signoff.csv`) ends **SIGNOFF OPEN** as well, with setup -5.8 ps at SS on 4 endpoints (10.7 ps
 in all) and the same slew pin. r33m, whose flow is main's, is the latest routed and judged database.
 Every figure names its run (see `runs/`) and commit.
 
