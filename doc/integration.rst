@@ -9,20 +9,20 @@ strip of 96.336 by 371.52 um (run r28, commit a180797), whose outline the LEF gi
 macros beside the standard cells. Its ports and behaviour are specified in *Garda-REN interface* and its design in
 *Garda-REN*. This manual gives what a chip needs to place, clock, power and test the block.
 
-The block is not signed off. Its latest routed database is run r32 (flow commit be767dd, RTL 591b40b), which
-synthesized to 92,982 cells and whose signoff record gives a die area of 35,790.8 um2 with 13,539.9 um2 of
-standard cells. The whole signoff run of r32 (configuration of commit 5c1e387) found hold, the clock tree, IR drop,
-routing, DRC and LVS within their limits. Setup missed at SS by 353 ps in func and by 50.9 ps in scan_shift, and
-48 pins were over the 320 ps slew limit after the repair stage on the routed block. Each figure below names the
-run and commit that made it. Figures that rest on the register files' typical-only model are estimates.
+The block is not signed off. Its latest routed database is run r33m (flow commit 66b3e1a, RTL 591b40b), which
+synthesized to 92,982 cells and whose signoff record gives a die area of 35,790.8 um2 with 13,576 um2 of standard
+cells. Its whole signoff run found hold, the clock tree, IR drop, routing, DRC and LVS within their limits. Setup
+missed at SS by 5.8 ps on 4 endpoints in func, and one pin (the scan enable at a clock gate copy) was over the
+320 ps slew limit. The clock, IR drop and power figures below come from r32 and r33, whose trees and grid are the
+same as r33m's. Each figure below names the run and commit that made it. Figures that rest on the register files' typical-only model are estimates.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff`` from the final routed database, its GDS and the
 extraction of the signoff run in ``build/signoff/full/parasitics``. ``make signoff`` ends with the same step.
-The views are not kept in the repository. Run r32 was judged by the signoff command alone, and no run record
-includes the views or their check yet.
+The views are not kept in the repository. Runs r32, r33 and r33m were judged by the signoff command alone, and no
+run record includes the views or their check yet.
 
 .. list-table::
    :header-rows: 1
