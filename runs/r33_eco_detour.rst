@@ -37,9 +37,9 @@ legalization. On its own estimate (extracted parasitics, placement estimates on 
 -23.3 ps after the repairs and after legalization; the largest legalization move was 9.1 um, a hold buffer at the
 east edge. The extraction after its route read -353.31 ps again, with 48 slew pins, so the loss came in routing.
 
-The path from ``cfg.request_address[3]`` to ``cfg.answer_data[1]`` (-50.9 ps, the path that signoff had reported
+The path from ``cfg.request_address[3]`` to ``cfg.answer_data[1]`` (-50.9 ps, the family that signoff had reported
 in scan_shift) ran through ``wire50078``, one of the 70 buffers of the stage's slew repair, and the OR3 gate on
-its output net took 395 ps, against 47 to 106 ps for the other gates of the path. The worst slew pin,
+its output net (``net50069``) took 395 ps, against 47 to 106 ps for the other gates of the path. The worst slew pin,
 ``place39474/A``, sat on ``net50028`` behind another of them (``wire50037``). The guides that the stage's
 incremental global route gave these nets ran far outside their pins::
 
@@ -47,8 +47,9 @@ incremental global route gave these nets ran far outside their pins::
    net50069   15    44.1 to 72.2           338     12.5 to 74.1             162
    net50028   12    53.3 to 70.8           415     12.5 to 83.8             165
 
-The route stage leaves the tiles beside the maps full at the platform's track reserve of 25%, so the
-incremental route had no room for the new nets there and sent them around the maps on long M2 and M3 paths.
+Both detour west around the maps. The incremental route counts the capacity of each tile less the platform's
+track reserve of 25%, and the tiles beside the maps, which the route stage had filled, left it no room there, so
+it sent the new nets around them on long M2 and M3 paths. The tiles' usage itself was not read.
 
 Fix
 ===
