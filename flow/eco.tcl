@@ -191,15 +191,17 @@ foreach net $changed {
   }]
   lappend detours [list [expr {([half_perimeter $guides] - [half_perimeter $pins]) / double($dbu)}] [$net getName]]
 }
-set detours [lsort -real -decreasing -index 0 $detours]
 set far 0
+set worst {0 none}
 foreach detour $detours {
   if {[lindex $detour 0] >= 20} {
     incr far
   }
+  if {[lindex $detour 0] > [lindex $worst 0]} {
+    set worst $detour
+  }
 }
-puts [format "eco: %d changed nets routed 20 um or more beyond their pins, the most %.1f um (%s)" $far \
-  [lindex $detours 0 0] [lindex $detours 0 1]]
+puts [format "eco: %d changed nets routed 20 um or more beyond their pins, the most %.1f um (%s)" $far {*}$worst]
 
 # nets for the router
 set open 0
