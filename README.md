@@ -12,7 +12,7 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 The picture shows the placed design of run r23 (commit 21cd11b, the current RTL but for the queue-entry guard of
 5ac86b9): two macro columns, checkpoints
 above history, with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed
-groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r33 (5cac174) is
+groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r33m (66b3e1a) is
 `doc/layout_final.png` (its congestion estimate, RUDY, `doc/congestion_final.png`), and `doc/layout_cts.png` and `doc/congestion_cts.png` show run r31 after its clock tree,
 with the placer's congestion estimate (RUDY) in the second.
 
@@ -118,7 +118,7 @@ Run r10 (RTL 8402982, old grid) stays the routed database with the best setup (-
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The routed layout of run r33 (5cac174, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb`
+The routed layout of run r33m (66b3e1a, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb`
 without the supply nets and scaled to half size.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
