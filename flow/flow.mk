@@ -4,6 +4,10 @@ endif
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 8
+# A stage repeats exactly only at the thread count it ran with, so the stages that the runs r32 and r33 made at
+# other counts keep them: placement at 5 threads, routing at 14.
+FLOW_PLACE_CORES ?= 5
+FLOW_ROUTE_CORES ?= 14
 
 flow_dir = $(FLOW_ROOT)/flow
 flow_results = $(FLOW_WORK)/results/asap7/garda_ren/base
@@ -64,7 +68,7 @@ flow_floorplan_run = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/core_size.tcl RUN_L
 # placement
 flow_place_inputs = $(flow_stamps)/floorplan.key $(flow_dir)/place.mk \
 	$(addprefix $(flow_dir)/, pins.tcl place_skip_io.tcl scan_stitch.tcl place_post.tcl checks.tcl)
-flow_place_run = $(flow_orfs) do-place; \
+flow_place_run = $(flow_orfs) NUM_CORES=$(FLOW_PLACE_CORES) do-place; \
 	$(flow_check) RUN_LOG_NAME_STEM=3_6_checks FLOW_CHECK_DB=3_place.odb
 
 # clock tree
@@ -73,7 +77,7 @@ flow_cts_run = $(flow_orfs) do-cts
 
 # routing
 flow_route_inputs = $(flow_stamps)/cts.key $(flow_dir)/route.mk $(flow_dir)/route_pre.tcl
-flow_route_run = $(flow_orfs) do-route
+flow_route_run = $(flow_orfs) NUM_CORES=$(FLOW_ROUTE_CORES) do-route
 
 # repair on the extracted routed block
 # The routed input stays as 5_3_fillcell.odb, and the repaired block replaces 5_route.odb for the final stage.
