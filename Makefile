@@ -140,9 +140,10 @@ correlation-cases:
 ci:
 	scripts/ci.sh
 
-# the routed block: the whole signoff run and the project's own scripts on the final database
+# the routed block: the whole signoff run, whose figures it records in runs/signoff.csv, and the project's own
+# scripts on the final database
 signoff: final
-	signoff run $(config) --out $(signoff_out)
+	signoff run $(config) --record -j $(SIGNOFF_CORES) --out $(signoff_out)
 	scripts/scan_shift.py $(final) --record $(chains) --out build/scan_shift_final
 	scripts/clock_report.py $(final) --spef $(final_spef) --work-home $(FLOW_WORK) --out build/clock_report_final
 	scripts/run_xprop.sh
