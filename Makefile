@@ -142,15 +142,25 @@ ci:
 
 # the routed block: the whole signoff run, whose figures it records in runs/signoff.csv, and the project's own
 # scripts on the final database
+# Every step runs even when one before it fails, since each judges the same database, and the target fails at
+# the end, naming each step that failed.
+signoff_steps = \
+	"signoff run $(config) --record -j $(SIGNOFF_CORES) --out $(signoff_out)" \
+	"scripts/scan_shift.py $(final) --record $(chains) --out build/scan_shift_final" \
+	"scripts/clock_report.py $(final) --spef $(final_spef) --work-home $(FLOW_WORK) --out build/clock_report_final" \
+	"scripts/run_xprop.sh" \
+	"openroad -python scripts/slvt_share.py $(final)" \
+	"openroad -python scripts/check_floorplan.py $(final) --floorplan $(floorplanned)" \
+	"$(MAKE) correlation" \
+	"$(MAKE) handoff"
+
 signoff: final
-	signoff run $(config) --record -j $(SIGNOFF_CORES) --out $(signoff_out)
-	scripts/scan_shift.py $(final) --record $(chains) --out build/scan_shift_final
-	scripts/clock_report.py $(final) --spef $(final_spef) --work-home $(FLOW_WORK) --out build/clock_report_final
-	scripts/run_xprop.sh
-	openroad -python scripts/slvt_share.py $(final)
-	openroad -python scripts/check_floorplan.py $(final) --floorplan $(floorplanned)
-	$(MAKE) correlation
-	$(MAKE) handoff
+	@failed=""; \
+	for step in $(signoff_steps); do \
+	  echo "$$step"; \
+	  $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "make signoff: these steps failed:$$failed\n"; exit 1; fi
 
 # pre-route estimates against the signoff run's extraction, and each stage's WNS against signoff's
 correlation:
