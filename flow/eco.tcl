@@ -1,5 +1,7 @@
+# One round of repair on an extracted routed block: FLOW_ECO_DB and FLOW_ECO_SPEF name the block and its
+# extraction, and FLOW_ECO_ROUND is 1 on the route stage's block and 2 on the first round's.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(FLOW_ECO_DB) 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -68,7 +70,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 log_cmd global_route -start_incremental
 log_cmd estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/$::env(FLOW_ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -82,10 +84,88 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design_helper
+
+# Loads still over the slew limit. repair_design buffers a net along its estimated tree, and so left the scan
+# enable branch to clone_1_recover.walk_gate.gate at 514 ps on the extraction (run r33m): the clock tree stage's
+# repair placed that copy of a clock gate 160 um from the rest of its branch, and the wire's own resistance makes
+# the slew. Each such load gets a buffer halfway along the straight line from its driver, moved out of any map
+# that the point falls on, to its side that faces the core.
+proc slew_violators {} {
+  set file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set maps [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  $inst getBBox
+}]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [[$block getDieArea] xMax]
+set buffered 0
+foreach name [slew_violators] {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {![$iterm isInputSignal] || $driver eq "NULL"} {
+    puts "eco: slew at $name left, since it is not a load with a driving cell"
+    continue
+  }
+  lassign [center [$driver getInst]] x_from y_from
+  lassign [center [$iterm getInst]] x_to y_to
+  set x [expr {($x_from + $x_to) / 2}]
+  set y [expr {($y_from + $y_to) / 2}]
+  set halo [expr {2 * $dbu}]
+  foreach box $maps {
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      set x [expr {[$box xMin] + [$box xMax] < $die_width ? [$box xMax] + $halo : [$box xMin] - $halo}]
+    }
+  }
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  log_cmd insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+  puts [format "eco: %s buffered at (%.2f, %.2f) from %s" $name $x $y [[$driver getInst] getName]]
+  incr buffered
+}
+
 # Setup repair follows the worst endpoint only, without the last pass over the other endpoints. Over every
 # failing endpoint it took about 4 s a move on the 411 endpoints of r33, an hour or more in all.
+# It aims 15 ps above zero: the routed and extracted repair read 4.5 ps (r33) and 5.8 ps (r33m) below the
+# repair's own estimate, from the new and changed nets' placement estimates. The hold repair keeps that setup
+# margin on the paths that it slows.
+set ::env(SETUP_SLACK_MARGIN) 15
 repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
-# Hold is repaired last, so that faster cells from the setup repair are covered.
+# That pass ends with a swap to faster cells on every path under the margin, which left 24 of r33m's 228
+# endpoints between 4 and 15 ps (run r35). Their repair one by one costs minutes when they are few, so a second
+# pass takes every endpoint under the margin when at most 100 remain.
+set under [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $::env(SETUP_SLACK_MARGIN)]]
+puts "eco: $under endpoints under the setup margin after the first pass"
+if {$under > 0 && $under <= 100} {
+  repair_timing_helper -setup -repair_tns 100 -skip_last_gasp
+}
+# Hold is repaired last, so that faster cells from the setup repair are covered. The second round reads the
+# extraction of the first, as signoff does, and repairs hold misses only: with the flow's 15 ps margin it would add
+# buffers on every endpoint under it (the first round left hold at +9.5 ps on its extraction in run r36, and
+# signoff read +14.2 ps on r33m's), and each new net costs setup in routing.
+if {$::env(FLOW_ECO_ROUND) == 2} {
+  set ::env(HOLD_SLACK_MARGIN) 0
+}
 repair_timing_helper -hold
 
 # Cells with their old place and routing shapes are locked, so that only new and resized cells move. A Vt swap
@@ -178,7 +258,6 @@ proc half_perimeter {boxes} {
   set y_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
   return [expr {$x_max - $x_min + $y_max - $y_min}]
 }
-set dbu [$block getDbUnitsPerMicron]
 set detours {}
 foreach net $changed {
   set pins [lmap iterm [$net getITerms] {

@@ -79,17 +79,22 @@ flow_cts_run = $(flow_orfs) do-cts
 flow_route_inputs = $(flow_stamps)/cts.key $(flow_dir)/route.mk $(flow_dir)/route_pre.tcl
 flow_route_run = $(flow_orfs) NUM_CORES=$(FLOW_ROUTE_CORES) do-route
 
-# repair on the extracted routed block
+# repair on the extracted routed block, in two rounds
 # The routed input stays as 5_3_fillcell.odb, and the repaired block replaces 5_route.odb for the final stage.
 # Extraction and routing run in sessions of their own: extraction rewrites the wires, and the router needs the
-# memory that timing holds.
+# memory that timing holds. The second round repairs on the first round's extraction, because the first round's
+# new and changed nets are timed on placement estimates, which read 5 to 18 ps better than their routes (runs r35
+# and r36).
 flow_eco_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, extract.tcl eco.tcl eco_route.tcl)
 flow_extract = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/extract.tcl
+flow_eco_round = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair$(1) \
+	  FLOW_ECO_ROUND=$(1) FLOW_ECO_DB=$(2) FLOW_ECO_SPEF=$(3); \
+	$(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route$(1); \
+	$(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_after$(1) FLOW_EXTRACT_DB=5_4_eco.odb FLOW_EXTRACT_STEM=5_4_eco
 flow_eco_run = $(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_before FLOW_EXTRACT_DB=5_3_fillcell.odb \
 	  FLOW_EXTRACT_STEM=5_4_eco_before; \
-	$(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair; \
-	$(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
-	$(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_after FLOW_EXTRACT_DB=5_4_eco.odb FLOW_EXTRACT_STEM=5_4_eco; \
+	$(call flow_eco_round,1,5_3_fillcell.odb,5_4_eco_before.spef); \
+	$(call flow_eco_round,2,5_4_eco.odb,5_4_eco.spef); \
 	cp $(flow_results)/5_4_eco.odb $(flow_results)/5_route.odb
 
 # fill, final views and GDS
