@@ -85,18 +85,24 @@ foreach inst [$block getInsts] {
 }
 repair_design_helper
 
-# Loads still over the slew limit. repair_design buffers a net along its estimated tree, and so left the scan
-# enable branch to clone_1_recover.walk_gate.gate at 514 ps on the extraction (run r33m): the clock tree stage's
-# repair placed that copy of a clock gate 160 um from the rest of its branch, and the wire's own resistance makes
-# the slew. Each such load gets a buffer halfway along the straight line from its driver, moved out of any map
-# that the point falls on, to its side that faces the core.
-proc slew_violators {} {
+# Loads over the flow's slew target, the limit less SLEW_MARGIN. repair_design buffers a net along its estimated
+# tree, and so left the scan enable branch to clone_1_recover.walk_gate.gate at 514 ps on the extraction (run
+# r33m): the clock tree stage's repair placed that copy of a clock gate 160 um from the rest of its branch, and the
+# wire's own resistance makes the slew. It also left _144230_/A1 at 313 ps, which the second round's routing took
+# to 332 ps (run r37). The loads of each such net share one buffer halfway along the straight line from the
+# driver to their centre, moved out of any map that the point falls on, to its side that faces the core.
+# The target is a design limit for the report alone. Ports are left out: the slew at an output port is the
+# load's that the SDC states, not a pin of this block.
+proc slew_loads {target} {
   set file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  set_max_transition $target [current_design]
   report_check_types -max_slew -violators > $file
+  # Lifted far above the libraries' 320 ps, the design limit leaves each pin its library's own again.
+  set_max_transition 1e6 [current_design]
   set stream [open $file]
   set pins {}
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
       lappend pins $name
     }
   }
@@ -115,18 +121,33 @@ set maps [lmap inst [$block getInsts] {
 }]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [[$block getDieArea] xMax]
-set buffered 0
-foreach name [slew_violators] {
+set slew_target [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+set slew_violations [sta::max_slew_violation_count]
+set loads [dict create]
+foreach name [slew_loads $slew_target] {
   set pin [get_pins $name]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {![$iterm isInputSignal] || $driver eq "NULL"} {
+  if {![$iterm isInputSignal] || [$net getFirstOutput] eq "NULL"} {
     puts "eco: slew at $name left, since it is not a load with a driving cell"
     continue
   }
+  dict lappend loads [$net getName] $pin
+}
+if {[sta::max_slew_violation_count] != $slew_violations} {
+  error "eco: the slew report changed the slew violations from $slew_violations to [sta::max_slew_violation_count]"
+}
+set buffered 0
+dict for {net_name pins} $loads {
+  set driver [[$block findNet $net_name] getFirstOutput]
   lassign [center [$driver getInst]] x_from y_from
-  lassign [center [$iterm getInst]] x_to y_to
+  set x_to 0
+  set y_to 0
+  foreach pin $pins {
+    lassign [center [[sta::sta_to_db_pin $pin] getInst]] x y
+    set x_to [expr {$x_to + $x / double([llength $pins])}]
+    set y_to [expr {$y_to + $y / double([llength $pins])}]
+  }
   set x [expr {($x_from + $x_to) / 2}]
   set y [expr {($y_from + $y_to) / 2}]
   set halo [expr {2 * $dbu}]
@@ -137,9 +158,10 @@ foreach name [slew_violators] {
   }
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  log_cmd insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
-  puts [format "eco: %s buffered at (%.2f, %.2f) from %s" $name $x $y [[$driver getInst] getName]]
+  log_cmd insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name eco$::env(FLOW_ECO_ROUND)_slew_$buffered -net_name eco$::env(FLOW_ECO_ROUND)_slew_net_$buffered
+  puts [format "eco: %d loads of %s over %.0f ps buffered at (%.2f, %.2f) from %s" [llength $pins] $net_name \
+    $slew_target $x $y [[$driver getInst] getName]]
   incr buffered
 }
 
