@@ -623,6 +623,58 @@ macros' 10 x 8.36 x 28.0 + 6 x 8.36 x 33.6 = 4,026 um2, at 47% utilization over 
 The utilization is set low for the wire-bound map tables. The planned 50,000 cells (7,400 um2) gave the 78 by
 312 um core used above. The measured cell area and the outline taken from it are recorded in ``runs/``.
 
+Each stage of the flow reads setup on its own parasitics, and ``scripts/stage_margins`` holds each stage's WNS at SS
+within a margin of signoff's on the final run. The margins are the largest distance seen between the stage and
+signoff over the runs of this RTL on the fitted RC, r33 to r37, plus 10 ps for the spread between runs, rounded up
+to 10 ps. The placement and the tree stay those of r33 in each of them; the route stage's repair aims 30 ps above
+zero from r33m on, and the repair stage on the extraction changed from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - stage (WNS ps)
+     - r33
+     - r33m
+     - r35
+     - r36
+     - r37
+     - margin
+   * - placement (-84.64)
+     - -56.9
+     - -78.8
+     - -83.2
+     - -81.9
+     - -96.9
+     - 110
+   * - clock tree (-0.27)
+     - +27.5
+     - +5.5
+     - +1.2
+     - +2.4
+     - -12.5
+     - 40
+   * - global route (-10.52 in r33, -3.24 after)
+     - +17.3
+     - +2.6
+     - -1.8
+     - -0.5
+     - -15.5
+     - 30
+   * - signoff
+     - -27.8
+     - -5.8
+     - -1.4
+     - -2.7
+     - +12.2
+     -
+
+Placement reads 57 to 97 ps worse than signoff, because the tree, route and repair stages repair after it. The
+margin tells an integrator that a placed WNS of -110 ps or better has closed on this block, not that placement meets
+its target of -59 ps, which it misses. The route stage's repair aims at the global route's margin, 30 ps above zero,
+and the repair stage on the extraction at 15 ps. The tree stage's repair still aims at zero, not at its margin of
+40 ps: aiming it there rebuilds every later stage, and no run has done so.
+
 RTL freeze
 ==========
 
