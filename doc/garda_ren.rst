@@ -669,7 +669,8 @@ zero from r33m on, and the repair stage on the extraction changed from run to ru
      - +12.2
      -
 
-Placement reads 57 to 97 ps worse than signoff, because the tree, route and repair stages repair after it. The
+Run r39, the first to sign off, reads -99.2, -14.9 and -17.8 ps, within them. Placement reads 57 to 99 ps worse
+than signoff, because the tree, route and repair stages repair after it. The
 margin tells an integrator that a placed WNS of -110 ps or better has closed on this block, not that placement meets
 its target of -59 ps, which it misses. The route stage's repair aims at the global route's margin, 30 ps above zero,
 and the repair stage on the extraction at 15 ps. The tree stage's repair still aims at zero, not at its margin of

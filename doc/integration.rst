@@ -9,20 +9,23 @@ strip of 96.336 by 371.52 um (run r28, commit a180797), whose outline the LEF gi
 macros beside the standard cells. Its ports and behaviour are specified in *Garda-REN interface* and its design in
 *Garda-REN*. This manual gives what a chip needs to place, clock, power and test the block.
 
-The block is not signed off. Its latest routed database is run r33m (flow commit 66b3e1a, RTL 591b40b), which
-synthesized to 92,982 cells and whose signoff record gives a die area of 35,790.8 um2 with 13,576 um2 of standard
-cells. Its whole signoff run found hold, the clock tree, IR drop, routing, DRC and LVS within their limits. Setup
-missed at SS by 5.8 ps on 4 endpoints in func, and one pin (the scan enable at a clock gate copy) was over the
-320 ps slew limit. The clock, IR drop and power figures below come from r32 and r33, whose trees and grid are the
-same as r33m's. Each figure below names the run and commit that made it. Figures that rest on the register files' typical-only model are estimates.
+The block's latest whole signoff run, on run r39 (flow 285249e with the repair stage of 9e60bef, RTL 591b40b), ends
+SIGNOFF PASS, but no release build has been made: r39 repaired r33m's routed block, routed at 7 threads where the
+flow now pins 14, and no single clean ``make signoff`` has run to its end. The routed databases below are r33m's
+routed block after the repair stage of runs r35 to r39 (``runs/r35_eco_rounds.rst``); they share its tree, grid and
+routes. r39 synthesized to 92,982 cells, and its signoff record gives a die area of 35,790.8 um2 with 13,579 um2 of
+standard cells, setup +14.6 ps at SS and hold +13.5 ps. Each figure below names the run and commit that made it.
+Figures that rest on the register files' typical-only model are estimates.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff`` from the final routed database, its GDS and the
 extraction of the signoff run in ``build/signoff/full/parasitics``. ``make signoff`` ends with the same step.
-The views are not kept in the repository. Runs r32, r33 and r33m were judged by the signoff command alone, and no
-run record includes the views or their check yet.
+The views are not kept in the repository. ``make handoff`` ran on r35 and within r36's ``make signoff``
+(``runs/r35_eco_rounds.rst``): every view was written and read back, and ``scripts/check_handoff`` failed on the
+Liberty views, which lie 10 to 15.8 ps from flat timing on one port path at each corner against the check's 10 ps.
+Until that is traced, a chip should time the block flat, from the netlist and SPEF, rather than from the Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +147,7 @@ neighbours' registers and the block's mean arrival must fit within them. Inside 
 register within 58.8 ps (5% of the period) of the mean at SS, TT and FF.
 
 The Liberty model states the insertion delay of each clock at each corner, and ``scripts/check_handoff`` prints
-it. No routed database of the current RTL has had its insertion delay measured yet. The table gives the figures
-that the runs have measured. Because the Liberty's arcs hold each port register's latency, a chip timed with it
+it. The table gives the figures that the runs have measured. Because the Liberty's arcs hold each port register's latency, a chip timed with it
 sees the real spread.
 
 .. list-table::
@@ -156,11 +158,22 @@ sees the real spread.
      - value
      - run, commit
    * - port registers' greatest distance from their mean arrival, routed block (signoff)
-     - 32.3 ps at SS, 29.6 ps at TT, 34.2 ps at FF, limit 58.8 ps, none of 2,695 port registers over
-     - r32, be767dd
+     - 30.0 ps at SS, 25.9 ps at TT, 31.1 ps at FF, limit 58.8 ps, none of 2,695 port registers over; mean
+       arrival 627.5 ps at SS, 440.3 ps at TT, 333.8 ps at FF
+     - r39, 9e60bef
    * - clock slew at the clock pins, routed block (signoff)
-     - 50.5 ps at TT, limit 60 ps, none of 6,934 pins over
-     - r32, be767dd
+     - 51.8 ps at TT, limit 60 ps, none of 6,934 pins over
+     - r39, 9e60bef
+   * - register insertion delay, routed block (``scripts/clock_report.py``, no derating)
+     - 573.2 to 665.8 ps at SS (92.6 ps apart), 395.9 to 472.4 ps at TT, 295.3 to 369.7 ps at FF; register-file
+       clock pins 625.2 to 664.3 ps at SS
+     - r36, d8edc70
+   * - ``core_clk`` insertion delay in the Liberty views
+     - 509.9 to 660.3 ps at SS, 358.4 to 475.9 ps at TT, 270.9 to 374.4 ps at FF
+     - r36, d8edc70
+   * - ``cfg_clk`` insertion delay, routed block (``scripts/clock_report.py``)
+     - 156.5 to 166.8 ps at SS over 35 registers
+     - r36, d8edc70
    * - register insertion delay after the tree, placement estimate
      - 563.3 to 664.0 ps at SS, a skew of 100.7 ps at SS, 83.8 ps at TT and 77.8 ps at FF
      - r32, be767dd
@@ -324,15 +337,15 @@ up to these pins comes on top of the block's, so the chip's budget must hold bot
    * - static IR drop on ``VDD``, signoff
      - 2.5%
      - 1.91%
-     - r32, be767dd
+     - r39, 9e60bef
    * - static IR drop on ``VSS``, signoff
      - 2.5%
      - 1.84%
-     - r32, be767dd
+     - r39, 9e60bef
    * - power at TT over the bench's workload, signoff
      - none
-     - 128.05 mW
-     - r32, be767dd
+     - 128.27 mW
+     - r39, 9e60bef
 
 The drop is worst at the register file ``ckpt.word[1]``, with the grid of commit dae84fc. Both the drop and the
 power are estimates, because signoff adds the specified 1.0 or 1.4 mW to each register file's typical-only
@@ -354,18 +367,18 @@ enable. Functional mode holds it low. Shift holds it high and runs both clocks a
    * - chain
      - clock
      - pins
-     - flops (r23)
+     - flops (r36)
    * - 0 to 6
      - ``core_clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - in bands of equal count from north to south, 985 each in chains 0 to 5 and 982 in chain 6
+     - in bands of equal count from north to south, 985 each in chains 0 to 5 and 983 in chain 6
    * - 7
      - ``cfg_clk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 33, the register port
 
-The lengths are those of the placed database of run r23 (commit 21cd11b, an earlier RTL), which
-``scripts/scan_shift.py`` shifted as stitched. No chain lengths are recorded for run r32. The stitching step
+The lengths are those of the routed database of run r36 (commit d8edc70, RTL 591b40b), which
+``scripts/scan_shift.py`` shifted as stitched through all 8 chains. The stitching step
 writes each run's chains to ``scan_chains.txt`` among the flow's reports.
 
 Cells
@@ -373,7 +386,8 @@ Cells
 
 At most 28% of the instances may be SLVT cells. The placed database of run r24 (commit 5ac86b9, an earlier RTL)
 has 10,996 SLVT cells among 97,899, or 11.2%, and the routed database of run r10 (RTL 8402982) had 12.1% of
-108,454 cells. No SLVT share is recorded for run r32. ``scripts/slvt_share.py`` gives the share on a database.
+108,454 cells. The routed database of run r39 (RTL 591b40b) has 15,183 SLVT cells among 109,299, or 13.9%.
+``scripts/slvt_share.py`` gives the share on a database.
 
 Obligations of the neighbours
 =============================

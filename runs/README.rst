@@ -447,6 +447,61 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 0
      - 0 (signoff drc passes)
      - 13,576 (signoff)
+   * - r34
+     - 65bca32, a clean clone with an empty build folder
+     - stopped in the detailed route
+     - 256
+     - 92,982
+     - -84.6 placed, -0.27 after the tree, -3.2 after global route (as r33 and r33m)
+     - -8.06, not read, not read
+     - +3.4 (global route)
+     - 0
+     - not routed
+     - not read
+   * - r35
+     - r33m's routed block, repair stage with slew buffers and a 15 ps setup aim, in a trial worktree
+     - whole signoff run (SIGNOFF FAIL on a stale pending row)
+     - 256
+     - 92,982
+     - -1.45 after the repair stage, -1.4 signoff
+     - -0.003, -0.003
+     - +9.7 (after it), +14.2 (signoff)
+     - 0
+     - 0 (signoff drc passes)
+     - 13,577 (signoff)
+   * - r36
+     - as r35 with a second setup pass, ``make signoff`` of d8edc70
+     - whole signoff run (SIGNOFF FAIL, slack)
+     - 256
+     - 92,982
+     - -2.70 after the repair stage, -2.7 signoff
+     - -0.005, -0.005
+     - +9.5 (after it), +14.2 (signoff)
+     - 0
+     - 0 (signoff drc passes)
+     - 13,578 (signoff)
+   * - r37
+     - r36 with a second repair round on its extraction (285249e's scripts, by hand)
+     - whole signoff run (SIGNOFF OPEN, electrical)
+     - 256
+     - 92,982
+     - +12.25 after the second round, +12.2 signoff
+     - 0, 0
+     - +9.8 (after it), +14.3 (signoff)
+     - 0
+     - 0 (signoff drc passes)
+     - 13,579 (signoff)
+   * - r39
+     - r33m's routed block, ``make signoff`` of 285249e with the repair stage of 9e60bef (both rounds), in a trial worktree
+     - whole signoff run (SIGNOFF PASS)
+     - 256
+     - 92,982
+     - -7.24 after the first round, +14.59 after the second, +14.6 signoff
+     - -0.010, 0, 0
+     - +9.9 (after the rounds), +13.5 (signoff)
+     - 0
+     - 0 (signoff drc passes)
+     - 13,579 (signoff)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -486,6 +541,11 @@ are recorded in ``r32_routability.rst``.
 Run r33 rebuilds r32 on a new machine, repeats it to the routed block, and traces the repair stage's setup loss
 to detours of its new nets around the maps; r33m aims the global route's repair 30 ps above zero. Both are
 recorded in ``r33_eco_detour.rst``.
+
+Run r34 rebuilds main from a clean clone and was stopped in its detailed route. Runs r35 to r39 change the repair
+stage on the extracted routed block of r33m: slew buffers, a 15 ps setup aim, a second setup pass and a second
+round on the first round's extraction. They are recorded in ``r35_eco_rounds.rst``. No run is numbered r38: its
+number went to a second round alone on r36, stopped at once for r39.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.

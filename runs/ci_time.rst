@@ -118,8 +118,12 @@ Every other check and case passed, and every case found its failure line. The ea
      - 55.6 min
      - about 40 min, not measured
 
-Open
-====
+Open when measured
+==================
+
+The first two items were settled later: ``scripts/check_floorplan.py --stage global`` notes the cells in a keep-out
+after global placement and fails the rest of its checks as before, and the clean clones below passed 24 of 24 steps
+in 16.6 to 21.2 minutes on 15 cores. The third and fourth stand as written.
 
 - ``scripts/check_floorplan.py`` fails a global placement on its keep-outs: 405 of the 486 cells are the tie cells
   that the floorplan puts beside the register files' pins, and the rest are cells that the global placer left

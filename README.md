@@ -7,66 +7,65 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 `garda_ren`, on ASAP7 at 0.85 GHz (`core_clk`), with a register port on its own 100 MHz clock (`cfg_clk`), about
 93,000 cells and 16 register-file macros.
 
-<img src="doc/layout_place.png" alt="placed layout" width="120">
+<img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The picture shows the placed design of run r23 (commit 21cd11b, the current RTL but for the queue-entry guard of
-5ac86b9): two macro columns, checkpoints
-above history, with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed
-groups leaving south. It is drawn by `flow/image.tcl` and scaled to half size; the routed picture of run r33m (66b3e1a) is
-`doc/layout_final.png` (its congestion estimate, RUDY, `doc/congestion_final.png`), and `doc/layout_cts.png` and `doc/congestion_cts.png` show run r31 after its clock tree,
-with the placer's congestion estimate (RUDY) in the second.
+The picture shows the routed block of run r39 (flow 285249e with the repair stage of 9e60bef), drawn by `flow/image.tcl` from `6_final.odb`
+without the supply nets and scaled to half size: two columns of register-file macros, checkpoints above history,
+with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving
+south. `doc/congestion_final.png` is its congestion estimate (RUDY); `doc/layout_place.png` shows the placed design
+of run r23, and `doc/layout_cts.png` and `doc/congestion_cts.png` run r31 after its clock tree.
 
 ## Status
 
-The design is **not signed off**. The RTL of main last changed at the merge 591b40b, which brings in ff29706
-(each arriving slot's window place picked beside the pins' decode) on top of the fixes for the placed families of
-runs r25 and r27 (76a29cd, 4afd66a, cd714c2, a180797) and the exception rewrite fix 1da8a88. Bench, coverage,
-mutants, the four-state run and the proof pass on the merge.
+The block's latest whole signoff run, on run r39, ends **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna,
+rebuilt, levels, faults and record have nothing to judge there (the lock check finds no locked copy beside the
+trial worktree; it passes in main's checkout). Setup is +14.6 ps at SS in func, hold +13.5 ps, and no pin is over the
+slew limit. The design is **not yet released**: r39 was built stage by stage (below), not by one clean `make
+signoff`, and two of the project's own scripts fail on it, `scripts/correlate_rc` and `scripts/check_handoff`.
 
-The flow places at a target density of 0.52 with the placer's routability mode (be767dd). At denser targets, and
-at 0.52 without that mode (r31), the map read multiplexers met between the two maps and the global route
-overflowed there. With the mode, run r32 placed main's RTL at -84.6 ps, which misses the placement target of
--59 ps, and its placed database routed globally with no overflow (`runs/r32_routability.rst`). Its clock tree,
-the first full run with the three tree steps of `flow/clock_post.tcl` (far registers, clock gate balance, port
-registers), has a register skew of 100.7 ps at SS (r31: 185.4), and the repair left setup at -0.27 ps and hold
-at -25.7 ps with 5,629 hold buffers. The global route after the tree ended with no overflow at 49.4% of the
-resources, and its repair left setup at -10.5 ps (17 endpoints) and hold at +15.0 ps on global-route
-parasitics. r32's detailed route ended with no violation after ten passes (35 minutes at 14 threads), and on
-its extraction setup was -70.5 ps at SS and hold -10.2 ps at FF. Run r33 rebuilt r32 on a new machine, repeated it
-exactly to that point, and traced r32's loss in the repair stage (-353 ps after it) to the stage's incremental
-global route, which sent the new nets beside the maps up to 30 um around them (`runs/r33_eco_detour.rst`).
-5cac174 routes them without the track reserve. The whole signoff run of r33's final database (flow 5cac174) ends **SIGNOFF OPEN**: 26 checks pass, among them hold at every corner (+13.7 ps), setup at
-TT and FF and in scan_shift, clocks, IR drop, DRC, LVS and routing; setup misses by 27.8 ps at SS in func on 84
-endpoints, and one pin is over the slew limit. 66b3e1a then aims the route stage's repair 30 ps above zero, for
-the 60 ps that r32 lost from the global route's estimate to the extraction. Trial r33m ran it from r33's tree
-database: -3.2 ps at the global route, -35.1 ps on the extraction before the repair stage (r33: -70.5) and -5.8 ps
-after it. Its whole signoff run (`runs/signoff.csv`) ends **SIGNOFF OPEN** as well, with setup -5.8 ps at SS on 4 endpoints (10.7 ps
-in all) and the same slew pin. r33m, whose flow is main's, is the latest routed and judged database.
+The RTL of main last changed at the merge 591b40b. Bench, coverage, mutants, the four-state run and the proof pass
+on it. The flow places it at a target density of 0.52 with the placer's routability mode (be767dd): -84.6 ps at
+SS on the fitted RC, which misses the placement target of -59 ps. The tree of `flow/clock_post.tcl` leaves setup at
+-0.27 ps and hold at -25.7 ps, the global route has no overflow, and the route stage's repair, aimed 30 ps above
+zero (66b3e1a), leaves -3.2 ps on global-route parasitics. The repair stage on the extracted routed block
+(`make eco`, `flow/eco.tcl`) then works in two rounds (285249e, 9e60bef): it buffers every load over the flow's slew
+target of 272 ps, aims setup 15 ps above zero with a second pass over the endpoints left under it, and repeats on
+its own extraction, because its new nets' placement estimates read 5 to 18 ps better than their routes
+(`runs/r35_eco_rounds.rst`). Runs r35 to r39 ran it, step by step, on the routed block of r33m; r39 ran it as
+committed.
+
+A clean `make signoff` of main, with an empty build folder, has not run to its end. Run r34 started one: its placed
+and tree databases were byte for byte those of r33, and its global route's repair repeated r33m's to -3.24 ps; it was
+stopped in its detailed route, because a whole run (about five and a half hours here) could not end within the
+session. The routed block that r35 to r39 repaired is r33m's, made by main's route stage at 7 threads, where main's
+flow pins 14 (65bca32); a clean run would route it at 14 and could differ from the detailed route on.
+
 Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | **SIGNOFF OPEN**: slack and electrical open (below), every other check passes (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, LVS, DRC, routing, IR drop, power and more); the lock check was not applicable in r33m's worktree and passed in r33. r32: SIGNOFF FAIL | r33m, 66b3e1a; r33, 5cac174 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
-| clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC (r32). r31: -89.1 ps and +13.5 ps with 4,024 hold buffers | r32, be767dd; r31, 129f244 |
-| clock, global route | as above | no overflow at 49.4% of the resources after 7 congestion iterations; after the stage's repair setup -10.5 ps (17 endpoints, TNS -0.054 ns) and hold +15.0 ps on global-route parasitics; **missed** by 10.5 ps. r31 stopped on 21 overflows among the map read multiplexers | r32, be767dd; r31, 129f244 |
-| clock, routed | as above | signoff: setup -5.8 ps at SS in func (4 of 15,358 endpoints, 10.7 ps in all, `align.group_window_disp[25]` to `out.out_data[450]`), **missed** (r33m). r33: setup -27.8 ps at SS in func (84 of 15,358 endpoints, 0.737 ns in all, `align.group_window_disp[25]` to `out.out_data[448]`), **missed**; setup passes at TT (+151.5 ps) and FF and in scan_shift (+78.1 ps at SS); hold passes at every corner (+13.7 ps). The flow read -70.5 ps (411 endpoints) on the extraction before the repair stage, which repairs the worst endpoint only. r32, before the repair stage's route fix: -353 ps | r33m, 66b3e1a; r33, 5cac174; r32, be767dd |
-| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 31.8 ps at SS, 29.1 at TT, 33.8 at FF against 58.8 (0 of 2,695 port registers over), clock slew 50.7 ps at TT against 60 (r33; r32: 32.3, 29.6, 34.2 and 50.5). r32's tree after repair: registers from 563.3 to 664.0 ps at SS (100.7 ps; FF 77.8, TT 83.8), macro clock pins 50.1 ps apart, placement estimate. r16 had failed both (port skew 67 ps against 58.8, clock slew 98 ps at TT against 60) | r33, 5cac174; r32, be767dd; r16, a5504bb |
-| slew | 320 ps | signoff: 1 pin over, `clone_1_recover.walk_gate.gate/SE` at 514 ps at SS (r33m; 536 ps in r33) (the scan enable's branch to a copy of the walk's clock gate), which the repair stage's slew repair leaves; **missed** (r32: 48 pins up to 973 ps; r16: 34 pins up to 369 ps) | r33m, 66b3e1a; r33, 5cac174; r32, be767dd; r16, a5504bb |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r32 the same; r16: 1.90% and 1.83%; r10, old grid: 2.58% and 3.06%) | r33, 5cac174 |
-| power | from the bench's workload | 128.04 mW at TT (r32: 128.05; r16: 126.3) | r33, 5cac174 |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.402 m of wire; the detailed route ended with no violation after ten passes, and the repair stage's route after seven | r33, 5cac174 |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench, merge 591b40b and `.ci/run` on 5b9f10c |
-| cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 112,668 after the global route's repair with 5,795 hold buffers (r32); 92,998 (r31); 93,234 (r28); 95,561 (r16) | r32, be767dd; r31, 591b40b; r28, a180797; r16, a5504bb |
-| outline | die area at most 36,000 um2 (the locked goal) | 35,790 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r25, 3926751; r28, a180797 |
-| utilization | 47% at the floorplan | 49% placed, 52.2% after the global route's repair (macros included; standard cells 45.7% of the core without macros) | r32, be767dd |
-| SLVT share | at most 28% of instances | 11.2% placed (10,996 of 97,899, r24); 13.2% (r23) | r24, 5ac86b9; r23, 21cd11b |
-| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants, merge 591b40b and `.ci/run` on 5b9f10c |
-| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage, merge 591b40b and `.ci/run` on 5b9f10c |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads: M2 to M6 within 5%, M7 7.8% under; 86.6% of the endpoints within 30 ps (estimated WNS -12.2 ps against -27.8 ps); **missed**, not yet refitted on r33. The platform's values: M3 16.8% and M7 31.9% under, 27.4% within 30 ps | r33, 5cac174 |
-| stage margins | each stage's setup WNS within its margin of signoff's on the final run | `scripts/stage_margins` passes: placement -56.9 ps from signoff (margin 190), clock tree +27.5 (190), global route +17.3 (100). The margins are still those set from r07 and r10, not derived on the fitted RC | r33, 5cac174 |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` and `scripts/scan_shift.py` pass on the placed databases of r24 and r23 (r23: chains 0 to 5 of 985, 6 of 982 and 7 of 33 flops shift as stitched) | r24, 5ac86b9; r23, 21cd11b |
+| signoff, whole run | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, slack, electrical, LVS, DRC, routing, IR drop, power and more); lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the worktree (lock passes in main's checkout). r37: SIGNOFF OPEN (one slew pin); r36: SIGNOFF FAIL (setup -2.7 ps); r32: SIGNOFF FAIL (-353 ps) | r39, 285249e with 9e60bef's repair stage; r37, 285249e; r36, d8edc70 |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, r33, r34, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r34, 65bca32; r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
+| clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC; the routed block closes both | r32, be767dd; r33, r34 the same |
+| clock, global route | as above | no overflow at 49.4% of the resources; after the stage's repair, aimed 30 ps above zero, setup -3.24 ps (1 endpoint) and hold +3.4 ps on global-route parasitics; **missed** by 3.2 ps, closed on the routed block (r32 without the aim: -10.5 ps) | r33m and r34, 66b3e1a; r32, be767dd |
+| clock, routed | as above | signoff: setup **passes**, +14.6 ps at SS in func (`align.group_src_index[65]` to `out.out_data[168]`), +155.6 ps at TT, +216.5 ps at FF, +91.5 ps at SS in scan_shift; hold **passes**, +13.5 ps at FF, +20.8 ps at SS. The repair stage's extraction read -7.24 ps after its first round and +14.59 ps after its second. Earlier: r37 +12.2 ps, r36 -2.7 ps, r35 -1.4 ps, r33m -5.8 ps, r33 -27.8 ps | r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
+| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 30.0 ps at SS, 25.9 at TT, 31.1 at FF against 58.8 (0 of 2,695 port registers over), clock slew 51.8 ps at TT against 60. r16 had failed both (port skew 67 ps, clock slew 98 ps at TT) | r39, 285249e with 9e60bef's repair stage; r16, a5504bb |
+| slew | 320 ps | signoff: **passes**, no pin over; the worst 271.8 ps at SS (`_114554_/A1`). r37: 1 pin at 331.7 ps; r33m: 1 pin at 514 ps; r32: 48 pins up to 973 ps | r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r10, old grid: 2.58% and 3.06%) | r39, 285249e with 9e60bef's repair stage |
+| power | from the bench's workload | 128.27 mW at TT (r33: 128.04; r16: 126.3) | r39, 285249e with 9e60bef's repair stage |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.404 m of wire, no router or DRC violation | r39, 285249e with 9e60bef's repair stage |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench in r39 |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench in r39 |
+| cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 109,299 placed and routed with fill, taps and decaps left out | r39, 285249e with 9e60bef's repair stage |
+| outline | die area at most 36,000 um2 (the locked goal) | 35,791 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r39, 285249e with 9e60bef's repair stage |
+| utilization | 47% at the floorplan | 46.8% at the floorplan, 52.1% of the core in the routed block (`scripts/check_floorplan.py`) | r39, 285249e with 9e60bef's repair stage |
+| SLVT share | at most 28% of instances | 13.9%, 15,183 of 109,299 cells (`scripts/slvt_share.py` on the routed block) | r39, 285249e with 9e60bef's repair stage |
+| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in r39 |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage in r39 |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads: M2 to M6 within 5% (-3.1 to +4.2%), M7 8.1% under; 89.8% of the 1,000 worst endpoints within 30 ps (estimated WNS -8.0 ps against +14.6 ps; r37: 89.9%); **missed**, not refitted, since a refit changes every stage. The platform's values: M3 16.8% and M7 31.9% under, 27.4% within 30 ps (r33) | r39, 285249e with 9e60bef's repair stage; r37, 285249e |
+| stage margins | each stage's setup WNS within its margin of signoff's on the final run | `scripts/stage_margins` passes with the margins derived from r33 to r37 (`doc/garda_ren.rst`, Budgets): placement -99.2 ps from signoff (margin 110), clock tree -14.9 (40), global route -17.8 (30) | r39, 285249e with 9e60bef's repair stage (its own run read the old margins of 190, 190 and 100; the new ones were run by hand on its database) |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (six of 985 flops and one of 983 on `core_clk`, one of 33 on `cfg_clk`) | r39, 285249e with 9e60bef's repair stage |
+| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; **missed**: `scripts/check_handoff` finds the Liberty 10 to 15.8 ps from flat timing on one path at each corner, against its 10 ps (`runs/r35_eco_rounds.rst`) | r36, d8edc70; r39 |
 
 ### Placement
 
@@ -114,26 +113,28 @@ signoff run (`runs/r16_placement.rst`):
   Liberty power of 4.7 mW, so each draws 5.7 to 6.1 mW where the specification takes 1.0 and 1.4 mW; the drop
   passes all the same.
 
-Run r10 (RTL 8402982, old grid) stays the routed database with the best setup (-77.9 ps, `runs/r10_second_pass.rst`).
-
-<img src="doc/layout_final.png" alt="routed layout" width="120">
-
-The routed layout of run r33m (66b3e1a, after the repair stage), drawn by `flow/image.tcl` from `6_final.odb`
-without the supply nets and scaled to half size.
-
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- Setup at SS misses by 5.8 ps on 4 endpoints of the routed block (r33m). The repair stage on the extraction
-  repairs only its worst endpoint, because over all failing endpoints it takes about 4 s a move (r33: 411). The
-  route stage's margin of 66b3e1a cost 88 minutes of repair instead of 34. The current RTL also misses the
-  placement target on the fitted RC (r25, r32).
-- One pin is over the slew limit after the repair stage (r33): the scan enable's branch to the clock gate copy
-  `clone_1_recover.walk_gate.gate`, which that stage's slew repair leaves at 536 ps; why is not traced.
+- The block's figures come from r39, whose routed block is r33m's (route stage at 7 threads) and whose repair
+  stage, final stage and signoff ran with main's files in a worktree. A clean `make signoff` of main, with an empty
+  build folder and the route at the pinned 14 threads, has not run to its end (r34 was stopped in its detailed
+  route), so release 1.0 is not made.
+- `scripts/correlate_rc` fails: M7's capacitance is estimated 8.1% under the extraction (5% allowed), and 89.8% of the 1,000 worst endpoints lie within 30 ps (90% asked), the worst apart being the history macros' write data, which the estimate reads 54 to 62 ps too good (r39). The values in `flow/estimate_rc.tcl` were fitted on r10 and are
+  not fitted again, because a refit changes every stage's estimate and needs the whole flow run again.
+- `scripts/check_handoff` fails on the Liberty views: on one port path at each corner they lie 10 to 15.8 ps from
+  flat timing (r36), with the Liberty's setup slack larger and its hold slack smaller, as if its clock came 10 to
+  15 ps later. Not traced. The other views pass their read-back.
+- The repair stage runs two rounds of repair, route and extraction, about 66 minutes on r33m's block (r39), and
+  its router rewires 228 to 543 kept nets around the changed ones in each round.
+- The tree stage's repair aims at zero rather than at its margin of 40 ps (`doc/garda_ren.rst`, Budgets).
+- `flow/clock_post.tcl` walks the `core_clk` register clock pins in the same loop head in its clock gate step and
+  its port register step (`duplicates`: lines 194 to 204 and 273 to 283); sharing it changes the tree stage's
+  inputs, and is left for a run that rebuilds the tree.
 - The tree builder clocks each clock gate ahead of its registers by the gate's own subtree. On r25's placement
   the worst endpoint after the tree is the S1 register's gate enable (`align.group_gate`, -241 ps before repair,
   trial r26c), fed from the history tail's stall. Splitting the gates by location made this worse (r12, r26a).
-- The repair stage on the routed database (`make eco`) ran to its end on r07 (run r15), r32 and r33; its route
-  ended clean each time on r32 and r33, so the DRT-1231 retry of 0c852c8 has not been exercised.
+- The repair stage's route ended clean in every run from r32 to r39, so the DRT-1231 retry of 0c852c8 has not
+  been exercised.
 - The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
   white-box probe of the bench found up to 17 after S1 had held its window, and three samples above 12 while
   `dec_ready` was high that were not settled as flush cycles. 5ac86b9 opens an entry's gate only while it holds no
@@ -176,8 +177,6 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   exception go ahead in its cycle, and the bench passes 16 of 16. The random mix sends only single redirects in
   cycle 1 after an exception; runs of two or three, and late redirects after a mispredict, come only from the
   directed sequence.
-- The repair stage left 16 pins over the slew limit on r07, 11 of them on one net that its slew repair did not
-  touch, and signoff has not judged its result.
 - The flow's global-route report of r10 read -9.35 ps where a session of its own on the same database, with the
   same estimate, reads -21.9 ps; the 12.6 ps between them is not traced (`runs/r10_correlation.rst`).
 
@@ -195,7 +194,7 @@ Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 | `make bench` | `signoff` lock, design and bench checks |
 | `make place` | synthesis, floorplan and placement in `build/flow/`; a stage reruns only when its inputs' content changes |
 | `make cts`, `make route`, `make eco`, `make final` | the clock tree, routing, the repair of the extracted routed block, and fill, final views and GDS, in `build/flow/` |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own scripts on the final database |
+| `make signoff` | the flow to GDS, the whole `signoff` run (its figures recorded in `runs/signoff.csv`), the project's own scripts, the correlation and the hand-off views on the final database; every step runs, and the target fails at the end if any did |
 | `make proof` | the k-induction proof of the history ring's in-flight mask, and the same proof failing on a planted fault |
 | `make handoff` | the views for chip integration from the final database and the signoff run's extraction, each read back in its own tool (`doc/integration.rst`) |
 | `make correlation` | the estimate RC against the signoff run's extraction, and each stage's setup WNS against signoff's (`scripts/correlate_rc`, `scripts/stage_margins`) |
