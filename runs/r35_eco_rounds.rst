@@ -118,7 +118,9 @@ other runs):
   with the worktree's old margins (190, 190, 100 ps) and passes with 60cc25f's, run by hand on the same database:
   placement -99.2 ps from signoff (110), tree -14.9 (40), global route -17.8 (30). ``scripts/correlate_rc`` fails:
   M2 to M6 within 5% (-3.1 to +4.2%), M7 8.1% under, and 89.8% of the 1,000 worst endpoints within 30 ps (estimated
-  WNS -8.0 ps), the widest gaps on the history macros' write data (54 to 62 ps too good). ``make handoff`` ran last; its result is below.
+  WNS -8.0 ps), the widest gaps on the history macros' write data (54 to 62 ps too good). ``make handoff`` ran last and wrote every view; ``scripts/check_handoff`` failed as on
+  r36 (up to 15.8 ps between Liberty and flat timing at SS), and ``make signoff`` ended naming the correlation and
+  the hand-off steps.
 
 r39 is the block's first SIGNOFF PASS. It is not a release build: its routed block was routed at 7 threads where
 main pins 14, and no single clean ``make signoff`` has made it.
@@ -126,7 +128,7 @@ main pins 14, and no single clean ``make signoff`` has made it.
 Hand-off views
 ==============
 
-``make handoff`` ran on r35 and within r36's ``make signoff``. The GDS, LEF, netlists, SPEF and SDC were written
+``make handoff`` ran on r35 and within the ``make signoff`` of r36 and r39. The GDS, LEF, netlists, SPEF and SDC were written
 and read back: the GDS holds the block with the register files as abstracts, the LEF is 96.336 by 371.52 um with
 1,420 signal pins, the netlists hold 109,294 cells and 136,220 more with fill, taps and decaps, and the scan shift
 of the written netlist passes at SS. The Liberty views fail the comparison with flat timing, whose tolerance is

@@ -122,7 +122,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - `scripts/correlate_rc` fails: M7's capacitance is estimated 8.1% under the extraction (5% allowed), and 89.8% of the 1,000 worst endpoints lie within 30 ps (90% asked), the worst apart being the history macros' write data, which the estimate reads 54 to 62 ps too good (r39). The values in `flow/estimate_rc.tcl` were fitted on r10 and are
   not fitted again, because a refit changes every stage's estimate and needs the whole flow run again.
 - `scripts/check_handoff` fails on the Liberty views: on one port path at each corner they lie 10 to 15.8 ps from
-  flat timing (r36), with the Liberty's setup slack larger and its hold slack smaller, as if its clock came 10 to
+  flat timing (r36, r39), with the Liberty's setup slack larger and its hold slack smaller, as if its clock came 10 to
   15 ps later. Not traced. The other views pass their read-back.
 - The repair stage runs two rounds of repair, route and extraction, about 66 minutes on r33m's block (r39), and
   its router rewires 228 to 543 kept nets around the changed ones in each round.
