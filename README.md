@@ -118,7 +118,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The block's figures come from r39, whose routed block is r33m's (route stage at 7 threads) and whose repair
   stage, final stage and signoff ran with main's files in a worktree. A clean `make signoff` of main, with an empty
   build folder and the route at the pinned 14 threads, has not run to its end (r34 was stopped in its detailed
-  route), so release 1.0 is not made.
+  route), so release 1.0 is not made. The next step is that run, about five and a half hours on this machine,
+  then `signoff run signoff/garda_ren.toml --release` on its build.
 - `scripts/correlate_rc` fails: M7's capacitance is estimated 8.1% under the extraction (5% allowed), and 89.8% of the 1,000 worst endpoints lie within 30 ps (90% asked), the worst apart being the history macros' write data, which the estimate reads 54 to 62 ps too good (r39). The values in `flow/estimate_rc.tcl` were fitted on r10 and are
   not fitted again, because a refit changes every stage's estimate and needs the whole flow run again.
 - `scripts/check_handoff` fails on the Liberty views: on one port path at each corner they lie 10 to 15.8 ps from
