@@ -163,3 +163,11 @@ steps in 1,274 s (21.2 minutes), beside run r33m's repair stage and final stage 
 8 jobs and ``make correlation``. Synthesis, floorplan and global placement took 1,134 s of it (892 s in the
 run of be767dd beside one clock tree), the function step 316 s and ``signoff --early`` 140 s. On a loaded
 machine the run is just over the 20 minutes aimed at.
+
+Clean clones of ce2e63c and 3fc714b
+===================================
+
+``.ci/run`` on a clean clone of ce2e63c with an empty ``HOME`` passed 24 of 24 steps in 1,452 s (24.2 minutes),
+beside the repair stages and signoff runs of r37 and r39; a clean clone of 3fc714b passed 24 of 24 in 1,201 s
+(20.0 minutes), beside r39's signoff run. Later commits change documents and the text of two ``signoff/pending``
+rows.
