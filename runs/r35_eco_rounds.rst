@@ -115,7 +115,7 @@ other runs):
   figures are in ``runs/signoff.csv``.
 - Project scripts in the same ``make signoff``: scan shift through all 8 chains, clock report, four-state run,
   SLVT share 13.9% (15,183 of 109,299), floorplan (52.1% of the core used) pass. ``scripts/stage_margins`` passed
-  with the worktree's old margins (190, 190, 100 ps) and passes with 60cc25f's, run by hand on the same database:
+  with the worktree's old margins (190, 190, 100 ps) and passes with ce2e63c's, run by hand on the same database:
   placement -99.2 ps from signoff (110), tree -14.9 (40), global route -17.8 (30). ``scripts/correlate_rc`` fails:
   M2 to M6 within 5% (-3.1 to +4.2%), M7 8.1% under, and 89.8% of the 1,000 worst endpoints within 30 ps (estimated
   WNS -8.0 ps), the widest gaps on the history macros' write data (54 to 62 ps too good). ``make handoff`` ran last and wrote every view; ``scripts/check_handoff`` failed as on
