@@ -211,6 +211,7 @@ handoff-cases:
 	for view in $(handoff_dir)/garda_ren*; do \
 	  case $$view in *.lib) ;; *) ln -s $$view $(handoff_case)/;; esac; \
 	done
+	ln -s $(handoff_dir)/work/garda_ren_func_SS.sdc $(handoff_case)/work/
 	$(call flow_handoff,$(handoff_case)) RUN_SCRIPT=$(flow_dir)/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_case_SS \
 	  HANDOFF_CORNER=SS HANDOFF_SPEF=$(handoff_case)/garda_ren_SS.spef \
 	  HANDOFF_SDC=$(CURDIR)/tests/cases/handoff_driving_cell.sdc

@@ -22,10 +22,13 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final routed database, its GDS and the
 extraction of the signoff run in ``build/signoff/full/parasitics``. ``make signoff`` ends with the same step.
-The views are not kept in the repository. ``make handoff`` ran on r35 and within r36's ``make signoff``
-(``runs/r35_eco_rounds.rst``): every view was written and read back, and ``scripts/check_handoff`` failed on the
-Liberty views, which lie 10 to 15.8 ps from flat timing on one port path at each corner against the check's 10 ps.
-Until that is traced, a chip should time the block flat, from the netlist and SPEF, rather than from the Liberty.
+The views are not kept in the repository. ``make handoff`` ran on r35 and within the ``make signoff`` of r36 and
+r39 (``runs/r35_eco_rounds.rst``): every view was written and read back, and ``scripts/check_handoff`` found the
+Liberty 10 to 15.8 ps from flat timing on one port path at each corner. Run r39h (``runs/r39h_handoff.rst``)
+traced that to the comparison, not to the arcs: flat timing drove the clock pin's routed net from the SDC's
+``BUFx4_ASAP7_75t_R``, where the Liberty's top drove a lumped pin, and the SDC was read before the extraction, so
+its port budgets took their reference register from unextracted arrivals. With both mended, the views of r39's
+final database agree with flat timing within 0.2 ps at every corner, and the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +86,18 @@ the netlist, that helper finds no registers, and the delays count from the clock
 ``scripts/check_handoff`` reads each view in the tool that uses it and fails when a view is missing or does not
 read. It also compares the Liberty against flat timing. At each corner it takes the port of the worst setup path
 and of the worst hold path from a link input to a flop in the flat netlist with the SPEF, and times the same port
-through the Liberty in a separate top, with the same signal at the pin. The two slacks must agree within 10 ps,
-which leaves room for the lumped load of the Liberty's clock pin against the extracted wire behind it.
-``make handoff-cases`` writes a slow view from the SDC with its drivers and shows that the check fails on it.
+through the Liberty in a separate top. Both analyses read the SDC that the Liberty was written from, with each
+input's driver replaced by its edge, so that the clock and the port reach the block's pins at the same time and
+slew in both; flat timing reads it after the SPEF, as signoff does. The two slacks must agree within 2 ps.
+``make handoff-cases`` writes a slow view from the SDC with its drivers and shows that the check fails on it (30 ps
+apart on r39h).
+
+The Liberty gives each pin its load as one lumped capacitance, 30.2 fF on ``core_clk``. A driver sees the routed
+wire behind the pin as less, since the wire's resistance shields part of it: at SS, on r39's views, the SDC's
+``BUFx4_ASAP7_75t_R`` reaches the pin 50.3 ps (early) and 55.6 ps (late) after the edge into the lumped load, and
+41.4 ps and 46.7 ps in flat timing. A chip timed with the Liberty and a weak clock driver at the pin therefore
+sees the block's clock about 9 ps late: its setup on port paths reads that much better, and its hold that much
+worse, than flat timing would. A strong driver next to the pin makes the difference small.
 
 Pins
 ====

@@ -11,11 +11,12 @@ foreach library [concat $::env($kit_libraries) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(HANDOFF_DB)
 
-# functional constraints against the built tree, with the signoff run's extraction
+# functional constraints against the built tree, read once the signoff run's extraction is in, since their port
+# budgets take their reference register from the clock arrivals as timed when they are read
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 report_parasitic_annotation
+read_sdc $::env(HANDOFF_SDC)
 
 # write_timing_model leaves out set_timing_derate, so the delays are written out, scaled by the SDC's derates and
 # read back as annotations. The register files carry their 10% on their own arcs. The timing checks stay the

@@ -5,10 +5,11 @@ foreach library [concat $::env($kit_libraries) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(HANDOFF_DB)
 
-# the committed constraints, port drivers included
+# the committed constraints, port drivers included, read once the extraction is in, since their port budgets take
+# their reference register from the clock arrivals as timed when they are read
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_COMMITTED_SDC)
 read_spef $::env(HANDOFF_SPEF)
+read_sdc $::env(HANDOFF_COMMITTED_SDC)
 
 # The model is written without the drivers, whose delay it would count into its arcs, but at the edges that
 # they give each input, clocks included.

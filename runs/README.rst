@@ -502,6 +502,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 0
      - 0 (signoff drc passes)
      - 13,579 (signoff)
+   * - r39h
+     - r39's final database and signoff extraction, ``make handoff`` and ``make handoff-cases`` with the hand-off scripts of the commit that adds ``r39h_handoff.rst``
+     - hand-off views (``scripts/check_handoff`` passes)
+     - 256
+     - 92,982
+     - flat against Liberty at SS: setup 27.3 and 27.3, hold 9.4 and 9.4 (no port drivers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -545,7 +556,8 @@ recorded in ``r33_eco_detour.rst``.
 Run r34 rebuilds main from a clean clone and was stopped in its detailed route. Runs r35 to r39 change the repair
 stage on the extracted routed block of r33m: slew buffers, a 15 ps setup aim, a second setup pass and a second
 round on the first round's extraction. They are recorded in ``r35_eco_rounds.rst``. No run is numbered r38: its
-number went to a second round alone on r36, stopped at once for r39.
+number went to a second round alone on r36, stopped at once for r39. Run r39h traces the Liberty views' distance
+from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
@@ -562,4 +574,5 @@ The estimate RC and the stage setup margins are compared with r10's signoff run 
 Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rst``, ``r06_placement.rst``,
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
 ``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r29_clock_slew.rst``,
-``r30_density.rst``, ``r31_tree_skew.rst``, ``r32_routability.rst``, ``r33_eco_detour.rst``.
+``r30_density.rst``, ``r31_tree_skew.rst``, ``r32_routability.rst``, ``r33_eco_detour.rst``, ``r35_eco_rounds.rst``,
+``r39h_handoff.rst``.

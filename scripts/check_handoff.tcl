@@ -192,9 +192,15 @@ switch $part {
         read_verilog $views/garda_ren.v
         link_design garda_ren
         set ::clock_tree_built 1
-        read_sdc $views/garda_ren_func.sdc
+        # The extraction comes first, since the SDC's port budgets take their reference register from the clock
+        # arrivals as timed when it is read.
         read_spef $views/garda_ren_$corner.spef
         report_parasitic_annotation
+        # The constraints that the Liberty of this corner was written from: the committed ones with each input's
+        # driver replaced by the edge that it gives, so that the clock and every input reach the block's pins at
+        # one time and slew in both analyses. With the drivers, the clock pin's driver sees the routed net here
+        # and a lumped pin capacitance in the model, which moved the clock at the pin by about 9 ps at SS.
+        read_sdc $views/work/garda_ren_func_$corner.sdc
 
         # ports of the worst setup and hold paths from a link input to a flop
         set inputs [get_ports -filter "direction == input" {dec_* ren_ready ret_* rdr_*}]
@@ -267,13 +273,13 @@ switch $part {
                 [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
             exit [expr {$failures > 0}]
         }
-        read_sdc $views/garda_ren_func.sdc
+        read_sdc $views/work/garda_ren_func_$corner.sdc
         # The Liberty holds the block's own derates, so its instance is kept out of the SDC's.
         set_timing_derate -early -cell_delay 1.0 [get_cells block]
         set_timing_derate -late -cell_delay 1.0 [get_cells block]
 
-        # Each port gets the arrival that the flat timing gave it, less the port driver's delay here, so both
-        # analyses see one signal at the block's pin.
+        # Each port gets the arrival that the flat timing gave it, less what the port itself adds here (nothing
+        # without a driver), so both analyses see one signal at the block's pin.
         set channel [open $out/flat_$corner.tsv]
         set rows {}
         foreach line [split [string trim [read $channel]] \n] {
