@@ -21,7 +21,9 @@ The block's latest whole signoff run, on run r39, ends **SIGNOFF PASS**: 27 chec
 rebuilt, levels, faults and record have nothing to judge there (the lock check finds no locked copy beside the
 trial worktree; it passes in main's checkout). Setup is +14.6 ps at SS in func, hold +13.5 ps, and no pin is over the
 slew limit. The design is **not yet released**: r39 was built stage by stage (below), not by one clean `make
-signoff`, and two of the project's own scripts fail on it, `scripts/correlate_rc` and `scripts/check_handoff`.
+signoff`, and one of the project's own scripts fails on it, `scripts/correlate_rc`. `scripts/check_handoff`, which
+failed on r39's views, passes on the views of its final database written again with the hand-off scripts of
+94366a4 (run r39h).
 
 The RTL of main last changed at the merge 591b40b. Bench, coverage, mutants, the four-state run and the proof pass
 on it. The flow places it at a target density of 0.52 with the placer's routability mode (be767dd): -84.6 ps at
@@ -65,7 +67,7 @@ Every figure names its run (see `runs/`) and commit.
 | estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads: M2 to M6 within 5% (-3.1 to +4.2%), M7 8.1% under; 89.8% of the 1,000 worst endpoints within 30 ps (estimated WNS -8.0 ps against +14.6 ps; r37: 89.9%); **missed**, not refitted, since a refit changes every stage. The platform's values: M3 16.8% and M7 31.9% under, 27.4% within 30 ps (r33) | r39, 285249e with 9e60bef's repair stage; r37, 285249e |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | `scripts/stage_margins` passes with the margins derived from r33 to r37 (`doc/garda_ren.rst`, Budgets): placement -99.2 ps from signoff (margin 110), clock tree -14.9 (40), global route -17.8 (30) | r39, 285249e with 9e60bef's repair stage (its own run read the old margins of 190, 190 and 100; the new ones were run by hand on its database) |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (six of 985 flops and one of 983 on `core_clk`, one of 33 on `cfg_clk`) | r39, 285249e with 9e60bef's repair stage |
-| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; **missed**: `scripts/check_handoff` finds the Liberty 10 to 15.8 ps from flat timing on one path at each corner, against its 10 ps (`runs/r35_eco_rounds.rst`) | r36, d8edc70; r39 |
+| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty within 0.1 ps of flat timing on the worst setup and hold port paths at SS, TT and FF (2 ps allowed; `runs/r39h_handoff.rst`). r36 and r39 had found them 10 to 15.8 ps apart, through the check's comparison, not the arcs | r39h, r39's final database with 94366a4's hand-off scripts; r39, r36 |
 
 ### Placement
 
@@ -122,9 +124,13 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   then `signoff run signoff/garda_ren.toml --release` on its build.
 - `scripts/correlate_rc` fails: M7's capacitance is estimated 8.1% under the extraction (5% allowed), and 89.8% of the 1,000 worst endpoints lie within 30 ps (90% asked), the worst apart being the history macros' write data, which the estimate reads 54 to 62 ps too good (r39). The values in `flow/estimate_rc.tcl` were fitted on r10 and are
   not fitted again, because a refit changes every stage's estimate and needs the whole flow run again.
-- `scripts/check_handoff` fails on the Liberty views: on one port path at each corner they lie 10 to 15.8 ps from
-  flat timing (r36, r39), with the Liberty's setup slack larger and its hold slack smaller, as if its clock came 10 to
-  15 ps later. Not traced. The other views pass their read-back.
+- The Liberty gives `core_clk` a lumped pin load of 30.2 fF. A weak driver at the pin reaches it about 9 ps later
+  into that than into the routed net (BUFx4 at SS, r39h), so a chip timed with the Liberty reads port setup 9 ps
+  better and port hold 9 ps worse than flat timing (`doc/integration.rst`). `scripts/check_handoff` gives both
+  analyses the same edge at the pin and does not measure this.
+- The repair stage (`flow/eco.tcl`) loads the SDC before it reads the extraction, so its port paths take the port
+  budgets' reference register from the routed database's estimate, as the hand-off sessions did before r39h. Its
+  port paths were not compared with signoff's.
 - The repair stage runs two rounds of repair, route and extraction, about 66 minutes on r33m's block (r39), and
   its router rewires 228 to 543 kept nets around the changed ones in each round.
 - The tree stage's repair aims at zero rather than at its margin of 40 ps (`doc/garda_ren.rst`, Budgets).
