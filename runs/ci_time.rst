@@ -171,3 +171,10 @@ Clean clones of ce2e63c and 3fc714b
 beside the repair stages and signoff runs of r37 and r39; a clean clone of 3fc714b passed 24 of 24 in 1,201 s
 (20.0 minutes), beside r39's signoff run. Later commits change documents and the text of two ``signoff/pending``
 rows.
+
+Clean clone of bdcec8f
+======================
+
+``.ci/run`` on a clean clone of bdcec8f (the hand-off check's new comparison, which CI does not run, and the
+``handoff-cases`` target of the Makefile) with an empty ``HOME`` passed 24 of 24 steps in 1,396 s (23.3 minutes),
+beside the clock tree stage of the clean run r40 at 8 threads and the hand-off and correlation sessions of r39h.
