@@ -69,51 +69,16 @@ Every figure names its run (see `runs/`) and commit.
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (six of 985 flops and one of 983 on `core_clk`, one of 33 on `cfg_clk`) | r39, 285249e with 9e60bef's repair stage |
 | hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty within 0.1 ps of flat timing on the worst setup and hold port paths at SS, TT and FF (2 ps allowed; `runs/r39h_handoff.rst`). r36 and r39 had found them 10 to 15.8 ps apart, through the check's comparison, not the arcs | r39h, r39's final database with 94366a4's hand-off scripts; r39, r36 |
 
-### Placement
+### How it closed
 
-On the platform's RC, run r16 missed placement by 50 ps in the map update loop: its data ran from the S1 register
-north to the maps, south to the dependence selects and north again to the maps' write multiplexers. Runs r17 to
-r23 (`runs/r17_placement_closure.rst`) closed it in steps, each read from its paths and the units' places:
-
-- b41f8e6: placement at a target density of the lower bound plus 0.35 without the placer's routability mode, which
-  had kept the maps at the north edge (r16 -109 ps, r18 -65.5 ps on the same netlist); a global route of r18's
-  placed database alone found no overflow at 41.6%.
-- f18d614: each map chooses its own write tags from its own read of source 0, and reads each entry's parity beside
-  the tag, so the loop stays among the map's cells and no parity tree follows the read.
-- 298be81: eight copies of the redirect kind for the maps' restore selects, where one flop had driven 512 entry
-  bits through a chain of seven buffers.
-- bfbf99d: the six queue entries from the tail are clocked on every ready cycle from flops alone and take the pins'
-  slots unconditionally, so no pin reaches a clock-gate enable. After the tree (r22) no queue-entry gate is left
-  among the failing endpoints (r16: -90.8 ps, all of them such gates).
-- 21cd11b: the window is read through one-hot selects kept in flops, one copy for each window slot, and the tail
-  is taken from the pins' one-hot count. Placement: -31.3 ps (r23).
-- 5ac86b9: a queue entry is clocked only while it holds no micro-op, since the queue can hold more than 11 after
-  a held window. Placement: -50.2 ps (r24).
-
-On the fitted RC (run r25, `runs/r25_fitted_rc.rst`), which adds 14% to the placement estimate's wire
-capacitance, the same RTL places at -113 ps. The failing families are the selection of one of 128 in-flight bits
-by the `rdr_group` pins (-113 ps), the reclaim walk's address into the history macros (-97 ps), and the history
-tail's reclaim mark, whose 128-to-1 select feeds the stall of S1, the maps and the free lists (-62 ps). Each is a
-select that synthesis maps to a chain of about seven two-level cells. 76a29cd, 4afd66a and cd714c2 hold the
-tail's mark in a flop, encode the walk's marks side by side and end the redirect's select in a flop, and r27
-places them at -67.5 ps with none of those families left. The worst paths then started at the S1 register's
-destination file bits, which a180797 takes off the history write data; r28 places that at -59.7 ps.
-
-### Run r16, the routed database before r32
-
-Run r16 (RTL a5504bb) was routed at 8 threads in 1 hour 56 minutes and 9 router passes, to no marker. The repair
-stage on the routed database stopped in its route with DRT-1231 on a pin it had not touched, and its retry did not
-fire (fixed in 0c852c8, not yet run), so the block was finished from the detailed route without it. The whole
-signoff run (`runs/r16_placement.rst`):
-
-- slack: setup at SS -137 ps in the map update loop from `align.group_src_index`, the family that placement had at
-  -97 ps and that f18d614 closes; hold at FF -16.1 ps on scan-in pins, unrepaired.
-- clocks: port skew 67 ps against 58.8 at SS, and clock slew 98 ps against 60 at TT on one leaf.
-- electrical: 34 pins over the slew limit at SS.
-- ir: the drop passes at 1.90% and 1.83% with the grid of dae84fc; the check failed only because its pending row
-  no longer matched, and the row is removed. signoff adds the locked 1.0 or 1.4 mW to each register file's own
-  Liberty power of 4.7 mW, so each draws 5.7 to 6.1 mW where the specification takes 1.0 and 1.4 mW; the drop
-  passes all the same.
+The closure ran in steps, each in `runs/` with its diagnosis and figures: placement on the platform's RC and the
+RTL fixes of the map update loop and the queue (`runs/r17_placement_closure.rst`), the fitted layer RC and the
+select families it exposed (`runs/r25_fitted_rc.rst`), the clock tree's port registers, slew and skew
+(`runs/r29_port_skew.rst`, `runs/r29_clock_slew.rst`, `runs/r31_tree_skew.rst`), the density and the placer's
+routability mode against the global route's overflow (`runs/r30_density.rst`, `runs/r32_routability.rst`), the
+repair stage's detours and rounds on the routed block (`runs/r33_eco_detour.rst`, `runs/r35_eco_rounds.rst`), and
+the hand-off views (`runs/r39h_handoff.rst`). Run r16 (`runs/r16_placement.rst`) was the last routed block before
+that work: setup -137 ps at SS, hold -16.1 ps, port skew 67 ps, clock slew 98 ps and 34 pins over the slew limit.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
