@@ -513,6 +513,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - n/a
      - n/a
      - n/a
+   * - r40
+     - clean clone of 70df013, empty build folder, ``make`` of each stage, then ``make signoff`` of bd89581
+     - whole signoff run (SIGNOFF PASS)
+     - 256
+     - 92,982
+     - -35.11 before the repair stage, +14.59 after it, +14.6 signoff
+     - 0
+     - +9.85 (after the rounds), +13.5 (signoff)
+     - 0
+     - 0 (signoff drc passes)
+     - 13,579 (signoff)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -557,7 +568,8 @@ Run r34 rebuilds main from a clean clone and was stopped in its detailed route. 
 stage on the extracted routed block of r33m: slew buffers, a 15 ps setup aim, a second setup pass and a second
 round on the first round's extraction. They are recorded in ``r35_eco_rounds.rst``. No run is numbered r38: its
 number went to a second round alone on r36, stopped at once for r39. Run r39h traces the Liberty views' distance
-from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``.
+from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``. Run r40, one clean ``make signoff``, and its release run are recorded
+in ``r40_release.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.

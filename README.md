@@ -17,13 +17,17 @@ of run r23, and `doc/layout_cts.png` and `doc/congestion_cts.png` run r31 after 
 
 ## Status
 
-The block's latest whole signoff run, on run r39, ends **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna,
-rebuilt, levels, faults and record have nothing to judge there (the lock check finds no locked copy beside the
-trial worktree; it passes in main's checkout). Setup is +14.6 ps at SS in func, hold +13.5 ps, and no pin is over the
-slew limit. The design is **not yet released**: r39 was built stage by stage (below), not by one clean `make
-signoff`, and one of the project's own scripts fails on it, `scripts/correlate_rc`. `scripts/check_handoff`, which
-failed on r39's views, passes on the views of its final database written again with the hand-off scripts of
-94366a4 (run r39h).
+Run r40 is one clean `make signoff`: a fresh clone of 70df013 with an empty build folder and the pinned thread
+counts, which pulled bd89581 (hand-off scripts and documents only, no stage input) before its signoff step. Its
+whole signoff run ends **SIGNOFF PASS**: 28 checks pass, lock included, and frozen, antenna, rebuilt, levels,
+faults and record have nothing to judge. Setup is +14.6 ps at SS in func, hold +13.5 ps, and no pin is over the
+slew limit. Every project script passes on it but one: `scripts/correlate_rc` fails (M7 8.1% under, 89.8% of the
+1,000 worst endpoints within 30 ps against 90%; `signoff/pending`). The run took 5 hours 27 minutes
+(`runs/r40_release.rst`). Its final database is byte for byte that of r39 (same MD5 of `6_final.odb` and of the
+detailed route), so every figure of r39 below is also r40's. `signoff run signoff/garda_ren.toml --release` on
+r40's build then ended **SIGNOFF PASS** as well: 29 passed, record included (its figures within 2% of
+`runs/signoff.csv`). **This is release 1.0**, built by r40; it is not fully closed, since `scripts/correlate_rc`
+still fails (below).
 
 The RTL of main last changed at the merge 591b40b. Bench, coverage, mutants, the four-state run and the proof pass
 on it. The flow places it at a target density of 0.52 with the placer's routability mode (be767dd): -84.6 ps at
@@ -35,12 +39,6 @@ target of 272 ps, aims setup 15 ps above zero with a second pass over the endpoi
 its own extraction, because its new nets' placement estimates read 5 to 18 ps better than their routes
 (`runs/r35_eco_rounds.rst`). Runs r35 to r39 ran it, step by step, on the routed block of r33m; r39 ran it as
 committed.
-
-A clean `make signoff` of main, with an empty build folder, has not run to its end. Run r34 started one: its placed
-and tree databases were byte for byte those of r33, and its global route's repair repeated r33m's to -3.24 ps; it was
-stopped in its detailed route, because a whole run (about five and a half hours here) could not end within the
-session. The routed block that r35 to r39 repaired is r33m's, made by main's route stage at 7 threads, where main's
-flow pins 14 (65bca32); a clean run would route it at 14 and could differ from the detailed route on.
 
 Every figure names its run (see `runs/`) and commit.
 
@@ -82,12 +80,7 @@ that work: setup -137 ps at SS, hold -16.1 ps, port skew 67 ps, clock slew 98 ps
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- The block's figures come from r39, whose routed block is r33m's (route stage at 7 threads) and whose repair
-  stage, final stage and signoff ran with main's files in a worktree. A clean `make signoff` of main, with an empty
-  build folder and the route at the pinned 14 threads, has not run to its end (r34 was stopped in its detailed
-  route), so release 1.0 is not made. The next step is that run, about five and a half hours on this machine,
-  then `signoff run signoff/garda_ren.toml --release` on its build.
-- `scripts/correlate_rc` fails: M7's capacitance is estimated 8.1% under the extraction (5% allowed), and 89.8% of the 1,000 worst endpoints lie within 30 ps (90% asked), the worst apart being the history macros' write data, which the estimate reads 54 to 62 ps too good (r39). The values in `flow/estimate_rc.tcl` were fitted on r10 and are
+- `scripts/correlate_rc` fails: M7's capacitance is estimated 8.1% under the extraction (5% allowed), and 89.8% of the 1,000 worst endpoints lie within 30 ps (90% asked), the worst apart being the history macros' write data, which the estimate reads 54 to 62 ps too good (r39 and r40, the same database). Fitted again on r39 (`scripts/correlate_rc --write-rc`), the values pass on that same database (every layer within 0.1%, 91.5% within 30 ps; `runs/r40_release.rst`), but they are not in the flow. The values in `flow/estimate_rc.tcl` were fitted on r10 and are
   not fitted again, because a refit changes every stage's estimate and needs the whole flow run again.
 - The Liberty gives `core_clk` a lumped pin load of 30.2 fF. A weak driver at the pin reaches it about 9 ps later
   into that than into the routed net (BUFx4 at SS, r39h), so a chip timed with the Liberty reads port setup 9 ps
