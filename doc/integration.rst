@@ -10,8 +10,9 @@ macros beside the standard cells. Its ports and behaviour are specified in *Gard
 *Garda-REN*. This manual gives what a chip needs to place, clock, power and test the block.
 
 The block's latest whole signoff run, on run r39 (flow 285249e with the repair stage of 9e60bef, RTL 591b40b), ends
-SIGNOFF PASS, but no release build has been made: r39 repaired r33m's routed block, routed at 7 threads where the
-flow now pins 14, and no single clean ``make signoff`` has run to its end. The routed databases below are r33m's
+SIGNOFF PASS. Release 1.0 is built by run r40, one clean ``make signoff`` from an empty build folder
+(``runs/r40_release.rst``), whose signoff run and ``--release`` run end SIGNOFF PASS and whose final database is
+byte for byte r39's, so r39's figures below are r40's too. The routed databases below are r33m's
 routed block after the repair stage of runs r35 to r39 (``runs/r35_eco_rounds.rst``); they share its tree, grid and
 routes. r39 synthesized to 92,982 cells, and its signoff record gives a die area of 35,790.8 um2 with 13,579 um2 of
 standard cells, setup +14.6 ps at SS and hold +13.5 ps. Each figure below names the run and commit that made it.
