@@ -568,8 +568,8 @@ Run r34 rebuilds main from a clean clone and was stopped in its detailed route. 
 stage on the extracted routed block of r33m: slew buffers, a 15 ps setup aim, a second setup pass and a second
 round on the first round's extraction. They are recorded in ``r35_eco_rounds.rst``. No run is numbered r38: its
 number went to a second round alone on r36, stopped at once for r39. Run r39h traces the Liberty views' distance
-from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``. Run r40, one clean ``make signoff``, and its release run are recorded
-in ``r40_release.rst``.
+from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``. Run r40, one clean ``make signoff``, and its
+release run are recorded in ``r40_release.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.

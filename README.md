@@ -9,7 +9,7 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The picture shows the routed block of run r39 (flow 285249e with the repair stage of 9e60bef), drawn by `flow/image.tcl` from `6_final.odb`
+The picture shows the routed block of run r39 (flow 285249e with the repair stage of 9e60bef; r40's is the same database), drawn by `flow/image.tcl` from `6_final.odb`
 without the supply nets and scaled to half size: two columns of register-file macros, checkpoints above history,
 with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving
 south. `doc/congestion_final.png` is its congestion estimate (RUDY); `doc/layout_place.png` shows the placed design
@@ -26,7 +26,7 @@ slew limit. Every project script passes on it but one: `scripts/correlate_rc` fa
 (`runs/r40_release.rst`). Its final database is byte for byte that of r39 (same MD5 of `6_final.odb` and of the
 detailed route), so every figure of r39 below is also r40's. `signoff run signoff/garda_ren.toml --release` on
 r40's build then ended **SIGNOFF PASS** as well: 29 passed, record included (its figures within 2% of
-`runs/signoff.csv`). **This is release 1.0**, built by r40; it is not fully closed, since `scripts/correlate_rc`
+`runs/signoff.csv`). **Release 1.0 is commit 1e06d97**, built by r40; it is not fully closed, since `scripts/correlate_rc`
 still fails (below).
 
 The RTL of main last changed at the merge 591b40b. Bench, coverage, mutants, the four-state run and the proof pass
@@ -44,27 +44,27 @@ Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, slack, electrical, LVS, DRC, routing, IR drop, power and more); lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the worktree (lock passes in main's checkout). r37: SIGNOFF OPEN (one slew pin); r36: SIGNOFF FAIL (setup -2.7 ps); r32: SIGNOFF FAIL (-353 ps) | r39, 285249e with 9e60bef's repair stage; r37, 285249e; r36, d8edc70 |
+| signoff, whole run | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, slack, electrical, LVS, DRC, routing, IR drop, power and more); lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the worktree (lock passes in main's checkout). r37: SIGNOFF OPEN (one slew pin); r36: SIGNOFF FAIL (setup -2.7 ps); r32: SIGNOFF FAIL (-353 ps) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e; r36, d8edc70 |
 | clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, r33, r34, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r34, 65bca32; r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
 | clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC; the routed block closes both | r32, be767dd; r33, r34 the same |
 | clock, global route | as above | no overflow at 49.4% of the resources; after the stage's repair, aimed 30 ps above zero, setup -3.24 ps (1 endpoint) and hold +3.4 ps on global-route parasitics; **missed** by 3.2 ps, closed on the routed block (r32 without the aim: -10.5 ps) | r33m and r34, 66b3e1a; r32, be767dd |
-| clock, routed | as above | signoff: setup **passes**, +14.6 ps at SS in func (`align.group_src_index[65]` to `out.out_data[168]`), +155.6 ps at TT, +216.5 ps at FF, +91.5 ps at SS in scan_shift; hold **passes**, +13.5 ps at FF, +20.8 ps at SS. The repair stage's extraction read -7.24 ps after its first round and +14.59 ps after its second. Earlier: r37 +12.2 ps, r36 -2.7 ps, r35 -1.4 ps, r33m -5.8 ps, r33 -27.8 ps | r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
-| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 30.0 ps at SS, 25.9 at TT, 31.1 at FF against 58.8 (0 of 2,695 port registers over), clock slew 51.8 ps at TT against 60. r16 had failed both (port skew 67 ps, clock slew 98 ps at TT) | r39, 285249e with 9e60bef's repair stage; r16, a5504bb |
-| slew | 320 ps | signoff: **passes**, no pin over; the worst 271.8 ps at SS (`_114554_/A1`). r37: 1 pin at 331.7 ps; r33m: 1 pin at 514 ps; r32: 48 pins up to 973 ps | r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r10, old grid: 2.58% and 3.06%) | r39, 285249e with 9e60bef's repair stage |
-| power | from the bench's workload | 128.27 mW at TT (r33: 128.04; r16: 126.3) | r39, 285249e with 9e60bef's repair stage |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.404 m of wire, no router or DRC violation | r39, 285249e with 9e60bef's repair stage |
+| clock, routed | as above | signoff: setup **passes**, +14.6 ps at SS in func (`align.group_src_index[65]` to `out.out_data[168]`), +155.6 ps at TT, +216.5 ps at FF, +91.5 ps at SS in scan_shift; hold **passes**, +13.5 ps at FF, +20.8 ps at SS. The repair stage's extraction read -7.24 ps after its first round and +14.59 ps after its second. Earlier: r37 +12.2 ps, r36 -2.7 ps, r35 -1.4 ps, r33m -5.8 ps, r33 -27.8 ps | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
+| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 30.0 ps at SS, 25.9 at TT, 31.1 at FF against 58.8 (0 of 2,695 port registers over), clock slew 51.8 ps at TT against 60. r16 had failed both (port skew 67 ps, clock slew 98 ps at TT) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r16, a5504bb |
+| slew | 320 ps | signoff: **passes**, no pin over; the worst 271.8 ps at SS (`_114554_/A1`). r37: 1 pin at 331.7 ps; r33m: 1 pin at 514 ps; r32: 48 pins up to 973 ps | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r10, old grid: 2.58% and 3.06%) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
+| power | from the bench's workload | 128.27 mW at TT (r33: 128.04; r16: 126.3) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.404 m of wire, no router or DRC violation | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
 | throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench in r39 |
 | latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench in r39 |
-| cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 109,299 placed and routed with fill, taps and decaps left out | r39, 285249e with 9e60bef's repair stage |
-| outline | die area at most 36,000 um2 (the locked goal) | 35,791 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r39, 285249e with 9e60bef's repair stage |
-| utilization | 47% at the floorplan | 46.8% at the floorplan, 52.1% of the core in the routed block (`scripts/check_floorplan.py`) | r39, 285249e with 9e60bef's repair stage |
-| SLVT share | at most 28% of instances | 13.9%, 15,183 of 109,299 cells (`scripts/slvt_share.py` on the routed block) | r39, 285249e with 9e60bef's repair stage |
+| cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 109,299 placed and routed with fill, taps and decaps left out | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
+| outline | die area at most 36,000 um2 (the locked goal) | 35,791 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
+| utilization | 47% at the floorplan | 46.8% at the floorplan, 52.1% of the core in the routed block (`scripts/check_floorplan.py`) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
+| SLVT share | at most 28% of instances | 13.9%, 15,183 of 109,299 cells (`scripts/slvt_share.py` on the routed block) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
 | mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in r39 |
 | coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage in r39 |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads: M2 to M6 within 5% (-3.1 to +4.2%), M7 8.1% under; 89.8% of the 1,000 worst endpoints within 30 ps (estimated WNS -8.0 ps against +14.6 ps; r37: 89.9%); **missed**, not refitted, since a refit changes every stage. The platform's values: M3 16.8% and M7 31.9% under, 27.4% within 30 ps (r33) | r39, 285249e with 9e60bef's repair stage; r37, 285249e |
-| stage margins | each stage's setup WNS within its margin of signoff's on the final run | `scripts/stage_margins` passes with the margins derived from r33 to r37 (`doc/garda_ren.rst`, Budgets): placement -99.2 ps from signoff (margin 110), clock tree -14.9 (40), global route -17.8 (30) | r39, 285249e with 9e60bef's repair stage (its own run read the old margins of 190, 190 and 100; the new ones were run by hand on its database) |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (six of 985 flops and one of 983 on `core_clk`, one of 33 on `cfg_clk`) | r39, 285249e with 9e60bef's repair stage |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads: M2 to M6 within 5% (-3.1 to +4.2%), M7 8.1% under; 89.8% of the 1,000 worst endpoints within 30 ps (estimated WNS -8.0 ps against +14.6 ps; r37: 89.9%); **missed**, not refitted, since a refit changes every stage. The platform's values: M3 16.8% and M7 31.9% under, 27.4% within 30 ps (r33) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e |
+| stage margins | each stage's setup WNS within its margin of signoff's on the final run | `scripts/stage_margins` passes with the margins derived from r33 to r37 (`doc/garda_ren.rst`, Budgets): placement -99.2 ps from signoff (margin 110), clock tree -14.9 (40), global route -17.8 (30) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage (its own run read the old margins of 190, 190 and 100; the new ones were run by hand on its database) |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (six of 985 flops and one of 983 on `core_clk`, one of 33 on `cfg_clk`) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
 | hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty within 0.1 ps of flat timing on the worst setup and hold port paths at SS, TT and FF (2 ps allowed; `runs/r39h_handoff.rst`). r36 and r39 had found them 10 to 15.8 ps apart, through the check's comparison, not the arcs | r39h, r39's final database with 94366a4's hand-off scripts; r39, r36 |
 
 ### How it closed
