@@ -368,17 +368,19 @@ bit. A register-port request for core-side state crosses by a level handshake wi
 way, and is served into an answer register that has no core-side reset and changes only when a new request is
 served.
 
-Each reset port enters its own synchronizer of two ``DFFASRHQNx1_ASAP7_75t_R`` flops, which assert at once and
-release on the clock. All other registers are plain flops with a synchronous reset or none. Synthesis maps
-these to ``DFFHQNx1`` and the flow replaces them by the scan flop ``SDFHx1``, which has no reset pin. Each valid
-or ready output passes an AND gate with its domain's synchronized reset, so it falls as soon as the reset pin
-falls.
+``core_rst_n`` enters one synchronizer, on ``core_clk``, and ``cfg_rst_n`` two, one on ``cfg_clk`` and one on
+``core_clk`` for the core side of the register port. Each synchronizer is two ``DFFASRHQNx1_ASAP7_75t_R`` flops,
+which assert at once and release on the clock. The register port's request synchronizer is cleared asynchronously by
+the register-port reset, so its two flops have no scan twin. All other registers are plain flops with a synchronous
+reset or none. Synthesis maps these to ``DFFHQNx1`` and the flow replaces them by the scan flop ``SDFHx1``, which
+has no reset pin. Each valid or ready output passes an AND gate with its domain's synchronized reset, so it falls as
+soon as the reset pin falls.
 
 The sign-off modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clocks run at 100 MHz with ``scan_en``
 high. There are eight scan chains. Chains 0 to 6 hold the ``core_clk`` registers, about 900 flops each by the
-estimate above, and chain 7 holds the ``cfg_clk`` registers. The reset synchronizers stay out of the chains, and no
-chain ends on the first stage of a data synchronizer. ``scan_out`` is tied low in the RTL and connected by the
-flow's scan stitching.
+estimate above, and chain 7 holds the ``cfg_clk`` registers. The reset synchronizers and the request synchronizer
+stay out of the chains, and no chain ends on the first stage of a data synchronizer. ``scan_out`` is tied low in the
+RTL and connected by the flow's scan stitching.
 
 Register groups with a shared enable are clocked through ``ICGx1_ASAP7_75t_R`` behind ``ren_clock_gate``, with
 the test enable on ``scan_en``. These are the committed maps, the stage registers (queue entries, S1 register,

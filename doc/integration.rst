@@ -367,11 +367,12 @@ Liberty power of 4.7 mW.
 Test
 ====
 
-Each register but the reset synchronizers is a scan flop (``SDFHx1``, with only a QN output). The chains are
-stitched QN to SI, so each stage inverts, and a chain of an odd length shifts out the inverse of what was shifted
-in. ``scan_en`` selects the scan inputs and opens each clock gate (``ICGx1_ASAP7_75t_R``) through its test
-enable. Functional mode holds it low. Shift holds it high and runs both clocks at 100 MHz, with each port at
-4.5 ns. No chain ends on the first stage of a data synchronizer.
+Each register is a scan flop (``SDFHx1``, with only a QN output) except the two flops of each of the three reset
+synchronizers and of the register port's request synchronizer, which the register-port reset clears asynchronously.
+These eight flops stay off the chains. The chains are stitched QN to SI, so each stage inverts, and a chain of an
+odd length shifts out the inverse of what was shifted in. ``scan_en`` selects the scan inputs and opens each clock
+gate (``ICGx1_ASAP7_75t_R``) through its test enable. Functional mode holds it low. Shift holds it high and runs
+both clocks at 100 MHz, with each port at 4.5 ns. No chain ends on the first stage of a data synchronizer.
 
 .. list-table::
    :header-rows: 1

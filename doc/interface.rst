@@ -48,6 +48,8 @@ Clock, reset and test pins
      - 8
      - chain outputs
 
+``cfg_clk`` may stop while no request is in progress. The core runs on.
+
 North link (``dec_``)
 =====================
 
@@ -334,6 +336,8 @@ Retire link (``ret_``)
      - ``TAG_W``
      - released
 
+``ret_valid`` and the record may change while ``ret_ready`` is low. Only a transfer is taken.
+
 Redirect link (``rdr_``)
 ========================
 
@@ -473,9 +477,9 @@ block drops ``cfg_ack``. A new request starts only after ``cfg_ack`` is low. ``c
      - 0
      - every macro write stores the inverted parity bit
 
-Unused bits read 0. The error counters are 16 bits wide in bits 15:0, saturate at 0xFFFF, and are cleared by a
-write of any value. A MAP read returns the tag in bits ``TAG_W`` - 1 to 0. Other addresses read 0 and ignore
-writes.
+Unused bits of every register read 0. The error counters are 16 bits wide in bits 15:0, saturate at 0xFFFF, and
+are cleared by a write of any value. A MAP read returns the tag in bits ``TAG_W`` - 1 to 0. Writes to STATUS and
+MAP are answered and ignored. Other addresses read 0 and ignore writes.
 
 Renaming
 ========
@@ -494,7 +498,9 @@ A slot with ``dec_move`` set, a valid destination and a valid source 0 in the de
 eliminated, and only while the file's mode bit (ELIM_INT or ELIM_VEC) is set. An eliminated move shows
 ``ren_elim`` = 1 and source 0's tag as its new tag, and the file's shared-tag table counts one extra reference of
 that tag. Moves of one source share one entry, and each file's table has 8 entries. A move is renamed normally
-when the nearest earlier slot of its group that writes its source 0 is itself a move. A move that finds no room
+when the nearest earlier slot of its group that writes its source 0 is itself a move. A slot with ``dec_move``
+set but without a valid destination and a valid source 0 in the destination's file is renamed normally. Whether it
+counts as a move in the rule on the nearest earlier writer is not specified. A move that finds no room
 is renamed normally and nothing waits. Room is judged conservatively. Each move counts as one entry, the
 eliminated moves of the two groups before count as taken, and entries emptied by releases count a cycle late.
 Whether a given move is eliminated while the table is nearly full is therefore not specified.
@@ -509,6 +515,10 @@ A group waits, and the south link shows nothing new, while any of the following 
 * the group holds a branch and all 64 snapshots are taken,
 * all 128 history entries are taken, or the next one is still marked for reclaim,
 * a recovery is in its cycle 1.
+
+Each file's tags form six lanes by their value modulo 6, and each lane offers one ready tag while it holds a free
+tag. A tag freed by a release can be offered as a ready tag from the fourth cycle after the release, which is cycle
+*r* + 5 for a retire transfer in cycle *r*.
 
 Every free tag can be handed out, so groups with one destination can drain a free list completely.
 
@@ -594,9 +604,10 @@ ignored as described below, and it changes neither the settlement of the faultin
 groups renamed after it.
 
 The walk visits the squashed groups one per cycle from cycle 2 and releases their new tags from cycle 4. STATUS
-bit 1 is set from cycle 1 until the walk's last release. A second redirect may come in any cycle, during cycle 1
-of a recovery or during a walk included. Each redirect is judged and acted on in its turn. No tag is released
-twice or lost. A redirect that names a group squashed by an earlier one is not in flight.
+bit 1 is set from cycle 1 until the walk's last release, or through cycle 2 when no walk runs. A second redirect
+may come in any cycle, during cycle 1 of a recovery or during a walk included. Each redirect is judged and acted
+on in its turn. No tag is released twice or lost. A redirect that names a group squashed by an earlier one is not
+in flight.
 
 A redirect that names no group in flight is counted in ERR_GROUP and changes no state, however many such
 redirects come in a row. Its only other traces are ``ret_ready`` low in its cycle 1 and a pause of one cycle in
@@ -662,8 +673,9 @@ ERR_PARITY counts each macro word whose parity is wrong among the words that the
 words of a mispredict, the six records of the cut group of every redirect acted on, and the six records of each
 walk step. The reads of an ignored redirect and the snapshot read of an exception are not used and not counted.
 The data is used as read. With PARITY_INJECT set, the snapshots and records written carry the wrong parity, so
-each such word counts when it is read. ERR_GROUP counts each retire and each redirect that names a
-group not in flight. ERR_FREE counts as described under retirement.
+each such word counts when it is read. The rewrite of a cut group covers its squashed slots with a valid
+destination. The other records keep the parity they were written with. ERR_GROUP counts each retire and each
+redirect that names a group not in flight. ERR_FREE counts as described under retirement.
 
 Mode changes
 ============
@@ -692,7 +704,8 @@ is answered after it. A request that the core served before the reset is not ser
 completes with the data it was raised with.
 
 A register-port reset alone takes effect from the moment ``cfg_rst_n`` falls. ``cfg_ack`` is low, the request
-in progress is abandoned, and CTRL returns to 0x7 at the next edge of ``cfg_clk``. The core keeps running and
+in progress is abandoned, and CTRL returns to 0x7 at the next edge of ``cfg_clk``. Groups whose micro-ops were
+all accepted at least four ``core_clk`` cycles after that edge are formed under 0x7. The core keeps running and
 takes the new modes as a mode change. An abandoned write may or may not have taken effect. After ``cfg_rst_n``
 rises, a request raised in the first ``cfg_clk`` cycle, or one held high through the reset, is served as a new
 request, and its answer may wait until the core has finished the abandoned one.
