@@ -656,8 +656,8 @@ the cycles right after it delays them by one more cycle.
 ``dec_ready`` is the OR of two registers, the look-ahead ready and the recovery's cycle-1 flag, gated by the
 reset. A group is accepted only when the window that alignment takes from the
 queue in that cycle leaves fewer than six micro-ops in it, which bounds the backlog ahead of any group to three
-windows. A group refused by this rule still leaves a full window for the next cycle. Beyond this rule the formula
-of ``dec_ready`` is not part of the interface. With a group offered every cycle, ``ren_ready`` always high,
+windows. A group refused by this rule still leaves a full window for the next cycle. A group is refused only when
+that window leaves six or more micro-ops. With a group offered every cycle, ``ren_ready`` always high,
 retire keeping pace and syncs at a realistic rate, the south link carries six slots every cycle, syncs included.
 
 Register port behaviour

@@ -116,6 +116,8 @@ module garda_ren #(
     wire [24:0]          far_offset;
     wire [4:0]           far_explicit;
     wire [11:0]          next_zero;
+    wire [5:0]           next_kept_zero;
+    wire [27:0]          head_zero;
     wire [6:0]           next_outside;
     wire [6:0]           next_hold;
     wire [5:0]           window_sync;
@@ -147,6 +149,8 @@ module garda_ren #(
     wire [2:0]           vec_ready_count;
     wire [5:0]           int_free_valid;
     wire [5:0]           vec_free_valid;
+    wire [5:0]           int_check_valid;
+    wire [5:0]           vec_check_valid;
     wire [6*TAG_W-1:0]   int_free_tag;
     wire [6*TAG_W-1:0]   vec_free_tag;
     wire [5:0]           int_error_free;
@@ -278,6 +282,8 @@ module garda_ren #(
         .prefix                (window_prefix),
         .delta                 (stack_delta),
         .next_zero             (next_zero),
+        .next_kept_zero        (next_kept_zero),
+        .head_zero             (head_zero),
         .next_outside          (next_outside),
         .next_hold             (next_hold),
         .load                  (window_load),
@@ -321,6 +327,8 @@ module garda_ren #(
         .prefix            (window_prefix),
         .delta             (stack_delta),
         .next_zero         (next_zero),
+        .next_kept_zero    (next_kept_zero),
+        .head_zero         (head_zero),
         .next_outside      (next_outside),
         .next_hold         (next_hold),
         .advance           (window_load),
@@ -418,6 +426,7 @@ module garda_ren #(
         .take_count  (group_lanes_int),
         .take        (group_advance),
         .free_valid  (int_free_valid),
+        .check_valid (int_check_valid),
         .free_tag    (int_free_tag),
         .error_free  (int_error_free)
     );
@@ -432,6 +441,7 @@ module garda_ren #(
         .take_count  (group_lanes_vec),
         .take        (group_advance),
         .free_valid  (vec_free_valid),
+        .check_valid (vec_check_valid),
         .free_tag    (vec_free_tag),
         .error_free  (vec_error_free)
     );
@@ -447,6 +457,7 @@ module garda_ren #(
         .release_valid (release_valid & ~release_file),
         .release_tag   (release_tag),
         .free_valid    (int_free_valid),
+        .check_valid   (int_check_valid),
         .free_tag      (int_free_tag),
         .room          (int_elim_room)
     );
@@ -462,6 +473,7 @@ module garda_ren #(
         .release_valid (release_valid & release_file),
         .release_tag   (release_tag),
         .free_valid    (vec_free_valid),
+        .check_valid   (vec_check_valid),
         .free_tag      (vec_free_tag),
         .room          (vec_elim_room)
     );

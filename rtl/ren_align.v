@@ -31,6 +31,8 @@ module ren_align (
     input  wire [47:0]   prefix,
     input  wire [9:0]    delta,
     input  wire [11:0]   next_zero,
+    input  wire [5:0]    next_kept_zero,
+    input  wire [27:0]   head_zero,
     input  wire [6:0]    next_outside,
     input  wire [6:0]    next_hold,
     output wire          load,
@@ -127,8 +129,11 @@ module ren_align (
     reg  [5:0]           uop_emit;
     reg  [5:0]           sync_emit;
     reg  [4:0]           count_next;
+    wire [11:0]          explicit_at;
     wire [11:0]          sync_at;
     reg                  arrival_sync;
+    reg                  arrival_kept;
+    reg  [6:0]           arrival_head;
     wire [7:0]           room_stay;
     wire [47:0]          room_moved;
     wire [23:0]          room_trailed;
@@ -413,7 +418,6 @@ module ren_align (
     function [7:0] room;
         input [4:0] kept;
         input [5:0] syncs;
-        input       hold;
         input       arrival_sync;
         reg   [2:0] three;
         reg   [2:0] four;
@@ -428,47 +432,67 @@ module ren_align (
             six = ones(syncs);
             for (a = 0; a < 6; a = a + 1) begin
                 total = kept + a[4:0];
-                room[a] = (total <= 5'd8)
-                        | (~hold & (((total == 5'd9) & (four <= 3'd2)) | ((total == 5'd10) & (five <= 3'd1))
-                                    | ((total == 5'd11) & (six == 3'd0))));
+                room[a] = (total <= 5'd8) | ((total == 5'd9) & (four <= 3'd2)) | ((total == 5'd10) & (five <= 3'd1))
+                        | ((total == 5'd11) & (six == 3'd0));
             end
-            room[6] = (kept <= 5'd2)
-                    | (~hold & (((kept == 5'd3) & (three <= 3'd2)) | ((kept == 5'd4) & (four <= 3'd1))
-                                | ((kept == 5'd5) & (five == 3'd0))));
-            room[7] = (kept <= 5'd2)
-                    | (~hold & (((kept == 5'd3) & (three <= (arrival_sync ? 3'd1 : 3'd2)))
-                                | ((kept == 5'd4) & (four <= (arrival_sync ? 3'd0 : 3'd1)))
-                                | ((kept == 5'd5) & ~arrival_sync & (five == 3'd0))));
+            room[6] = (kept <= 5'd2) | ((kept == 5'd3) & (three <= 3'd2)) | ((kept == 5'd4) & (four <= 3'd1))
+                    | ((kept == 5'd5) & (five == 3'd0));
+            room[7] = (kept <= 5'd2) | ((kept == 5'd3) & (three <= (arrival_sync ? 3'd1 : 3'd2)))
+                    | ((kept == 5'd4) & (four <= (arrival_sync ? 3'd0 : 3'd1)))
+                    | ((kept == 5'd5) & ~arrival_sync & (five == 3'd0));
         end
     endfunction
 
     // syncs of the next window at each queue position, with the delta continued past this window
-    // a head sync outside the band joins the head's flag, and one with the engine off leaves no room above eight
-    assign sync_at = {far_control[35], far_control[29], far_control[23], far_control[17], far_control[11],
-                      far_control[5], window_explicit} & ~next_zero;
+    assign explicit_at = {far_control[35], far_control[29], far_control[23], far_control[17], far_control[11],
+                          far_control[5], window_explicit};
+    assign sync_at = explicit_at & ~next_zero;
 
+    // the delta in front of the first arriving micro-op, continued, kept in a window that stays, or restarted by a
+    // head sync at each next head
     always @(*) begin : arrival
         integer p;
+        integer g;
+        integer k;
 
         arrival_sync = 1'b0;
         for (p = 0; p < 12; p = p + 1) begin
             arrival_sync = arrival_sync | ((count_effective == p[4:0]) & ~next_zero[p]);
         end
+
+        arrival_kept = 1'b0;
+        for (p = 0; p < 6; p = p + 1) begin
+            arrival_kept = arrival_kept | ((count_effective == p[4:0]) & ~next_kept_zero[p]);
+        end
+
+        for (g = 0; g < 7; g = g + 1) begin
+            arrival_head[g] = 1'b0;
+            for (k = 1; k < 5; k = k + 1) begin
+                arrival_head[g] = arrival_head[g] | ((count_effective == g[4:0] + k[4:0]) & ~head_zero[g*4+k-1]);
+            end
+        end
     end
 
-    assign room_stay = room(count_effective, {sync_at[5:1], sync_at[0] | next_outside[0]}, next_hold[0], arrival_sync);
+    // a window that stays, with or without a head sync in the next cycle
+    // the next cycle's mode decides the head sync, so the deltas kept from this cycle may not hold
+    assign room_stay = (next_outside[0] | next_hold[0])
+                     ? room(count_effective, {1'b0, window_explicit[4:1] & ~head_zero[3:0], 1'b1}, arrival_head[0])
+                     : room(count_effective, window_explicit & ~next_kept_zero, arrival_kept);
 
+    // a window that moves on by g, with the delta continued or restarted by a head sync at g
+    // both rooms are ready before the late head test, which only chooses
     genvar g;
     generate
         for (g = 1; g < 7; g = g + 1) begin : moved
-            wire       head_flag = sync_at[g] | next_outside[g];
             wire [4:0] kept = count_effective - g;
+            wire [7:0] continued = room(kept, sync_at[g+5:g], arrival_sync);
+            wire [7:0] restarted = room(kept, {1'b0, explicit_at[g+4:g+1] & ~head_zero[g*4 +: 4], 1'b1}, arrival_head[g]);
 
-            assign room_moved[(g-1)*8 +: 8] = room(kept, {sync_at[g+5:g+1], head_flag}, next_hold[g], arrival_sync);
+            assign room_moved[(g-1)*8 +: 8] = (next_outside[g] | next_hold[g]) ? restarted : continued;
 
             // a trailing sync was already placed for micro-op g, and the delta is 0 after it
             if (g >= 3 && g <= 5) begin : trailed
-                assign room_trailed[(g-3)*8 +: 8] = room(kept, {sync_at[g+5:g+1], 1'b0}, 1'b0, arrival_sync);
+                assign room_trailed[(g-3)*8 +: 8] = room(kept, {sync_at[g+5:g+1], 1'b0}, arrival_sync);
             end
         end
     endgenerate

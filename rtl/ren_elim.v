@@ -12,6 +12,7 @@ module ren_elim #(
     input  wire [5:0]            release_valid,
     input  wire [6*TAG_W-1:0]    release_tag,
     output reg  [5:0]            free_valid,
+    output reg  [5:0]            check_valid,
     output reg  [6*TAG_W-1:0]    free_tag,
 
     output reg  [3:0]            room
@@ -38,6 +39,7 @@ module ren_elim #(
     wire [35:0]          release_same;
     wire [35:0]          pending_release;
     wire [5:0]           freed;
+    wire [5:0]           unshared;
     wire [5:0]           allocate;
     wire [6*COUNT_W-1:0] allocate_count;
     wire [17:0]          allocate_order;
@@ -223,6 +225,9 @@ module ren_elim #(
                                     | ({3{entry_hits[7]}} & (few[7] ? entry_count[7*COUNT_W +: 3] : 3'd7));
             assign references = {1'b0, entry_references} + {1'b0, ones6(pending_hits)};
             assign freed[r] = release_held[r] & ~(|(same & BELOW)) & ({1'b0, ones6(same)} > references);
+
+            // every lane of a tag without references is checked against the free list, not only the one that frees it
+            assign unshared[r] = release_held[r] & (references == 4'd0);
         end
     endgenerate
 
@@ -245,8 +250,10 @@ module ren_elim #(
     always @(posedge clock) begin
         if (!reset_n) begin
             free_valid <= 6'b000000;
+            check_valid <= 6'b000000;
         end else begin
             free_valid <= freed;
+            check_valid <= unshared;
         end
     end
 

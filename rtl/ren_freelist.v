@@ -11,6 +11,7 @@ module ren_freelist #(
     input  wire                  take,
 
     input  wire [5:0]            free_valid,
+    input  wire [5:0]            check_valid,
     input  wire [6*TAG_W-1:0]    free_tag,
     output wire [5:0]            error_free
 );
@@ -242,7 +243,7 @@ module ren_freelist #(
                 assign in_lane[l] = lane_ready[l] & (lane_tag[l*TAG_W +: TAG_W] == free_tag[n*TAG_W +: TAG_W]);
             end
 
-            assign error_free[n] = free_valid[n] & ((|(release_decode[n*NUM_PREGS +: NUM_PREGS] & free_bits)) | (|in_lane));
+            assign error_free[n] = check_valid[n] & ((|(release_decode[n*NUM_PREGS +: NUM_PREGS] & free_bits)) | (|in_lane));
             assign release_accept[n] = free_valid[n] & ~(|in_lane);
         end
 

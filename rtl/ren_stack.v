@@ -11,6 +11,8 @@ module ren_stack (
     output wire [47:0]   prefix,
     output wire [9:0]    delta,
     output wire [11:0]   next_zero,
+    output wire [5:0]    next_kept_zero,
+    output wire [27:0]   head_zero,
     output wire [6:0]    next_outside,
     output wire [6:0]    next_hold,
 
@@ -52,6 +54,7 @@ module ren_stack (
     wire [59:0] carried;
     wire [5:0]  carried_parity;
     wire [19:0] sum_at_six;
+    wire [8:1]  explicit_at;
 
     // carry-save step: three addends to a sum and a carry word
     function [19:0] compress;
@@ -70,6 +73,24 @@ module ren_stack (
         input [9:0] b;
         begin
             is_zero = ((a ^ b) == {a[8:0] | b[8:0], 1'b0});
+        end
+    endfunction
+
+    function [13:0] compress_short;
+        input [6:0] a;
+        input [6:0] b;
+        input [6:0] c;
+        begin
+            compress_short[6:0] = a ^ b ^ c;
+            compress_short[13:7] = {(a[5:0] & b[5:0]) | (a[5:0] & c[5:0]) | (b[5:0] & c[5:0]), 1'b0};
+        end
+    endfunction
+
+    function is_zero_short;
+        input [6:0] a;
+        input [6:0] b;
+        begin
+            is_zero_short = ((a ^ b) == {a[5:0] | b[5:0], 1'b0});
         end
     endfunction
 
@@ -94,6 +115,7 @@ module ren_stack (
 
     genvar j;
     genvar k;
+    genvar t;
 
     generate
         for (j = 0; j < 6; j = j + 1) begin : extend
@@ -148,6 +170,15 @@ module ren_stack (
             assign zero = (restarted | head_sync) ? is_zero(level_three[9:0], level_three[19:10])
                                                   : is_zero(with_delta[9:0], with_delta[19:10]);
 
+            // a head sync in the next window that stays here, and the same window without one
+            if (j >= 1 && j <= 4) begin : head_test
+                assign head_zero[j-1] = is_zero(level_three[9:0], level_three[19:10]);
+            end
+            if (j >= 1 && j <= 5) begin : kept_test
+                assign next_kept_zero[j] = restarted ? is_zero(level_three[9:0], level_three[19:10])
+                                                     : is_zero(with_delta[9:0], with_delta[19:10]);
+            end
+
             if (j < 6) begin : zero_test
                 assign mid_sync[j] = ~zero;
             end
@@ -201,13 +232,58 @@ module ren_stack (
 
             assign next_zero[6+j] = restarted ? is_zero(level_three[9:0], level_three[19:10])
                                               : is_zero(with_carry[9:0], with_carry[19:10]);
+
+            if (j <= 4) begin : head_test
+                assign head_zero[24+j-1] = is_zero(level_three[9:0], level_three[19:10]);
+            end
+        end
+    endgenerate
+
+    // delta before each queue position after a head sync at the next window's head g
+    // a head sync restarts the sum at g like an explicit access there, so only positions before the first explicit
+    // access from g on differ from next_zero. up to position 6 the sum from g is the difference of the running
+    // deltas, and beyond it the offsets are summed apart. four positions suffice, since with the head's own sync a
+    // window of six syncs already leaves no room
+    assign next_kept_zero[0] = delta_zero;
+    assign explicit_at = {far_explicit[2:0], window_explicit[5:1]};
+
+    generate
+        for (j = 1; j < 6; j = j + 1) begin : head_at
+            for (k = 1; k < 5; k = k + 1) begin : distance
+                localparam P = j + k;
+
+                wire found = |(explicit_at[P-1:j]);
+                wire from_head;
+
+                if (P <= 6) begin : near
+                    assign from_head = running[P*10 +: 7] == running[j*10 +: 7];
+                end else begin : far
+                    wire [27:0] terms;
+                    wire [13:0] level_one;
+                    wire [13:0] level_two;
+
+                    for (t = 0; t < 4; t = t + 1) begin : term
+                        if (j + t < 6) begin : window_term
+                            assign terms[t*7 +: 7] = (j + t < P) ? offset[(j+t)*10 +: 7] : 7'd0;
+                        end else begin : far_term
+                            assign terms[t*7 +: 7] = (j + t < P) ? {{2{far_offset[(j+t-6)*5+4]}}, far_offset[(j+t-6)*5 +: 5]} : 7'd0;
+                        end
+                    end
+
+                    assign level_one = compress_short(terms[6:0], terms[13:7], terms[20:14]);
+                    assign level_two = compress_short(level_one[6:0], level_one[13:7], terms[27:21]);
+                    assign from_head = is_zero_short(level_two[6:0], level_two[13:7]);
+                end
+
+                assign head_zero[j*4+k-1] = found ? next_zero[P] : from_head;
+            end
         end
     endgenerate
 
     // head of the next window for each consumed count, index 0 for a window that does not move
-    // the hold marks a head sync with the engine off, after which the deltas above no longer apply
+    // the hold marks a head sync with the engine off in the next cycle
     assign next_outside[0] = delta_outside;
-    assign next_hold[0] = ~delta_zero & ~(stack_enable & mode_stack_en);
+    assign next_hold[0] = ~mode_stack_en & ~delta_zero;
 
     generate
         for (j = 1; j < 7; j = j + 1) begin : next_head
