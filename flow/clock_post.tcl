@@ -339,7 +339,9 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+source $::env(FLOW_DIR)/hold.tcl
+repair_timing_helper -setup
+hold_buffers_only repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -188,7 +188,8 @@ if {$under > 0 && $under <= 100} {
 if {$::env(FLOW_ECO_ROUND) == 2} {
   set ::env(HOLD_SLACK_MARGIN) 0
 }
-repair_timing_helper -hold
+source $::env(FLOW_DIR)/hold.tcl
+hold_buffers_only repair_timing_helper -hold
 
 # Cells with their old place and routing shapes are locked, so that only new and resized cells move. A Vt swap
 # keeps the shapes and stays put.

@@ -72,11 +72,12 @@ flow_place_run = $(flow_orfs) NUM_CORES=$(FLOW_PLACE_CORES) do-place; \
 	$(flow_check) RUN_LOG_NAME_STEM=3_6_checks FLOW_CHECK_DB=3_place.odb
 
 # clock tree
-flow_cts_inputs = $(flow_stamps)/place.key $(flow_sdc) $(addprefix $(flow_dir)/, cts.mk clock_pre.tcl clock_post.tcl)
+flow_cts_inputs = $(flow_stamps)/place.key $(flow_sdc) $(addprefix $(flow_dir)/, cts.mk clock_pre.tcl clock_post.tcl \
+	hold.tcl)
 flow_cts_run = $(flow_orfs) do-cts
 
 # routing
-flow_route_inputs = $(flow_stamps)/cts.key $(flow_dir)/route.mk $(flow_dir)/route_pre.tcl
+flow_route_inputs = $(flow_stamps)/cts.key $(addprefix $(flow_dir)/, route.mk route_pre.tcl hold.tcl)
 flow_route_run = $(flow_orfs) NUM_CORES=$(FLOW_ROUTE_CORES) do-route
 
 # repair on the extracted routed block, in two rounds
@@ -85,7 +86,7 @@ flow_route_run = $(flow_orfs) NUM_CORES=$(FLOW_ROUTE_CORES) do-route
 # memory that timing holds. The second round repairs on the first round's extraction, because the first round's
 # new and changed nets are timed on placement estimates, which read 5 to 18 ps better than their routes (runs r35
 # and r36).
-flow_eco_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, extract.tcl eco.tcl eco_route.tcl)
+flow_eco_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, extract.tcl eco.tcl eco_route.tcl hold.tcl)
 flow_extract = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/extract.tcl
 flow_eco_round = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair$(1) \
 	  FLOW_ECO_ROUND=$(1) FLOW_ECO_DB=$(2) FLOW_ECO_SPEF=$(3); \

@@ -4,3 +4,14 @@
 # had laid its wires. The repair here therefore aims 30 ps above zero, which covers the mean distance of the
 # failing endpoints and half the distance at the worst; the repair stage on the extracted block takes the rest.
 set ::env(SETUP_SLACK_MARGIN) 30
+
+# Hold buffers
+# ORFS's global-route stage repairs setup and hold in one call of repair_timing_helper, with no hook between
+# them. The helper is replaced for this stage by a setup call that keeps every buffer and a hold call that
+# takes only the hold buffers.
+source $::env(FLOW_DIR)/hold.tcl
+rename repair_timing_helper repair_timing_stock
+proc repair_timing_helper {} {
+  repair_timing_stock -setup
+  hold_buffers_only repair_timing_stock -hold
+}
