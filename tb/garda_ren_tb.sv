@@ -206,6 +206,19 @@ module garda_ren_tb;
   longint backlog_delivered[$];
   int backlog_checked;
   int backlog_most;
+  bit refusal_check;
+  longint refused_cycle[$];
+  int refused_pending[$];
+  longint refused_delivered[$];
+  int refusals_checked;
+  int refusals_failed;
+  int refused_left_least;
+  bit [1:0] north_log[longint];
+  bit slot_watch;
+  int watch_cycles;
+  int watch_short;
+  longint watch_slots;
+  longint watch_syncs;
   int mispredict_slot_count[6];
   int exception_slot_count[6];
   int nested_cycle1_count;
@@ -972,6 +985,9 @@ module garda_ren_tb;
       backlog_cycle.delete();
       backlog_pending.delete();
       backlog_delivered.delete();
+      refused_cycle.delete();
+      refused_pending.delete();
+      refused_delivered.delete();
       ret_offer = 0;
       follow_cycle = 0;
       stale_cycle = 0;
@@ -1075,6 +1091,29 @@ module garda_ren_tb;
       backlog_cycle.push_back(now);
       backlog_pending.push_back(model.pending.size());
       backlog_delivered.push_back(delivered_total);
+    end
+    if (refusal_check) begin
+      north_log[now] = {dec_valid, dec_ready};
+      if (dec_valid && !dec_ready) begin
+        refused_cycle.push_back(now);
+        refused_pending.push_back(model.pending.size());
+        refused_delivered.push_back(delivered_total);
+      end
+    end
+    if (slot_watch) begin
+      watch_cycles++;
+      if (south_take) begin
+        watch_slots += shown.count;
+        for (int i = 0; i < shown.count; i++)
+          if (shown.slot[i].sync)
+            watch_syncs++;
+      end
+      if (!south_take || shown.count < 6) begin
+        watch_short++;
+        if (watch_short <= 3)
+          fail($sformatf("south link carried %0d slots with groups offered every cycle and ren_ready high",
+                         south_take ? shown.count : 0));
+      end
     end
     if (south_take) begin
       delivered_total += nonsync_count(shown);
@@ -1181,6 +1220,23 @@ module garda_ren_tb;
         if (left > 5)
           fail($sformatf("group taken in cycle %0d while the window of that cycle left %0d micro-ops queued", n,
                          left));
+      end
+    end
+    // and refused only when that window leaves six or more
+    while (refused_cycle.size() > 0 && refused_cycle[0] + 2 <= now) begin
+      longint n = refused_cycle.pop_front();
+      int left = refused_pending.pop_front() - int'(delivered_total - refused_delivered.pop_front());
+      if (n + 2 == now && bind_ready_cycle < n - 3 && bind_resource_cycle < n - 8 && bind_walk_cycle < n - 8
+          && redirect_taken_cycle < n - 8 && release_cycle < n - 8) begin
+        refusals_checked++;
+        if (left < refused_left_least)
+          refused_left_least = left;
+        if (left < 6) begin
+          refusals_failed++;
+          if (refusals_failed <= 3)
+            fail($sformatf("group refused in cycle %0d while the window of that cycle left %0d micro-ops queued",
+                           n, left));
+        end
       end
     end
 
@@ -2626,6 +2682,184 @@ module garda_ren_tb;
     end
   endtask
 
+  // micro-ops by letter: p push, o pop, e explicit RSP read through source 0, q plain integer micro-op
+  function automatic micro_op letter_uop(byte letter);
+    micro_op u;
+    case (letter)
+      "p": u = stack_push();
+      "o": begin
+        u = new_uop();
+        stack_access(u, 8);
+        set_destination(u, 0);
+      end
+      "e": begin
+        u = new_uop();
+        u.src_valid[0] = 1;
+        u.src_file[0] = 0;
+        u.src_index[0] = RSP;
+        set_destination(u, 0);
+      end
+      default: begin
+        u = new_uop();
+        add_source(u, 0, 0);
+        set_destination(u, 0);
+      end
+    endcase
+    return u;
+  endfunction
+
+  function automatic renamed_group group_showing(micro_op u, output int slot);
+    foreach (model.inflight[k])
+      for (int i = 0; i < model.inflight[k].count; i++)
+        if (model.inflight[k].slot[i].uop == u) begin
+          slot = i;
+          return model.inflight[k];
+        end
+    slot = -1;
+    return null;
+  endfunction
+
+  // four groups that each need a sync before an explicit read raise the queue to ten micro-ops, and pushes then
+  // take the delta below the band. window n - 1 takes six pushes and leaves a pop, a push, an explicit read and a
+  // push. window n holds a head sync, those four (the read comes at delta 0 and needs no sync) and the first
+  // micro-op of the group taken in n - 1, so it leaves five and the group offered in cycle n must be taken
+  task automatic head_sync_window();
+    string reset_delta[$];
+    string groups[$];
+    micro_op stream[$];
+    micro_op uops[$];
+    renamed_group previous;
+    renamed_group current;
+    longint first;
+    longint n;
+    int slot;
+    bit ok;
+    bit planned;
+    traffic_defaults();
+    quiet_generator();
+    ret_delay_min = 60;
+    reset_delta = '{"e"};
+    offer_patterns(reset_delta);
+    groups = '{"peqqqq", "peqqqq", "peqqqq", "peqqqq"};
+    repeat (10)
+      groups.push_back("pppppp");
+    groups.push_back("ppopep");
+    repeat (3)
+      groups.push_back("qqqqqq");
+    foreach (groups[g]) begin
+      uops.delete();
+      foreach (groups[g][i]) begin
+        uops.push_back(letter_uop(groups[g][i]));
+        stream.push_back(uops[i]);
+      end
+      script_group(uops);
+    end
+    north_log.delete();
+    refusals_checked = 0;
+    refusals_failed = 0;
+    refusal_check = 1;
+    north_mode = 1;
+    while (script_sizes.size() > 0 || offer.size() > 0)
+      @(cycle_done);
+    north_mode = 0;
+    wait_delivered(100, ok);
+    refusal_check = 0;
+    if (refusals_failed > 0)
+      fail($sformatf("head sync window: %0d of %0d groups refused while the window of their cycle left fewer than six micro-ops",
+                     refusals_failed, refusals_checked));
+
+    // the run-up as planned: one group taken every cycle, six pushes in window n - 1, the head sync in window n
+    first = stream[0].accept_cycle;
+    n = first + 16;
+    planned = ok;
+    for (int g = 1; g < 16 && planned; g++)
+      if (stream[6 * g].accept_cycle != first + g) begin
+        fail($sformatf("head sync window: run-up group %0d taken in cycle %0d, planned %0d", g,
+                       stream[6 * g].accept_cycle, first + g));
+        planned = 0;
+      end
+    previous = group_showing(stream[80], slot);
+    if (planned && (previous == null || slot != 0 || previous.count != 6 || previous.visible_cycle != n + 1)) begin
+      fail("head sync window: window n - 1 not on the south pins as six pushes in cycle n + 1");
+      planned = 0;
+    end
+    for (int i = 0; planned && i < 6; i++)
+      if (previous.slot[i].sync || previous.slot[i].uop != stream[80 + i]) begin
+        fail($sformatf("head sync window: slot %0d of window n - 1 not as planned", i));
+        planned = 0;
+      end
+    current = group_showing(stream[86], slot);
+    if (planned && (current == null || slot != 1 || current.count != 6 || !current.slot[0].sync
+                    || current.visible_cycle != n + 2)) begin
+      fail("head sync window: window n not on the south pins as a head sync and five micro-ops in cycle n + 2");
+      planned = 0;
+    end
+    for (int i = 1; planned && i < 6; i++)
+      if (current.slot[i].sync || current.slot[i].uop != stream[85 + i]) begin
+        fail($sformatf("head sync window: slot %0d of window n not as planned", i));
+        planned = 0;
+      end
+
+    if (planned) begin
+      if (!north_log.exists(n) || !north_log[n][1])
+        fail($sformatf("head sync window: bench offered no group in cycle %0d", n));
+      else if (!north_log[n][0])
+        fail($sformatf("head sync window: dec_ready low in cycle %0d with a group offered, while the window of that cycle, a head sync and five micro-ops, left five (group taken in cycle %0d)",
+                       n, stream[96].accept_cycle));
+      $display("stack: head sync window in cycle %0d with delta %0d before it, the group offered then taken in cycle %0d",
+               n, current.slot[0].delta_before, stream[96].accept_cycle);
+    end
+    north_log.delete();
+  endtask
+
+  // with the engine off and most micro-ops pushing or popping, nearly every current starts with a head sync and
+  // takes five micro-ops. the queue grows until a group is refused, and every cycle must still carry six slots
+  task automatic head_sync_every_window();
+    bit ok;
+    traffic_defaults();
+    north_mode = 0;
+    wait_delivered(200, ok);
+    write_ctrl(4'h3);
+    cycles(20);
+    quiet_generator();
+    p_push = 600;
+    p_pop = 300;
+    p_dst = 850;
+    ret_delay_min = 10;
+    refusals_checked = 0;
+    refusals_failed = 0;
+    refused_left_least = 99;
+    refusal_check = 1;
+    north_mode = 1;
+    cycles(20);
+    watch_cycles = 0;
+    watch_short = 0;
+    watch_slots = 0;
+    watch_syncs = 0;
+    slot_watch = 1;
+    cycles(1500);
+    slot_watch = 0;
+    north_mode = 0;
+    wait_delivered(100, ok);
+    refusal_check = 0;
+    north_log.delete();
+    $display("stack: engine off, %0d slots and %0d syncs in %0d cycles (%.3f and %.3f per cycle), %0d cycles with fewer than six slots",
+             watch_slots, watch_syncs, watch_cycles, real'(watch_slots) / real'(watch_cycles),
+             real'(watch_syncs) / real'(watch_cycles), watch_short);
+    $display("stack: engine off, %0d refused groups checked, the fewest micro-ops left by the window of their cycle %0d",
+             refusals_checked, refused_left_least);
+    if (watch_short > 0)
+      fail($sformatf("engine off: the south link carried fewer than six slots in %0d of %0d cycles", watch_short,
+                     watch_cycles));
+    if (refusals_failed > 0)
+      fail($sformatf("engine off: %0d of %0d groups refused while the window of their cycle left fewer than six micro-ops",
+                     refusals_failed, refusals_checked));
+    require(watch_syncs * 10 >= watch_cycles * 8, "head syncs in at least four of five windows with the engine off");
+    require(refusals_checked >= 100, "groups refused with the engine off");
+    write_ctrl(4'h7);
+    cycles(20);
+  endtask
+
   task automatic run_stack();
     int pushes;
     traffic_defaults();
@@ -2668,6 +2902,8 @@ module garda_ren_tb;
     traffic_defaults();
     cycles(300);
     require(model.count_sync_explicit > 100, "syncs before explicit accesses");
+    head_sync_window();
+    head_sync_every_window();
     count_free_tags();
     check_counters(1);
   endtask
@@ -3417,6 +3653,15 @@ module garda_ren_tb;
     visible_start = 0;
     ready_burst = 0;
     stream_latency_max = 0;
+    refusal_check = 0;
+    refusals_checked = 0;
+    refusals_failed = 0;
+    refused_left_least = 99;
+    slot_watch = 0;
+    watch_cycles = 0;
+    watch_short = 0;
+    watch_slots = 0;
+    watch_syncs = 0;
     unique_payload = 0;
     withdraw_watch = 0;
     withdraw_first = 0;
