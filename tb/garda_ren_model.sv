@@ -153,6 +153,7 @@ package garda_ren_model_pkg;
     // expected error counters
     int expected_error_group;
     int expected_error_free;
+    bit emptied_now[int];
 
     // statistics
     int count_sync_head;
@@ -271,16 +272,26 @@ package garda_ren_model_pkg;
       return n;
     endfunction
 
+    // the releases of one retire, one settlement or one walk step share a cycle
+    function void begin_releases();
+      emptied_now.delete();
+    endfunction
+
+    // a release counts in ERR_FREE when its tag was free at the start of the cycle, not when an earlier release
+    // of the same cycle emptied it
     function void release_tag(int file, int tag);
       if (tag < 0 || tag >= num_pregs) begin
         fail($sformatf("release of tag %0d out of range", tag));
         return;
       end
       if (refs[file][tag] == 0) begin
-        expected_error_free++;
+        if (!emptied_now.exists(512 * file + tag))
+          expected_error_free++;
         return;
       end
       refs[file][tag]--;
+      if (refs[file][tag] == 0)
+        emptied_now[512 * file + tag] = 1;
     endfunction
 
     function int group_index(int group);
@@ -552,6 +563,7 @@ package garda_ren_model_pkg;
       end
       g = inflight[0];
       k = 0;
+      begin_releases();
       if (snap_free && g.snap_valid)
         snap_head = (g.snap + 1) % SNAPSHOTS;
       for (int i = 0; i < 6; i++)
@@ -576,6 +588,7 @@ package garda_ren_model_pkg;
         return 0;
       end
       g = inflight[k];
+      begin_releases();
       if (kind == 0) begin
         if (!g.snap_valid || g.snap != snap)
           fail($sformatf("bench: mispredict names snapshot %0d, group %0d holds %0d", snap, group, g.snap));
@@ -639,6 +652,7 @@ package garda_ren_model_pkg;
       renamed_group g;
       while (inflight.size() > k + 1) begin
         g = inflight.pop_back();
+        begin_releases();
         for (int i = 0; i < g.count; i++)
           if (g.slot[i].live) begin
             release_tag(g.slot[i].dst_file, g.slot[i].dst_tag);

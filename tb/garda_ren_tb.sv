@@ -247,11 +247,11 @@ module garda_ren_tb;
   renamed_group follow_anchor;
   longint follow_walk_end;
   longint follow_origin;
-  bit ret_extra;
-  int ret_extra_file;
-  int ret_extra_index;
-  int ret_extra_new;
-  int ret_extra_old;
+  int ret_extra_count;
+  bit ret_extra_file[6];
+  int ret_extra_index[6];
+  int ret_extra_new[6];
+  int ret_extra_old[6];
   bit unique_payload;
   bit withdraw_watch;
   bit withdraw_first;
@@ -657,6 +657,7 @@ module garda_ren_tb;
   // retire link
   function automatic void drive_retire();
     renamed_group g;
+    int extra;
     ret_valid = 0;
     ret_group = 7'(draw());
     ret_snap_free = 1'(draw());
@@ -687,13 +688,26 @@ module garda_ren_tb;
         ret_old_tag[TAG_W*i +: TAG_W] = TAG_W'(g.slot[i].old_tag);
       end
     end
-    if (ret_extra && !ret_dst_valid[5]) begin
-      ret_dst_valid[5] = 1;
-      ret_dst_file[5] = 1'(ret_extra_file);
-      ret_dst_index[25 +: 5] = 5'(ret_extra_index);
-      ret_new_tag[TAG_W*5 +: TAG_W] = TAG_W'(ret_extra_new);
-      ret_old_tag[TAG_W*5 +: TAG_W] = TAG_W'(ret_extra_old);
-    end
+    // extra slots fill the unused slots from slot 5 down
+    extra = 0;
+    for (int i = 5; i >= 0 && extra < ret_extra_count; i--)
+      if (!ret_dst_valid[i]) begin
+        ret_dst_valid[i] = 1;
+        ret_dst_file[i] = ret_extra_file[extra];
+        ret_dst_index[5*i +: 5] = 5'(ret_extra_index[extra]);
+        ret_new_tag[TAG_W*i +: TAG_W] = TAG_W'(ret_extra_new[extra]);
+        ret_old_tag[TAG_W*i +: TAG_W] = TAG_W'(ret_extra_old[extra]);
+        extra++;
+      end
+  endfunction
+
+  // a slot that the retire of the group carries beyond its own
+  function automatic void retire_extra(bit file, int index, int new_tag, int old_tag);
+    ret_extra_file[ret_extra_count] = file;
+    ret_extra_index[ret_extra_count] = index;
+    ret_extra_new[ret_extra_count] = new_tag;
+    ret_extra_old[ret_extra_count] = old_tag;
+    ret_extra_count++;
   endfunction
 
   function automatic void take_retire();
@@ -714,7 +728,7 @@ module garda_ren_tb;
       $display("trace %0d: retire group %0d", now, ret_group);
     last_ret_accept = now;
     ret_offer = 0;
-    ret_extra = 0;
+    ret_extra_count = 0;
     if (exception_after_accepts > 0)
       exception_after_accepts--;
   endfunction
@@ -3180,6 +3194,176 @@ module garda_ren_tb;
     check_counters(0);
   endtask
 
+  function automatic int free_tag_of(int file);
+    for (int t = NUM_PREGS - 1; t >= 32; t--)
+      if (model.refs[file][t] == 0)
+        return t;
+    return -1;
+  endfunction
+
+  task automatic expect_free_count(int expected, string text);
+    bit [31:0] value;
+    cycles(12);
+    cfg_read(ADDR_ERR_FREE, value);
+    $display("regport: ERR_FREE reads %0d after %s", value, text);
+    if (model.expected_error_free != expected)
+      fail($sformatf("bench: the model counted %0d releases of free tags after %s, expected %0d",
+                     model.expected_error_free, text, expected));
+    if (value != expected)
+      fail($sformatf("ERR_FREE reads %0d after %s, expected %0d", value, text, expected));
+    cfg_write_word(ADDR_ERR_FREE, 0);
+    model.expected_error_free = 0;
+  endtask
+
+  // the oldest group retires with its own two slots and three more that rewrite committed entries with the tags
+  // they hold and release: a free integer tag once and a free vector tag twice, one free integer tag three times,
+  // or the old tag of the group's own slot 0 again and a free integer tag once. the old tag is not free at the
+  // start of the cycle, so its second release frees nothing more and is not counted
+  task automatic free_tags_in_retire(int variant);
+    micro_op uops[$];
+    micro_op u;
+    renamed_group g;
+    int int_tag;
+    int vec_tag;
+    int old_tag;
+    drain();
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    for (int f = 0; f < 2; f++) begin
+      u = new_uop();
+      u.dst_valid = 1;
+      u.dst_file = 1'(f);
+      u.dst_index = 5'(5 + 2 * f);
+      uops.push_back(u);
+    end
+    deliver(uops, g);
+    north_mode = 0;
+    north_paced = 0;
+    if (g == null)
+      return;
+    int_tag = free_tag_of(0);
+    vec_tag = free_tag_of(1);
+    old_tag = g.slot[0].old_tag;
+    case (variant)
+      0: begin
+        retire_extra(0, 12, model.committed_map[0][12], int_tag);
+        retire_extra(1, 13, model.committed_map[1][13], vec_tag);
+        retire_extra(1, 14, model.committed_map[1][14], vec_tag);
+      end
+      1: begin
+        for (int e = 12; e < 15; e++)
+          retire_extra(0, e, model.committed_map[0][e], int_tag);
+      end
+      default: begin
+        if (model.refs[0][old_tag] != 1)
+          fail($sformatf("bench: old tag %0d of the retired slot has %0d references, expected 1", old_tag,
+                         model.refs[0][old_tag]));
+        retire_extra(0, 12, model.committed_map[0][12], old_tag);
+        retire_extra(0, 13, model.committed_map[0][13], int_tag);
+      end
+    endcase
+    retire_oldest();
+    case (variant)
+      0: expect_free_count(3, $sformatf("a retire releasing free integer tag %0d in one slot and free vector tag %0d in two",
+                                        int_tag, vec_tag));
+      1: expect_free_count(3, $sformatf("a retire releasing free integer tag %0d in three slots", int_tag));
+      default: expect_free_count(1, $sformatf("a retire releasing its own old tag %0d in a second slot and free integer tag %0d once",
+                                              old_tag, int_tag));
+    endcase
+  endtask
+
+  // the retire of the oldest group and a mispredict at slot 0 of the next come in one cycle. the last group writes
+  // r1 and eliminates r2 <- r1 and r3 <- r1, and the retire also releases r1's new tag in three slots, which frees
+  // it while that group still holds it. the mispredict then releases the free tag three times, in the settlement
+  // of the cut group when the moves follow its branch, or in one step of the walk when they come a group later
+  task automatic freed_tag_released(bit file, bit walk);
+    micro_op uops[$];
+    micro_op u;
+    renamed_group oldest;
+    renamed_group cut;
+    renamed_group last;
+    bit taken;
+    int k;
+    int shared_tag;
+    drain();
+    overwrite_all();
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    u = new_uop();
+    add_source(u, 0, 0);
+    uops.push_back(u);
+    deliver(uops, oldest);
+    uops.delete();
+    u = new_uop();
+    u.branch = 1;
+    add_source(u, 0, 0);
+    uops.push_back(u);
+    if (walk) begin
+      deliver(uops, cut);
+      uops.delete();
+    end
+    u = new_uop();
+    u.dst_valid = 1;
+    u.dst_file = file;
+    u.dst_index = 1;
+    add_source(u, 0, file);
+    uops.push_back(u);
+    for (int i = 2; i < 4; i++) begin
+      u = new_uop();
+      u.move = 1;
+      u.dst_valid = 1;
+      u.dst_file = file;
+      u.dst_index = 5'(i);
+      u.src_valid[0] = 1;
+      u.src_file[0] = file;
+      u.src_index[0] = 1;
+      uops.push_back(u);
+    end
+    deliver(uops, last);
+    if (!walk)
+      cut = last;
+    north_mode = 0;
+    north_paced = 0;
+    k = walk ? 0 : 1;
+    if (oldest == null || cut == null || last == null || model.inflight.size() != (walk ? 3 : 2) || !cut.snap_valid
+        || cut.slot[0].sync || last.count != k + 3 || last.slot[k].elim || !last.slot[k + 1].elim
+        || !last.slot[k + 2].elim || last.slot[k + 1].dst_tag != last.slot[k].dst_tag
+        || last.slot[k + 2].dst_tag != last.slot[k].dst_tag || model.refs[file][last.slot[k].dst_tag] != 3) begin
+      fail($sformatf("free releases: %0s case not renamed as planned (two moves eliminated onto r1's new tag)",
+                     walk ? "walk" : "settlement"));
+      drain();
+      return;
+    end
+    shared_tag = last.slot[k].dst_tag;
+    for (int e = 12; e < 15; e++)
+      retire_extra(file, e, model.committed_map[file][e], shared_tag);
+    ret_target = oldest;
+    ret_offer = 1;
+    redirect_now(0, cut.group, 0, cut.snap, taken);
+    if (!taken || ret_offer || last_ret_accept != now)
+      fail("bench: the retire and the mispredict were not taken in one cycle");
+    expect_free_count(3, $sformatf("%0s releasing %0s tag %0d in three slots, freed by the retire of its cycle 0",
+                                   walk ? "a walk step" : "the settlement of a cut group",
+                                   file ? "vector" : "integer", shared_tag));
+    drain();
+  endtask
+
+  task automatic free_releases();
+    traffic_defaults();
+    drain();
+    overwrite_all();
+    cfg_write_word(ADDR_ERR_FREE, 0);
+    model.expected_error_free = 0;
+    free_tags_in_retire(0);
+    free_tags_in_retire(1);
+    free_tags_in_retire(2);
+    freed_tag_released(0, 0);
+    freed_tag_released(1, 1);
+    traffic_defaults();
+  endtask
+
   task automatic run_regport();
     micro_op uops[$];
     micro_op u;
@@ -3271,11 +3455,7 @@ module garda_ren_tb;
         free_tag = t;
     ret_enable = 0;
     cycles(4);
-    ret_extra = 1;
-    ret_extra_file = 1;
-    ret_extra_index = 9;
-    ret_extra_new = model.committed_map[1][9];
-    ret_extra_old = free_tag;
+    retire_extra(1, 9, model.committed_map[1][9], free_tag);
     ret_enable = 1;
     drain_mode = 1;
     cycles(20);
@@ -3354,6 +3534,7 @@ module garda_ren_tb;
       if (value != entry)
         fail($sformatf("MAP entry %0d reads %0d after a core reset", entry, value));
     end
+    free_releases();
     traffic_defaults();
     cycles(200);
     count_free_tags();
@@ -3611,7 +3792,7 @@ module garda_ren_tb;
     uop_number = 0;
     since_explicit = 0;
     ret_offer = 0;
-    ret_extra = 0;
+    ret_extra_count = 0;
     watch_first_group = 0;
     first_group_after_reset = -1;
     follow_anchor = null;
