@@ -206,6 +206,19 @@ module garda_ren_tb;
   longint backlog_delivered[$];
   int backlog_checked;
   int backlog_most;
+  bit refusal_check;
+  longint refused_cycle[$];
+  int refused_pending[$];
+  longint refused_delivered[$];
+  int refusals_checked;
+  int refusals_failed;
+  int refused_left_least;
+  bit [1:0] north_log[longint];
+  bit slot_watch;
+  int watch_cycles;
+  int watch_short;
+  longint watch_slots;
+  longint watch_syncs;
   int mispredict_slot_count[6];
   int exception_slot_count[6];
   int nested_cycle1_count;
@@ -234,11 +247,11 @@ module garda_ren_tb;
   renamed_group follow_anchor;
   longint follow_walk_end;
   longint follow_origin;
-  bit ret_extra;
-  int ret_extra_file;
-  int ret_extra_index;
-  int ret_extra_new;
-  int ret_extra_old;
+  int ret_extra_count;
+  bit ret_extra_file[6];
+  int ret_extra_index[6];
+  int ret_extra_new[6];
+  int ret_extra_old[6];
   bit unique_payload;
   bit withdraw_watch;
   bit withdraw_first;
@@ -644,6 +657,7 @@ module garda_ren_tb;
   // retire link
   function automatic void drive_retire();
     renamed_group g;
+    int extra;
     ret_valid = 0;
     ret_group = 7'(draw());
     ret_snap_free = 1'(draw());
@@ -674,13 +688,26 @@ module garda_ren_tb;
         ret_old_tag[TAG_W*i +: TAG_W] = TAG_W'(g.slot[i].old_tag);
       end
     end
-    if (ret_extra && !ret_dst_valid[5]) begin
-      ret_dst_valid[5] = 1;
-      ret_dst_file[5] = 1'(ret_extra_file);
-      ret_dst_index[25 +: 5] = 5'(ret_extra_index);
-      ret_new_tag[TAG_W*5 +: TAG_W] = TAG_W'(ret_extra_new);
-      ret_old_tag[TAG_W*5 +: TAG_W] = TAG_W'(ret_extra_old);
-    end
+    // extra slots fill the unused slots from slot 5 down
+    extra = 0;
+    for (int i = 5; i >= 0 && extra < ret_extra_count; i--)
+      if (!ret_dst_valid[i]) begin
+        ret_dst_valid[i] = 1;
+        ret_dst_file[i] = ret_extra_file[extra];
+        ret_dst_index[5*i +: 5] = 5'(ret_extra_index[extra]);
+        ret_new_tag[TAG_W*i +: TAG_W] = TAG_W'(ret_extra_new[extra]);
+        ret_old_tag[TAG_W*i +: TAG_W] = TAG_W'(ret_extra_old[extra]);
+        extra++;
+      end
+  endfunction
+
+  // a slot that the retire of the group carries beyond its own
+  function automatic void retire_extra(bit file, int index, int new_tag, int old_tag);
+    ret_extra_file[ret_extra_count] = file;
+    ret_extra_index[ret_extra_count] = index;
+    ret_extra_new[ret_extra_count] = new_tag;
+    ret_extra_old[ret_extra_count] = old_tag;
+    ret_extra_count++;
   endfunction
 
   function automatic void take_retire();
@@ -701,7 +728,7 @@ module garda_ren_tb;
       $display("trace %0d: retire group %0d", now, ret_group);
     last_ret_accept = now;
     ret_offer = 0;
-    ret_extra = 0;
+    ret_extra_count = 0;
     if (exception_after_accepts > 0)
       exception_after_accepts--;
   endfunction
@@ -972,6 +999,9 @@ module garda_ren_tb;
       backlog_cycle.delete();
       backlog_pending.delete();
       backlog_delivered.delete();
+      refused_cycle.delete();
+      refused_pending.delete();
+      refused_delivered.delete();
       ret_offer = 0;
       follow_cycle = 0;
       stale_cycle = 0;
@@ -1075,6 +1105,29 @@ module garda_ren_tb;
       backlog_cycle.push_back(now);
       backlog_pending.push_back(model.pending.size());
       backlog_delivered.push_back(delivered_total);
+    end
+    if (refusal_check) begin
+      north_log[now] = {dec_valid, dec_ready};
+      if (dec_valid && !dec_ready) begin
+        refused_cycle.push_back(now);
+        refused_pending.push_back(model.pending.size());
+        refused_delivered.push_back(delivered_total);
+      end
+    end
+    if (slot_watch) begin
+      watch_cycles++;
+      if (south_take) begin
+        watch_slots += shown.count;
+        for (int i = 0; i < shown.count; i++)
+          if (shown.slot[i].sync)
+            watch_syncs++;
+      end
+      if (!south_take || shown.count < 6) begin
+        watch_short++;
+        if (watch_short <= 3)
+          fail($sformatf("south link carried %0d slots with groups offered every cycle and ren_ready high",
+                         south_take ? shown.count : 0));
+      end
     end
     if (south_take) begin
       delivered_total += nonsync_count(shown);
@@ -1181,6 +1234,23 @@ module garda_ren_tb;
         if (left > 5)
           fail($sformatf("group taken in cycle %0d while the window of that cycle left %0d micro-ops queued", n,
                          left));
+      end
+    end
+    // and refused only when that window leaves six or more
+    while (refused_cycle.size() > 0 && refused_cycle[0] + 2 <= now) begin
+      longint n = refused_cycle.pop_front();
+      int left = refused_pending.pop_front() - int'(delivered_total - refused_delivered.pop_front());
+      if (n + 2 == now && bind_ready_cycle < n - 3 && bind_resource_cycle < n - 8 && bind_walk_cycle < n - 8
+          && redirect_taken_cycle < n - 8 && release_cycle < n - 8) begin
+        refusals_checked++;
+        if (left < refused_left_least)
+          refused_left_least = left;
+        if (left < 6) begin
+          refusals_failed++;
+          if (refusals_failed <= 3)
+            fail($sformatf("group refused in cycle %0d while the window of that cycle left %0d micro-ops queued",
+                           n, left));
+        end
       end
     end
 
@@ -2626,6 +2696,184 @@ module garda_ren_tb;
     end
   endtask
 
+  // micro-ops by letter: p push, o pop, e explicit RSP read through source 0, q plain integer micro-op
+  function automatic micro_op letter_uop(byte letter);
+    micro_op u;
+    case (letter)
+      "p": u = stack_push();
+      "o": begin
+        u = new_uop();
+        stack_access(u, 8);
+        set_destination(u, 0);
+      end
+      "e": begin
+        u = new_uop();
+        u.src_valid[0] = 1;
+        u.src_file[0] = 0;
+        u.src_index[0] = RSP;
+        set_destination(u, 0);
+      end
+      default: begin
+        u = new_uop();
+        add_source(u, 0, 0);
+        set_destination(u, 0);
+      end
+    endcase
+    return u;
+  endfunction
+
+  function automatic renamed_group group_showing(micro_op u, output int slot);
+    foreach (model.inflight[k])
+      for (int i = 0; i < model.inflight[k].count; i++)
+        if (model.inflight[k].slot[i].uop == u) begin
+          slot = i;
+          return model.inflight[k];
+        end
+    slot = -1;
+    return null;
+  endfunction
+
+  // four groups that each need a sync before an explicit read raise the queue to ten micro-ops, and pushes then
+  // take the delta below the band. window n - 1 takes six pushes and leaves a pop, a push, an explicit read and a
+  // push. window n holds a head sync, those four (the read comes at delta 0 and needs no sync) and the first
+  // micro-op of the group taken in n - 1, so it leaves five and the group offered in cycle n must be taken
+  task automatic head_sync_window();
+    string reset_delta[$];
+    string groups[$];
+    micro_op stream[$];
+    micro_op uops[$];
+    renamed_group previous;
+    renamed_group current;
+    longint first;
+    longint n;
+    int slot;
+    bit ok;
+    bit planned;
+    traffic_defaults();
+    quiet_generator();
+    ret_delay_min = 60;
+    reset_delta = '{"e"};
+    offer_patterns(reset_delta);
+    groups = '{"peqqqq", "peqqqq", "peqqqq", "peqqqq"};
+    repeat (10)
+      groups.push_back("pppppp");
+    groups.push_back("ppopep");
+    repeat (3)
+      groups.push_back("qqqqqq");
+    foreach (groups[g]) begin
+      uops.delete();
+      foreach (groups[g][i]) begin
+        uops.push_back(letter_uop(groups[g][i]));
+        stream.push_back(uops[i]);
+      end
+      script_group(uops);
+    end
+    north_log.delete();
+    refusals_checked = 0;
+    refusals_failed = 0;
+    refusal_check = 1;
+    north_mode = 1;
+    while (script_sizes.size() > 0 || offer.size() > 0)
+      @(cycle_done);
+    north_mode = 0;
+    wait_delivered(100, ok);
+    refusal_check = 0;
+    if (refusals_failed > 0)
+      fail($sformatf("head sync window: %0d of %0d groups refused while the window of their cycle left fewer than six micro-ops",
+                     refusals_failed, refusals_checked));
+
+    // the run-up as planned: one group taken every cycle, six pushes in window n - 1, the head sync in window n
+    first = stream[0].accept_cycle;
+    n = first + 16;
+    planned = ok;
+    for (int g = 1; g < 16 && planned; g++)
+      if (stream[6 * g].accept_cycle != first + g) begin
+        fail($sformatf("head sync window: run-up group %0d taken in cycle %0d, planned %0d", g,
+                       stream[6 * g].accept_cycle, first + g));
+        planned = 0;
+      end
+    previous = group_showing(stream[80], slot);
+    if (planned && (previous == null || slot != 0 || previous.count != 6 || previous.visible_cycle != n + 1)) begin
+      fail("head sync window: window n - 1 not on the south pins as six pushes in cycle n + 1");
+      planned = 0;
+    end
+    for (int i = 0; planned && i < 6; i++)
+      if (previous.slot[i].sync || previous.slot[i].uop != stream[80 + i]) begin
+        fail($sformatf("head sync window: slot %0d of window n - 1 not as planned", i));
+        planned = 0;
+      end
+    current = group_showing(stream[86], slot);
+    if (planned && (current == null || slot != 1 || current.count != 6 || !current.slot[0].sync
+                    || current.visible_cycle != n + 2)) begin
+      fail("head sync window: window n not on the south pins as a head sync and five micro-ops in cycle n + 2");
+      planned = 0;
+    end
+    for (int i = 1; planned && i < 6; i++)
+      if (current.slot[i].sync || current.slot[i].uop != stream[85 + i]) begin
+        fail($sformatf("head sync window: slot %0d of window n not as planned", i));
+        planned = 0;
+      end
+
+    if (planned) begin
+      if (!north_log.exists(n) || !north_log[n][1])
+        fail($sformatf("head sync window: bench offered no group in cycle %0d", n));
+      else if (!north_log[n][0])
+        fail($sformatf("head sync window: dec_ready low in cycle %0d with a group offered, while the window of that cycle, a head sync and five micro-ops, left five (group taken in cycle %0d)",
+                       n, stream[96].accept_cycle));
+      $display("stack: head sync window in cycle %0d with delta %0d before it, the group offered then taken in cycle %0d",
+               n, current.slot[0].delta_before, stream[96].accept_cycle);
+    end
+    north_log.delete();
+  endtask
+
+  // with the engine off and most micro-ops pushing or popping, nearly every current starts with a head sync and
+  // takes five micro-ops. the queue grows until a group is refused, and every cycle must still carry six slots
+  task automatic head_sync_every_window();
+    bit ok;
+    traffic_defaults();
+    north_mode = 0;
+    wait_delivered(200, ok);
+    write_ctrl(4'h3);
+    cycles(20);
+    quiet_generator();
+    p_push = 600;
+    p_pop = 300;
+    p_dst = 850;
+    ret_delay_min = 10;
+    refusals_checked = 0;
+    refusals_failed = 0;
+    refused_left_least = 99;
+    refusal_check = 1;
+    north_mode = 1;
+    cycles(20);
+    watch_cycles = 0;
+    watch_short = 0;
+    watch_slots = 0;
+    watch_syncs = 0;
+    slot_watch = 1;
+    cycles(1500);
+    slot_watch = 0;
+    north_mode = 0;
+    wait_delivered(100, ok);
+    refusal_check = 0;
+    north_log.delete();
+    $display("stack: engine off, %0d slots and %0d syncs in %0d cycles (%.3f and %.3f per cycle), %0d cycles with fewer than six slots",
+             watch_slots, watch_syncs, watch_cycles, real'(watch_slots) / real'(watch_cycles),
+             real'(watch_syncs) / real'(watch_cycles), watch_short);
+    $display("stack: engine off, %0d refused groups checked, the fewest micro-ops left by the window of their cycle %0d",
+             refusals_checked, refused_left_least);
+    if (watch_short > 0)
+      fail($sformatf("engine off: the south link carried fewer than six slots in %0d of %0d cycles", watch_short,
+                     watch_cycles));
+    if (refusals_failed > 0)
+      fail($sformatf("engine off: %0d of %0d groups refused while the window of their cycle left fewer than six micro-ops",
+                     refusals_failed, refusals_checked));
+    require(watch_syncs * 10 >= watch_cycles * 8, "head syncs in at least four of five windows with the engine off");
+    require(refusals_checked >= 100, "groups refused with the engine off");
+    write_ctrl(4'h7);
+    cycles(20);
+  endtask
+
   task automatic run_stack();
     int pushes;
     traffic_defaults();
@@ -2668,6 +2916,8 @@ module garda_ren_tb;
     traffic_defaults();
     cycles(300);
     require(model.count_sync_explicit > 100, "syncs before explicit accesses");
+    head_sync_window();
+    head_sync_every_window();
     count_free_tags();
     check_counters(1);
   endtask
@@ -2944,6 +3194,176 @@ module garda_ren_tb;
     check_counters(0);
   endtask
 
+  function automatic int free_tag_of(int file);
+    for (int t = NUM_PREGS - 1; t >= 32; t--)
+      if (model.refs[file][t] == 0)
+        return t;
+    return -1;
+  endfunction
+
+  task automatic expect_free_count(int expected, string text);
+    bit [31:0] value;
+    cycles(12);
+    cfg_read(ADDR_ERR_FREE, value);
+    $display("regport: ERR_FREE reads %0d after %s", value, text);
+    if (model.expected_error_free != expected)
+      fail($sformatf("bench: the model counted %0d releases of free tags after %s, expected %0d",
+                     model.expected_error_free, text, expected));
+    if (value != expected)
+      fail($sformatf("ERR_FREE reads %0d after %s, expected %0d", value, text, expected));
+    cfg_write_word(ADDR_ERR_FREE, 0);
+    model.expected_error_free = 0;
+  endtask
+
+  // the oldest group retires with its own two slots and three more that rewrite committed entries with the tags
+  // they hold and release: a free integer tag once and a free vector tag twice, one free integer tag three times,
+  // or the old tag of the group's own slot 0 again and a free integer tag once. the old tag is not free at the
+  // start of the cycle, so its second release frees nothing more and is not counted
+  task automatic free_tags_in_retire(int variant);
+    micro_op uops[$];
+    micro_op u;
+    renamed_group g;
+    int int_tag;
+    int vec_tag;
+    int old_tag;
+    drain();
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    for (int f = 0; f < 2; f++) begin
+      u = new_uop();
+      u.dst_valid = 1;
+      u.dst_file = 1'(f);
+      u.dst_index = 5'(5 + 2 * f);
+      uops.push_back(u);
+    end
+    deliver(uops, g);
+    north_mode = 0;
+    north_paced = 0;
+    if (g == null)
+      return;
+    int_tag = free_tag_of(0);
+    vec_tag = free_tag_of(1);
+    old_tag = g.slot[0].old_tag;
+    case (variant)
+      0: begin
+        retire_extra(0, 12, model.committed_map[0][12], int_tag);
+        retire_extra(1, 13, model.committed_map[1][13], vec_tag);
+        retire_extra(1, 14, model.committed_map[1][14], vec_tag);
+      end
+      1: begin
+        for (int e = 12; e < 15; e++)
+          retire_extra(0, e, model.committed_map[0][e], int_tag);
+      end
+      default: begin
+        if (model.refs[0][old_tag] != 1)
+          fail($sformatf("bench: old tag %0d of the retired slot has %0d references, expected 1", old_tag,
+                         model.refs[0][old_tag]));
+        retire_extra(0, 12, model.committed_map[0][12], old_tag);
+        retire_extra(0, 13, model.committed_map[0][13], int_tag);
+      end
+    endcase
+    retire_oldest();
+    case (variant)
+      0: expect_free_count(3, $sformatf("a retire releasing free integer tag %0d in one slot and free vector tag %0d in two",
+                                        int_tag, vec_tag));
+      1: expect_free_count(3, $sformatf("a retire releasing free integer tag %0d in three slots", int_tag));
+      default: expect_free_count(1, $sformatf("a retire releasing its own old tag %0d in a second slot and free integer tag %0d once",
+                                              old_tag, int_tag));
+    endcase
+  endtask
+
+  // the retire of the oldest group and a mispredict at slot 0 of the next come in one cycle. the last group writes
+  // r1 and eliminates r2 <- r1 and r3 <- r1, and the retire also releases r1's new tag in three slots, which frees
+  // it while that group still holds it. the mispredict then releases the free tag three times, in the settlement
+  // of the cut group when the moves follow its branch, or in one step of the walk when they come a group later
+  task automatic freed_tag_released(bit file, bit walk);
+    micro_op uops[$];
+    micro_op u;
+    renamed_group oldest;
+    renamed_group cut;
+    renamed_group last;
+    bit taken;
+    int k;
+    int shared_tag;
+    drain();
+    overwrite_all();
+    north_mode = 1;
+    north_paced = 1;
+    ret_enable = 0;
+    u = new_uop();
+    add_source(u, 0, 0);
+    uops.push_back(u);
+    deliver(uops, oldest);
+    uops.delete();
+    u = new_uop();
+    u.branch = 1;
+    add_source(u, 0, 0);
+    uops.push_back(u);
+    if (walk) begin
+      deliver(uops, cut);
+      uops.delete();
+    end
+    u = new_uop();
+    u.dst_valid = 1;
+    u.dst_file = file;
+    u.dst_index = 1;
+    add_source(u, 0, file);
+    uops.push_back(u);
+    for (int i = 2; i < 4; i++) begin
+      u = new_uop();
+      u.move = 1;
+      u.dst_valid = 1;
+      u.dst_file = file;
+      u.dst_index = 5'(i);
+      u.src_valid[0] = 1;
+      u.src_file[0] = file;
+      u.src_index[0] = 1;
+      uops.push_back(u);
+    end
+    deliver(uops, last);
+    if (!walk)
+      cut = last;
+    north_mode = 0;
+    north_paced = 0;
+    k = walk ? 0 : 1;
+    if (oldest == null || cut == null || last == null || model.inflight.size() != (walk ? 3 : 2) || !cut.snap_valid
+        || cut.slot[0].sync || last.count != k + 3 || last.slot[k].elim || !last.slot[k + 1].elim
+        || !last.slot[k + 2].elim || last.slot[k + 1].dst_tag != last.slot[k].dst_tag
+        || last.slot[k + 2].dst_tag != last.slot[k].dst_tag || model.refs[file][last.slot[k].dst_tag] != 3) begin
+      fail($sformatf("free releases: %0s case not renamed as planned (two moves eliminated onto r1's new tag)",
+                     walk ? "walk" : "settlement"));
+      drain();
+      return;
+    end
+    shared_tag = last.slot[k].dst_tag;
+    for (int e = 12; e < 15; e++)
+      retire_extra(file, e, model.committed_map[file][e], shared_tag);
+    ret_target = oldest;
+    ret_offer = 1;
+    redirect_now(0, cut.group, 0, cut.snap, taken);
+    if (!taken || ret_offer || last_ret_accept != now)
+      fail("bench: the retire and the mispredict were not taken in one cycle");
+    expect_free_count(3, $sformatf("%0s releasing %0s tag %0d in three slots, freed by the retire of its cycle 0",
+                                   walk ? "a walk step" : "the settlement of a cut group",
+                                   file ? "vector" : "integer", shared_tag));
+    drain();
+  endtask
+
+  task automatic free_releases();
+    traffic_defaults();
+    drain();
+    overwrite_all();
+    cfg_write_word(ADDR_ERR_FREE, 0);
+    model.expected_error_free = 0;
+    free_tags_in_retire(0);
+    free_tags_in_retire(1);
+    free_tags_in_retire(2);
+    freed_tag_released(0, 0);
+    freed_tag_released(1, 1);
+    traffic_defaults();
+  endtask
+
   task automatic run_regport();
     micro_op uops[$];
     micro_op u;
@@ -3035,11 +3455,7 @@ module garda_ren_tb;
         free_tag = t;
     ret_enable = 0;
     cycles(4);
-    ret_extra = 1;
-    ret_extra_file = 1;
-    ret_extra_index = 9;
-    ret_extra_new = model.committed_map[1][9];
-    ret_extra_old = free_tag;
+    retire_extra(1, 9, model.committed_map[1][9], free_tag);
     ret_enable = 1;
     drain_mode = 1;
     cycles(20);
@@ -3118,6 +3534,7 @@ module garda_ren_tb;
       if (value != entry)
         fail($sformatf("MAP entry %0d reads %0d after a core reset", entry, value));
     end
+    free_releases();
     traffic_defaults();
     cycles(200);
     count_free_tags();
@@ -3375,7 +3792,7 @@ module garda_ren_tb;
     uop_number = 0;
     since_explicit = 0;
     ret_offer = 0;
-    ret_extra = 0;
+    ret_extra_count = 0;
     watch_first_group = 0;
     first_group_after_reset = -1;
     follow_anchor = null;
@@ -3417,6 +3834,15 @@ module garda_ren_tb;
     visible_start = 0;
     ready_burst = 0;
     stream_latency_max = 0;
+    refusal_check = 0;
+    refusals_checked = 0;
+    refusals_failed = 0;
+    refused_left_least = 99;
+    slot_watch = 0;
+    watch_cycles = 0;
+    watch_short = 0;
+    watch_slots = 0;
+    watch_syncs = 0;
     unique_payload = 0;
     withdraw_watch = 0;
     withdraw_first = 0;
