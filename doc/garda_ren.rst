@@ -572,7 +572,10 @@ The port register step then found no leaf to buffer. Hold repair alone on that t
 
 The flow repairs hold with 15 ps of margin on top of the 8 ps of uncertainty, because hold at FF moved by about
 30 ps from the tree's estimate to the extraction in run r16 (+14.6 ps to -16.1 ps). The repair on the extracted
-routed block (``make eco``) takes the endpoints that the margin leaves.
+routed block (``make eco``) takes the endpoints that the margin leaves. Every hold repair, in the tree, route and
+repair stages, inserts only the hold buffers that the flow's set-up script takes from the kit (``BUFx2_ASAP7_75t_R``,
+the platform's hold buffer, and ``BUFx3_ASAP7_75t_R``), while setup repair keeps every buffer of the three Vt
+libraries.
 
 Budgets
 =======
