@@ -30,7 +30,7 @@ proc hold_buffers_only {args} {
   set barred_names [lsort -unique [lmap cell $barred {get_name $cell}]]
   puts "hold_buffers_only: [lsort -unique $listed] free, [llength $barred_names] other buffers barred"
   set_dont_use $barred
-  set failed [catch {uplevel 1 $args} message options]
+  catch {uplevel 1 $args} message options
   unset_dont_use $barred
   return -options $options $message
 }
