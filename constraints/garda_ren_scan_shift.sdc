@@ -9,9 +9,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift holds scan_en high, which selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -45,6 +42,14 @@ set_input_delay {*}$cfg_arrival -min 0 $register_inputs
 set_output_delay {*}$cfg_arrival -max 4500 $register_outputs
 set_output_delay {*}$cfg_arrival -min 0 $register_outputs
 
+# scan enable
+# scan_en is left free here, so that its paths to the scan flops and clock gates are timed. Those are on both
+# clocks, so the pin has the budget against each, and each flop and gate is checked against its own clock.
+set_input_delay {*}$core_arrival -max 4500 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+set_input_delay {*}$cfg_arrival -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_arrival -min 0 -add_delay [get_ports scan_en]
+
 # crossings between core_clk and cfg_clk
 # Each core_clk to cfg_clk path ends in a two-flop synchronizer or in a flop that takes the held answer data after
 # one, so 1176 ps, a functional core_clk period, bounds its delay.
@@ -56,6 +61,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between their edges has no meaning.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Only scan_en drives the SE pins, and each flop and gate is checked against the pin's delay from its own clock.
+# From the other clock, which is asynchronous, one shift period bounds the path. It replaces the 1176 ps bound
+# above, which the 4.5 ns input delay alone would exceed.
+set scan_enables {core_clk {} cfg_clk {}}
+foreach pin [get_pins -hierarchical */SE] {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+    dict lappend scan_enables [get_full_name [get_property $clock_pin clocks]] $pin
+}
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [dict get $scan_enables core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [dict get $scan_enables cfg_clk]
 
 # resets
 # core_rst_n is asynchronous and drives only the clear and set pins of its synchronizer, so 1176 ps, a

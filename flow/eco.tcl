@@ -83,6 +83,25 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [place $inst]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# scan enable port buffer
+# buffer_ports skips scan_en, which the flow's constraints hold at 0, so the tree stage's repair leaves a buffer and
+# scan flops on the pin itself. Scan shift times the pin, and signoff wants a buffer at every port that switches,
+# so the first round gives the pin one of its own, inside the core edge next to it.
+set dbu [$block getDbUnitsPerMicron]
+set scan_term [$block findBTerm scan_en]
+set scan_loads [get_pins -of_objects [get_nets [[$scan_term getNet] getName]] -filter "direction == input"]
+if {[llength $scan_loads] > 1} {
+  set core [$block getCoreArea]
+  set pin_box [[lindex [$scan_term getBPins] 0] getBBox]
+  set edge [expr {$dbu}]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $edge), [$core xMax] - $edge)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $edge), [$core yMax] - $edge)}]
+  log_cmd insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $scan_loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name scan_en_port_buffer \
+    -net_name scan_en_port_net
+  puts "eco: scan_en buffered at the port for [llength $scan_loads] loads"
+}
 repair_design_helper
 
 # Loads over the flow's slew target, the limit less SLEW_MARGIN. repair_design buffers a net along its estimated
@@ -119,7 +138,6 @@ set maps [lmap inst [$block getInsts] {
   }
   $inst getBBox
 }]
-set dbu [$block getDbUnitsPerMicron]
 set die_width [[$block getDieArea] xMax]
 set slew_target [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 set slew_violations [sta::max_slew_violation_count]
