@@ -247,6 +247,10 @@ A north input therefore has 1,176 - 470 - 35 = 671 ps to its first register, and
 Those paths end on the register files' typical-only model, and their figures are estimates. The minimum delay of
 each port is 0, so a neighbour may change a signal right at the edge.
 
+In scan shift ``scan_en`` has the 4.5 ns against both clocks, because it drives the scan flops and clock gates of
+each. Each scan enable pin is checked against its own clock, and the path from the other, asynchronous clock is
+bounded by 10 ns. The functional mode holds ``scan_en`` low and does not time it.
+
 In a chip timed with the Liberty model, the arcs replace these delays. A setup arc gives the time that a signal
 must be at the pin before the edge at the clock pin, and a clock-to-output arc the time from that edge to the
 output, as a table of load.
