@@ -206,7 +206,7 @@ module garda_ren_tb;
   longint backlog_delivered[$];
   int backlog_checked;
   int backlog_most;
-  bit refusal_check;
+  bit north_logging;
   longint refused_cycle[$];
   int refused_pending[$];
   longint refused_delivered[$];
@@ -214,6 +214,12 @@ module garda_ren_tb;
   int refusals_failed;
   int refused_left_least;
   bit [1:0] north_log[longint];
+  int cycle_pending[longint];
+  longint cycle_delivered[longint];
+  int cycle_arrived[longint];
+  bit cycle_offered[longint];
+  renamed_group cycle_south[longint];
+  int nine_after_five[2];
   bit slot_watch;
   int watch_cycles;
   int watch_short;
@@ -981,6 +987,32 @@ module garda_ren_tb;
     end
   endfunction
 
+  // windows of nine after a window of five and one sync, by whether they took four micro-ops or more
+  // window n takes five micro-ops and one sync, not a trailing one, a group of at most five is taken with it, and
+  // window n + 1 holds nine with the delta continued into it. window n + 1 takes four or more only when at most
+  // two syncs fall among its first four, and the look-ahead of dec_ready for cycle n + 1 turns on that. while the
+  // pipeline flows, both windows reach the south pins two cycles later
+  function automatic void look_ahead_case(longint n);
+    renamed_group window;
+    renamed_group next;
+    int left;
+    int d;
+    if (!cycle_pending.exists(n) || !cycle_pending.exists(n + 1) || !cycle_pending.exists(n + 3)
+        || !cycle_south.exists(n + 2) || !cycle_south.exists(n + 3) || !cycle_offered[n + 1])
+      return;
+    if (bind_ready_cycle >= n - 3 || bind_resource_cycle >= n - 8 || bind_walk_cycle >= n - 8
+        || redirect_taken_cycle >= n - 8 || release_cycle >= n - 8)
+      return;
+    window = cycle_south[n + 2];
+    next = cycle_south[n + 3];
+    left = cycle_pending[n] - int'(cycle_delivered[n + 3] - cycle_delivered[n]);
+    d = next.slot[0].delta_before;
+    if (window.count == 6 && nonsync_count(window) == 5 && !window.slot[5].sync && cycle_arrived[n] < 6
+        && left + cycle_arrived[n] == 9 && d >= BAND_LOW && d <= BAND_HIGH
+        && (d == 0 || model.mode_sure(MODE_STACK_EN, 1)))
+      nine_after_five[nonsync_count(next) >= 4]++;
+  endfunction
+
   // one core cycle: sample at the falling edge, drive, and account for the transfers of the next rising edge
   task automatic step();
     bit fresh;
@@ -1002,6 +1034,11 @@ module garda_ren_tb;
       refused_cycle.delete();
       refused_pending.delete();
       refused_delivered.delete();
+      cycle_pending.delete();
+      cycle_delivered.delete();
+      cycle_arrived.delete();
+      cycle_offered.delete();
+      cycle_south.delete();
       ret_offer = 0;
       follow_cycle = 0;
       stale_cycle = 0;
@@ -1106,14 +1143,17 @@ module garda_ren_tb;
       backlog_pending.push_back(model.pending.size());
       backlog_delivered.push_back(delivered_total);
     end
-    if (refusal_check) begin
+    if (north_logging)
       north_log[now] = {dec_valid, dec_ready};
-      if (dec_valid && !dec_ready) begin
-        refused_cycle.push_back(now);
-        refused_pending.push_back(model.pending.size());
-        refused_delivered.push_back(delivered_total);
-      end
+    if (dec_valid && !dec_ready) begin
+      refused_cycle.push_back(now);
+      refused_pending.push_back(model.pending.size());
+      refused_delivered.push_back(delivered_total);
     end
+    cycle_pending[now] = model.pending.size();
+    cycle_delivered[now] = delivered_total;
+    cycle_arrived[now] = north_take ? offer.size() : 0;
+    cycle_offered[now] = dec_valid;
     if (slot_watch) begin
       watch_cycles++;
       if (south_take) begin
@@ -1167,6 +1207,7 @@ module garda_ren_tb;
       if (trace)
         $display("trace %0d: group %0d delivered, %0d slots", now, shown.group, shown.count);
       model.south(shown);
+      cycle_south[now] = shown;
       shown.visible_cycle = visible_start;
       plan_group(shown);
       south_transfers++;
@@ -1253,6 +1294,15 @@ module garda_ren_tb;
         end
       end
     end
+    look_ahead_case(now - 3);
+    if (cycle_pending.exists(now - 3)) begin
+      cycle_pending.delete(now - 3);
+      cycle_delivered.delete(now - 3);
+      cycle_arrived.delete(now - 3);
+      cycle_offered.delete(now - 3);
+    end
+    if (cycle_south.exists(now - 3))
+      cycle_south.delete(now - 3);
 
     prev_valid = ren_valid;
     prev_take = south_take;
@@ -1516,6 +1566,10 @@ module garda_ren_tb;
 
   task automatic finish_run();
     finished = 1;
+    $display("north link: %0d groups taken and %0d refused checked against the micro-ops left by the window of their cycle",
+             backlog_checked, refusals_checked);
+    $display("north link: %0d windows of nine after a window of five and one sync and a group of five or fewer, %0d of them with more than two syncs among their first four",
+             nine_after_five[0] + nine_after_five[1], nine_after_five[0]);
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else
@@ -2659,8 +2713,8 @@ module garda_ren_tb;
     return u;
   endfunction
 
-  // one group per string, p for a push and e for an explicit RSP read
-  task automatic offer_patterns(string groups[$]);
+  // one group per string, p for a push and e for an explicit RSP read, or the letters of letter_uop
+  task automatic offer_patterns(string groups[$], bit letters = 0);
     micro_op uops[$];
     bit ok;
     north_mode = 0;
@@ -2668,7 +2722,10 @@ module garda_ren_tb;
     foreach (groups[g]) begin
       uops.delete();
       foreach (groups[g][i])
-        uops.push_back(groups[g][i] == "e" ? rsp_read() : stack_push());
+        if (letters)
+          uops.push_back(letter_uop(groups[g][i]));
+        else
+          uops.push_back(groups[g][i] == "e" ? rsp_read() : stack_push());
       script_group(uops);
     end
     north_mode = 1;
@@ -2696,11 +2753,16 @@ module garda_ren_tb;
     end
   endtask
 
-  // micro-ops by letter: p push, o pop, e explicit RSP read through source 0, q plain integer micro-op
+  // micro-ops by letter: p push, x push of RSP, o pop, e explicit RSP read through source 0, q plain integer
+  // micro-op
   function automatic micro_op letter_uop(byte letter);
     micro_op u;
     case (letter)
       "p": u = stack_push();
+      "x": begin
+        u = stack_push();
+        u.src_index[1] = RSP;
+      end
       "o": begin
         u = new_uop();
         stack_access(u, 8);
@@ -2747,6 +2809,8 @@ module garda_ren_tb;
     longint first;
     longint n;
     int slot;
+    int checked;
+    int failed;
     bit ok;
     bit planned;
     traffic_defaults();
@@ -2769,18 +2833,18 @@ module garda_ren_tb;
       script_group(uops);
     end
     north_log.delete();
-    refusals_checked = 0;
-    refusals_failed = 0;
-    refusal_check = 1;
+    checked = refusals_checked;
+    failed = refusals_failed;
+    north_logging = 1;
     north_mode = 1;
     while (script_sizes.size() > 0 || offer.size() > 0)
       @(cycle_done);
     north_mode = 0;
     wait_delivered(100, ok);
-    refusal_check = 0;
-    if (refusals_failed > 0)
+    north_logging = 0;
+    if (refusals_failed > failed)
       fail($sformatf("head sync window: %0d of %0d groups refused while the window of their cycle left fewer than six micro-ops",
-                     refusals_failed, refusals_checked));
+                     refusals_failed - failed, refusals_checked - checked));
 
     // the run-up as planned: one group taken every cycle, six pushes in window n - 1, the head sync in window n
     first = stream[0].accept_cycle;
@@ -2826,9 +2890,37 @@ module garda_ren_tb;
     north_log.delete();
   endtask
 
+  // four windows of five micro-ops and one sync raise the queue to nine, with a group of five taken in the cycle
+  // of the last. the next window then holds nine. kept plain, it takes six and the group offered with it must be
+  // taken. kept as three pushes of RSP behind a push, it takes three and leaves six, and that group must wait
+  task automatic nine_after_five_window();
+    string reset_delta[$];
+    string plain[$];
+    string synced[$];
+    int counted[2];
+    traffic_defaults();
+    quiet_generator();
+    reset_delta = '{"e"};
+    plain = '{"peqqqq", "peqqqq", "peqqqq", "peqqqq", "qqqqq", "qqqqqq", "qqqqqq"};
+    synced = '{"peqqqq", "peqqqq", "peqqqp", "epxxxq", "qqqqq", "qqqqqq", "qqqqqq"};
+    counted = nine_after_five;
+    for (int round = 0; round < 3; round++) begin
+      offer_patterns(reset_delta);
+      offer_patterns(plain, 1);
+      offer_patterns(reset_delta);
+      offer_patterns(synced, 1);
+    end
+    $display("stack: windows of nine after a window of five and one sync, %0d that took four or more, %0d fewer",
+             nine_after_five[1] - counted[1], nine_after_five[0] - counted[0]);
+    require(nine_after_five[1] >= counted[1] + 3, "windows of nine with at most two syncs among their first four");
+    require(nine_after_five[0] >= counted[0] + 3, "windows of nine with three syncs among their first four");
+  endtask
+
   // with the engine off and most micro-ops pushing or popping, nearly every current starts with a head sync and
   // takes five micro-ops. the queue grows until a group is refused, and every cycle must still carry six slots
   task automatic head_sync_every_window();
+    int checked;
+    int failed;
     bit ok;
     traffic_defaults();
     north_mode = 0;
@@ -2840,10 +2932,9 @@ module garda_ren_tb;
     p_pop = 300;
     p_dst = 850;
     ret_delay_min = 10;
-    refusals_checked = 0;
-    refusals_failed = 0;
+    checked = refusals_checked;
+    failed = refusals_failed;
     refused_left_least = 99;
-    refusal_check = 1;
     north_mode = 1;
     cycles(20);
     watch_cycles = 0;
@@ -2855,21 +2946,19 @@ module garda_ren_tb;
     slot_watch = 0;
     north_mode = 0;
     wait_delivered(100, ok);
-    refusal_check = 0;
-    north_log.delete();
     $display("stack: engine off, %0d slots and %0d syncs in %0d cycles (%.3f and %.3f per cycle), %0d cycles with fewer than six slots",
              watch_slots, watch_syncs, watch_cycles, real'(watch_slots) / real'(watch_cycles),
              real'(watch_syncs) / real'(watch_cycles), watch_short);
     $display("stack: engine off, %0d refused groups checked, the fewest micro-ops left by the window of their cycle %0d",
-             refusals_checked, refused_left_least);
+             refusals_checked - checked, refused_left_least);
     if (watch_short > 0)
       fail($sformatf("engine off: the south link carried fewer than six slots in %0d of %0d cycles", watch_short,
                      watch_cycles));
-    if (refusals_failed > 0)
+    if (refusals_failed > failed)
       fail($sformatf("engine off: %0d of %0d groups refused while the window of their cycle left fewer than six micro-ops",
-                     refusals_failed, refusals_checked));
+                     refusals_failed - failed, refusals_checked - checked));
     require(watch_syncs * 10 >= watch_cycles * 8, "head syncs in at least four of five windows with the engine off");
-    require(refusals_checked >= 100, "groups refused with the engine off");
+    require(refusals_checked - checked >= 100, "groups refused with the engine off");
     write_ctrl(4'h7);
     cycles(20);
   endtask
@@ -2917,6 +3006,7 @@ module garda_ren_tb;
     cycles(300);
     require(model.count_sync_explicit > 100, "syncs before explicit accesses");
     head_sync_window();
+    nine_after_five_window();
     head_sync_every_window();
     count_free_tags();
     check_counters(1);
@@ -3834,10 +3924,11 @@ module garda_ren_tb;
     visible_start = 0;
     ready_burst = 0;
     stream_latency_max = 0;
-    refusal_check = 0;
+    north_logging = 0;
     refusals_checked = 0;
     refusals_failed = 0;
     refused_left_least = 99;
+    nine_after_five = '{0, 0};
     slot_watch = 0;
     watch_cycles = 0;
     watch_short = 0;
