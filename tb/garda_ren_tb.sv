@@ -219,7 +219,7 @@ module garda_ren_tb;
   int cycle_arrived[longint];
   bit cycle_offered[longint];
   renamed_group cycle_south[longint];
-  int nine_after_five[2];
+  int nine_after_five[6][2];
   bit slot_watch;
   int watch_cycles;
   int watch_short;
@@ -987,7 +987,8 @@ module garda_ren_tb;
     end
   endfunction
 
-  // windows of nine after a window of five and one sync, by whether they took four micro-ops or more
+  // windows of nine after a window of five and one sync, by the micro-ops taken with it and by whether they took
+  // four micro-ops or more
   // window n takes five micro-ops and one sync, not a trailing one, a group of at most five is taken with it, and
   // window n + 1 holds nine with the delta continued into it. window n + 1 takes four or more only when at most
   // two syncs fall among its first four, and the look-ahead of dec_ready for cycle n + 1 turns on that. while the
@@ -1000,7 +1001,7 @@ module garda_ren_tb;
     if (!cycle_pending.exists(n) || !cycle_pending.exists(n + 1) || !cycle_pending.exists(n + 3)
         || !cycle_south.exists(n + 2) || !cycle_south.exists(n + 3) || !cycle_offered[n + 1])
       return;
-    if (bind_ready_cycle >= n - 3 || bind_resource_cycle >= n - 8 || bind_walk_cycle >= n - 8
+    if (bind_ready_cycle >= n - 1 || bind_resource_cycle >= n - 8 || bind_walk_cycle >= n - 8
         || redirect_taken_cycle >= n - 8 || release_cycle >= n - 8)
       return;
     window = cycle_south[n + 2];
@@ -1010,7 +1011,7 @@ module garda_ren_tb;
     if (window.count == 6 && nonsync_count(window) == 5 && !window.slot[5].sync && cycle_arrived[n] < 6
         && left + cycle_arrived[n] == 9 && d >= BAND_LOW && d <= BAND_HIGH
         && (d == 0 || model.mode_sure(MODE_STACK_EN, 1)))
-      nine_after_five[nonsync_count(next) >= 4]++;
+      nine_after_five[cycle_arrived[n]][nonsync_count(next) >= 4]++;
   endfunction
 
   // one core cycle: sample at the falling edge, drive, and account for the transfers of the next rising edge
@@ -1263,11 +1264,12 @@ module garda_ren_tb;
       bind_resource_cycle = now;
 
     // a group is taken only when the window of its cycle leaves at most five micro-ops, and with the south link
-    // flowing that window is on the pins two cycles later
+    // flowing that window is on the pins two cycles later. ren_ready high from cycle n - 2 on empties the skid by
+    // n - 1, so S1 loads in n - 1 and n and the window of n is counted right
     while (backlog_cycle.size() > 0 && backlog_cycle[0] + 2 <= now) begin
       longint n = backlog_cycle.pop_front();
       int left = backlog_pending.pop_front() - int'(delivered_total - backlog_delivered.pop_front());
-      if (n + 2 == now && bind_ready_cycle < n - 3 && bind_resource_cycle < n - 8 && bind_walk_cycle < n - 8
+      if (n + 2 == now && bind_ready_cycle < n - 2 && bind_resource_cycle < n - 8 && bind_walk_cycle < n - 8
           && redirect_taken_cycle < n - 8 && release_cycle < n - 8) begin
         backlog_checked++;
         if (left > backlog_most)
@@ -1281,7 +1283,7 @@ module garda_ren_tb;
     while (refused_cycle.size() > 0 && refused_cycle[0] + 2 <= now) begin
       longint n = refused_cycle.pop_front();
       int left = refused_pending.pop_front() - int'(delivered_total - refused_delivered.pop_front());
-      if (n + 2 == now && bind_ready_cycle < n - 3 && bind_resource_cycle < n - 8 && bind_walk_cycle < n - 8
+      if (n + 2 == now && bind_ready_cycle < n - 2 && bind_resource_cycle < n - 8 && bind_walk_cycle < n - 8
           && redirect_taken_cycle < n - 8 && release_cycle < n - 8) begin
         refusals_checked++;
         if (left < refused_left_least)
@@ -1568,8 +1570,10 @@ module garda_ren_tb;
     finished = 1;
     $display("north link: %0d groups taken and %0d refused checked against the micro-ops left by the window of their cycle",
              backlog_checked, refusals_checked);
-    $display("north link: %0d windows of nine after a window of five and one sync and a group of five or fewer, %0d of them with more than two syncs among their first four",
-             nine_after_five[0] + nine_after_five[1], nine_after_five[0]);
+    for (int a = 0; a < 6; a++)
+      if (nine_after_five[a][0] + nine_after_five[a][1] > 0)
+        $display("north link: %0d windows of nine after a window of five and one sync with %0d micro-ops taken, %0d of them with more than two syncs among their first four",
+                 nine_after_five[a][0] + nine_after_five[a][1], a, nine_after_five[a][0]);
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else
@@ -2713,9 +2717,11 @@ module garda_ren_tb;
     return u;
   endfunction
 
-  // one group per string, p for a push and e for an explicit RSP read, or the letters of letter_uop
-  task automatic offer_patterns(string groups[$], bit letters = 0);
+  // one group per string, p for a push and e for an explicit RSP read, or the letters of letter_uop. with stall
+  // set, ren_ready is low in that cycle after the one that takes the first group
+  task automatic offer_patterns(string groups[$], bit letters = 0, int stall = 0);
     micro_op uops[$];
+    micro_op first;
     bit ok;
     north_mode = 0;
     wait_delivered(200, ok);
@@ -2726,9 +2732,19 @@ module garda_ren_tb;
           uops.push_back(letter_uop(groups[g][i]));
         else
           uops.push_back(groups[g][i] == "e" ? rsp_read() : stack_push());
+      if (g == 0)
+        first = uops[0];
       script_group(uops);
     end
     north_mode = 1;
+    if (stall > 0) begin
+      while (first.accept_cycle == 0)
+        @(cycle_done);
+      cycles(stall - 1);
+      ready_mode = 2;
+      cycles(1);
+      ready_mode = 0;
+    end
     while (script_sizes.size() > 0 || offer.size() > 0)
       @(cycle_done);
     north_mode = 0;
@@ -2890,30 +2906,36 @@ module garda_ren_tb;
     north_log.delete();
   endtask
 
-  // four windows of five micro-ops and one sync raise the queue to nine, with a group of five taken in the cycle
-  // of the last. the next window then holds nine. kept plain, it takes six and the group offered with it must be
-  // taken. kept as three pushes of RSP behind a push, it takes three and leaves six, and that group must wait
-  task automatic nine_after_five_window();
+  // windows of five micro-ops and one sync raise the queue, and the last of them leaves nine for the next window
+  // together with the group taken in its cycle: four left and five taken, five left and four taken, or, after
+  // ren_ready was low for one cycle and S1 held its window, nine left and none taken. kept plain, the next window
+  // takes six and the group offered with it must be taken. kept as three pushes of RSP behind a push, it takes
+  // three and leaves six, and that group must wait
+  task automatic nine_after_five_case(string groups[$], int taken, bit plain, int stall = 0);
     string reset_delta[$];
-    string plain[$];
-    string synced[$];
-    int counted[2];
+    int counted;
+    reset_delta = '{"e"};
+    offer_patterns(reset_delta);
+    counted = nine_after_five[taken][plain];
+    offer_patterns(groups, 1, stall);
+    require(nine_after_five[taken][plain] > counted,
+            $sformatf("window of nine after a window of five and one sync with %0d micro-ops taken, %s", taken,
+                      plain ? "plain" : "three syncs among its first four"));
+  endtask
+
+  task automatic nine_after_five_window();
     traffic_defaults();
     quiet_generator();
-    reset_delta = '{"e"};
-    plain = '{"peqqqq", "peqqqq", "peqqqq", "peqqqq", "qqqqq", "qqqqqq", "qqqqqq"};
-    synced = '{"peqqqq", "peqqqq", "peqqqp", "epxxxq", "qqqqq", "qqqqqq", "qqqqqq"};
-    counted = nine_after_five;
-    for (int round = 0; round < 3; round++) begin
-      offer_patterns(reset_delta);
-      offer_patterns(plain, 1);
-      offer_patterns(reset_delta);
-      offer_patterns(synced, 1);
+    for (int round = 0; round < 2; round++) begin
+      nine_after_five_case('{"peqqqq", "peqqqq", "peqqqq", "peqqqq", "qqqqq", "qqqqqq", "qqqqqq"}, 5, 1);
+      nine_after_five_case('{"peqqqq", "peqqqq", "peqqqp", "epxxxq", "qqqqq", "qqqqqq", "qqqqqq"}, 5, 0);
+      nine_after_five_case('{"peqqqp", "eqqqpe", "qqqpeq", "qqpeqq", "qqqqqq", "qqqq", "qqqqqq", "qqqqqq"}, 4, 1);
+      nine_after_five_case('{"peqqqp", "eqqqpe", "qqqpeq", "qqpeqq", "pxxxqq", "qqqq", "qqqqqq", "qqqqqq"}, 4, 0);
+      nine_after_five_case('{"qqqqqq", "qqqqqq", "qqqqqq", "peqqqp", "eqqqpe", "qqqqqq", "qqqqqq", "qqqqqq",
+                             "qqqqqq"}, 0, 1, 5);
+      nine_after_five_case('{"qqqqqq", "qqqqqq", "qqqqqq", "peqqqp", "eqqqpe", "qqpxxx", "qqqqqq", "qqqqqq",
+                             "qqqqqq"}, 0, 0, 5);
     end
-    $display("stack: windows of nine after a window of five and one sync, %0d that took four or more, %0d fewer",
-             nine_after_five[1] - counted[1], nine_after_five[0] - counted[0]);
-    require(nine_after_five[1] >= counted[1] + 3, "windows of nine with at most two syncs among their first four");
-    require(nine_after_five[0] >= counted[0] + 3, "windows of nine with three syncs among their first four");
   endtask
 
   // with the engine off and most micro-ops pushing or popping, nearly every current starts with a head sync and
@@ -3928,7 +3950,8 @@ module garda_ren_tb;
     refusals_checked = 0;
     refusals_failed = 0;
     refused_left_least = 99;
-    nine_after_five = '{0, 0};
+    foreach (nine_after_five[a, t])
+      nine_after_five[a][t] = 0;
     slot_watch = 0;
     watch_cycles = 0;
     watch_short = 0;

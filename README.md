@@ -132,7 +132,10 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   leaves free), and `int_elim.pending_release[4]` stuck at 0 (no legal stimulus releases a tag more often than
   the table holds references while an add is pending). `int_above[5]` of slot 3 in `ren_depend.v` (slot 3 has at
   most three earlier candidates) survived earlier draws. `ren_freelist.v:227` (`take_count != 0` stuck at 0) is
-  caught by the resources run.
+  caught by the resources run. `ren_align.v:435` (`four <= 3'd2` inverted in the look-ahead of a window that moves
+  on by five) survived the draw on f6feeac and is caught by the stack run, which leads windows of five micro-ops
+  and one sync into a window of nine with five, four or no micro-ops taken beside them. Every run now checks each
+  refused group at the pins as well as each taken one.
 - A redirect in cycles 1 to 3 of an exception's recovery names no group in flight, and the specification makes
   it legal and ignored (Garda-REN interface, Redirects). The bench sends one in cycle 1 at random and runs of one
   to three in a directed sequence, and `make proof` proves the in-flight mask of `ren_history` by k-induction
