@@ -17,6 +17,33 @@ of run r23, and `doc/layout_cts.png` and `doc/congestion_cts.png` run r31 after 
 
 ## Status
 
+Main has changed since release 1.0, and no layout of main's RTL has been signed off yet. The table below and
+the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
+
+- RTL (ec787f4): `dec_ready` refuses a group only when the window of its cycle leaves six or more micro-ops.
+  The look-ahead used to count syncs after a head sync that the delta's restart there removes, and with
+  STACK_EN clear it left no room above eight queued micro-ops, so it refused groups with four or five left
+  (5.85 slots per cycle with the engine off). ERR_FREE now counts every release of a tag that is free at the start
+  of the cycle; two releases of one free tag in a cycle counted once. The bench's stack and regport runs failed
+  on the RTL before the mend and pass after it. Every run checks the refusal rule at the pins in both
+  directions. Bench 16 of 16, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20 in control, the
+  four-state run and the proof pass on 0924931.
+- Flow (8fcfe66, 9b70557): every hold repair, in the tree, route and repair stages, inserts only the hold buffers
+  that `flow/setup.tcl` takes from the kit (`BUFx2_ASAP7_75t_R`, `BUFx3_ASAP7_75t_R`).
+- Constraints (f423b8c): scan shift times `scan_en` (0 to 4.5 ns against each clock) instead of holding it by
+  case analysis, and the repair stage gives the pin a port buffer, since it now switches in a sign-off mode.
+- Documents (e054d9d): the scan chains and reset synchronizers are stated as built (the register port's request
+  synchronizer is off the chains, and `cfg_rst_n` enters two synchronizers), and the interface settles nine
+  questions it left open, among them the retire link's offer while `ret_ready` is low, writes to STATUS and MAP,
+  STATUS bit 1 without a walk, a stopped `cfg_clk`, and the ready-tag lanes. A released tag is first offered in
+  cycle r + 5 after its retire transfer in cycle r: read from the RTL, and seen as the least of 12,259 reuses in a
+  white-box probe of the workload run (a probe reaching inside the design cannot stay in the bench).
+- Run r41, one clean `make signoff` of this RTL and flow, is in progress: a fresh clone of ec787f4 with an empty
+  build folder, which pulled the hold-buffer commits before its tree stage, f423b8c during its route stage, and
+  pulls main again before its signoff step. Synthesis gives 93,635 cells (92,982 before) and the same outline (47.0% at the
+  floorplan). Placement reads -111.8 ps at SS (r34: -84.6 ps), and the tree stage leaves setup at +0.03 ps and
+  hold at -23.1 ps at FF on placement parasitics.
+
 Run r40 is one clean `make signoff`: a fresh clone of 70df013 with an empty build folder and the pinned thread
 counts, which pulled bd89581 (hand-off scripts and documents only, no stage input) before its signoff step. Its
 whole signoff run ends **SIGNOFF PASS**: 28 checks pass, lock included, and frozen, antenna, rebuilt, levels,
@@ -98,6 +125,11 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The tree builder clocks each clock gate ahead of its registers by the gate's own subtree. On r25's placement
   the worst endpoint after the tree is the S1 register's gate enable (`align.group_gate`, -241 ps before repair,
   trial r26c), fed from the history tail's stall. Splitting the gates by location made this worse (r12, r26a).
+- `rtl/ren_stack.v` has 7-bit copies of its carry-save step and zero test (`compress_short`, `is_zero_short`)
+  for the head-sync look-ahead, beside the 10-bit ones (`duplicates`, ec787f4).
+- The bench checks taken and refused groups at the pins from two cycles after `ren_ready` was last low
+  (0924931), on the argument that the skid is empty a cycle after `ren_ready` rises. That is argued from
+  `rtl/ren_out.v`, not proved.
 - The repair stage's route ended clean in every run from r32 to r39, so the DRT-1231 retry of 0c852c8 has not
   been exercised.
 - The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
