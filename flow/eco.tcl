@@ -102,7 +102,12 @@ if {[llength $scan_loads] > 1} {
     -net_name scan_en_port_net
   puts "eco: scan_en buffered at the port for [llength $scan_loads] loads"
 }
-repair_design_helper
+
+# Design rules are repaired to the libraries' limits without the flow's slew margin. With the margin, the repair
+# of run r41 buffered 37 long nets between the maps with BUFx12f and BUFx16f cells, whose new nets the router could
+# not finish (1,668 violations, unchanged from its 5th pass to its 64th). Loads over the margin's target get the
+# buffers of the slew step below.
+log_cmd repair_design -verbose
 
 # Loads over the flow's slew target, the limit less SLEW_MARGIN. repair_design buffers a net along its estimated
 # tree, and so left the scan enable branch to clone_1_recover.walk_gate.gate at 514 ps on the extraction (run
