@@ -524,6 +524,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 0
      - 0 (signoff drc passes)
      - 13,579 (signoff)
+   * - r41
+     - clean clone of ec787f4, empty build folder, ``make place``, then ``make final`` of 9b70557 (f423b8c and e89c0d8 pulled before the repair stage)
+     - repair stage (first attempt's route failed, 1,668 violations)
+     - 256
+     - 93,635
+     - -111.8 placed, +0.03 after the tree, -0.69 at global route, -44.37 before the repair stage
+     - -24.06 (placed)
+     - -23.1 after the tree, -1.71 before the repair stage
+     - 0
+     - 0 after the detailed route
+     - 11,843 (synthesis)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -569,7 +580,8 @@ stage on the extracted routed block of r33m: slew buffers, a 15 ps setup aim, a 
 round on the first round's extraction. They are recorded in ``r35_eco_rounds.rst``. No run is numbered r38: its
 number went to a second round alone on r36, stopped at once for r39. Run r39h traces the Liberty views' distance
 from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``. Run r40, one clean ``make signoff``, and its
-release run are recorded in ``r40_release.rst``.
+release run are recorded in ``r40_release.rst``. Run r41, the same for the mended RTL of ec787f4 with the flow's
+hold-buffer list and the timed ``scan_en``, is recorded in ``r41_release.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.

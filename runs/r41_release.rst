@@ -1,0 +1,48 @@
+==================================================================
+r41: one clean make signoff of the mended RTL and the flow with it
+==================================================================
+
+A fresh clone of ec787f4 (the RTL that refuses a group only when the window leaves six or more micro-ops, and
+counts every release of a free tag in ERR_FREE) ran ``make place`` in an empty build folder at the thread counts
+that the flow pins. It then pulled the hold-buffer commits (8fcfe66, 9b70557) and ran ``make final``. During the
+route stage it pulled f423b8c, which changes only the repair stage (``flow/eco.tcl``) and the scan_shift SDC,
+neither of them an input of an earlier stage. signoff 1.6d.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - stage
+     - result
+   * - synthesis and floorplan
+     - 93,635 cells, 11,843.4 um2 as scan netlist (92,982 and 11,756.0 before the mend), core 92.016 by 367.2 um as
+       before, 47.0% at the floorplan
+   * - placement
+     - -111.8 ps at SS, TNS -24.06 ns, on the fitted RC (r34: -84.6 ps, -8.06 ns). The worst endpoints are the
+       history macros' write data, the map loop and the S2 output, as in r34, not the look-ahead of ``dec_ready``
+   * - clock tree (37 minutes)
+     - setup +0.03 ps, hold -23.1 ps at FF on placement parasitics (r32: -0.27 and -25.7 ps). The hold pass
+       inserted only ``BUFx2_ASAP7_75t_R`` and ``BUFx3_ASAP7_75t_R`` (34 other buffers barred)
+   * - global route and its repair
+     - no overflow, -0.69 ps after the repair on global-route parasitics (r34: -3.24 ps). ``align.ready_flop`` was
+       among the worst endpoints of the setup repair (-11.5 ps at one point, +6.0 ps after the tree)
+   * - detailed route (40 minutes at 14 threads)
+     - 0 violations
+   * - repair stage, first attempt
+     - extraction before it: setup -44.37 ps, hold -1.71 ps, two slew pins (r40: -35.11 ps, -13.29 ps, one).
+       The scan_en port buffer went in for 17 loads. The route of the first round **failed**: 1,668 violations
+
+The failed route
+================
+
+The first round's ``repair_design``, with the flow's 15% slew margin, found 38 slew violations on the
+extraction and buffered 37 long nets between the maps with ``BUFx12f`` and ``BUFx16f`` cells (``wire*`` and
+``load_slew*`` drivers of 5 to 10 loads spread over up to 100 um). The detailed router could not finish their
+new nets: 1,671 violations after its 5th pass and 1,668 after its 64th, 97% of them within x 40 to 70 um and
+y 200 to 320 um (779 shorts, 528 end-of-line keep-outs, 170 cut spacing, 77 end-of-line spacing), and the stage
+stopped. e89c0d8 has the repair keep the libraries' limits only, and leaves the loads over the margin's target
+to the stage's own slew step, which buffers them with a ``BUFx4f`` halfway to the loads. The repair stage then
+ran again from the routed block.

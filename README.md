@@ -40,9 +40,13 @@ the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
   white-box probe of the workload run (a probe reaching inside the design cannot stay in the bench).
 - Run r41, one clean `make signoff` of this RTL and flow, is in progress: a fresh clone of ec787f4 with an empty
   build folder, which pulled the hold-buffer commits before its tree stage, f423b8c during its route stage, and
-  pulls main again before its signoff step. Synthesis gives 93,635 cells (92,982 before) and the same outline (47.0% at the
-  floorplan). Placement reads -111.8 ps at SS (r34: -84.6 ps), and the tree stage leaves setup at +0.03 ps and
-  hold at -23.1 ps at FF on placement parasitics.
+  pulls main again before its signoff step. Synthesis gives 93,635 cells (92,982 before) and the same outline (47.0%
+  at the floorplan). Placement reads -111.8 ps at SS (r34: -84.6 ps), the tree stage leaves setup at +0.03 ps and
+  hold at -23.1 ps at FF on placement parasitics, the global route has no overflow and -0.69 ps after its
+  repair, and the detailed route has no violation. The repair stage's first attempt failed: its design-rule
+  repair buffered 37 long nets between the maps with large buffers, and its route left 1,668 violations
+  (`runs/r41_release.rst`). e89c0d8 keeps that repair to the libraries' limits, and the repair stage is running
+  again from the routed block.
 
 Run r40 is one clean `make signoff`: a fresh clone of 70df013 with an empty build folder and the pinned thread
 counts, which pulled bd89581 (hand-off scripts and documents only, no stage input) before its signoff step. Its
