@@ -105,11 +105,10 @@ if {[llength $scan_loads] > 1} {
 
 # Design rules are repaired to the libraries' limits without the flow's slew margin. With the margin, the repair
 # of run r41 buffered 37 long nets between the maps with BUFx12f and BUFx16f cells, whose new nets the router could
-# not finish (1,668 violations, unchanged from its 5th pass to its 64th). Loads over the margin's target get the
-# buffers of the slew step below.
+# not finish (1,668 violations, unchanged from its 5th pass to its 64th).
 log_cmd repair_design -verbose
 
-# Loads over the flow's slew target, the limit less SLEW_MARGIN. repair_design buffers a net along its estimated
+# Loads over the libraries' slew limit. repair_design buffers a net along its estimated
 # tree, and so left the scan enable branch to clone_1_recover.walk_gate.gate at 514 ps on the extraction (run
 # r33m): the clock tree stage's repair placed that copy of a clock gate 160 um from the rest of its branch, and the
 # wire's own resistance makes the slew. It also left _144230_/A1 at 313 ps, which the second round's routing took
@@ -144,7 +143,9 @@ set maps [lmap inst [$block getInsts] {
   $inst getBBox
 }]
 set die_width [[$block getDieArea] xMax]
-set slew_target [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+# Only loads over the libraries' 320 ps are buffered. At the margin's 272 ps, run r41 buffered the loads of 35 nets
+# between the maps, and the route of their new and changed nets stopped at 1,765 violations on M6 and M7.
+set slew_target 320.0
 set slew_violations [sta::max_slew_violation_count]
 set loads [dict create]
 foreach name [slew_loads $slew_target] {
