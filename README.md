@@ -45,8 +45,11 @@ the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
   hold at -23.1 ps at FF on placement parasitics, the global route has no overflow and -0.69 ps after its
   repair, and the detailed route has no violation. The repair stage's first attempt failed: its design-rule
   repair buffered 37 long nets between the maps with large buffers, and its route left 1,668 violations
-  (`runs/r41_release.rst`). e89c0d8 keeps that repair to the libraries' limits, and the repair stage is running
-  again from the routed block.
+  (`runs/r41_release.rst`). The second attempt (e89c0d8, that repair kept to the libraries' limits) buffered the
+  loads of 35 long nets over the 272 ps slew target instead, and its route stopped at 1,765 violations, mostly on
+  M6 and M7 in the same band. Its first two route tries also met pins without access point (DRT-1231), so the
+  retry of 0c852c8 ran for the first time and got past them. The third attempt (8ba66f6, slew buffers only for
+  loads over the libraries' 320 ps) is running from the routed block.
 
 Run r40 is one clean `make signoff`: a fresh clone of 70df013 with an empty build folder and the pinned thread
 counts, which pulled bd89581 (hand-off scripts and documents only, no stage input) before its signoff step. Its
