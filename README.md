@@ -137,8 +137,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The bench checks taken and refused groups at the pins from two cycles after `ren_ready` was last low
   (0924931), on the argument that the skid is empty a cycle after `ren_ready` rises. That is argued from
   `rtl/ren_out.v`, not proved.
-- The repair stage's route ended clean in every run from r32 to r39, so the DRT-1231 retry of 0c852c8 has not
-  been exercised.
+- The DRT-1231 retry of 0c852c8 first ran in r41's second repair attempt: two SE pins without access point,
+  each passed by removing the wires of its cell's nets, and the third try got past pin access.
 - The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
   white-box probe of the bench found up to 17 after S1 had held its window, and three samples above 12 while
   `dec_ready` was high that were not settled as flush cycles. 5ac86b9 opens an entry's gate only while it holds no
