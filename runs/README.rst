@@ -525,8 +525,8 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 0 (signoff drc passes)
      - 13,579 (signoff)
    * - r41
-     - clean clone of ec787f4, empty build folder, ``make place``, then ``make final`` of 9b70557 (f423b8c and e89c0d8 pulled before the repair stage)
-     - repair stage (first attempt's route failed, 1,668 violations)
+     - clean clone of ec787f4, empty build folder, ``make place``, then ``make final`` of 9b70557 (f423b8c, e89c0d8 and 8ba66f6 pulled before the repair stage's three attempts)
+     - repair stage, stopped: its route failed in three attempts (1,668, 1,765 and 438 violations)
      - 256
      - 93,635
      - -111.8 placed, +0.03 after the tree, -0.69 at global route, -44.37 before the repair stage

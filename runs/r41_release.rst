@@ -53,4 +53,23 @@ of 35 nets over the 272 ps target, the same long nets. Its route met a pin witho
 wires of each cell's nets and started again, the first time it has run, and the third try got past pin access.
 The route then stopped at 1,765 violations from its 5th pass on, 1,644 of them listed in x 40 to 70 um, y 200 to
 300 um, mostly on M6 and M7 (519 and 419), on those nets and their new slew nets. It was stopped, and 8ba66f6
-buffers only loads over the libraries' 320 ps, which signoff judges. The third attempt ran from the routed block.
+buffers only loads over the libraries' 320 ps, which signoff judges.
+
+The third attempt (8ba66f6) changed 595 nets: ``repair_design`` found one slew violation and added one buffer,
+and the slew step found no load over 320 ps. Its route met the same two SE pins without access point, passed
+them by the retry, and then stopped at 438 violations from about its 5th pass on (410 listed: 206 shorts, 132
+end-of-line keep-outs; M7 97, M2 79, M6 78). The most, 50, are on the one net that ``repair_design`` added, a
+``BUFx16f`` (``wire49126``) at (41.7, 229.8) um driving eight cells at x 56 to 57 um, y 322 to 348 um, and the
+rest are spread over x 10 to 60 um, y 200 to 360 um. The run was stopped there, at 04:06 after 5 h 40 min, since
+the session could not fit another repair stage, the final stage and the signoff run.
+
+What failed, and what is left
+=============================
+
+No attempt of the repair stage routed r41's block, so r41 has no final database and no signoff run. Every
+attempt reroutes its changed nets with an incremental global route that keeps no track reserve
+(``flow/eco.tcl``), and the detailed router then cannot settle the new long nets in the band between the maps,
+where the route stage already left M6 and M7 full. r40's block took the same stage without a violation. Not
+tried: a reserve in that incremental route, a repair that does not buffer long wires, or a layout with less
+congestion there. The figures before the repair stage stand above; setup was -44.37 ps and hold -1.71 ps on the
+extraction, which the repair stage has to take.

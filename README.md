@@ -29,27 +29,33 @@ the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
   directions. Bench 16 of 16, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20 in control, the
   four-state run and the proof pass on 0924931.
 - Flow (8fcfe66, 9b70557): every hold repair, in the tree, route and repair stages, inserts only the hold buffers
-  that `flow/setup.tcl` takes from the kit (`BUFx2_ASAP7_75t_R`, `BUFx3_ASAP7_75t_R`).
+  that `flow/setup.tcl` takes from the kit (`BUFx2_ASAP7_75t_R`, `BUFx3_ASAP7_75t_R`). r41's tree and route
+  stages ran their hold passes with 34 other buffers barred.
 - Constraints (f423b8c): scan shift times `scan_en` (0 to 4.5 ns against each clock) instead of holding it by
   case analysis, and the repair stage gives the pin a port buffer, since it now switches in a sign-off mode.
+  signoff has not judged these paths on a routed block. On r41's global placement, with the net buffered as the
+  tree stage buffers it, ideal clocks and before the port buffer, hold at FF read +53.8 ps on `core_clk` and
+  +1.3 ps on `cfg_clk`, where eight chain 7 flops hung on the pin, and setup +2,550 ps at SS.
 - Documents (e054d9d): the scan chains and reset synchronizers are stated as built (the register port's request
   synchronizer is off the chains, and `cfg_rst_n` enters two synchronizers), and the interface settles nine
   questions it left open, among them the retire link's offer while `ret_ready` is low, writes to STATUS and MAP,
   STATUS bit 1 without a walk, a stopped `cfg_clk`, and the ready-tag lanes. A released tag is first offered in
   cycle r + 5 after its retire transfer in cycle r: read from the RTL, and seen as the least of 12,259 reuses in a
   white-box probe of the workload run (a probe reaching inside the design cannot stay in the bench).
-- Run r41, one clean `make signoff` of this RTL and flow, is in progress: a fresh clone of ec787f4 with an empty
-  build folder, which pulled the hold-buffer commits before its tree stage, f423b8c during its route stage, and
-  pulls main again before its signoff step. Synthesis gives 93,635 cells (92,982 before) and the same outline (47.0%
-  at the floorplan). Placement reads -111.8 ps at SS (r34: -84.6 ps), the tree stage leaves setup at +0.03 ps and
-  hold at -23.1 ps at FF on placement parasitics, the global route has no overflow and -0.69 ps after its
-  repair, and the detailed route has no violation. The repair stage's first attempt failed: its design-rule
-  repair buffered 37 long nets between the maps with large buffers, and its route left 1,668 violations
-  (`runs/r41_release.rst`). The second attempt (e89c0d8, that repair kept to the libraries' limits) buffered the
-  loads of 35 long nets over the 272 ps slew target instead, and its route stopped at 1,765 violations, mostly on
-  M6 and M7 in the same band. Its first two route tries also met pins without access point (DRT-1231), so the
-  retry of 0c852c8 ran for the first time and got past them. The third attempt (8ba66f6, slew buffers only for
-  loads over the libraries' 320 ps) is running from the routed block.
+- Run r41, one clean `make signoff` of this RTL and flow, **stopped in its repair stage**, so main's RTL has no
+  routed, repaired or signed-off layout. A fresh clone of ec787f4 with an empty build folder placed it, pulled the
+  hold-buffer commits before the tree stage and f423b8c during the route. Synthesis gives 93,635 cells (92,982
+  before) and the same outline (47.0% at the floorplan). Placement reads -111.8 ps at SS (r34: -84.6 ps), the tree
+  stage leaves setup at +0.03 ps and hold at -23.1 ps at FF on placement parasitics, the global route has no
+  overflow and -0.69 ps after its repair, and the detailed route has no violation. The extraction before the
+  repair stage reads setup -44.37 ps and hold -1.71 ps (r40: -35.11 and -13.29 ps). The repair stage's route then
+  failed three times (`runs/r41_release.rst`): its new and changed long nets in the band between the maps, where
+  M6 and M7 are full, stopped the detailed router at 1,668 violations with the repair as in r40, at 1,765 with
+  design rules kept to the libraries' limits (e89c0d8), and at 438 with slew buffers only over 320 ps as well
+  (8ba66f6), 50 of them on one long net that `repair_design` buffered. The second and third attempts also ran
+  the DRT-1231 retry for the first time, on two SE pins, and got past them. Main's `flow/eco.tcl` is that of the
+  third attempt, which has not routed this block. Not tried yet: a track reserve in the repair stage's
+  incremental route, a repair without long-wire buffering, or less congestion in that band.
 
 Run r40 is one clean `make signoff`: a fresh clone of 70df013 with an empty build folder and the pinned thread
 counts, which pulled bd89581 (hand-off scripts and documents only, no stage input) before its signoff step. Its
