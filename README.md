@@ -33,9 +33,10 @@ the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
   stages ran their hold passes with 34 other buffers barred.
 - Constraints (f423b8c): scan shift times `scan_en` (0 to 4.5 ns against each clock) instead of holding it by
   case analysis, and the repair stage gives the pin a port buffer, since it now switches in a sign-off mode.
-  signoff has not judged these paths on a routed block. On r41's global placement, with the net buffered as the
-  tree stage buffers it, ideal clocks and before the port buffer, hold at FF read +53.8 ps on `core_clk` and
-  +1.3 ps on `cfg_clk`, where eight chain 7 flops hung on the pin, and setup +2,550 ps at SS.
+  signoff has not judged these paths on a routed block. On a global placement of the RTL before the mend, with
+  the net buffered as the tree stage buffers it, ideal clocks and before the port buffer, hold at FF read
+  +53.8 ps on `core_clk` and +1.3 ps on `cfg_clk`, where eight chain 7 flops hung on the pin, and setup
+  +2,550 ps at SS.
 - Documents (e054d9d): the scan chains and reset synchronizers are stated as built (the register port's request
   synchronizer is off the chains, and `cfg_rst_n` enters two synchronizers), and the interface settles nine
   questions it left open, among them the retire link's offer while `ret_ready` is low, writes to STATUS and MAP,
