@@ -63,6 +63,11 @@ end-of-line keep-outs; M7 97, M2 79, M6 78). The most, 50, are on the one net th
 rest are spread over x 10 to 60 um, y 200 to 360 um. The run was stopped there, at 04:06 after 5 h 40 min, since
 the session could not fit another repair stage, the final stage and the signoff run.
 
+A trial of the third attempt's round 1 with a 25% track reserve in the repair stage's incremental global route
+(a scratch copy of ``flow/eco.tcl``, not committed) made the same repair (595 changed nets), met the same two SE
+pins, and stopped at 434 violations from its 5th pass on, against 438 without the reserve. The reserve is
+therefore not the cure.
+
 What failed, and what is left
 =============================
 
@@ -70,6 +75,6 @@ No attempt of the repair stage routed r41's block, so r41 has no final database 
 attempt reroutes its changed nets with an incremental global route that keeps no track reserve
 (``flow/eco.tcl``), and the detailed router then cannot settle the new long nets in the band between the maps,
 where the route stage already left M6 and M7 full. r40's block took the same stage without a violation. Not
-tried: a reserve in that incremental route, a repair that does not buffer long wires, or a layout with less
-congestion there. The figures before the repair stage stand above; setup was -44.37 ps and hold -1.71 ps on the
+tried: a repair that does not buffer long wires, or a layout with less congestion there (a track reserve in
+the incremental route was tried, below the failed attempts, and did not help). The figures before the repair stage stand above; setup was -44.37 ps and hold -1.71 ps on the
 extraction, which the repair stage has to take.

@@ -55,8 +55,9 @@ the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
   design rules kept to the libraries' limits (e89c0d8), and at 438 with slew buffers only over 320 ps as well
   (8ba66f6), 50 of them on one long net that `repair_design` buffered. The second and third attempts also ran
   the DRT-1231 retry for the first time, on two SE pins, and got past them. Main's `flow/eco.tcl` is that of the
-  third attempt, which has not routed this block. Not tried yet: a track reserve in the repair stage's
-  incremental route, a repair without long-wire buffering, or less congestion in that band.
+  third attempt, which has not routed this block. A 25% track reserve in the repair stage's incremental route,
+  tried on the third attempt's repair, stopped at 434 violations. Not tried yet: a repair without long-wire
+  buffering, or less congestion in that band.
 
 Run r40 is one clean `make signoff`: a fresh clone of 70df013 with an empty build folder and the pinned thread
 counts, which pulled bd89581 (hand-off scripts and documents only, no stage input) before its signoff step. Its
