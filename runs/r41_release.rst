@@ -74,7 +74,7 @@ What failed, and what is left
 No attempt of the repair stage routed r41's block, so r41 has no final database and no signoff run. Every
 attempt reroutes its changed nets with an incremental global route that keeps no track reserve
 (``flow/eco.tcl``), and the detailed router then cannot settle the new long nets in the band between the maps,
-where the route stage already left M6 and M7 full. r40's block took the same stage without a violation. Not
-tried: a repair that does not buffer long wires, or a layout with less congestion there (a track reserve in
-the incremental route was tried, below the failed attempts, and did not help). The figures before the repair stage stand above; setup was -44.37 ps and hold -1.71 ps on the
-extraction, which the repair stage has to take.
+where the route stage already left M6 and M7 full. r40's block took the same stage without a violation. A
+track reserve in that route did not help (above). Not tried: a repair that does not buffer long wires, or a
+layout with less congestion there. Setup was -44.37 ps and hold -1.71 ps on the extraction before the repair
+stage, which the repair stage has to take.
