@@ -50,7 +50,9 @@ ran again from the routed block.
 The second attempt's repair fixed the libraries' limits only and then buffered, in its own slew step, the loads
 of 35 nets over the 272 ps target, the same long nets. Its route met a pin without access point twice
 (``align.row_select[7]`` and ``history.walk_mask[106]``, both SE pins, DRT-1231); the retry of 0c852c8 removed the
-wires of each cell's nets and started again, the first time it has run, and the third try got past pin access.
+wires of each cell's nets and started again, and the third try got past pin access. The first attempt's route
+had met the same two pins and passed them the same way (its make log; the route log was written over), the
+first run of the retry in any run.
 The route then stopped at 1,765 violations from its 5th pass on, 1,644 of them listed in x 40 to 70 um, y 200 to
 300 um, mostly on M6 and M7 (519 and 419), on those nets and their new slew nets. It was stopped, and 8ba66f6
 buffers only loads over the libraries' 320 ps, which signoff judges.

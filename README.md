@@ -53,8 +53,8 @@ the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
   failed three times (`runs/r41_release.rst`): its new and changed long nets in the band between the maps, where
   M6 and M7 are full, stopped the detailed router at 1,668 violations with the repair as in r40, at 1,765 with
   design rules kept to the libraries' limits (e89c0d8), and at 438 with slew buffers only over 320 ps as well
-  (8ba66f6), 50 of them on one long net that `repair_design` buffered. The second and third attempts also ran
-  the DRT-1231 retry for the first time, on two SE pins, and got past them. Main's `flow/eco.tcl` is that of the
+  (8ba66f6), 50 of them on one long net that `repair_design` buffered. Each of the three attempts also ran the
+  DRT-1231 retry, on the same two SE pins, and got past them. Main's `flow/eco.tcl` is that of the
   third attempt, which has not routed this block. A 25% track reserve in the repair stage's incremental route,
   tried on the third attempt's repair, stopped at 434 violations. Not tried yet: a repair without long-wire
   buffering, or less congestion in that band.
@@ -145,8 +145,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The bench checks taken and refused groups at the pins from two cycles after `ren_ready` was last low
   (0924931), on the argument that the skid is empty a cycle after `ren_ready` rises. That is argued from
   `rtl/ren_out.v`, not proved.
-- The DRT-1231 retry of 0c852c8 first ran in r41's second repair attempt: two SE pins without access point,
-  each passed by removing the wires of its cell's nets, and the third try got past pin access.
+- The DRT-1231 retry of 0c852c8 first ran in r41, in each of its three repair attempts: two SE pins without
+  access point, each passed by removing the wires of its cell's nets, and the third try got past pin access.
 - The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
   white-box probe of the bench found up to 17 after S1 had held its window, and three samples above 12 while
   `dec_ready` was high that were not settled as flush cycles. 5ac86b9 opens an entry's gate only while it holds no
