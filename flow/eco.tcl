@@ -103,9 +103,9 @@ if {[llength $scan_loads] > 1} {
   puts "eco: scan_en buffered at the port for [llength $scan_loads] loads"
 }
 
-# Design rules are repaired to the libraries' limits without the flow's slew margin. With the margin, the repair
-# of run r41 buffered 37 long nets between the maps with BUFx12f and BUFx16f cells, whose new nets the router could
-# not finish (1,668 violations, unchanged from its 5th pass to its 64th).
+# Design rules are repaired to the libraries' limits without the flow's slew margin: the block is extracted here, and
+# the second round repairs again on the first round's extraction. With the margin, the repair of run r41 buffered
+# 37 long nets between the maps with BUFx12f and BUFx16f cells; without it, one net.
 log_cmd repair_design -verbose
 
 # Loads over the libraries' slew limit. repair_design buffers a net along its estimated
@@ -143,8 +143,8 @@ set maps [lmap inst [$block getInsts] {
   $inst getBBox
 }]
 set die_width [[$block getDieArea] xMax]
-# Only loads over the libraries' 320 ps are buffered. At the margin's 272 ps, run r41 buffered the loads of 35 nets
-# between the maps, and the route of their new and changed nets stopped at 1,765 violations on M6 and M7.
+# Only loads over the libraries' 320 ps are buffered, for the same reason. At the margin's 272 ps, run r41 buffered
+# the loads of 35 nets between the maps; at 320 ps, none.
 set slew_target 320.0
 set slew_violations [sta::max_slew_violation_count]
 set loads [dict create]

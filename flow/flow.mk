@@ -88,9 +88,17 @@ flow_route_run = $(flow_orfs) NUM_CORES=$(FLOW_ROUTE_CORES) do-route
 # and r36).
 flow_eco_inputs = $(flow_stamps)/route.key $(addprefix $(flow_dir)/, extract.tcl eco.tcl eco_route.tcl hold.tcl)
 flow_extract = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/extract.tcl
+# The router's session ends where it finds a pin without access point, which eco_route.tcl lists; a session that
+# fails without adding to the list ends the round.
+flow_eco_route = access=$(flow_results)/5_4_eco_access$(1).txt; rm -f $$access; attempt=1; \
+	until $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route$(1)_$$attempt \
+	  FLOW_ECO_ACCESS=$$(basename $$access); do \
+	  if [ $$attempt -ge 6 ] || [ "$$(cat $$access 2>/dev/null | wc -l)" -ne $$attempt ]; then exit 1; fi; \
+	  attempt=$$((attempt + 1)); \
+	done
 flow_eco_round = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair$(1) \
 	  FLOW_ECO_ROUND=$(1) FLOW_ECO_DB=$(2) FLOW_ECO_SPEF=$(3); \
-	$(flow_orfs) run RUN_SCRIPT=$(flow_dir)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route$(1); \
+	$(call flow_eco_route,$(1)); \
 	$(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_after$(1) FLOW_EXTRACT_DB=5_4_eco.odb FLOW_EXTRACT_STEM=5_4_eco
 flow_eco_run = $(flow_extract) RUN_LOG_NAME_STEM=5_4_eco_before FLOW_EXTRACT_DB=5_3_fillcell.odb \
 	  FLOW_EXTRACT_STEM=5_4_eco_before; \
