@@ -29,6 +29,20 @@ modes = ["func"]
 reason = "each reset pin enters only two-flop synchronizers that assert at once and release on their own clock: core_rst_n one on core_clk, cfg_rst_n one on cfg_clk and one on core_clk for the core side of the register port"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset.first", "core_reset.second"]
+modes = ["scan_shift"]
+reason = "in scan shift as in func, core_rst_n enters only the clear pins of its two-flop synchronizer on core_clk, which stays out of the chains; the tester holds the pin high while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["cfg_reset.first", "cfg_reset.second", "port_reset.first", "port_reset.second"]
+modes = ["scan_shift"]
+reason = "in scan shift as in func, cfg_rst_n enters only the clear pins of its two-flop synchronizers, one on cfg_clk and one on core_clk, which stay out of the chains; the tester holds the pin high while it shifts"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["cfg.control*"]
 reason = "each CTRL bit crosses to core_clk through its own two-flop synchronizer, and the core takes the modes at a group boundary, so bits that arrive a cycle apart are harmless"
