@@ -215,6 +215,23 @@ if {$::env(FLOW_ECO_ROUND) == 2} {
 source $::env(FLOW_DIR)/hold.tcl
 hold_buffers_only repair_timing_helper -hold
 
+# scan enable hold
+# The flow's constraints hold scan_en low, so no repair before this one times its paths to the scan enable pins,
+# which scan shift times from 0 ns against each clock. Run r42's signoff read 12 of them short at SS, by up to
+# 20.4 ps, on scan flops of align.entry that the pin's port buffer drives itself. Here the pin is freed and
+# given the minimum delay of 0 against each clock from the mean arrival at the registers, as the scan shift SDC
+# gives it; the paths from the other clock stay false for hold, as in both SDCs. Its hold misses are repaired
+# with the same margin, and the pin is held low again.
+source /opt/signoff/sdc.tcl
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 -add_delay [get_ports scan_en]
+puts [format "eco: hold with scan_en free %.2f ps at slow, %.2f ps at fast" \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+hold_buffers_only repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
+
 # Cells with their old place and routing shapes are locked, so that only new and resized cells move. A Vt swap
 # keeps the shapes and stays put.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
