@@ -163,10 +163,13 @@ signoff: final
 	if [ -n "$$failed" ]; then printf "make signoff: these steps failed:$$failed\n"; exit 1; fi
 
 # pre-route estimates against the signoff run's extraction, and each stage's WNS against signoff's
+# Both scripts run even when the first fails, and the target then fails.
 correlation:
-	scripts/stage_margins --work-home $(FLOW_WORK) --signoff $(signoff_out)
+	@failed=""; \
+	scripts/stage_margins --work-home $(FLOW_WORK) --signoff $(signoff_out) || failed="$$failed stage_margins"; \
 	scripts/correlate_rc --work-home $(FLOW_WORK) --spef $(signoff_out)/parasitics/SS.spef \
-	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --rc flow/estimate_rc.tcl
+	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --rc flow/estimate_rc.tcl || failed="$$failed correlate_rc"; \
+	if [ -n "$$failed" ]; then echo "make correlation: failed:$$failed"; exit 1; fi
 
 # views for chip integration, from the final database and the signoff run's extraction
 handoff_dir := $(CURDIR)/build/handoff
