@@ -526,7 +526,7 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 13,579 (signoff)
    * - r41
      - clean clone of ec787f4, empty build folder, ``make place``, then ``make final`` of 9b70557 (f423b8c, e89c0d8 and 8ba66f6 pulled before the repair stage's three attempts)
-     - repair stage, stopped: its route failed in three attempts (1,668, 1,765 and 438 violations)
+     - repair stage, stopped: its route failed in three attempts (1,668, 1,765 and 438 violations), each in a router session called again after a DRT-1231 stop
      - 256
      - 93,635
      - -111.8 placed, +0.03 after the tree, -0.69 at global route, -44.37 before the repair stage
@@ -535,6 +535,28 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 0
      - 0 after the detailed route
      - 11,843 (synthesis)
+   * - r42a
+     - r41's clone and routed block, repair stage of f4724b0, ``make signoff`` of 0b2e543
+     - whole signoff run (SIGNOFF FAIL: hold in scan shift)
+     - 256
+     - 93,635
+     - -44.37 before the repair stage, +10.86 after round 1, +15.36 after it, +15.36 signoff
+     - 0
+     - +11.36 after the rounds, +11.9 signoff in func, -20.4 in scan shift (12 endpoints)
+     - 0
+     - 0 (signoff drc passes)
+     - 13,507 (signoff)
+   * - r42
+     - r41's clone and routed block, repair stage of 0d6ff8f, ``make signoff`` of 677cfe8
+     - whole signoff run (SIGNOFF PASS)
+     - 256
+     - 93,635
+     - -44.37 before the repair stage, +10.86 after round 1, +15.36 after it, +15.36 signoff
+     - 0
+     - +11.37 after the rounds, +11.4 signoff (both modes)
+     - 0
+     - 0 (signoff drc passes)
+     - 13,507 (signoff)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -581,7 +603,8 @@ round on the first round's extraction. They are recorded in ``r35_eco_rounds.rst
 number went to a second round alone on r36, stopped at once for r39. Run r39h traces the Liberty views' distance
 from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``. Run r40, one clean ``make signoff``, and its
 release run are recorded in ``r40_release.rst``. Run r41, the same for the mended RTL of ec787f4 with the flow's
-hold-buffer list and the timed ``scan_en``, is recorded in ``r41_release.rst``.
+hold-buffer list and the timed ``scan_en``, is recorded in ``r41_release.rst``. Runs r42a and r42 take r41's routed block
+through the repair stage, the final stage and signoff; they are recorded in ``r42_release.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.

@@ -70,13 +70,17 @@ A trial of the third attempt's round 1 with a 25% track reserve in the repair st
 pins, and stopped at 434 violations from its 5th pass on, against 438 without the reserve. The reserve is
 therefore not the cure.
 
-What failed, and what is left
-=============================
+What failed
+===========
 
-No attempt of the repair stage routed r41's block, so r41 has no final database and no signoff run. Every
-attempt reroutes its changed nets with an incremental global route that keeps no track reserve
-(``flow/eco.tcl``), and the detailed router then cannot settle the new long nets in the band between the maps,
-where the route stage already left M6 and M7 full. r40's block took the same stage without a violation. A
-track reserve in that route did not help (above). Not tried: a repair that does not buffer long wires, or a
-layout with less congestion there. Setup was -44.37 ps and hold -1.71 ps on the extraction before the repair
-stage, which the repair stage has to take.
+No attempt of the repair stage routed r41's block, so r41 has no final database and no signoff run. The
+record above put the failures down to the new long nets in the band between the maps. That was wrong. Each
+attempt's route met the DRT-1231 stop, and the retry of 0c852c8 then called ``detailed_route`` again in the same
+session. The router went on from the stopped call's state: the first call's progress lines kept coming after its
+error, and each final call stopped at a fixed count from about its 5th pass on, each pass taking about a second.
+
+A fresh router session showed it. The third attempt's repaired block with the track reserve (the trial above), routed
+in a fresh session at 8 threads with the wires of the two cells' nets removed first (a scratch copy of
+``flow/eco_route.tcl``), began at 784 violations, reached 0 at its 6th pass and finished in 11 minutes of
+detailed routing. f4724b0 therefore ends the session at a stop and starts a new one, and run r42
+(``r42_release.rst``) takes r41's routed block through the repair stage as committed in 8ba66f6 and f4724b0.

@@ -9,7 +9,7 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The picture shows the routed block of run r39 (flow 285249e with the repair stage of 9e60bef; r40's is the same database), drawn by `flow/image.tcl` from `6_final.odb`
+The picture shows the routed block of run r42 (RTL ec787f4, flow 677cfe8 (repair stage of 0d6ff8f)), drawn by `flow/image.tcl` from `6_final.odb`
 without the supply nets and scaled to half size: two columns of register-file macros, checkpoints above history,
 with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving
 south. `doc/congestion_final.png` is its congestion estimate (RUDY); `doc/layout_place.png` shows the placed design
@@ -17,8 +17,13 @@ of run r23, and `doc/layout_cts.png` and `doc/congestion_cts.png` run r31 after 
 
 ## Status
 
-Main has changed since release 1.0, and no layout of main's RTL has been signed off yet. The table below and
-the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
+Main's RTL (ec787f4) is laid out and judged by run r42 (`runs/r42_release.rst`), on the flow of 677cfe8 (repair stage of 0d6ff8f): its
+whole signoff run ends **SIGNOFF PASS** (28 checks pass, lock included; frozen, antenna, rebuilt, levels, faults and record have nothing to judge). Two project scripts fail on it, `scripts/stage_margins` and `scripts/correlate_rc` (`signoff/pending`). The table below gives r42's figures. Release 1.0 (commit 1e06d97, RTL
+591b40b, run r40, `runs/r40_release.rst`) is the earlier signed-off layout; its figures are in that record.
+
+Open: the two failing project scripts above (placement 17.2 ps beyond its stage margin; the estimate RC's M7 and
+slack spread), and `signoff run --release`, which has not run on r42's build. Release 1.0 stays the released
+commit.
 
 - RTL (ec787f4): `dec_ready` refuses a group only when the window of its cycle leaves six or more micro-ops.
   The look-ahead used to count syncs after a head sync that the delta's restart there removes, and with
@@ -27,87 +32,68 @@ the paragraphs after this one describe release 1.0 (RTL 591b40b), not main.
   of the cycle; two releases of one free tag in a cycle counted once. The bench's stack and regport runs failed
   on the RTL before the mend and pass after it. Every run checks the refusal rule at the pins in both
   directions. Bench 16 of 16, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20 in control, the
-  four-state run and the proof pass on 0924931.
-- Flow (8fcfe66, 9b70557): every hold repair, in the tree, route and repair stages, inserts only the hold buffers
-  that `flow/setup.tcl` takes from the kit (`BUFx2_ASAP7_75t_R`, `BUFx3_ASAP7_75t_R`). r41's tree and route
-  stages ran their hold passes with 34 other buffers barred.
-- Constraints (f423b8c): scan shift times `scan_en` (0 to 4.5 ns against each clock) instead of holding it by
-  case analysis, and the repair stage gives the pin a port buffer, since it now switches in a sign-off mode.
-  signoff has not judged these paths on a routed block. On a global placement of the RTL before the mend, with
-  the net buffered as the tree stage buffers it, ideal clocks and before the port buffer, hold at FF read
-  +53.8 ps on `core_clk` and +1.3 ps on `cfg_clk`, where eight chain 7 flops hung on the pin, and setup
-  +2,550 ps at SS.
+  four-state run and the proof pass on 0924931, and signoff's bench, coverage and mutants pass in r42.
+- Flow (8fcfe66, 9b70557, 0d6ff8f): every hold repair, in the tree, route and repair stages, inserts only the hold
+  buffers that `flow/setup.tcl` takes from the kit (`BUFx2_ASAP7_75t_R`, `BUFx3_ASAP7_75t_R`), with the 34 other
+  buffers of the three Vt libraries barred while it runs (r41's tree and route stages, r42's repair stage).
+- Constraints (f423b8c, 0b2e543): scan shift times `scan_en` (0 to 4.5 ns against each clock) instead of holding
+  it by case analysis, and the repair stage gives the pin a port buffer, since it now switches in a sign-off
+  mode. The flow's own constraints still hold the pin low, so no stage before the repair stage times it: r42a,
+  the first signoff run of these constraints, read hold in scan shift at -20.4 ps at SS on 12 scan enable pins
+  that the port buffer drives. 0d6ff8f repairs them in the repair stage with the pin freed and given the scan
+  shift delays. r42's signoff gives scan shift setup +68.9 ps and hold +18.0 ps at SS (the worst paths of the mode, neither from `scan_en`; its worst listed hold path reads +33.7 ps at SS and +11.6 ps at FF). The scan shift reset crossings have entries of
+  their own in `signoff/garda_ren.toml` (0b2e543).
+- Repair stage (f4724b0): a router session that stops on a pin without access point (DRT-1231) ends, and the next
+  session removes the wires of every net on the listed cells before it routes. r41's three failed routes came from
+  calling the router again inside the stopped session, not from congestion (`runs/r41_release.rst`): in r42 the
+  same repair routed without a violation in the third session.
 - Documents (e054d9d): the scan chains and reset synchronizers are stated as built (the register port's request
   synchronizer is off the chains, and `cfg_rst_n` enters two synchronizers), and the interface settles nine
   questions it left open, among them the retire link's offer while `ret_ready` is low, writes to STATUS and MAP,
   STATUS bit 1 without a walk, a stopped `cfg_clk`, and the ready-tag lanes. A released tag is first offered in
   cycle r + 5 after its retire transfer in cycle r: read from the RTL, and seen as the least of 12,259 reuses in a
   white-box probe of the workload run (a probe reaching inside the design cannot stay in the bench).
-- Run r41, one clean `make signoff` of this RTL and flow, **stopped in its repair stage**, so main's RTL has no
-  routed, repaired or signed-off layout. A fresh clone of ec787f4 with an empty build folder placed it, pulled the
-  hold-buffer commits before the tree stage and f423b8c during the route. Synthesis gives 93,635 cells (92,982
-  before) and the same outline (47.0% at the floorplan). Placement reads -111.8 ps at SS (r34: -84.6 ps), the tree
-  stage leaves setup at +0.03 ps and hold at -23.1 ps at FF on placement parasitics, the global route has no
-  overflow and -0.69 ps after its repair, and the detailed route has no violation. The extraction before the
-  repair stage reads setup -44.37 ps and hold -1.71 ps (r40: -35.11 and -13.29 ps). The repair stage's route then
-  failed three times (`runs/r41_release.rst`): its new and changed long nets in the band between the maps, where
-  M6 and M7 are full, stopped the detailed router at 1,668 violations with the repair as in r40, at 1,765 with
-  design rules kept to the libraries' limits (e89c0d8), and at 438 with slew buffers only over 320 ps as well
-  (8ba66f6), 50 of them on one long net that `repair_design` buffered. Each of the three attempts also ran the
-  DRT-1231 retry, on the same two SE pins, and got past them. Main's `flow/eco.tcl` is that of the
-  third attempt, which has not routed this block. A 25% track reserve in the repair stage's incremental route,
-  tried on the third attempt's repair, stopped at 434 violations. Not tried yet: a repair without long-wire
-  buffering, or less congestion in that band.
 
-Run r40 is one clean `make signoff`: a fresh clone of 70df013 with an empty build folder and the pinned thread
-counts, which pulled bd89581 (hand-off scripts and documents only, no stage input) before its signoff step. Its
-whole signoff run ends **SIGNOFF PASS**: 28 checks pass, lock included, and frozen, antenna, rebuilt, levels,
-faults and record have nothing to judge. Setup is +14.6 ps at SS in func, hold +13.5 ps, and no pin is over the
-slew limit. Every project script passes on it but one: `scripts/correlate_rc` fails (M7 8.1% under, 89.8% of the
-1,000 worst endpoints within 30 ps against 90%; `signoff/pending`). The run took 5 hours 27 minutes
-(`runs/r40_release.rst`). Its final database is byte for byte that of r39 (same MD5 of `6_final.odb` and of the
-detailed route), so every figure of r39 below is also r40's. `signoff run signoff/garda_ren.toml --release` on
-r40's build then ended **SIGNOFF PASS** as well: 29 passed, record included (its figures within 2% of
-`runs/signoff.csv`). **Release 1.0 is commit 1e06d97**, built by r40; it is not fully closed, since `scripts/correlate_rc`
-still fails (below).
+Runs r41 and r42 are one build: a fresh clone of ec787f4 with an empty build folder placed the design at the
+pinned thread counts and routed it (r41), and was then brought by `git pull` to each later commit, where `make`
+found the inputs of synthesis, placement, tree and route unchanged by their content keys and ran the repair
+stage, the final stage and `make signoff` again (r42a on f4724b0 and 0b2e543, r42 on 677cfe8 (repair stage of 0d6ff8f)). Synthesis
+gives 93,635 cells (92,982 in release 1.0) and the same outline (47.0% at the floorplan).
 
-The RTL of main last changed at the merge 591b40b. Bench, coverage, mutants, the four-state run and the proof pass
-on it. The flow places it at a target density of 0.52 with the placer's routability mode (be767dd): -84.6 ps at
-SS on the fitted RC, which misses the placement target of -59 ps. The tree of `flow/clock_post.tcl` leaves setup at
--0.27 ps and hold at -25.7 ps, the global route has no overflow, and the route stage's repair, aimed 30 ps above
-zero (66b3e1a), leaves -3.2 ps on global-route parasitics. The repair stage on the extracted routed block
-(`make eco`, `flow/eco.tcl`) then works in two rounds (285249e, 9e60bef): it buffers every load over the flow's slew
-target of 272 ps, aims setup 15 ps above zero with a second pass over the endpoints left under it, and repeats on
-its own extraction, because its new nets' placement estimates read 5 to 18 ps better than their routes
-(`runs/r35_eco_rounds.rst`). Runs r35 to r39 ran it, step by step, on the routed block of r33m; r39 ran it as
-committed.
+The flow places at a target density of 0.52 with the placer's routability mode (be767dd), builds the tree of
+`flow/clock_post.tcl`, aims the route stage's repair 30 ps above zero (66b3e1a), and repairs the extracted routed
+block in two rounds (`make eco`, `flow/eco.tcl`): design rules to the libraries' limits, a buffer for the loads of
+any net still over 320 ps, setup aimed 15 ps above zero with a second pass over the endpoints left under it, hold
+with the hold buffers, and the scan enable paths' hold with `scan_en` freed; the second round repeats on the first
+round's extraction, because the new nets' placement estimates read 5 to 18 ps better than their routes
+(`runs/r35_eco_rounds.rst`).
 
 Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks pass (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, slack, electrical, LVS, DRC, routing, IR drop, power and more); lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the worktree (lock passes in main's checkout). r37: SIGNOFF OPEN (one slew pin); r36: SIGNOFF FAIL (setup -2.7 ps); r32: SIGNOFF FAIL (-353 ps) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e; r36, d8edc70 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed** at the routable density: -84.6 ps, TNS -8.06 ns (r32, r33, r34, routability mode); -75.9 ps (r31), whose global route overflowed. At denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29), -59.7 ps (r28) | r34, 65bca32; r32, be767dd; r31, 5b9f10c; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706; r28, a180797 |
-| clock, after the tree | no setup or hold violation at SS and FF | **missed** by a little: setup -0.27 ps, hold -25.7 ps at FF (scan inputs of the output register, TNS -0.125 ns) with 5,629 hold buffers, placement parasitics on the fitted RC; the routed block closes both | r32, be767dd; r33, r34 the same |
-| clock, global route | as above | no overflow at 49.4% of the resources; after the stage's repair, aimed 30 ps above zero, setup -3.24 ps (1 endpoint) and hold +3.4 ps on global-route parasitics; **missed** by 3.2 ps, closed on the routed block (r32 without the aim: -10.5 ps) | r33m and r34, 66b3e1a; r32, be767dd |
-| clock, routed | as above | signoff: setup **passes**, +14.6 ps at SS in func (`align.group_src_index[65]` to `out.out_data[168]`), +155.6 ps at TT, +216.5 ps at FF, +91.5 ps at SS in scan_shift; hold **passes**, +13.5 ps at FF, +20.8 ps at SS. The repair stage's extraction read -7.24 ps after its first round and +14.59 ps after its second. Earlier: r37 +12.2 ps, r36 -2.7 ps, r35 -1.4 ps, r33m -5.8 ps, r33 -27.8 ps | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
-| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew 30.0 ps at SS, 25.9 at TT, 31.1 at FF against 58.8 (0 of 2,695 port registers over), clock slew 51.8 ps at TT against 60. r16 had failed both (port skew 67 ps, clock slew 98 ps at TT) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r16, a5504bb |
-| slew | 320 ps | signoff: **passes**, no pin over; the worst 271.8 ps at SS (`_114554_/A1`). r37: 1 pin at 331.7 ps; r33m: 1 pin at 514 ps; r32: 48 pins up to 973 ps | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e; r33m, 66b3e1a |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` (r10, old grid: 2.58% and 3.06%) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| power | from the bench's workload | 128.27 mW at TT (r33: 128.04; r16: 126.3) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.404 m of wire, no router or DRC violation | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload) | signoff bench in r39 |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the backlog rule checked at the pins | signoff bench in r39 |
-| cells | about 50,000 | 92,982 after synthesis at NUM_PREGS 256, 109,299 placed and routed with fill, taps and decaps left out | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| outline | die area at most 36,000 um2 (the locked goal) | 35,791 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| utilization | 47% at the floorplan | 46.8% at the floorplan, 52.1% of the core in the routed block (`scripts/check_floorplan.py`) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| SLVT share | at most 28% of instances | 13.9%, 15,183 of 109,299 cells (`scripts/slvt_share.py` on the routed block) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in r39 |
-| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage in r39 |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads: M2 to M6 within 5% (-3.1 to +4.2%), M7 8.1% under; 89.8% of the 1,000 worst endpoints within 30 ps (estimated WNS -8.0 ps against +14.6 ps; r37: 89.9%); **missed**, not refitted, since a refit changes every stage. The platform's values: M3 16.8% and M7 31.9% under, 27.4% within 30 ps (r33) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage; r37, 285249e |
-| stage margins | each stage's setup WNS within its margin of signoff's on the final run | `scripts/stage_margins` passes with the margins derived from r33 to r37 (`doc/garda_ren.rst`, Budgets): placement -99.2 ps from signoff (margin 110), clock tree -14.9 (40), global route -17.8 (30) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage (its own run read the old margins of 190, 190 and 100; the new ones were run by hand on its database) |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (six of 985 flops and one of 983 on `core_clk`, one of 33 on `cfg_clk`) | r40 (release 1.0, 70df013 and bd89581), the same database as r39, 285249e with 9e60bef's repair stage |
-| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty within 0.1 ps of flat timing on the worst setup and hold port paths at SS, TT and FF (2 ps allowed; `runs/r39h_handoff.rst`). r36 and r39 had found them 10 to 15.8 ps apart, through the check's comparison, not the arcs | r39h, r39's final database with 94366a4's hand-off scripts; r39, r36 |
+| signoff, whole run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, slack, electrical, LVS, DRC, routing, IR drop, power, lock and more); frozen, antenna, rebuilt, levels, faults and record not applicable. r42a: SIGNOFF FAIL, hold in scan shift -20.4 ps at SS on 12 scan enable pins, every other check passing. Release 1.0: SIGNOFF PASS (r40) | r42, 677cfe8 (repair stage of 0d6ff8f); r42a, 0b2e543; r40, 70df013 and bd89581 |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **missed**: -111.8 ps, TNS -24.06 ns (worst endpoints the history macros' write data, the map loop and the S2 output). Release 1.0's RTL: -84.6 ps (r34); at denser targets, which overflow the global route: -21.5 ps (r32a), -27.7 ps (r31a), -38.1 ps (r29) | r41, ec787f4; r34, 65bca32; r32a, be767dd at 0.58; r31a, 71b4876; r29, ff29706 |
+| clock, after the tree | no setup or hold violation at SS and FF | **missed** in hold: setup +0.03 ps, hold -23.1 ps at FF, placement parasitics on the fitted RC; the routed block closes both | r41, ec787f4 with 9b70557 |
+| clock, global route | as above | no overflow; after the stage's repair, aimed 30 ps above zero, setup -0.69 ps on global-route parasitics, **missed** by 0.69 ps and closed on the routed block | r41, ec787f4 with 9b70557 |
+| clock, routed | as above | signoff: setup setup **passes**, +15.4 ps at SS in func (`align.group_dst_index[0]` to `history.slot[0]` write data), +161.6 ps at TT, +226.5 ps at FF, +68.9 ps at SS in scan shift; hold **passes**, +18.0 ps at SS, +18.1 ps at TT, +11.4 ps at FF in both modes. The repair stage's extraction read -44.37 ps before it, +10.86 ps after its first round and +15.36 ps after its second (release 1.0: +14.6 ps, hold +13.5 ps) | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew in func 54.3 ps at SS, 45.3 at TT, 39.4 at FF against 58.8 (0 of 2,700 port registers over; release 1.0: 30.0 ps), clock slew 53.0 ps at TT against 60 | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| slew | 320 ps | signoff: **passes**, no pin over; the worst 319.6 ps at SS (`_142553_/A1`), 0.4 ps under the limit, since the repair stage repairs to the libraries' limits (release 1.0: 271.8 ps) | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| power | from the bench's workload | 127.67 mW at TT (release 1.0: 128.27 mW) | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.379 m of wire, no router or DRC violation | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload), and six slots in every cycle of the stack run's engine-off workload | signoff bench in r42 |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the refusal rule checked at the pins | signoff bench in r42 |
+| cells | about 50,000 | 93,635 after synthesis at NUM_PREGS 256, 108,157 placed and routed with fill, taps and decaps left out | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| outline | die area at most 36,000 um2 (the locked goal) | 35,791 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| utilization | 47% at the floorplan | 47.1% at the floorplan, 52.3% of the core in the routed block (`scripts/check_floorplan.py`) | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| SLVT share | at most 28% of instances | 14.7%, 15,933 of 108,157 cells (`scripts/slvt_share.py` on the routed block) | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in r42 |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage in r42 |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | **missed**: with the values fitted on r10 (`flow/estimate_rc.tcl`), which every pre-route stage reads, M2 to M6 within 5% (-2.6 to +4.4%), M7 7.0% under; 80.3% of the 1,000 worst endpoints within 30 ps (estimated WNS -0.7 ps against +15.4 ps), the largest apart the history macros' write data and `vec_elim.pending_tag`. Not refitted, since a refit changes every stage. Release 1.0: M7 8.1% under, 89.8% within 30 ps | r42, 677cfe8 (repair stage of 0d6ff8f); r40, 70df013 |
+| stage margins | each stage's setup WNS within its margin of signoff's on the final run | **missed** at placement: `scripts/stage_margins` reads placement -111.84 ps, 127.20 ps from signoff (margin 110); clock tree -15.33 (40) and global route -16.05 (30) pass. The margins were derived from r33 to r37 on release 1.0's RTL (`doc/garda_ren.rst`, Budgets) | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (987 flops in chains 0 to 5, 983 in chain 6, 33 in chain 7 on `cfg_clk`) | r42, 677cfe8 (repair stage of 0d6ff8f) |
+| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty equal to flat timing to 0.1 ps on the worst setup and hold port paths at SS, TT and FF (2 ps allowed) | r42, 677cfe8 (repair stage of 0d6ff8f) |
 
 ### How it closed
 
@@ -116,14 +102,18 @@ RTL fixes of the map update loop and the queue (`runs/r17_placement_closure.rst`
 select families it exposed (`runs/r25_fitted_rc.rst`), the clock tree's port registers, slew and skew
 (`runs/r29_port_skew.rst`, `runs/r29_clock_slew.rst`, `runs/r31_tree_skew.rst`), the density and the placer's
 routability mode against the global route's overflow (`runs/r30_density.rst`, `runs/r32_routability.rst`), the
-repair stage's detours and rounds on the routed block (`runs/r33_eco_detour.rst`, `runs/r35_eco_rounds.rst`), and
-the hand-off views (`runs/r39h_handoff.rst`). Run r16 (`runs/r16_placement.rst`) was the last routed block before
+repair stage's detours and rounds on the routed block (`runs/r33_eco_detour.rst`, `runs/r35_eco_rounds.rst`), the
+hand-off views (`runs/r39h_handoff.rst`), and for the mended RTL the repair stage's router sessions and the scan
+enable paths' hold (`runs/r41_release.rst`, `runs/r42_release.rst`). Run r16 (`runs/r16_placement.rst`) was the last routed block before
 that work: setup -137 ps at SS, hold -16.1 ps, port skew 67 ps, clock slew 98 ps and 34 pins over the slew limit.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- `scripts/correlate_rc` fails: M7's capacitance is estimated 8.1% under the extraction (5% allowed), and 89.8% of the 1,000 worst endpoints lie within 30 ps (90% asked), the worst apart being the history macros' write data, which the estimate reads 54 to 62 ps too good (r39 and r40, the same database). Fitted again on r39 (`scripts/correlate_rc --write-rc`), the values pass on that same database (every layer within 0.1%, 91.5% within 30 ps; `runs/r40_release.rst`), but they are not in the flow. The values in `flow/estimate_rc.tcl` were fitted on r10 and are
-  not fitted again, because a refit changes every stage's estimate and needs the whole flow run again.
+- `scripts/correlate_rc` fails on r42: M7's capacitance is estimated 7.0% under the extraction (5% allowed), and 80.3% of the 1,000 worst endpoints lie within 30 ps (90% asked); the estimate reads `vec_elim.pending_tag` and the history macros' write data up to 75 ps too good (release 1.0, r40: 8.1% and 89.8%). The values in `flow/estimate_rc.tcl` were fitted on r10 and are not fitted
+  again, because a refit changes every stage's estimate and needs the whole flow run again. Fitted on r39
+  (`scripts/correlate_rc --write-rc`), they passed on that same database (every layer within 0.1%, 91.5% within
+  30 ps; `runs/r40_release.rst`), but they are not in the flow.
+- `scripts/stage_margins` fails on r42 at placement: -111.84 ps lies 127.20 ps from signoff's +15.36 ps, beyond the margin of 110 ps derived on release 1.0's RTL; the mended RTL places 27 ps worse (-111.8 against -84.6 ps) and still closes. The margin is not derived again from one run.
 - The Liberty gives `core_clk` a lumped pin load of 30.2 fF. A weak driver at the pin reaches it about 9 ps later
   into that than into the routed net (BUFx4 at SS, r39h), so a chip timed with the Liberty reads port setup 9 ps
   better and port hold 9 ps worse than flat timing (`doc/integration.rst`). `scripts/check_handoff` gives both
@@ -131,8 +121,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The repair stage (`flow/eco.tcl`) loads the SDC before it reads the extraction, so its port paths take the port
   budgets' reference register from the routed database's estimate, as the hand-off sessions did before r39h. Its
   port paths were not compared with signoff's.
-- The repair stage runs two rounds of repair, route and extraction, about 66 minutes on r33m's block (r39), and
-  its router rewires 228 to 543 kept nets around the changed ones in each round.
+- The repair stage runs two rounds of repair, route and extraction, 63 minutes in r42, and its router rewires
+  51 and 6 kept nets around the changed ones.
 - The tree stage's repair aims at zero rather than at its margin of 40 ps (`doc/garda_ren.rst`, Budgets).
 - `flow/clock_post.tcl` walks the `core_clk` register clock pins in the same loop head in its clock gate step and
   its port register step (`duplicates`: lines 194 to 204 and 273 to 283); sharing it changes the tree stage's
@@ -145,8 +135,14 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The bench checks taken and refused groups at the pins from two cycles after `ren_ready` was last low
   (0924931), on the argument that the skid is empty a cycle after `ren_ready` rises. That is argued from
   `rtl/ren_out.v`, not proved.
-- The DRT-1231 retry of 0c852c8 first ran in r41, in each of its three repair attempts: two SE pins without
-  access point, each passed by removing the wires of its cell's nets, and the third try got past pin access.
+- The repair stage's route met a pin without access point (DRT-1231) on two SE pins in r42's first round, each
+  costing a router session of about 10 minutes before the third session routed. Why those pins lose their access
+  after the repair is not traced.
+- The flow's constraints hold `scan_en` low, so the tree and route stages do not time its paths to the scan
+  enable pins; only the repair stage repairs their hold (0d6ff8f), with the pin freed there. A flow constraint
+  that leaves the pin free would change every stage.
+- The repair stage repairs design rules to the libraries' limits without the flow's slew margin (e89c0d8,
+  8ba66f6), so the worst slew sits just under 320 ps (319.6 ps at SS in r42).
 - The free-entry clocking of bfbf99d assumed the queue holds at most 11 micro-ops at the start of a cycle. A
   white-box probe of the bench found up to 17 after S1 had held its window, and three samples above 12 while
   `dec_ready` was high that were not settled as flush cycles. 5ac86b9 opens an entry's gate only while it holds no
