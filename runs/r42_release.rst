@@ -110,8 +110,13 @@ Results
   ``vec_elim.pending_tag[41]`` (75 ps) and the history macros' write data (up to 70 ps), read too good by the
   estimate.
 
-Not run: ``signoff run --release`` on r42's build. Main is not made a release here, and the repair stage's
-second run took the time.
+Release run
+===========
+
+``signoff run signoff/garda_ren.toml --release -j 8 --out build/signoff/release`` on r42's build, after the clone
+was brought to d99e1dc (documents, ``runs/signoff.csv`` and ``signoff/pending``; no stage input):
+**SIGNOFF PASS**, 29 passed (record included, 16 of 16 figures within their bounds); frozen, antenna, rebuilt,
+levels and faults not applicable. No release is named from it.
 
 The layout picture ``doc/layout_final.png`` and the congestion estimate ``doc/congestion_final.png`` are r42's
 final database, drawn by ``make final-images`` after the run and scaled to half size.

@@ -21,9 +21,10 @@ Main's RTL (ec787f4) is laid out and judged by run r42 (`runs/r42_release.rst`),
 whole signoff run ends **SIGNOFF PASS** (28 checks pass, lock included; frozen, antenna, rebuilt, levels, faults and record have nothing to judge). Two project scripts fail on it, `scripts/stage_margins` and `scripts/correlate_rc` (`signoff/pending`). The table below gives r42's figures. Release 1.0 (commit 1e06d97, RTL
 591b40b, run r40, `runs/r40_release.rst`) is the earlier signed-off layout; its figures are in that record.
 
-Open: the two failing project scripts above (placement 17.2 ps beyond its stage margin; the estimate RC's M7 and
-slack spread), and `signoff run --release`, which has not run on r42's build. Release 1.0 stays the released
-commit.
+`signoff run signoff/garda_ren.toml --release` on r42's build at d99e1dc also ends **SIGNOFF PASS** (29 passed,
+the record within its bounds of `runs/signoff.csv`). Open: the two failing project scripts above (placement 17.2 ps
+beyond its stage margin; the estimate RC's M7 and slack spread). No new release is named; release 1.0 stays the
+released commit.
 
 - RTL (ec787f4): `dec_ready` refuses a group only when the window of its cycle leaves six or more micro-ops.
   The look-ahead used to count syncs after a head sync that the delta's restart there removes, and with
