@@ -675,12 +675,12 @@ zero from r33m on, and the repair stage on the extraction changed from run to ru
      -
 
 Run r39, the first to sign off, reads -99.2, -14.9 and -17.8 ps, within them. Run r42, the RTL of ec787f4, reads
--127.2, -15.3 and -16.1 ps: its placement lies 17.2 ps beyond the margin, and the block signs off all the same. Placement reads 57 to 99 ps worse
-than signoff, because the tree, route and repair stages repair after it. The
+-127.2, -15.3 and -16.1 ps: its placement lies 17.2 ps beyond the margin, and the block signs off all the same.
+Placement reads 57 to 99 ps worse than signoff, because the tree, route and repair stages repair after it. The
 margin tells an integrator that a placed WNS of -110 ps or better has closed on this block, not that placement meets
 its target of -59 ps, which it misses. The route stage's repair aims at the global route's margin, 30 ps above zero,
-and the repair stage on the extraction at 15 ps. The tree stage's repair still aims at zero, not at its margin of
-40 ps: aiming it there rebuilds every later stage, and no run has done so.
+and the repair stage on the extraction at 15 ps. The tree stage's repair still aims at zero, not at its margin of 40
+ps: aiming it there rebuilds every later stage, and no run has done so.
 
 RTL freeze
 ==========

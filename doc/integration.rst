@@ -406,11 +406,10 @@ writes each run's chains to ``scan_chains.txt`` among the flow's reports.
 Cells
 =====
 
-At most 28% of the instances may be SLVT cells. The placed database of run r24 (commit 5ac86b9, an earlier RTL)
-has 10,996 SLVT cells among 97,899, or 11.2%, and the routed database of run r10 (RTL 8402982) had 12.1% of
-108,454 cells. The routed database of run r39 (RTL 591b40b) has 15,183 SLVT cells among 109,299, or 13.9%, and that of run r42 (RTL
-ec787f4) 15,933 among 108,157, or 14.7%.
-``scripts/slvt_share.py`` gives the share on a database.
+At most 28% of the instances may be SLVT cells. The placed database of run r24 (commit 5ac86b9, an earlier RTL) has
+10,996 SLVT cells among 97,899, or 11.2%, and the routed database of run r10 (RTL 8402982) had 12.1% of 108,454
+cells. The routed database of run r39 (RTL 591b40b) has 15,183 SLVT cells among 109,299, or 13.9%, and that of run
+r42 (RTL ec787f4) 15,933 among 108,157, or 14.7%. ``scripts/slvt_share.py`` gives the share on a database.
 
 Obligations of the neighbours
 =============================

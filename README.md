@@ -9,17 +9,21 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The picture shows the routed block of run r42 (RTL ec787f4, flow 677cfe8 (repair stage of 0d6ff8f)), drawn by `flow/image.tcl` from `6_final.odb`
-without the supply nets and scaled to half size: two columns of register-file macros, checkpoints above history,
-with the west column mirrored to face the core, the decoder's pins on the north edge and the renamed groups leaving
-south. `doc/congestion_final.png` is its congestion estimate (RUDY); `doc/layout_place.png` shows the placed design
-of run r23, and `doc/layout_cts.png` and `doc/congestion_cts.png` run r31 after its clock tree.
+The picture shows the routed block of run r42 (RTL ec787f4, flow 677cfe8 with the repair stage of 0d6ff8f), drawn by
+`flow/image.tcl` from `6_final.odb` without the supply nets and scaled to half size: two columns of register-file
+macros, checkpoints above history, with the west column mirrored to face the core, the decoder's pins on the north
+edge and the renamed groups leaving south. `doc/congestion_final.png` is its congestion estimate (RUDY);
+`doc/layout_place.png` shows the placed design of run r23, and `doc/layout_cts.png` and `doc/congestion_cts.png` run
+r31 after its clock tree.
 
 ## Status
 
-Main's RTL (ec787f4) is laid out and judged by run r42 (`runs/r42_release.rst`), on the flow of 677cfe8 (repair stage of 0d6ff8f): its
-whole signoff run ends **SIGNOFF PASS** (28 checks pass, lock included; frozen, antenna, rebuilt, levels, faults and record have nothing to judge). Two project scripts fail on it, `scripts/stage_margins` and `scripts/correlate_rc` (`signoff/pending`). The table below gives r42's figures. Release 1.0 (commit 1e06d97, RTL
-591b40b, run r40, `runs/r40_release.rst`) is the earlier signed-off layout; its figures are in that record.
+Main's RTL (ec787f4) is laid out and judged by run r42 (`runs/r42_release.rst`), on the flow of 677cfe8 with the
+repair stage of 0d6ff8f: its whole signoff run ends **SIGNOFF PASS** (28 checks pass, lock included; frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge). Two project scripts fail on it,
+`scripts/stage_margins` and `scripts/correlate_rc` (`signoff/pending`). The table below gives r42's figures. Release
+1.0 (commit 1e06d97, RTL 591b40b, run r40, `runs/r40_release.rst`) is the earlier signed-off layout; its figures are
+in that record.
 
 `signoff run signoff/garda_ren.toml --release` on r42's build at d99e1dc also ends **SIGNOFF PASS** (29 passed,
 the record within its bounds of `runs/signoff.csv`). Open: the two failing project scripts above (placement 17.2 ps
@@ -38,12 +42,13 @@ released commit.
   buffers that `flow/setup.tcl` takes from the kit (`BUFx2_ASAP7_75t_R`, `BUFx3_ASAP7_75t_R`), with the 34 other
   buffers of the three Vt libraries barred while it runs (r41's tree and route stages, r42's repair stage).
 - Constraints (f423b8c, 0b2e543): scan shift times `scan_en` (0 to 4.5 ns against each clock) instead of holding
-  it by case analysis, and the repair stage gives the pin a port buffer, since it now switches in a sign-off
-  mode. The flow's own constraints still hold the pin low, so no stage before the repair stage times it: r42a,
-  the first signoff run of these constraints, read hold in scan shift at -20.4 ps at SS on 12 scan enable pins
-  that the port buffer drives. 0d6ff8f repairs them in the repair stage with the pin freed and given the scan
-  shift delays. r42's signoff gives scan shift setup +68.9 ps and hold +18.0 ps at SS (the worst paths of the mode, neither from `scan_en`; its worst listed hold path reads +33.7 ps at SS and +11.6 ps at FF). The scan shift reset crossings have entries of
-  their own in `signoff/garda_ren.toml` (0b2e543).
+  it by case analysis, and the repair stage gives the pin a port buffer, since it now switches in a sign-off mode.
+  The flow's own constraints still hold the pin low, so no stage before the repair stage times it: r42a, the first
+  signoff run of these constraints, read hold in scan shift at -20.4 ps at SS on 12 scan enable pins that the port
+  buffer drives. 0d6ff8f repairs them in the repair stage with the pin freed and given the scan shift delays. r42's
+  signoff gives scan shift setup +68.9 ps and hold +18.0 ps at SS (the worst paths of the mode, neither from
+  `scan_en`; its worst listed hold path reads +33.7 ps at SS and +11.6 ps at FF). The scan shift reset crossings
+  have entries of their own in `signoff/garda_ren.toml` (0b2e543).
 - Repair stage (f4724b0): a router session that stops on a pin without access point (DRT-1231) ends, and the next
   session removes the wires of every net on the listed cells before it routes. r41's three failed routes came from
   calling the router again inside the stopped session, not from congestion (`runs/r41_release.rst`): in r42 the
@@ -55,11 +60,11 @@ released commit.
   cycle r + 5 after its retire transfer in cycle r: read from the RTL, and seen as the least of 12,259 reuses in a
   white-box probe of the workload run (a probe reaching inside the design cannot stay in the bench).
 
-Runs r41 and r42 are one build: a fresh clone of ec787f4 with an empty build folder placed the design at the
-pinned thread counts and routed it (r41), and was then brought by `git pull` to each later commit, where `make`
-found the inputs of synthesis, placement, tree and route unchanged by their content keys and ran the repair
-stage, the final stage and `make signoff` again (r42a on f4724b0 and 0b2e543, r42 on 677cfe8 (repair stage of 0d6ff8f)). Synthesis
-gives 93,635 cells (92,982 in release 1.0) and the same outline (47.0% at the floorplan).
+Runs r41 and r42 are one build: a fresh clone of ec787f4 with an empty build folder placed the design at the pinned
+thread counts and routed it (r41), and was then brought by `git pull` to each later commit, where `make` found the
+inputs of synthesis, placement, tree and route unchanged by their content keys and ran the repair stage, the final
+stage and `make signoff` again (r42a on f4724b0 and 0b2e543, r42 on 677cfe8 with the repair stage of 0d6ff8f).
+Synthesis gives 93,635 cells (92,982 in release 1.0) and the same outline (47.0% at the floorplan).
 
 The flow places at a target density of 0.52 with the placer's routability mode (be767dd), builds the tree of
 `flow/clock_post.tcl`, aims the route stage's repair 30 ps above zero (66b3e1a), and repairs the extracted routed
@@ -98,23 +103,28 @@ Every figure names its run (see `runs/`) and commit.
 
 ### How it closed
 
-The closure ran in steps, each in `runs/` with its diagnosis and figures: placement on the platform's RC and the
-RTL fixes of the map update loop and the queue (`runs/r17_placement_closure.rst`), the fitted layer RC and the
-select families it exposed (`runs/r25_fitted_rc.rst`), the clock tree's port registers, slew and skew
+The closure ran in steps, each in `runs/` with its diagnosis and figures: placement on the platform's RC and the RTL
+fixes of the map update loop and the queue (`runs/r17_placement_closure.rst`), the fitted layer RC and the select
+families it exposed (`runs/r25_fitted_rc.rst`), the clock tree's port registers, slew and skew
 (`runs/r29_port_skew.rst`, `runs/r29_clock_slew.rst`, `runs/r31_tree_skew.rst`), the density and the placer's
 routability mode against the global route's overflow (`runs/r30_density.rst`, `runs/r32_routability.rst`), the
 repair stage's detours and rounds on the routed block (`runs/r33_eco_detour.rst`, `runs/r35_eco_rounds.rst`), the
 hand-off views (`runs/r39h_handoff.rst`), and for the mended RTL the repair stage's router sessions and the scan
-enable paths' hold (`runs/r41_release.rst`, `runs/r42_release.rst`). Run r16 (`runs/r16_placement.rst`) was the last routed block before
-that work: setup -137 ps at SS, hold -16.1 ps, port skew 67 ps, clock slew 98 ps and 34 pins over the slew limit.
+enable paths' hold (`runs/r41_release.rst`, `runs/r42_release.rst`). Run r16 (`runs/r16_placement.rst`) was the last
+routed block before that work: setup -137 ps at SS, hold -16.1 ps, port skew 67 ps, clock slew 98 ps and 34 pins
+over the slew limit.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- `scripts/correlate_rc` fails on r42: M7's capacitance is estimated 7.0% under the extraction (5% allowed), and 80.3% of the 1,000 worst endpoints lie within 30 ps (90% asked); the estimate reads `vec_elim.pending_tag` and the history macros' write data up to 75 ps too good (release 1.0, r40: 8.1% and 89.8%). The values in `flow/estimate_rc.tcl` were fitted on r10 and are not fitted
-  again, because a refit changes every stage's estimate and needs the whole flow run again. Fitted on r39
-  (`scripts/correlate_rc --write-rc`), they passed on that same database (every layer within 0.1%, 91.5% within
-  30 ps; `runs/r40_release.rst`), but they are not in the flow.
-- `scripts/stage_margins` fails on r42 at placement: -111.84 ps lies 127.20 ps from signoff's +15.36 ps, beyond the margin of 110 ps derived on release 1.0's RTL; the mended RTL places 27 ps worse (-111.8 against -84.6 ps) and still closes. The margin is not derived again from one run.
+- `scripts/correlate_rc` fails on r42: M7's capacitance is estimated 7.0% under the extraction (5% allowed), and
+  80.3% of the 1,000 worst endpoints lie within 30 ps (90% asked); the estimate reads `vec_elim.pending_tag` and the
+  history macros' write data up to 75 ps too good (release 1.0, r40: 8.1% and 89.8%). The values in
+  `flow/estimate_rc.tcl` were fitted on r10 and are not fitted again, because a refit changes every stage's estimate
+  and needs the whole flow run again. Fitted on r39 (`scripts/correlate_rc --write-rc`), they passed on that same
+  database (every layer within 0.1%, 91.5% within 30 ps; `runs/r40_release.rst`), but they are not in the flow.
+- `scripts/stage_margins` fails on r42 at placement: -111.84 ps lies 127.20 ps from signoff's +15.36 ps, beyond
+  the margin of 110 ps derived on release 1.0's RTL; the mended RTL places 27 ps worse (-111.8 against -84.6 ps) and
+  still closes. The margin is not derived again from one run.
 - The Liberty gives `core_clk` a lumped pin load of 30.2 fF. A weak driver at the pin reaches it about 9 ps later
   into that than into the routed net (BUFx4 at SS, r39h), so a chip timed with the Liberty reads port setup 9 ps
   better and port hold 9 ps worse than flat timing (`doc/integration.rst`). `scripts/check_handoff` gives both
