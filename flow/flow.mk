@@ -67,7 +67,7 @@ flow_floorplan_run = $(flow_orfs) run RUN_SCRIPT=$(flow_dir)/core_size.tcl RUN_L
 
 # placement
 flow_place_inputs = $(flow_stamps)/floorplan.key $(flow_dir)/place.mk \
-	$(addprefix $(flow_dir)/, pins.tcl place_skip_io.tcl scan_stitch.tcl place_post.tcl checks.tcl)
+	$(addprefix $(flow_dir)/, pins.tcl place_skip_io.tcl scan_stitch.tcl place_repair.tcl place_post.tcl checks.tcl)
 flow_place_run = $(flow_orfs) NUM_CORES=$(FLOW_PLACE_CORES) do-place; \
 	$(flow_check) RUN_LOG_NAME_STEM=3_6_checks FLOW_CHECK_DB=3_place.odb
 

@@ -18,6 +18,9 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# setup repair after the resizer, before the detailed placement
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
 # detailed placement
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
