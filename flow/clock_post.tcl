@@ -331,6 +331,24 @@ puts "clock_post: $port_buffers buffers for early port registers"
 global_connect
 detailed_placement
 
+# clock tree cells stay as built
+# The setup repair otherwise swaps tree buffers on launch clock paths to a faster Vt and clones gates, which moves
+# whole gated branches. In run r43 it took the S1 registers' branch about 90 ps ahead of the ungated registers
+# and left -91 ps on the paths into them.
+set tree_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr tree_cells
+    }
+  }
+}
+puts "clock_post: $tree_cells clock tree cells kept from repair"
+
 # Port delays follow the tree's mean arrival, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
