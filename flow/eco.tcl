@@ -6,6 +6,16 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# clock gates
+# The tree stage keeps every cell that drives a clock net from repair. Here the gates' enable and test enable pins
+# take buffers (the scan_en port buffer and hold repair), which a kept load refuses (RSZ-3017), so the gates are
+# released and the tree's buffers stay kept.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # routing shapes of a master, which its Vt flavours share
 set footprints [dict create]
 proc footprint {master} {
