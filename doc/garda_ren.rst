@@ -563,7 +563,12 @@ ten buffers from the port against 13 or 14 for the registers that are not gated.
 to 620 ps at SS (means 577 to 589 ps) against 571 to 641 ps (mean 616 ps). The latest registers are the map entries
 behind the longest delay chains, up to 659 ps. In run r31 setup repair then swapped the gate tree's buffers above
 these groups to SLVT, which took them a further 80 to 96 ps earlier, so the skew over all registers grew from 158
-ps before repair to 185 ps after it. None of the builder's options tried on r31's placement moves this balance.
+ps before repair to 185 ps after it. On run r43a's tree the same swaps, made in the repair's last step, took the S1
+group (``align.group_gate``) 90 ps ahead of the other registers and left -91 ps on the paths into it. Once the
+tree is built, every cell that drives a clock net is therefore kept from repair (marked do-not-touch), through the
+tree and route stages. The repair stage on the extracted block releases the clock gates, because their enable and
+test enable pins take buffers there, and keeps the tree's buffers. None of the builder's options tried on r31's
+placement moves the balance itself.
 After the far register step, the flow therefore takes each gate's registers' mean arrival at SS, and a gate whose
 registers arrive more than 25 ps before the mean of the registers that are not gated gets one ``BUFx12`` ahead of
 its clock pin. The gate's enable then has the buffer's delay more of the period. On r31's placement this buffered
@@ -674,13 +679,15 @@ zero from r33m on, and the repair stage on the extraction changed from run to ru
      - +12.2
      -
 
-Run r39, the first to sign off, reads -99.2, -14.9 and -17.8 ps, within them. Run r42, the RTL of ec787f4, reads
--127.2, -15.3 and -16.1 ps: its placement lies 17.2 ps beyond the margin, and the block signs off all the same.
-Placement reads 57 to 99 ps worse than signoff, because the tree, route and repair stages repair after it. The
-margin tells an integrator that a placed WNS of -110 ps or better has closed on this block, not that placement meets
-its target of -59 ps, which it misses. The route stage's repair aims at the global route's margin, 30 ps above zero,
-and the repair stage on the extraction at 15 ps. The tree stage's repair still aims at zero, not at its margin of 40
-ps: aiming it there rebuilds every later stage, and no run has done so.
+Run r39 reads -99.2, -14.9 and -17.8 ps from signoff, within them. These runs placed without a setup repair, so
+placement read 57 to 99 ps worse than signoff, and the tree, route and repair stages repaired after it. The flow
+also repairs setup at placement, after the resizer (``flow/place_repair.tcl``). The scan flop comes in one size, and
+without that repair the placed slack depends on whether ``repair_design`` happens to buffer a heavy flop output at its
+slew target. Run r43 reads +13.76 ps at placement, which meets the placement target of -59 ps, -2.14 ps after the
+tree and +1.24 ps at the global route. The margins stay as derived above, so the placement margin bounds that stage
+loosely. The route stage's repair aims at the global route's margin, 30 ps
+above zero, and the repair stage on the extraction at 15 ps. The tree stage's repair still aims at zero, not at its
+margin of 40 ps: aiming it there rebuilds every later stage, and no run has done so.
 
 RTL freeze
 ==========

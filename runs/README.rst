@@ -604,7 +604,9 @@ number went to a second round alone on r36, stopped at once for r39. Run r39h tr
 from flat timing on r39's views and writes them again; it is recorded in ``r39h_handoff.rst``. Run r40, one clean ``make signoff``, and its
 release run are recorded in ``r40_release.rst``. Run r41, the same for the mended RTL of ec787f4 with the flow's
 hold-buffer list and the timed ``scan_en``, is recorded in ``r41_release.rst``. Runs r42a and r42 take r41's routed block
-through the repair stage, the final stage and signoff; they are recorded in ``r42_release.rst``.
+through the repair stage, the final stage and signoff; they are recorded in ``r42_release.rst``. Runs r43a and r43
+lay the same RTL out again with setup repair at placement, the refitted estimate and the tree kept from repair;
+they are recorded in ``r43_release.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.

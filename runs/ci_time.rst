@@ -178,3 +178,10 @@ Clean clone of bdcec8f
 ``.ci/run`` on a clean clone of bdcec8f (the hand-off check's new comparison, which CI does not run, and the
 ``handoff-cases`` target of the Makefile) with an empty ``HOME`` passed 24 of 24 steps in 1,396 s (23.3 minutes),
 beside the clock tree stage of the clean run r40 at 8 threads and the hand-off and correlation sessions of r39h.
+
+Clean clones of 5ba636f and b456446
+===================================
+
+``.ci/run`` on a clean clone of 5ba636f with an empty ``HOME`` passed 24 of 24 steps in 1,185 s (19.8 minutes),
+beside the synthesis and placement of run r43a; a clean clone of b456446 passed 24 of 24 in 1,266 s (21.1
+minutes), beside r43's clock tree stage.

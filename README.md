@@ -22,8 +22,15 @@ Main's RTL (ec787f4) is laid out and judged by run r42 (`runs/r42_release.rst`),
 repair stage of 0d6ff8f: its whole signoff run ends **SIGNOFF PASS** (28 checks pass, lock included; frozen,
 antenna, rebuilt, levels, faults and record have nothing to judge). Two project scripts fail on it,
 `scripts/stage_margins` and `scripts/correlate_rc` (`signoff/pending`). The table below gives r42's figures. Release
-1.0 (commit 1e06d97, RTL 591b40b, run r40, `runs/r40_release.rst`) is the earlier signed-off layout; its figures are
-in that record.
+1.0 (commit 1e06d97, RTL 591b40b, run r40, `runs/r40_release.rst`) ended SIGNOFF PASS with `scripts/correlate_rc`
+failing, so it was not signed off in full; its figures are in that record.
+
+Main's flow (5fe33a0) differs from r42's in three ways: placement repairs setup after the resizer
+(`flow/place_repair.tcl`), every pre-route stage reads the layer capacitance refitted on r42's final block, and the
+clock tree's cells are kept from every repair after the tree (the repair stage releases the clock gates). Run r43
+(`runs/r43_release.rst`) lays main's RTL out on that flow from a fresh clone and is not finished at this commit:
+placement +13.76 ps at SS, the tree -2.14 ps, the global route +1.24 ps, the detailed route without a violation.
+Its repair stage, final stage and signoff run are still to come, so the table below is still r42's.
 
 `signoff run signoff/garda_ren.toml --release` on r42's build at d99e1dc also ends **SIGNOFF PASS** (29 passed,
 the record within its bounds of `runs/signoff.csv`). Open: the two failing project scripts above (placement 17.2 ps
@@ -204,7 +211,8 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 
 ## Tools
 
-The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it signs the design off.
+The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it counts, and the block is
+signed off when its whole signoff run ends so and the project's own scripts in `make signoff` pass as well.
 It also needs OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`) with its ASAP7 platform,
 Yosys, Verilator, Icarus Verilog and KLayout, as installed on the build machine.
 
