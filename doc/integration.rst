@@ -9,11 +9,10 @@ strip of 96.336 by 371.52 um (run r28, commit a180797), whose outline the LEF gi
 macros beside the standard cells. Its ports and behaviour are specified in *Garda-REN interface* and its design in
 *Garda-REN*. This manual gives what a chip needs to place, clock, power and test the block.
 
-The block's latest whole signoff run, run r42 (RTL ec787f4, flow 677cfe8; ``runs/r42_release.rst``), ends SIGNOFF
-PASS. Its routed block was placed, clocked and routed by run r41 from a fresh clone, and the repair stage, final
-stage and ``make signoff`` ran in the same clone at 677cfe8, where the earlier stages' inputs were unchanged. r42
-synthesized to 93,635 cells, and its signoff record gives a die area of 35,790.8 um2 with 13,507 um2 of standard
-cells, setup +15.4 ps at SS and hold +11.4 ps. Release 1.0 (RTL 591b40b) was built by run r40
+The block's latest whole signoff run, run r43 (RTL ec787f4, flow 5fe33a0; ``runs/r43_release.rst``), ends SIGNOFF
+PASS, with ``scripts/correlate_rc`` failing on its slack spread. It ran from a fresh clone with an empty build
+folder. r43 synthesized to 93,635 cells, and its signoff record gives a die area of 35,790.8 um2 with 13,519 um2 of
+standard cells, setup +12.6 ps at SS and hold +6.4 ps. Release 1.0 (RTL 591b40b) was built by run r40
 (``runs/r40_release.rst``); figures of runs r16 to r40 below belong to release 1.0's RTL or earlier ones. Each
 figure below names the run and commit that made it.
 Figures that rest on the register files' typical-only model are estimates.
@@ -172,22 +171,22 @@ sees the real spread.
      - value
      - run, commit
    * - port registers' greatest distance from their mean arrival, routed block (signoff)
-     - 54.3 ps at SS, 45.3 ps at TT, 39.4 ps at FF, limit 58.8 ps, none of 2,700 port registers over; mean
-       arrival 582.9 ps at SS, 409.9 ps at TT, 311.7 ps at FF
-     - r42, 677cfe8
+     - 39.0 ps at SS, 38.6 ps at TT, 43.5 ps at FF, limit 58.8 ps, none of 2,700 port registers over; mean
+       arrival 619.8 ps at SS, 435.6 ps at TT, 331.1 ps at FF
+     - r43, 5fe33a0
    * - clock slew at the clock pins, routed block (signoff)
-     - 53.0 ps at TT, limit 60 ps, none of 6,946 pins over
-     - r42, 677cfe8
+     - 51.8 ps at TT, limit 60 ps, none of 6,946 pins over
+     - r43, 5fe33a0
    * - register insertion delay, routed block (``scripts/clock_report.py``, no derating)
-     - 534.2 to 715.8 ps at SS (181.6 ps apart), 370.5 to 516.4 ps at TT, 277.3 to 401.0 ps at FF; register-file
-       clock pins 574.9 to 620.4 ps at SS
-     - r42, 677cfe8
+     - 577.3 to 747.5 ps at SS (170.2 ps apart), 406.6 to 539.0 ps at TT, 306.7 to 418.6 ps at FF; register-file
+       clock pins 611.8 to 646.5 ps at SS
+     - r43, 5fe33a0
    * - ``core_clk`` insertion delay in the Liberty views (``scripts/check_handoff``)
      - 480.5 to 721.7 ps at SS, 337.9 to 525.5 ps at TT, 255.2 to 409.4 ps at FF
      - r42, 677cfe8
    * - ``cfg_clk`` insertion delay, routed block (``scripts/clock_report.py``)
-     - 154.4 to 164.8 ps at SS over 35 registers
-     - r42, 677cfe8
+     - 155.3 to 166.7 ps at SS over 35 registers
+     - r43, 5fe33a0
    * - register insertion delay after the tree, placement estimate
      - 563.3 to 664.0 ps at SS, a skew of 100.7 ps at SS, 83.8 ps at TT and 77.8 ps at FF
      - r32, be767dd
@@ -250,10 +249,9 @@ each port is 0, so a neighbour may change a signal right at the edge.
 
 In scan shift ``scan_en`` has the 4.5 ns against both clocks, because it drives the scan flops and clock gates of
 each. Each scan enable pin is checked against its own clock, and the path from the other, asynchronous clock is
-bounded by 10 ns. The functional mode holds ``scan_en`` low and does not time it. In run r42's signoff (677cfe8)
-scan shift passes setup by 68.9 ps and hold by 18.0 ps at SS and 11.4 ps at FF over all its paths; the worst
-``scan_en`` paths in its reports read hold +33.7 ps at SS, +22.0 ps at TT and +11.6 ps at FF, and setup
-+2,338.9 ps at SS. ``scan_en`` enters a ``BUFx4f_ASAP7_75t_R`` port buffer at the pin.
+bounded by 10 ns. The functional mode holds ``scan_en`` low and does not time it. In run r43's signoff (5fe33a0)
+scan shift passes setup by 85.2 ps and hold by 11.2 ps at SS and 6.4 ps at FF over all its paths, those of
+``scan_en`` included. ``scan_en`` enters a ``BUFx4f_ASAP7_75t_R`` port buffer at the pin.
 
 In a chip timed with the Liberty model, the arcs replace these delays. A setup arc gives the time that a signal
 must be at the pin before the edge at the clock pin, and a clock-to-output arc the time from that edge to the
@@ -358,15 +356,15 @@ up to these pins comes on top of the block's, so the chip's budget must hold bot
    * - static IR drop on ``VDD``, signoff
      - 2.5%
      - 1.91%
-     - r42, 677cfe8
+     - r43, 5fe33a0
    * - static IR drop on ``VSS``, signoff
      - 2.5%
      - 1.84%
-     - r42, 677cfe8
+     - r43, 5fe33a0
    * - power at TT over the bench's workload, signoff
      - none
-     - 127.67 mW
-     - r42, 677cfe8
+     - 127.60 mW
+     - r43, 5fe33a0
 
 The drop is worst at the register file ``ckpt.word[1]``, with the grid of commit dae84fc. Both the drop and the
 power are estimates, because signoff adds the specified 1.0 or 1.4 mW to each register file's typical-only
@@ -389,7 +387,7 @@ both clocks at 100 MHz, with each port at 4.5 ns. No chain ends on the first sta
    * - chain
      - clock
      - pins
-     - flops (r42)
+     - flops (r43)
    * - 0 to 6
      - ``core_clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
@@ -399,7 +397,7 @@ both clocks at 100 MHz, with each port at 4.5 ns. No chain ends on the first sta
      - ``scan_in[7]``, ``scan_out[7]``
      - 33, the register port
 
-The lengths are those of the routed database of run r42 (commit 677cfe8, RTL ec787f4), which
+The lengths are those of the routed database of run r43 (commit 5fe33a0, RTL ec787f4), which
 ``scripts/scan_shift.py`` shifted as stitched through all 8 chains. The stitching step
 writes each run's chains to ``scan_chains.txt`` among the flow's reports.
 
@@ -409,7 +407,7 @@ Cells
 At most 28% of the instances may be SLVT cells. The placed database of run r24 (commit 5ac86b9, an earlier RTL) has
 10,996 SLVT cells among 97,899, or 11.2%, and the routed database of run r10 (RTL 8402982) had 12.1% of 108,454
 cells. The routed database of run r39 (RTL 591b40b) has 15,183 SLVT cells among 109,299, or 13.9%, and that of run
-r42 (RTL ec787f4) 15,933 among 108,157, or 14.7%. ``scripts/slvt_share.py`` gives the share on a database.
+r43 (RTL ec787f4) 16,176 among 108,248, or 14.9%. ``scripts/slvt_share.py`` gives the share on a database.
 
 Obligations of the neighbours
 =============================

@@ -557,6 +557,28 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 0
      - 0 (signoff drc passes)
      - 13,507 (signoff)
+   * - r43a
+     - clean clone of 5ba636f, empty build folder, ``make place``, then the tree and global route of ``make signoff``
+     - global route, stopped: the tree stage's repair had swapped tree buffers and left -91.0 ps
+     - 256
+     - 93,635
+     - -4.47 placed (+0.25 after the placement repair on the resizer's database), -91.0 after the tree
+     - -0.005 (placed)
+     - +13.4 after the tree
+     - -
+     - -
+     - 11,843 (synthesis)
+   * - r43
+     - r43a's clone and placement, ``make signoff`` of b456446, repair stage of 5fe33a0
+     - whole signoff run (SIGNOFF PASS; correlate_rc fails)
+     - 256
+     - 93,635
+     - -4.47 placed, -2.14 after the tree, +1.24 at global route, -47.77 before the repair stage, +12.63 signoff
+     - 0
+     - -52.9 after the tree, +15.0 at global route, +14.85 after the repair stage, +6.4 signoff
+     - 0
+     - 0 (signoff drc passes)
+     - 13,519 (signoff)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -624,4 +646,4 @@ Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rs
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
 ``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r29_clock_slew.rst``,
 ``r30_density.rst``, ``r31_tree_skew.rst``, ``r32_routability.rst``, ``r33_eco_detour.rst``, ``r35_eco_rounds.rst``,
-``r39h_handoff.rst``.
+``r39h_handoff.rst``, ``r40_release.rst``, ``r41_release.rst``, ``r42_release.rst``, ``r43_release.rst``.

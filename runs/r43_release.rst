@@ -60,7 +60,8 @@ r43a: the tree stage
      - 93,651 cells in the synthesis report, the netlist byte for byte r41's (MD5 of ``1_2_yosys.v``)
    * - placement (22 minutes)
      - after the resizer -158.3 ps at SS on the fitted RC, 744 endpoints; the repair took 47 s (24 buffers, 82
-       cells resized, 64 to a faster Vt) to +0.25 ps; detailed placement **+13.76 ps**, TNS 0
+       cells resized, 64 to a faster Vt) to +0.25 ps; detailed placement **-4.47 ps**, TNS -4.82 ps (``3_detailed_place.rpt`` on the fitted
+       RC; the stage's first report on the platform's RC read +13.76 ps)
    * - clock tree (33 minutes)
      - -176.9 ps after the tree, 999 endpoints; the repair reached -35.9 ps (16 endpoints, ``align.group_gate``
        enable) and then, in its last step, read -90.7 ps on 456; **-91.0 ps** at the stage's end
@@ -98,5 +99,36 @@ r43: from the tree on
        buffers; **+1.24 ps** at the stage's end
    * - detailed route (38 minutes at 14 threads, 21.6 GB peak)
      - 0 violations, 1.366 m of wire
+   * - repair stage (93 minutes)
+     - extraction before: setup -47.77 ps, hold -9.24 ps, six slew pins. Round 1: 985 cells to a faster Vt,
+       33 hold buffers, then with ``scan_en`` freed hold -41.53 ps at slow on 37 endpoints taken to +10.1 ps;
+       585 nets changed. Its route stopped on a pin without access point (DRT-1231) in three sessions
+       (``align.entry[16].value[34]``, ``align.entry[3].value[22]``, ``vec_map.entry[12].speculative[6]``) and
+       routed in the fourth without a violation; 87 kept nets rewired. Extraction: setup -9.12 ps (one endpoint),
+       hold +14.89 ps. Round 2: 2 cells resized, 4 nets changed, routed in one session, 11 kept nets rewired.
+       Extraction: **setup +12.63 ps, hold +14.85 ps**, no slew or capacitance pin
+   * - final stage, then ``make signoff`` (signoff run at 8 jobs, 38 minutes)
+     - see below
 
-The repair stage, the final stage and ``make signoff`` were running when this record was written.
+Results
+=======
+
+- signoff: **SIGNOFF PASS**, 28 passed (lock included); frozen, antenna, rebuilt, levels, faults and record not
+  applicable. Setup +12.6 ps at SS in func (``align.group_src_index[15]`` to ``int_map.entry[11].speculative[6]``),
+  +166.4 at TT, +230.5 at FF, +85.2 at SS in scan shift; hold in func +15.1 ps at SS, +11.7 at TT, +6.4 at FF.
+  Port skew in func 39.0 ps at SS, 38.6 at TT, 43.5 at FF against 58.8 (r42: 54.3 ps at SS); clock slew 51.8 ps at
+  TT; worst slew 318.2 ps at SS, no pin over; IR 1.91% and 1.84%; 127.60 mW; 108,248 cells, 13,519 um2; 1.367 m
+  of wire. ``--record`` wrote ``runs/signoff.csv``.
+- Scan shift (8 chains: 987 flops in chains 0 to 5, 983 in chain 6, 33 in chain 7), the four-state run, SLVT share
+  (16,176 of 108,248 cells, 14.9%) and floorplan pass. Insertion delay at SS (``scripts/clock_report.py``):
+  registers 577.3 to 747.5 ps, register-file clock pins 611.8 to 646.5 ps.
+- ``scripts/stage_margins`` **passes**: placement -4.47 ps, 17.10 ps under signoff's +12.63 ps (margin 110), the tree
+  -2.14 ps, 14.77 under (40), the global route +1.24 ps, 11.39 under (30). r42 had placed 127.20 ps under.
+- ``scripts/correlate_rc`` **fails** in slack: M2 to M7 within 1% of the extraction (0.993 to 1.008), 76.0% of the
+  1,000 worst endpoints within 30 ps against 90% (estimated WNS -17.7 ps against +12.6 ps, median difference
+  -14.9 ps, from -64.7 to +63.6 ps). The estimate reads ``align.group_prefix`` up to 65 ps too bad and the history
+  write data and ``vec_elim.pending_tag`` up to 63 ps too good. r42: 80.3% (M7 7.0% under); release 1.0: 89.8%.
+- The hand-off step (``make handoff``, the last of ``make signoff``) was still running when this record was written.
+
+The layout picture ``doc/layout_final.png`` and the congestion estimate ``doc/congestion_final.png`` are r43's
+final database, drawn by ``make final-images`` after the final stage and scaled to half size.
