@@ -28,7 +28,7 @@ Liberty 10 to 15.8 ps from flat timing on one port path at each corner. Run r39h
 traced that to the comparison, not to the arcs: flat timing drove the clock pin's routed net from the SDC's
 ``BUFx4_ASAP7_75t_R``, where the Liberty's top drove a lumped pin, and the SDC was read before the extraction, so
 its port budgets took their reference register from unextracted arrivals. With both mended, the views of r39's
-final database agree with flat timing within 0.2 ps at every corner, and the check passes; in r42's ``make signoff``
+final database agree with flat timing within 0.2 ps at every corner, and the check passes; in r43's ``make signoff``
 the views agree with flat timing to 0.1 ps at SS, TT and FF, and the check passes.
 
 .. list-table::
@@ -182,8 +182,8 @@ sees the real spread.
        clock pins 611.8 to 646.5 ps at SS
      - r43, 5fe33a0
    * - ``core_clk`` insertion delay in the Liberty views (``scripts/check_handoff``)
-     - 480.5 to 721.7 ps at SS, 337.9 to 525.5 ps at TT, 255.2 to 409.4 ps at FF
-     - r42, 677cfe8
+     - 518.5 to 750.7 ps at SS, 370.3 to 547.9 ps at TT, 280.1 to 426.8 ps at FF
+     - r43, 5fe33a0
    * - ``cfg_clk`` insertion delay, routed block (``scripts/clock_report.py``)
      - 155.3 to 166.7 ps at SS over 35 registers
      - r43, 5fe33a0

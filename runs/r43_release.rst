@@ -128,7 +128,8 @@ Results
   1,000 worst endpoints within 30 ps against 90% (estimated WNS -17.7 ps against +12.6 ps, median difference
   -14.9 ps, from -64.7 to +63.6 ps). The estimate reads ``align.group_prefix`` up to 65 ps too bad and the history
   write data and ``vec_elim.pending_tag`` up to 63 ps too good. r42: 80.3% (M7 7.0% under); release 1.0: 89.8%.
-- The hand-off step (``make handoff``, the last of ``make signoff``) was still running when this record was written.
+- ``scripts/check_handoff`` passes: every view read back, and the Liberty equal to flat timing on the worst setup
+  and hold port paths at SS, TT and FF. ``make signoff`` ended failing on ``make correlation`` alone.
 
 The layout picture ``doc/layout_final.png`` and the congestion estimate ``doc/congestion_final.png`` are r43's
 final database, drawn by ``make final-images`` after the final stage and scaled to half size.

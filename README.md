@@ -22,10 +22,10 @@ Run r43 (`runs/r43_release.rst`) is one clean `make signoff` of main's RTL (ec78
 build folder and the flow's pinned thread counts, brought to 5fe33a0 before its repair stage. Its whole signoff run
 ends **SIGNOFF PASS** (28 checks pass, lock included; frozen, antenna, rebuilt, levels, faults and record have
 nothing to judge). Of the project's scripts, scan shift, the clock report, the four-state run, the SLVT share, the
-floorplan check and `scripts/stage_margins` pass, and `scripts/correlate_rc` fails: each layer's estimate is within
-1%, but only 76.0% of the 1,000 worst endpoints lie within 30 ps (90% asked; `signoff/pending`). The hand-off step
-had not finished at this commit. The block is therefore not signed off in full. The table below gives r43's figures.
-No release is named from r43, and `signoff run --release` was not run on it; release 1.0 stays the released commit.
+floorplan check, `scripts/stage_margins` and `scripts/check_handoff` pass, and `scripts/correlate_rc` fails: each
+layer's estimate is within 1%, but only 76.0% of the 1,000 worst endpoints lie within 30 ps (90% asked;
+`signoff/pending`). The block is therefore not signed off in full. The table below gives r43's figures. No release
+is named from r43, and `signoff run --release` was not run on it; release 1.0 stays the released commit.
 
 Release 1.0 (commit 1e06d97, RTL 591b40b, run r40, `runs/r40_release.rst`) ended SIGNOFF PASS with
 `scripts/correlate_rc` failing, so it was not signed off in full. Its figures are in that record.
@@ -82,7 +82,7 @@ Every figure names its run (see `runs/`) and commit.
 | estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | **missed** in slack: with the values refitted on r42 (`flow/estimate_rc.tcl`), every layer M2 to M7 within 1% of the extraction, but 76.0% of the 1,000 worst endpoints within 30 ps (estimated WNS -17.7 ps against +12.6 ps, median difference -14.9 ps), the largest apart `align.group_prefix` (estimate too bad) and the history write data and `vec_elim.pending_tag` (too good). r42: M7 7.0% under, 80.3%; release 1.0 (r40): M7 8.1% under, 89.8% | r43, 5fe33a0 |
 | stage margins | each stage's setup WNS within its margin of signoff's on the final run | **passes**: `scripts/stage_margins` reads placement -4.47 ps, 17.10 ps under signoff (margin 110), clock tree -2.14 ps, 14.77 under (40), global route +1.24 ps, 11.39 under (30) | r43, 5fe33a0 |
 | floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (987 flops in chains 0 to 5, 983 in chain 6, 33 in chain 7 on `cfg_clk`) | r43, 5fe33a0 |
-| hand-off views | written from the final database and read back in their tools | r43's `make handoff`, the last step of its `make signoff`, had not finished at this commit, so `scripts/check_handoff` has no r43 result here. On r42 (677cfe8) it passed: every view read back, and the Liberty equal to flat timing to 0.1 ps at SS, TT and FF (2 ps allowed) | r42, 677cfe8 |
+| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty equal to flat timing to 0.1 ps on the worst setup and hold port paths at SS, TT and FF (2 ps allowed) | r43, 5fe33a0 |
 
 ### How it closed
 
