@@ -47,7 +47,9 @@ The flow:
   against the slew target.
 - Every pre-route stage reads the layer capacitance of `flow/estimate_rc.tcl`, written by `scripts/correlate_rc`
   from run r42's final block.
-- The tree is built by `flow/clock_post.tcl`, and the route stage's repair aims 30 ps above zero.
+- The tree is built by `flow/clock_post.tcl`, which then marks every cell that drives a clock net do-not-touch, so
+  that no later repair swaps or resizes the tree's buffers; the repair stage releases the clock gates, whose enable
+  and test enable pins take buffers there. The route stage's repair aims 30 ps above zero.
 - The repair stage (`make eco`, `flow/eco.tcl`) works on the extracted routed block in two rounds: design rules to the
   libraries' limits, a buffer for the loads of any net still over 320 ps, setup aimed 15 ps above zero with a second
   pass over the endpoints left under it, hold, and the scan enable paths' hold with `scan_en` freed. The second round
