@@ -17,10 +17,13 @@ if {$part eq "layers"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(CORRELATE_RULES) -max_res 0
 
-    # capacitance of each segment, coupling included, and its length on its layer
+    # Capacitance of each segment, coupling included, and its length on its layer. A segment's resistance
+    # holds its wire and the vias that the extraction lumps into it, so a layer's resistance per length is
+    # the slope of a least-squares line through its segments' resistance over their length.
     set dbu [$block getDbUnitsPerMicron]
     array set layer_cap {}
     array set layer_length {}
+    array set fit {}
     array set net_cap {}
     foreach net [$block getNets] {
         set wire [$net getWire]
@@ -43,6 +46,13 @@ if {$part eq "layers"} {
             if {$layer ne "via" && ![dict exists $seen $id]} {
                 dict set seen $id 1
                 set length [expr {abs([$shape getDX] - [$shape getDY]) / double($dbu)}]
+                set res [expr {1e-3 * [$segment getResistance 0]}]
+                if {![info exists fit($layer)]} {
+                    set fit($layer) {0 0.0 0.0 0.0 0.0}
+                }
+                lassign $fit($layer) n sum_l sum_r sum_ll sum_lr
+                set fit($layer) [list [incr n] [expr {$sum_l + $length}] [expr {$sum_r + $res}] \
+                    [expr {$sum_ll + $length * $length}] [expr {$sum_lr + $length * $res}]]
                 if {[info exists layer_length($layer)]} {
                     set length [expr {$layer_length($layer) + $length}]
                 }
@@ -111,8 +121,9 @@ if {$part eq "layers"} {
     }
     close $table
 
+    # resistance in kohm/um, as set_layer_rc takes it, and per via in kohm
     set table [open $out/layers.tsv w]
-    puts $table "layer\testimate\textracted\tlength\tresistance"
+    puts $table "layer\testimate\textracted\tlength\testimate_res\textracted_res"
     foreach layer [[ord::get_db_tech] getLayers] {
         set name [$layer getName]
         if {[$layer getRoutingLevel] == 0 || ![info exists layer_length($name)]} {
@@ -121,12 +132,16 @@ if {$part eq "layers"} {
         set estimate [expr {[est::layer_capacitance $layer [sta::cmd_scene]] * 1e9}]
         set resistance [expr {[est::layer_resistance $layer [sta::cmd_scene]] * 1e-9}]
         set extracted [expr {$layer_cap($name) / $layer_length($name)}]
-        puts $table [join [list $name $estimate $extracted $layer_length($name) $resistance] \t]
+        lassign $fit($name) n sum_l sum_r sum_ll sum_lr
+        set spread [expr {$n * $sum_ll - $sum_l * $sum_l}]
+        set extracted_res [expr {$spread > 0 ? ($n * $sum_lr - $sum_l * $sum_r) / $spread : 0.0}]
+        puts $table [join [list $name $estimate $extracted $layer_length($name) $resistance $extracted_res] \t]
     }
     set length [tcl::mathop::+ {*}[lmap name [array names layer_length] {set layer_length($name)}]]
     set estimate [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * 1e9}]
-    puts $table [join [list wire $estimate [expr {$total / $length}] $length -] \t]
+    puts $table [join [list wire $estimate [expr {$total / $length}] $length - -] \t]
     close $table
+
     exit
 }
 
