@@ -683,8 +683,8 @@ Run r39 reads -99.2, -14.9 and -17.8 ps from signoff, within them. These runs pl
 placement read 57 to 99 ps worse than signoff, and the tree, route and repair stages repaired after it. The flow
 also repairs setup at placement, after the resizer (``flow/place_repair.tcl``). The scan flop comes in one size, and
 without that repair the placed slack depends on whether ``repair_design`` happens to buffer a heavy flop output at
-its slew target. Run r43 reads -4.47 ps at placement, which meets the placement target of -59 ps, -2.14 ps after the
-tree and +1.24 ps at the global route, 17.1, 14.8 and 11.4 ps under its signoff WNS of +12.6 ps. The margins stay as
+its slew target. Run r44 reads -18.87 ps at placement, which meets the placement target of -59 ps, -1.10 ps after the
+tree and +7.11 ps at the global route, 35.4, 17.7 and 9.4 ps under its signoff WNS of +16.5 ps. The margins stay as
 derived above, so the placement margin bounds that stage loosely. The route stage's repair aims at the global
 route's margin, 30 ps above zero, and the repair stage on the extraction at 15 ps. The tree stage's repair still
 aims at zero, not at its margin of 40 ps: aiming it there rebuilds every later stage, and no run has done so.

@@ -9,11 +9,12 @@ strip of 96.336 by 371.52 um (run r28, commit a180797), whose outline the LEF gi
 macros beside the standard cells. Its ports and behaviour are specified in *Garda-REN interface* and its design in
 *Garda-REN*. This manual gives what a chip needs to place, clock, power and test the block.
 
-The block's latest whole signoff run, run r43 (RTL ec787f4, flow 5fe33a0; ``runs/r43_release.rst``), ends SIGNOFF
-PASS, with ``scripts/correlate_rc`` failing on its slack spread. It ran from a fresh clone with an empty build
-folder. r43 synthesized to 93,635 cells, and its signoff record gives a die area of 35,790.8 um2 with 13,519 um2 of
-standard cells, setup +12.6 ps at SS and hold +6.4 ps. Release 1.0 (RTL 591b40b) was built by run r40
-(``runs/r40_release.rst``); figures of runs r16 to r40 below belong to release 1.0's RTL or earlier ones. Each
+The block's latest whole signoff run, run r44 (RTL ec787f4, flow ed3052e; ``runs/r44_release.rst``), ends SIGNOFF
+FAIL on hold in scan shift alone (two endpoints, -7.2 ps at FF), and every project script passes. It ran from a
+fresh clone with an empty build folder. r44 synthesized to 93,635 cells, and its signoff record gives a die area of
+35,790.8 um2 with 13,418 um2 of standard cells, setup +16.5 ps at SS and hold +13.7 ps in func. Run r43 (flow
+5fe33a0), the last whole run that ended SIGNOFF PASS, gives the figures below that name it. Release 1.0 (RTL
+591b40b) was built by run r40 (``runs/r40_release.rst``); figures of runs r16 to r40 below belong to release 1.0's RTL or earlier ones. Each
 figure below names the run and commit that made it.
 Figures that rest on the register files' typical-only model are estimates.
 
@@ -251,7 +252,10 @@ In scan shift ``scan_en`` has the 4.5 ns against both clocks, because it drives 
 each. Each scan enable pin is checked against its own clock, and the path from the other, asynchronous clock is
 bounded by 10 ns. The functional mode holds ``scan_en`` low and does not time it. In run r43's signoff (5fe33a0)
 scan shift passes setup by 85.2 ps and hold by 11.2 ps at SS and 6.4 ps at FF over all its paths, those of
-``scan_en`` included. ``scan_en`` enters a ``BUFx4f_ASAP7_75t_R`` port buffer at the pin.
+``scan_en`` included. In run r44's signoff (ed3052e) scan shift misses hold on two scan enable pins, by up to
+7.2 ps at FF from ``scan_en`` to ``cfg.read_data[10]`` (``runs/r44_release.rst``). In r43 ``scan_en`` enters the
+repair stage's ``BUFx4f_ASAP7_75t_R`` port buffer at the pin; in r44 it enters a ``BUFx16f_ASAP7_75t_R``
+(``wire41404``) that an earlier stage's repair put there, and the repair stage added none.
 
 In a chip timed with the Liberty model, the arcs replace these delays. A setup arc gives the time that a signal
 must be at the pin before the edge at the clock pin, and a clock-to-output arc the time from that edge to the

@@ -579,6 +579,17 @@ macros, fill or taps. A run whose RTL was not yet committed names the first comm
      - 0
      - 0 (signoff drc passes)
      - 13,519 (signoff)
+   * - r44
+     - clean clone, empty build folder, synthesis started at 809bf91, ``make signoff`` of ed3052e
+     - whole signoff run (SIGNOFF FAIL: hold in scan shift, 2 endpoints; correlate_rc and stage_margins pass)
+     - 256
+     - 93,635
+     - -18.87 placed, -1.10 after the tree, +7.11 at global route, -25.43 before the repair stage, +16.55 signoff
+     - 0
+     - -16.41 after the tree, +12.83 after the repair stage, +13.7 signoff in func, -7.2 in scan shift
+     - 0
+     - 0 (signoff drc passes)
+     - 13,418 (signoff)
 
 Runs r03 (commit 75bf2ea) and r04 (commit 4cb7942) were stopped during synthesis and placement because later
 commits replaced their RTL, and they gave no figures.
@@ -628,7 +639,8 @@ release run are recorded in ``r40_release.rst``. Run r41, the same for the mende
 hold-buffer list and the timed ``scan_en``, is recorded in ``r41_release.rst``. Runs r42a and r42 take r41's routed block
 through the repair stage, the final stage and signoff; they are recorded in ``r42_release.rst``. Runs r43a and r43
 lay the same RTL out again with setup repair at placement, the refitted estimate and the tree kept from repair;
-they are recorded in ``r43_release.rst``.
+they are recorded in ``r43_release.rst``. Run r44, the same RTL from an empty build folder with the estimate's wire
+resistance as the extraction gives it, is recorded in ``r44_release.rst``.
 
 Two clock tree trials without repair on r29's placed database compare the tree with and without the port register
 step of ``flow/clock_post.tcl``. They are recorded in ``r29_port_skew.rst``.
@@ -646,4 +658,4 @@ Records: ``r01_first_placement.rst``, ``r02_cell_count.rst``, ``r05_placement.rs
 ``r07_first_full_pass.rst``, ``r10_second_pass.rst``, ``r10_correlation.rst``, ``r15_eco.rst``,
 ``r16_placement.rst``, ``r17_placement_closure.rst``, ``r25_fitted_rc.rst``, ``r29_port_skew.rst``, ``r29_clock_slew.rst``,
 ``r30_density.rst``, ``r31_tree_skew.rst``, ``r32_routability.rst``, ``r33_eco_detour.rst``, ``r35_eco_rounds.rst``,
-``r39h_handoff.rst``, ``r40_release.rst``, ``r41_release.rst``, ``r42_release.rst``, ``r43_release.rst``.
+``r39h_handoff.rst``, ``r40_release.rst``, ``r41_release.rst``, ``r42_release.rst``, ``r43_release.rst``, ``r44_release.rst``.

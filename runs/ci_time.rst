@@ -186,3 +186,9 @@ Clean clones of 5ba636f and b456446
 beside the synthesis and placement of run r43a; a clean clone of b456446 passed 24 of 24 in 1,266 s (21.1
 minutes), beside r43's clock tree stage; a clean clone of 5fe33a0 passed 24 of 24 in 1,301 s (21.7 minutes), beside
 r43's global route.
+
+Clean clone of ed3052e
+======================
+
+``.ci/run`` on a clean clone of ed3052e with an empty ``HOME`` passed 24 of 24 steps in 1,333 s (22.2 minutes),
+beside the synthesis and placement of run r44.

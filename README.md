@@ -9,7 +9,7 @@ snapshots and a rename history so that it can recover from a mispredict or an ex
 
 <img src="doc/layout_final.png" alt="routed layout" width="120">
 
-The picture shows the routed block of run r43 (RTL ec787f4, flow 5fe33a0), drawn by
+The picture shows the routed block of run r44 (RTL ec787f4, flow ed3052e), drawn by
 `flow/image.tcl` from `6_final.odb` without the supply nets and scaled to half size: two columns of register-file
 macros, checkpoints above history, with the west column mirrored to face the core, the decoder's pins on the north
 edge and the renamed groups leaving south. `doc/congestion_final.png` is its congestion estimate (RUDY);
@@ -18,17 +18,18 @@ r31 after its clock tree.
 
 ## Status
 
-Run r43 (`runs/r43_release.rst`) is one clean `make signoff` of main's RTL (ec787f4): a fresh clone with an empty
-build folder and the flow's pinned thread counts, brought to 5fe33a0 before its repair stage. Its whole signoff run
-ends **SIGNOFF PASS** (28 checks pass, lock included; frozen, antenna, rebuilt, levels, faults and record have
-nothing to judge). Of the project's scripts, scan shift, the clock report, the four-state run, the SLVT share, the
-floorplan check, `scripts/stage_margins` and `scripts/check_handoff` pass, and `scripts/correlate_rc` fails: each
-layer's estimate is within 1%, but only 76.0% of the 1,000 worst endpoints lie within 30 ps (90% asked;
-`signoff/pending`). The block is therefore not signed off in full. The table below gives r43's figures. No release
-is named from r43, and `signoff run --release` was not run on it; release 1.0 stays the released commit.
+Run r44 (`runs/r44_release.rst`) is one clean `make signoff` of main's RTL (ec787f4) on the flow of ed3052e: a
+fresh clone with an empty build folder and the flow's pinned thread counts. Its whole signoff run ends **SIGNOFF
+FAIL** on one check, slack: hold in scan shift misses by up to 7.2 ps at FF on two endpoints, the worst from `scan_en`
+to the scan enable pin of `cfg.read_data[10]`, which the repair stage's scan enable step left (`signoff/pending`).
+Every other check passes (26, and lock in a run of its own on the same clone). Of the project's scripts, scan shift,
+the clock report, the four-state run, the SLVT share, the floorplan check, `scripts/stage_margins`,
+`scripts/correlate_rc` (94.1% of the 1,000 worst endpoints within 30 ps) and `scripts/check_handoff` pass. The
+block is therefore not signed off. The table below gives r44's figures.
 
-Release 1.0 (commit 1e06d97, RTL 591b40b, run r40, `runs/r40_release.rst`) ended SIGNOFF PASS with
-`scripts/correlate_rc` failing, so it was not signed off in full. Its figures are in that record.
+Run r43 (`runs/r43_release.rst`, flow 5fe33a0, the same RTL) ended SIGNOFF PASS with `scripts/correlate_rc` failing
+(76.0%), and release 1.0 (commit 1e06d97, RTL 591b40b, run r40, `runs/r40_release.rst`) ended SIGNOFF PASS with
+`scripts/correlate_rc` failing (89.8%); neither was signed off in full. No release is named from r43 or r44.
 
 The design and its constraints:
 
@@ -45,8 +46,10 @@ The flow:
   resizer on the fitted RC (`flow/place_repair.tcl`). The scan flop comes in one size, so without that repair a
   heavy flop output is buffered only at a slew violation, and the placed slack depends on where such a net falls
   against the slew target.
-- Every pre-route stage reads the layer capacitance of `flow/estimate_rc.tcl`, written by `scripts/correlate_rc`
-  from run r42's final block.
+- Every pre-route stage reads the layer RC of `flow/estimate_rc.tcl`: the capacitance that `scripts/correlate_rc`
+  wrote from run r42's final block, and the wire resistance per length that the extraction gives each layer (the
+  extraction rules' value, which `scripts/correlate_rc` measures as the slope of the extracted segments'
+  resistance over their length).
 - The tree is built by `flow/clock_post.tcl`, which then marks every cell that drives a clock net do-not-touch, so
   that no later repair swaps or resizes the tree's buffers; the repair stage releases the clock gates, whose enable
   and test enable pins take buffers there. The route stage's repair aims 30 ps above zero.
@@ -63,28 +66,28 @@ Every figure names its run (see `runs/`) and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| signoff, whole run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, slack, electrical, LVS, DRC, routing, IR drop, power, lock and more); frozen, antenna, rebuilt, levels, faults and record not applicable | r43, 5fe33a0 |
-| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **passes**: -4.47 ps, TNS -4.82 ps, after the placement's setup repair (-158.3 ps on 744 endpoints after the resizer) | r43a, 5ba636f (placement reused by r43) |
-| clock, after the tree | no setup or hold violation at SS and FF | **missed** in hold: setup -2.14 ps, hold -52.9 ps at FF on eight scan inputs, placement parasitics on the fitted RC; the routed block closes both | r43, b456446 |
-| clock, global route | as above | no overflow; after the stage's repair, aimed 30 ps above zero, setup +1.24 ps and hold +15.0 ps on global-route parasitics | r43, b456446 |
-| clock, routed | as above | signoff: setup **passes**, +12.6 ps at SS in func (`align.group_src_index[15]` to `int_map.entry[11].speculative[6]`), +166.4 ps at TT, +230.5 ps at FF, +85.2 ps at SS in scan shift; hold **passes**, +15.1 ps at SS, +11.7 ps at TT, +6.4 ps at FF in func, +11.2, +11.7 and +6.4 ps in scan shift. The repair stage's extraction read -47.77 ps before it, -9.12 ps after its first round and +12.63 ps after its second | r43, 5fe33a0 |
-| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew in func 39.0 ps at SS, 38.6 at TT, 43.5 at FF against 58.8 (0 of 2,700 port registers over), clock slew 51.8 ps at TT against 60 | r43, 5fe33a0 |
-| slew | 320 ps | signoff: **passes**, no pin over; the worst 318.2 ps at SS (`_112394_/B2`), since the repair stage repairs to the libraries' limits | r43, 5fe33a0 |
-| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` | r43, 5fe33a0 |
-| power | from the bench's workload | 127.60 mW at TT | r43, 5fe33a0 |
-| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.367 m of wire, no router or DRC violation | r43, 5fe33a0 |
-| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload), and six slots in every cycle of the stack run's engine-off workload | signoff bench in r43 |
-| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the refusal rule checked at the pins | signoff bench in r43 |
-| cells | about 50,000 | 93,635 after synthesis at NUM_PREGS 256, 108,248 placed and routed with fill, taps and decaps left out | r43, 5fe33a0 |
-| outline | die area at most 36,000 um2 (the locked goal) | 35,791 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r43, 5fe33a0 |
-| utilization | 47% at the floorplan | 47.1% at the floorplan, 52.3% of the core in the routed block (`scripts/check_floorplan.py`) | r43, 5fe33a0 |
-| SLVT share | at most 28% of instances | 14.9%, 16,176 of 108,248 cells (`scripts/slvt_share.py` on the routed block) | r43, 5fe33a0 |
-| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in r43 |
-| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage in r43 |
-| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | **missed** in slack: with the values refitted on r42 (`flow/estimate_rc.tcl`), every layer M2 to M7 within 1% of the extraction, but 76.0% of the 1,000 worst endpoints within 30 ps (estimated WNS -17.7 ps against +12.6 ps, median difference -14.9 ps), the largest apart `align.group_prefix` (estimate too bad) and the history write data and `vec_elim.pending_tag` (too good). r42: M7 7.0% under, 80.3%; release 1.0 (r40): M7 8.1% under, 89.8% | r43, 5fe33a0 |
-| stage margins | each stage's setup WNS within its margin of signoff's on the final run | **passes**: `scripts/stage_margins` reads placement -4.47 ps, 17.10 ps under signoff (margin 110), clock tree -2.14 ps, 14.77 under (40), global route +1.24 ps, 11.39 under (30) | r43, 5fe33a0 |
-| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (987 flops in chains 0 to 5, 983 in chain 6, 33 in chain 7 on `cfg_clk`) | r43, 5fe33a0 |
-| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty equal to flat timing to 0.1 ps on the worst setup and hold port paths at SS, TT and FF (2 ps allowed) | r43, 5fe33a0 |
+| signoff, whole run | SIGNOFF PASS | **SIGNOFF FAIL** on slack alone: hold in scan shift -6.4 ps at SS, -4.9 at TT, -7.2 at FF, 2 of 22,405 endpoints (`scan_en` to `cfg.read_data[10]$_SDFF_PN0_/SE`); 26 checks pass (bench, coverage, mutants, equivalence, gate simulation, crossings, clocks, electrical, LVS, DRC, routing, IR drop, power and more), lock passes in a run of its own; frozen, antenna, rebuilt, levels, faults and record not applicable | r44, ed3052e |
+| clock, placed | setup WNS at SS at least -59 ps (5% of 1.176 ns), on the fitted RC | **passes**: -18.87 ps, TNS -30.29 ps, after the placement's setup repair (-97.8 ps on 207 endpoints after the resizer) | r44, ed3052e |
+| clock, after the tree | no setup or hold violation at SS and FF | **missed** in hold: setup -1.10 ps, hold -16.41 ps, placement parasitics on the fitted RC; the routed block closes both in func | r44, ed3052e |
+| clock, global route | as above | no overflow; after the stage's repair, aimed 30 ps above zero, setup +7.11 ps on global-route parasitics | r44, ed3052e |
+| clock, routed | as above | signoff: setup **passes**, +16.5 ps at SS in func (`align.group_dst_index[1]` to `history.slot[0]` write data), +152.3 ps at TT, +224.5 ps at FF, +63.5 ps at SS in scan shift; hold in func **passes**, +21.8 ps at SS, +21.2 ps at TT, +13.7 ps at FF; hold in scan shift **missed**, -6.4, -4.9 and -7.2 ps (above). The repair stage's extraction read -25.43 ps before it, +4.29 ps after its first round and +16.55 ps after its second | r44, ed3052e |
+| clock tree | skew and slew per signoff | signoff: port skew and clock slew **pass**: port skew in func 44.1 ps at SS, 39.9 at TT, 43.3 at FF against 58.8 (0 of 2,700 port registers over), clock slew 46.5 ps at TT against 60 | r44, ed3052e |
+| slew | 320 ps | signoff: **passes**, no pin over; the worst 317.7 ps at SS (`place37722/A`), since the repair stage repairs to the libraries' limits | r44, ed3052e |
+| IR drop | 2.5% per rail, 1.0 mW per 64x64 and 1.4 mW per 128x64 macro | signoff: **passes**, 1.91% on VDD and 1.84% on VSS at `ckpt.word[1]` | r44, ed3052e |
+| power | from the bench's workload | 127.57 mW at TT | r44, ed3052e |
+| routing, DRC, LVS | signals M2 to M7, supplies to M9, no violation | signoff: routing, DRC and LVS pass (LVS as a trace of metal and vias), 1.363 m of wire, no router or DRC violation | r44, ed3052e |
+| throughput | 6.0 slots per cycle (the locked goal) | 6.0 (bench run workload), and six slots in every cycle of the stack run's engine-off workload | signoff bench in r44 |
+| latency | at most 5 cycles pin to pin in every stream, 3 from redirect to resume | asserted for every micro-op in every bench run, with the refusal rule checked at the pins | signoff bench in r44 |
+| cells | about 50,000 | 93,635 after synthesis at NUM_PREGS 256, 107,370 placed and routed with fill, taps and decaps left out | r44, ed3052e |
+| outline | die area at most 36,000 um2 (the locked goal) | 35,791 um2, 96.336 by 371.52 um, sized by the flow from the synthesized area at 47% | r44, ed3052e |
+| utilization | 47% at the floorplan | 47.1% at the floorplan, 51.6% of the core in the routed block (`scripts/check_floorplan.py`) | r44, ed3052e |
+| SLVT share | at most 28% of instances | 14.1%, 15,094 of 107,370 cells (`scripts/slvt_share.py` on the routed block) | r44, ed3052e |
+| mutants | 26 of 30, 14 of 20 in control | passes: 28 of 30 and 20 of 20 in control | signoff mutants in r44 |
+| coverage | 90% of lines and branches | passes, 100% of lines and branches | signoff coverage in r44 |
+| estimate RC | wire capacitance per layer within 5% of extraction, slack within 30 ps at 90% of the 1,000 worst setup endpoints | **passes**: every layer M2 to M7 within 0.7% of the extraction in capacitance, and 94.1% of the 1,000 worst endpoints within 30 ps (estimated WNS +2.3 ps against +16.5 ps, median difference -7.6 ps, from -53.4 to +73.2 ps); the largest apart are the history macros' write data, estimated up to 73 ps too good. r43: 76.0%; release 1.0 (r40): 89.8% | r44, ed3052e |
+| stage margins | each stage's setup WNS within its margin of signoff's on the final run | **passes**: `scripts/stage_margins` reads placement -18.87 ps, 35.42 ps under signoff (margin 110), clock tree -1.10 ps, 17.65 under (40), global route +7.11 ps, 9.44 under (30) | r44, ed3052e |
+| floorplan and scan | strip of about 4:1, macro columns, pins by edge, 8 chains | 3.9:1; `scripts/check_floorplan.py` passes on the routed block, and `scripts/scan_shift.py` shifts all 8 chains as stitched (987 flops in chains 0 to 5, 983 in chain 6, 33 in chain 7 on `cfg_clk`) | r44, ed3052e |
+| hand-off views | written from the final database and read back in their tools | `make handoff` writes GDS, LEF, netlists, SPEF, SDC and Liberty; `scripts/check_handoff` **passes**: every view read back, and the Liberty equal to flat timing to 0.1 ps on the worst setup and hold port paths at SS, TT and FF (2 ps allowed) | r44, ed3052e |
 
 ### How it closed
 
@@ -96,18 +99,22 @@ routability mode against the global route's overflow (`runs/r30_density.rst`, `r
 repair stage's detours and rounds on the routed block (`runs/r33_eco_detour.rst`, `runs/r35_eco_rounds.rst`), the
 hand-off views (`runs/r39h_handoff.rst`), and for the mended RTL the repair stage's router sessions and the scan
 enable paths' hold (`runs/r41_release.rst`, `runs/r42_release.rst`), then the placement's setup repair, the refitted
-estimate and the tree kept from repair (`runs/r43_release.rst`). Run r16 (`runs/r16_placement.rst`) was the last
+estimate and the tree kept from repair (`runs/r43_release.rst`), and the estimate's wire resistance
+(`runs/r44_release.rst`). Run r16 (`runs/r16_placement.rst`) was the last
 routed block before that work: setup -137 ps at SS, hold -16.1 ps, port skew 67 ps, clock slew 98 ps and 34 pins
 over the slew limit.
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
-- `scripts/correlate_rc` fails on r43 in slack: 76.0% of the 1,000 worst endpoints lie within 30 ps (90% asked), though
-  every layer's capacitance is within 1% of the extraction. The estimate reads the S1 prefix registers
-  (`align.group_prefix`) up to 65 ps too bad, and the history macros' write data and `vec_elim.pending_tag` up to
-  63 ps too good. On r42's worst write-data path, 40 of the 70 ps came from the clock: the estimate put the launch
-  flop's clock 22 ps early and the macro's clock pin 18 ps late against the extraction. The layer refit does not
-  reach that, and the share is worse than release 1.0's 89.8% (`signoff/pending`).
+- Hold in scan shift misses in r44 on two endpoints, the worst `scan_en` to `cfg.read_data[10]`'s scan enable pin
+  (-7.2 ps at FF). The repair stage frees `scan_en` for one hold repair in each round: in round 1 it inserted no
+  buffer on 53 endpoints at -47.7 ps (RSZ-0064), in round 2 two buffers, and it stopped at -6.95 ps with
+  RSZ-0066. In r43 the same step closed. Its cause is not traced (`signoff/pending`).
+- `scripts/correlate_rc` passes on r44's final block, but on the routed block before the repair stage the same
+  comparison reads 81.3% (85.4% with the platform's resistance). There the estimate reads long clock and data nets
+  too fast: the extraction puts most of a long segment's coupling capacitance on one node, where the estimate
+  halves it between the segment's ends, so the S1 branch of the tree arrives 14 to 17 ps early in the estimate
+  (`runs/r44_release.rst`). The final share rests on the repair stage's changes, which were not traced.
 - The Liberty gives `core_clk` a lumped pin load of 30.2 fF. A weak driver at the pin reaches it about 9 ps later
   into that than into the routed net (BUFx4 at SS, r39h), so a chip timed with the Liberty reads port setup 9 ps
   better and port hold 9 ps worse than flat timing (`doc/integration.rst`). `scripts/check_handoff` gives both
@@ -115,18 +122,17 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The repair stage (`flow/eco.tcl`) loads the SDC before it reads the extraction, so its port paths take the port
   budgets' reference register from the routed database's estimate. Its port paths were not compared with
   signoff's.
-- The repair stage runs two rounds of repair, route and extraction, 93 minutes in r43, and its router rewired
-  87 and 11 kept nets around the changed ones.
-- The repair stage's route met a pin without access point (DRT-1231) on three cells in r43's first round
-  (`align.entry[16].value[34]`, `align.entry[3].value[22]`, `vec_map.entry[12].speculative[6]`), each costing a
-  router session of about 10 minutes before the fourth session routed. Why those pins lose their access after the
-  repair is not traced.
+- The repair stage runs two rounds of repair, route and extraction, 82 minutes in r44.
+- The repair stage's route met a pin without access point (DRT-1231) on two cells in r44's first round
+  (`align.entry[7].value[12]`, `out.out_data[638]`; in r43 on three others), which cost router sessions of 7 and 15
+  minutes before the third session routed. Why those pins lose their access after the repair is not
+  traced.
 - The flow's constraints hold `scan_en` low, so the tree and route stages do not time its paths to the scan enable
   pins, and only the repair stage repairs their hold, with the pin freed there. Its scan enable step measures the
   mean register arrival twice, and its `-max 470` line, which keeps func's budget while the reference moves, has
   no comment. A flow constraint that leaves the pin free would change every stage.
 - The repair stage repairs design rules to the libraries' limits without the flow's slew margin, so the worst slew
-  can sit just under 320 ps (318.2 ps at SS in r43).
+  can sit just under 320 ps (317.7 ps at SS in r44).
 - The tree stage's repair aims at zero rather than at its margin of 40 ps (`doc/garda_ren.rst`, Budgets).
 - `flow/clock_post.tcl` walks the `core_clk` register clock pins in the same loop head in its clock gate step and
   its port register step (`duplicates`: lines 194 to 204 and 273 to 283). Sharing it changes the tree stage's
@@ -154,7 +160,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
 - The design is well over the planned 50,000 cells at every allowed size (runs r02, r07), so the outline is larger
   than the plan's estimate of 78 x 312 um.
 - `make ci` stops the flow after global placement and runs its steps side by side. `.ci/run` on a clean clone of
-  5fe33a0 with an empty `HOME` passed 24 of 24 steps in 1,301 s, against an aim of 20 minutes
+  ed3052e with an empty `HOME` passed 24 of 24 steps in 1,333 s, against an aim of 20 minutes
   (`runs/ci_time.rst`). After global placement the keep-out check only notes cells inside a macro keep-out (405 of
   486 are tie cells, which the detailed placement moves out); `make place-targets` and `make signoff` fail on them.
 - Mutant survivors. Two are drawn on 21cd11b and argued: the register-port reset synchronizer's second stage on the
