@@ -232,11 +232,19 @@ hold_buffers_only repair_timing_helper -hold
 # given the minimum delay of 0 against each clock from the mean arrival at the registers, as the scan shift SDC
 # gives it; the paths from the other clock stay false for hold, as in both SDCs. Its hold misses are repaired
 # with the same margin, and the pin is held low again.
+# Setup from the pin is left to scan shift, which gives it 4.5 ns against each clock of its 10 ns period. This
+# session has only the functional mode's bounds, a period of core_clk into either clock, and on them run r44 read
+# the paths from the pin up to 2.6 ns short before round 1 and 37.8 ps short into cfg.read_data[10] before round
+# 2. The hold repair then refused to slow those paths: round 1 inserted no buffer (RSZ-0064) and round 2 left
+# cfg.read_data[10] and [9] at -7.3 ps (RSZ-0066), which signoff failed in scan shift. In sessions on r44's blocks,
+# with setup from the pin cut, the hold repair alone took the routed block before round 1 to +11.7 ps at FF with
+# scan_en free (88 buffers), and with setup into the cfg_clk registers cut it mended the two pins of the block
+# before round 2 with one buffer. No run has yet taken this step through a whole repair stage.
 source /opt/signoff/sdc.tcl
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 -add_delay [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 puts [format "eco: hold with scan_en free %.2f ps at slow, %.2f ps at fast" \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 hold_buffers_only repair_timing_helper -hold

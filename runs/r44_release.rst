@@ -112,9 +112,17 @@ Scan enable hold
 The repair stage frees ``scan_en`` for one hold repair in each round (``flow/eco.tcl``). In round 1 that repair found
 53 endpoints at -47.74 ps and inserted no buffer in 50 iterations; in round 2 it found 35 at -47.68 ps, inserted
 two buffers and stopped at -6.95 ps on ``cfg.read_data[10]``, the register port's read data on ``cfg_clk``, with
-RSZ-0066. r43's round 1 took the same step from -41.53 ps to +10.1 ps. The cause of the refusal is not traced; a
-``cfg_clk`` scan enable pin has its hold from ``scan_en`` at 0 ns against ``cfg_clk``, and its setup in that
-session only against ``core_clk`` (``-max 470``). In r44 the pin drives a ``BUFx16f_ASAP7_75t_R`` (``wire41404``) that a repair before
+RSZ-0066. r43's round 1 took the same step from -41.53 ps to +10.1 ps.
+
+Sessions on r44's blocks traced the refusal. The step gave the pin ``-max 470`` against ``core_clk`` and kept the
+functional mode's bound of one ``core_clk`` period across the clocks, so the paths from the pin read setup up to
+2.6 ns short on the block before round 1 (``out.skid_data[24]``'s scan enable pin) and 37.8 ps short into
+``cfg.read_data[10]`` on the block before round 2, and the hold repair does not slow a path short of setup. Scan
+shift gives the pin 4.5 ns against each clock of its 10 ns period. With setup from the pin cut, the hold repair
+alone took the block before round 1 to +11.7 ps at FF with ``scan_en`` free (88 buffers); with setup into the
+``cfg_clk`` registers cut, it mended ``cfg.read_data[10]`` and ``[9]`` on the block before round 2 with one buffer
+(+48.2 ps). ``flow/eco.tcl`` after r44 cuts setup from the pin in that step; no run has yet taken it through the
+repair stage and signoff. In r44 the pin drives a ``BUFx16f_ASAP7_75t_R`` (``wire41404``) that a repair before
 the repair stage inserted, so the repair stage's port buffer step, which buffers the pin only where it has more than
 one load, added none; r43's pin drove the step's ``BUFx4f_ASAP7_75t_R``.
 

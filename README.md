@@ -107,9 +107,12 @@ over the slew limit.
 Open items stand in `signoff/pending` with their figures. Known weaknesses and open work:
 
 - Hold in scan shift misses in r44 on two endpoints, the worst `scan_en` to `cfg.read_data[10]`'s scan enable pin
-  (-7.2 ps at FF). The repair stage frees `scan_en` for one hold repair in each round: in round 1 it inserted no
-  buffer on 53 endpoints at -47.7 ps (RSZ-0064), in round 2 two buffers, and it stopped at -6.95 ps with
-  RSZ-0066. In r43 the same step closed. Its cause is not traced (`signoff/pending`).
+  (-7.2 ps at FF). The repair stage frees `scan_en` for one hold repair in each round. That session had only the
+  functional mode's bounds on the pin's setup, on which its paths read up to 2.6 ns short, so the repair refused to
+  slow them: round 1 inserted no buffer (RSZ-0064), round 2 two, stopping at -6.95 ps (RSZ-0066). After r44,
+  `flow/eco.tcl` leaves that setup to scan shift (4.5 ns a clock); in sessions on r44's blocks the repair then
+  closed both rounds' misses. No run has taken the change through the repair stage and signoff yet, so the miss
+  stays open (`signoff/pending`), and main's repair stage differs from r44's in this step alone.
 - `scripts/correlate_rc` passes on r44's final block, but on the routed block before the repair stage the same
   comparison reads 81.3% (85.4% with the platform's resistance). There the estimate reads long clock and data nets
   too fast: the extraction puts most of a long segment's coupling capacitance on one node, where the estimate
@@ -129,8 +132,7 @@ Open items stand in `signoff/pending` with their figures. Known weaknesses and o
   traced.
 - The flow's constraints hold `scan_en` low, so the tree and route stages do not time its paths to the scan enable
   pins, and only the repair stage repairs their hold, with the pin freed there. Its scan enable step measures the
-  mean register arrival twice, and its `-max 470` line, which keeps func's budget while the reference moves, has
-  no comment. A flow constraint that leaves the pin free would change every stage.
+  mean register arrival twice. A flow constraint that leaves the pin free would change every stage.
 - The repair stage repairs design rules to the libraries' limits without the flow's slew margin, so the worst slew
   can sit just under 320 ps (317.7 ps at SS in r44).
 - The tree stage's repair aims at zero rather than at its margin of 40 ps (`doc/garda_ren.rst`, Budgets).
