@@ -14,8 +14,8 @@ FAIL on hold in scan shift alone (two endpoints, -7.2 ps at FF), and every proje
 fresh clone with an empty build folder. r44 synthesized to 93,635 cells, and its signoff record gives a die area of
 35,790.8 um2 with 13,418 um2 of standard cells, setup +16.5 ps at SS and hold +13.7 ps in func. Run r43 (flow
 5fe33a0), the last whole run that ended SIGNOFF PASS, gives the figures below that name it. Release 1.0 (RTL
-591b40b) was built by run r40 (``runs/r40_release.rst``); figures of runs r16 to r40 below belong to release 1.0's RTL or earlier ones. Each
-figure below names the run and commit that made it.
+591b40b) was built by run r40 (``runs/r40_release.rst``); figures of runs r16 to r40 below belong to release 1.0's
+RTL or earlier ones. Each figure below names the run and commit that made it.
 Figures that rest on the register files' typical-only model are estimates.
 
 Hand-off views
